@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                  # twice the planned 48,000 instances, since synthesis settings alone move the count by half
+cells = 96000                  # about twice the 48,000 instances of the requirements, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3.0              # per rail, with 5 mW for each SRAM
@@ -96,3 +96,8 @@ max = 36
 [[goal]]
 figure = "bench_ack_cycles"      # last TLP word at the lane inputs to the first word of its ACK at the lane outputs
 max = 28
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"          # 318.60 x 82.89 um: core from the synthesized area at 52% starting utilization, about 4:1, plus the 2.16 um margin
+max = 26409
