@@ -1,10 +1,10 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
-lassign $argv out_dir sdc
-set rtl_files [lrange $argv 2 end]
+# gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES..
+lassign $argv out_dir sdc threads
+set rtl_files [lrange $argv 3 end]
 set top silistra_dll
 file mkdir $out_dir
 
-set_thread_count 4
+set_thread_count $threads
 
 # LIBRARIES, SLOW CORNER
 # RVT first: all three Vt flavours mix freely, and the macro comes last because the first file sets the units.

@@ -8,7 +8,7 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/silistra_dll_func.sdc
 
-# Synthesis, slow corner, four threads
+# Synthesis, slow corner, on THREADS threads (set in the Makefile)
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/silistra_dll.v
 
@@ -18,7 +18,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/cell_counts.txt
 	grep -h 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 
@@ -76,7 +76,7 @@ LAYPNR ?= laypnr
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
-FLOW_THREADS ?= 4
+FLOW_THREADS = $(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/silistra_dll/base
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_3_place_gp.odb.v
