@@ -2,6 +2,9 @@
 TOP := silistra_dll
 CONFIG := signoff/silistra_dll.toml
 PYTHON ?= python3
+# One thread count for synthesis, every flow stage and the sign-off run, since their results repeat
+# exactly only at a fixed count. The recorded run was built with it.
+THREADS := 8
 
 include tools/tools.mk
 
@@ -55,3 +58,13 @@ model:
 
 clean:
 	rm -rf build/*
+
+# PPM RUNS
+# ppm_plus, ppm_minus and skew_beyond on the RTL and on a netlist, one log each under PPM_OUT
+PPM_OUT ?= build/ppm
+PPM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: ppm-runs
+
+ppm-runs:
+	$(PYTHON) scripts/ppm_runs $(PPM_NETLIST) --out $(PPM_OUT)

@@ -727,12 +727,25 @@ did.
   tx_dll, and share the channel between them, which widens to two channels where the room allows. Soft
   blockages over the channel mouths keep the logic band out of the channels.
 - Each lane end holds its lane_rx, the read side of its elastic buffer, its tx output registers, its reset
-  synchronizer and its whole recovered-clock tree. The west end is about 30 um wide and needs about 515 um2
-  of cells. The east end also holds ahb_slave, csr and the hclk tree and is about 45 um wide. The regions
-  are soft, so other cells may use the room that the lanes leave.
-- The logic band above the SRAM row is about 32 um tall. It holds the link layers, the receive side west of
-  the centre and the transmit side east of it, with deskew and bond at the centre. It is the densest
-  region, so the floorplan check holds each region's density as well as the core's (Design review, case 9).
+  synchronizer and its whole recovered-clock tree. These cells stand in a fence in the lane end's south
+  corner, beside the lane pins. The west end is 30 um wide and the east end, which also holds ahb_slave,
+  csr and the hclk tree, 45 um. Each fence is as wide as its end and as tall as its cells need at the
+  fence density of 50%, counting every plain flop as a scan flop, in whole rows: 22.95 um in the west
+  (about 340 um2) and 29.43 um in the east (about 660 um2). The placer keeps every other cell out of a
+  fence, so the room above each fence belongs to the centre's logic.
+- Deskew and bonding stand in a third fence at the centre of the logic band above the SRAM row, as wide
+  as their cells need at the same density (about 1,060 um2, 61.5 x 34.6 um). Both lanes then reach them
+  over the same distance, and the frame parser, whose router FIFO is a quarter of the block's cell area,
+  has the west half of the band to itself instead of being split around lane 0's deskew buffer.
+- The logic band above the SRAM row is about 34 um tall. It holds the link layers, the receive side west
+  of the centre and the transmit side east of it.
+- The placer aims at the fence density everywhere (PLACE_DENSITY 0.50), since the cells need 46% of the
+  free area. Every region, each fence, each whole lane end, the band above the SRAM row, the SRAM row with
+  its channels and the whole core, must lie between 35% and 55% placed density. The ceiling is the fence
+  density plus the 10% overflow at which global placement stops, and a region that the placer packed past
+  it (the centre at 59 to 61% in the first layouts) overflowed global routing. The floor is 70% of the
+  fence density, below which a region is room that the logic does not use (the first layouts left each lane
+  end at 15 to 19%). The floorplan check holds both (Design review, case 9).
 
 Two core_clk paths run half the block's length: each lane's elastic buffer output to its deskew buffer, and
 tx_stripe's centre register to each lane's output registers. Each is a register at each end with only
@@ -762,6 +775,12 @@ taps. The SRAM clock pins hang on the register tree, not on a tree of their own.
 insertion at the lane ends at the slow corner, against the 350 ps cap, because the tx outputs need it. The
 skew is at most 80 ps over every core_clk sink, SRAM clock pins included, and the tx output registers take
 the early side of that window.
+
+The trunk has eight taps on one line through the logic band, one at the centre of each eighth of the core,
+and a ninth and tenth at the centres of the lane-end fences, each driven by the quarter-point buffer of its
+half. Every register of a lane-end fence hangs on its fence's tap and every other register on the tap of
+its column. Delay buffers ahead of the early taps bring each tap's mean arrival to that of the latest
+column tap, and the lane-end taps to 25 ps ahead of it (LANE_EARLY_PS).
 
 Each recovered-clock tree stays inside its lane end and is shallow, planned at 150 ps of insertion, because
 hold on the lane inputs grows with it. Its skew limit is 80 ps and its insertion cap 350 ps, as for

@@ -34,7 +34,9 @@ export PRE_TAPCELL_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The fences are sized at 50%, and the cells need 46% of the free area, so the placer aims at the
+# fence density everywhere and spreads the centre's logic over all the room it has.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # ROUTING
@@ -46,7 +48,7 @@ export MAX_ROUTING_LAYER = M7
 # call must keep that tree. Timing repair follows in the second hook, once the constraints have been
 # read again behind the tree.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
-export LANE_EARLY_PS = 15
+export LANE_EARLY_PS = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export FLOW_SDC_FILE := $(SDC_FILE)

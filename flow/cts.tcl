@@ -30,19 +30,19 @@ proc new_buffer {master name x y input output} {
 }
 
 # NET NAMES
-# A net that has the name of a cell, as each buffer of the scan_en tree does, makes netlist readers
-# stop and SPEF readers take its wire nodes for pins of the cell. An inner net with the name of a port
-# (the tie net left behind where a scan output was moved onto its chain) reads back as that port, with
-# two drivers. Both kinds are renamed first.
-set renamed 0
+# A net that has the name of a cell makes netlist readers stop and SPEF readers take its wire nodes for
+# pins of the cell, and an inner net with the name of a port reads back as that port, with two drivers.
+# The scan stitching names its nets apart from both; any such net found here stops the flow.
+set clashes {}
 foreach net [$block getNets] {
   set bterm [$block findBTerm [string map {\\ {}} [$net getName]]]
   if {[$block findInst [$net getName]] != "NULL" || ($bterm != "NULL" && [$bterm getNet] != $net)} {
-    $net rename "[string map {\\ {} [ _ ] _} [$net getName]]_net"
-    incr renamed
+    lappend clashes [$net getName]
   }
 }
-utl::info FLW 946 "$renamed nets renamed apart from cells and ports."
+if {[llength $clashes] > 0} {
+  utl::error FLW 946 "[llength $clashes] nets carry the name of a cell or of another port: [lrange $clashes 0 4]"
+}
 
 set core [$block getCoreArea]
 set core_xl [expr {[$core xMin] / double($dbu)}]
@@ -101,17 +101,38 @@ for {set column 0} {$column < 8} {incr column} {
   lappend tap_nets $net
 }
 
-# The registers of each lane end, the tx output registers among them, hang on the outer tap of their
-# end. Every other register and clock gate goes to the tap of its column.
+# Each lane end's fence rises from the south edge below the logic band, so it gets a tap of its own at
+# the fence's centre, under the outer tap of its end and driven by the same quarter-point buffer. The
+# registers of each lane end, the tx output registers among them, hang on it. Every other register
+# and clock gate goes to the tap of its column.
+set lane_taps [dict create]
+set lane_tap_nets {}
+foreach region [$block getRegions] {
+  if {![string match lane*_end [$region getName]]} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $dbu / 0.27) * 0.27}]
+  set half [expr {$x < ($core_xl + $core_xh) / 2.0 ? 0 : 1}]
+  set net [odb::dbNet_create $block clock_lane_tap_$half]
+  set inst [new_buffer $tap_master core_clk_lane_tap_$half $x $y [lindex $trunk_nets [expr {1 + $half}]] $net]
+  [lindex [$region getGroups] 0] addInst $inst
+  lappend trunk_cells $inst
+  lappend tap_nets $net
+  lappend lane_tap_nets $net
+  dict set lane_taps [$region getName] $net
+}
 foreach iterm $register_pins {
   set inst [$iterm getInst]
   lassign [centre_of $inst] x y
   set column [expr {min(7, max(0, int(($x - $core_xl) / ($core_width / 8))))}]
-  if {[$inst getGroup] != "NULL"} {
-    set column [expr {[[$inst getGroup] getName] == "lane0_end" ? 0 : 7}]
+  set net [lindex $tap_nets $column]
+  if {[$inst getGroup] != "NULL" && [dict exists $lane_taps [[$inst getGroup] getName]]} {
+    set net [dict get $lane_taps [[$inst getGroup] getName]]
   }
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $column]
+  $iterm connect $net
 }
 
 # The trunk is routed wide and spaced, so that its delay and its coupling stay small over the half
@@ -265,14 +286,15 @@ proc mean_arrival {tap_net} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set means [lmap net $tap_nets {mean_arrival $net}]
-set latest [tcl::mathfunc::max {*}[lrange $means 1 6]]
+set latest [tcl::mathfunc::max {*}[lrange $means 0 7]]
 utl::info FLW 944 "Tap mean arrivals before padding (ps): [lmap mean $means {format %.0f $mean}]."
 
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set padded 0
-foreach net $tap_nets column {0 1 2 3 4 5 6 7} {
-  set target [expr {$column == 0 || $column == 7 ? $latest - $::env(LANE_EARLY_PS) : $latest}]
-  set tap [$block findInst core_clk_tap_$column]
+foreach net $tap_nets {
+  set tap [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set column [string map {core_clk_ {}} [$tap getName]]
+  set target [expr {$net in $lane_tap_nets ? $latest - $::env(LANE_EARLY_PS) : $latest}]
   set count 0
   while {true} {
     set mean [mean_arrival $net]

@@ -1,5 +1,5 @@
 # Hooks run inside a procedure, so what the procedures below share is declared global.
-global block dbu core_xl core_yl core_yh site_width macro_master macro_width channel channels halo
+global block dbu core_xl core_yl core_yh site_width scan_flop_area macro_master macro_width channel channels halo
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,16 +47,20 @@ proc instances_under {paths} {
 # REGIONS
 # Each lane end is a fence for its lane logic, its transmit output registers and its recovered-clock
 # tree, beside the lane's pins. The east end also holds the bus interface and the registers, beside
-# the AHB pins.
+# the AHB pins. Deskew and bonding form a third fence at the centre of the logic band, so that both
+# lanes reach them over the same distance and the frame parser's storage stays whole to the west.
 set west_end 30.0
 set east_end 45.0
 set regions [list \
-  lane0_end $core_xl [expr {$core_xl + $west_end}] \
+  lane0_end west \
     {u_lane_rx0 u_rst_rx0 u_tx_stripe.lane0_q} \
     {rx0_* tx0_* rx_clk0 rx_rst0_n} \
-  lane1_end [expr {$core_xh - $east_end}] $core_xh \
+  lane1_end east \
     {u_lane_rx1 u_rst_rx1 u_tx_stripe.lane1_q u_ahb_slave u_csr u_rst_h u_rst_hs_h} \
-    {rx1_* tx1_* rx_clk1 rx_rst1_n h*}]
+    {rx1_* tx1_* rx_clk1 rx_rst1_n h*} \
+  deskew_bond centre \
+    {u_deskew0 u_deskew1 u_bond} \
+    {}]
 
 # Registers, clock gates and macros go to a region by their hierarchical names and ports by theirs;
 # what matches no region stays in the centre.
@@ -67,7 +71,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set owner $inst centre
-  foreach {name xl xh paths ports} $regions {
+  foreach {name anchor paths ports} $regions {
     if {[under [$inst getName] $paths]} {
       dict set owner $inst $name
     }
@@ -75,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 foreach bterm [$block getBTerms] {
   dict set owner $bterm centre
-  foreach {name xl xh paths ports} $regions {
+  foreach {name anchor paths ports} $regions {
     foreach pattern $ports {
       if {[string match $pattern [$bterm getName]]} {
         dict set owner $bterm $name
@@ -127,29 +131,74 @@ while {[llength $frontier] > 0} {
   }
 }
 
-foreach {name xl xh paths ports} $regions {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu $xl] [to_dbu $core_yl] [to_dbu $xh] [to_dbu $core_yh]
-  set group [odb::dbGroup_create $region $name]
+# Each lane-end fence spans its end's width and rises from the south edge, beside the lane pins, only
+# as far as its cells need at the fence density: their area, every plain flop counted as the scan flop
+# that replaces it, over the fence density, in whole rows. The detailed placer keeps every other cell
+# out of a fence, so a fence of the whole core height would leave most of its lane end empty; above
+# the fence the lane end is room for the centre's logic. The centre fence spans the logic band above
+# the SRAM row and is as wide as its cells need.
+set fence_density 0.50
+set row_height 0.27
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set scan_flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu) / $dbu}]
+set macro_master fakeram_256x64
+set halo 2.0
+set band_yl [expr {$core_yl + [[[ord::get_db] findMaster $macro_master] getHeight] / double($dbu) + $halo}]
+
+proc fence_area {inst} {
+  global dbu scan_flop_area
+  set master [$inst getMaster]
+  if {[string match DFF* [$master getName]]} {
+    return $scan_flop_area
+  }
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+foreach {name anchor paths ports} $regions {
+  set cell_area 0.0
   set count 0
   dict for {object owner_name} $owner {
-    if {$owner_name == $name && [string match *dbInst* $object]} {
-      $group addInst $object
+    if {$owner_name == $name && [string match *dbInst* $object] && ![[$object getMaster] isBlock]} {
+      set cell_area [expr {$cell_area + [fence_area $object]}]
       incr count
     }
   }
-  utl::info FLW 910 "Region $name holds $count instances."
+  set needed [expr {$cell_area / $fence_density}]
+  switch $anchor {
+    west - east {
+      set width [expr {$anchor == "west" ? $west_end : $east_end}]
+      set xl [expr {$anchor == "west" ? $core_xl : $core_xh - $east_end}]
+      set xh [expr {$xl + $width}]
+      set yl $core_yl
+      set yh [expr {min($core_yh, $core_yl + ceil($needed / $width / $row_height) * $row_height)}]
+    }
+    centre {
+      set yl [expr {$core_yl + ceil(($band_yl - $core_yl) / $row_height) * $row_height}]
+      set yh $core_yh
+      set half [expr {ceil($needed / ($yh - $yl) / 2.0 / $site_width) * $site_width}]
+      set xl [snap_to_site [expr {($core_xl + $core_xh) / 2.0 - $half}]]
+      set xh [expr {$xl + 2 * $half}]
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu $xl] [to_dbu $yl] [to_dbu $xh] [to_dbu $yh]
+  set group [odb::dbGroup_create $region $name]
+  dict for {object owner_name} $owner {
+    if {$owner_name == $name && [string match *dbInst* $object]} {
+      $group addInst $object
+    }
+  }
+  utl::info FLW 910 [format "Region %s holds %d instances, %.1f um2 as scan flops, in %.2f x %.2f um at (%.2f, %.2f)." \
+    $name $count $cell_area [expr {$xh - $xl}] [expr {$yh - $yl}] $xl $yl]
 }
 
 # SRAM ROW
 # The macros stand flush with the south edge in back-to-back pairs. Each macro has all its pins on
 # its west edge (M4), so the west macro of a pair stays R0 and the east one is mirrored (MY), and
 # both pin edges face a channel that holds the wrapper registers.
-set macro_master fakeram_256x64
 set channel 10.0
 set centre_gap 4.0
-set halo 2.0
 
 proc macros_under {path} {
   global macro_master

@@ -153,6 +153,10 @@ proc take_output {name chain_net} {
   if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  } elseif {[$block findBTerm [string map {\\ {}} [$net getName]]] != "NULL" && [llength [$net getBTerms]] == 0} {
+    # A tie net that still holds other loads keeps the name of the port it no longer drives, and
+    # would read back as that port with two drivers: it takes its tie cell's name.
+    $net rename "[$inst getName]_net"
   }
 }
 
@@ -260,7 +264,7 @@ while {[llength $pins] > $fanout} {
       incr y $py
     }
     set buffer [odb::dbInst_create $block $tree_cell "scan_en_tree_${level}_$count"]
-    set net [odb::dbNet_create $block "scan_en_tree_${level}_$count"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$count"]
     [$buffer findITerm Y] connect $net
     foreach pin $cluster {
       $pin connect $net

@@ -14,7 +14,7 @@ UTILIZATION = (49.0, 55.0)  # percent at the floorplan, for a 52% start
 ASPECT = (3.8, 4.2)
 WEST_END = 30.0
 EAST_END = 45.0
-REGION_DENSITY_MAX = 70.0  # percent of the free area, placed cells
+REGION_DENSITY = (35.0, 55.0)  # percent of the free area, placed cells, for a fence density of 50%
 CHANNEL = 10.0
 CHANNEL_MIN = 8.0
 CORE_CHAINS = 13
@@ -143,13 +143,18 @@ def check_macros(block):
 def region_boxes(block):
     xl, yl, xh, yh = core_box(block)
     boxes = {r.getName(): r.getBoundaries()[0] for r in block.getRegions()}
-    check(set(boxes) == {"lane0_end", "lane1_end"}, f"regions {sorted(boxes)}")
-    if "lane0_end" in boxes:
-        width = um(block, boxes["lane0_end"].getDX())
-        check(abs(width - WEST_END) <= 2.0, f"west lane end {width:.1f} um wide")
-    if "lane1_end" in boxes:
-        width = um(block, boxes["lane1_end"].getDX())
-        check(abs(width - EAST_END) <= 2.0, f"east lane end {width:.1f} um wide")
+    check(set(boxes) == {"lane0_end", "lane1_end", "deskew_bond"}, f"regions {sorted(boxes)}")
+    for name, edge, width in (("lane0_end", xl, WEST_END), ("lane1_end", xh, EAST_END)):
+        if name in boxes:
+            box = boxes[name]
+            check(abs(um(block, box.getDX()) - width) <= 0.01 and edge in (um(block, box.xMin()), um(block, box.xMax()))
+                  and abs(um(block, box.yMin()) - yl) <= 0.01,
+                  f"{name} fence {um(block, box.getDX()):.1f} x {um(block, box.getDY()):.1f} um in its corner on the south edge")
+    if "deskew_bond" in boxes:
+        box = boxes["deskew_bond"]
+        middle = um(block, box.xMin() + box.xMax()) / 2
+        check(abs(middle - (xl + xh) / 2) <= 0.5 and abs(um(block, box.yMax()) - yh) <= 0.01,
+              f"deskew_bond fence {um(block, box.getDX()):.1f} x {um(block, box.getDY()):.1f} um at the centre of the logic band")
     return boxes
 
 
@@ -181,22 +186,23 @@ def density(boxes, region):
 
 def check_density(block, boxes):
     xl, yl, xh, yh = core_box(block)
-    west = um(block, boxes["lane0_end"].xMax()) if "lane0_end" in boxes else xl + WEST_END
-    east = um(block, boxes["lane1_end"].xMin()) if "lane1_end" in boxes else xh - EAST_END
+    west, east = xl + WEST_END, xh - EAST_END
     row = macros(block)
     top = um(block, row[0].getBBox().yMax()) + 2.0 if row else yl
     parts = {
         "west lane end": (xl, yl, west, yh),
         "east lane end": (east, yl, xh, yh),
-        "centre": (west, yl, east, yh),
-        "centre band above the SRAM row": (west, top, east, yh),
-        "SRAM row and channels": (west, yl, east, top),
+        "logic band above the SRAM row": (west, top, east, yh),
+        "SRAM row and its channels": (west, yl, east, top),
         "whole core": (xl, yl, xh, yh),
     }
-    boxes = placed_boxes(block)
+    for name, box in boxes.items():
+        parts[f"{name} fence"] = tuple(um(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    placed = placed_boxes(block)
     for name, box in parts.items():
-        value = density(boxes, box)
-        check(value <= REGION_DENSITY_MAX, f"placed density {value:.1f}% in the {name}")
+        value = density(placed, box)
+        check(REGION_DENSITY[0] <= value <= REGION_DENSITY[1],
+              f"placed density {value:.1f}% in the {name} ({REGION_DENSITY[0]:.0f} to {REGION_DENSITY[1]:.0f}%)")
 
 
 # PINS
