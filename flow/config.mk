@@ -37,6 +37,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # The fences are sized at 50%, and the cells need 46% of the free area, so the placer aims at the
 # fence density everywhere and spreads the centre's logic over all the room it has.
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # ROUTING
