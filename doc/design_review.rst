@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before the RTL, by readers who had no part in it and worked
 concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15. The
 table keeps each fault with its failing case, its severity, what the plan now does, and the test or run that
-covers it. Test names are the bench's runs (``+test=NAME``).
+covers it. Test names are the bench's runs (``+test=NAME``), with the check inside the run in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +36,15 @@ covers it. Test names are the bench's runs (``+test=NAME``).
      - high
      - Duplicates and out-of-order TLPs are recognised from their first dword and never written. Rollback
        is for LCRC failures only and also discards a TLP started behind the failed one.
-     - errors
+     - rx_link (lost ACKs, broken LCRC then good TLP)
    * - 4
      - A small router FIFO overflows when rtr_ready drops after a long frame's head has left, and a lane
        reset in mid-frame makes the parser take new data as old payload.
      - high
      - Store-and-forward router FIFO with admission of whole frames at the header, forwarding of complete
        frames only, and removal of the open frame when bonding is lost.
-     - errors
+     - framing (router drops, router FIFO full, lane resets), resets (lane resets at many points of a TLP's
+       passage)
    * - 5
      - The far end may have at most 4 KB in flight, so over an 800 ns credit loop the receive rate is far
        below 80 Gb/s (the specification derives 34.6 Gb/s of link words with the credits as allocated).
@@ -79,8 +80,9 @@ covers it. Test names are the bench's runs (``+test=NAME``).
    * - 10
      - The locked cell ceiling of 96,000 with the 1.5 ratio lets three times the planned size pass.
      - medium
-     - None to the limit, which is a ceiling. The planned size stays 48,000 and each synthesis count is
-       recorded against it.
+     - None to the limit, which is a ceiling. The specification now plans about 40,000 synthesized cells,
+       because the first synthesis gave 39,405 with more flops and far fewer other cells than the plan
+       assumed. Each synthesis count is recorded against that figure.
      - the runs table
    * - 11
      - With rtr_ready high, back-to-back router frames of 65 dwords: the second header finds 3 of 36 entries
@@ -88,14 +90,14 @@ covers it. Test names are the bench's runs (``+test=NAME``).
      - high
      - The router FIFO holds 144 dwords, two maximum frames and the pipeline, so the second frame is
        admitted while the first drains.
-     - errors (continuous maximum frames)
+     - framing (maximum router frames back to back)
    * - 12
      - A read offered without non-posted credit holds tl_tx_ready low, and a completion behind it can't
        pass, which can deadlock peer-to-peer reads through the host.
      - high
      - tl_tx_credit_p, tl_tx_credit_np and tl_tx_credit_cpl show per type whether a maximum TLP would pass,
        and the transaction layer offers only TLPs whose type has credit.
-     - errors (blocked read)
+     - framing (credit flags, a read without credit)
    * - 13
      - A reset asserted asynchronously just before an edge of a clock that keeps running reaches plain
        flops as data, so a register can keep a mixture of old and new bits.
@@ -109,46 +111,49 @@ covers it. Test names are the bench's runs (``+test=NAME``).
      - high
      - Marker sets are sent every 1,024 to 1,056 words and only between frames, so a header follows each.
        After a failed header check the receiver discards up to the next marker set.
-     - errors (header bit error)
+     - framing (header errors)
    * - 15
      - Router frames of 3 dwords arrive two every three cycles, but each took two beats on rtr_*, so the
        FIFO filled and dropped frames at 75% of the link rate.
      - high
      - A router beat may carry the end of one frame in its low dword and the start of the next in its high
        dword, marked by rtr_next, and the FIFO stores dwords.
-     - errors (continuous short frames)
+     - framing (three-dword frames back to back)
    * - 16
      - Protocol model: TLP n is lost, n+1 arrives with a bad LCRC and the replayed n follows it at once. The
        bad verdict of n+1 rolls back n's words, but n is still marked written, so its good verdict commits
        an empty entry and NEXT_RCV_SEQ passes a TLP that was never stored.
      - high
      - A rollback marks the TLP still arriving as discarded. rx_dll stops writing it and ignores its verdict.
-     - errors (lost TLP, bad LCRC, replay behind it)
+     - rx_link (lost TLP then broken LCRC)
    * - 17
      - Protocol model: a good TLP ends and waits for its LCRC verdict while the next TLP is aborted by a
        marker in mid-frame. The rollback removes both, but the first one's good verdict then commits it.
      - high
      - Every rollback (bad LCRC, abort, full buffer) discards all TLPs written since the last commit,
        including one still waiting for its verdict, and their later verdicts are ignored. A NAK is requested.
-     - errors (abort behind a pending verdict)
+     - rx_link (TLP cut by a marker, good TLP then a full buffer, short TLP into a full buffer)
    * - 18
      - Protocol model: an ACK arrives in the cycle in which tx_dll accepts the TLP that it names. Classified
        against the state after the edge, it purges a TLP that is only starting.
      - medium
      - An ACK or NAK is classified against the TLPs fully sent before its cycle, so one for a TLP still being
        accepted is ignored.
-     - errors (ACK in the accept cycle)
+     - tx_replay (ACK naming the TLP that is being taken, at five offsets). The ports don't show which
+       offset meets the accept cycle, and a TLP purged there would not be missed, since the far end has it
+       already. The run checks only that traffic and replays stay correct afterwards, so the outcome of
+       this case is not checked.
    * - 19
      - Protocol model: a NAK arrives while a one-word TLP is accepted, the replay ends at once, and tl_tx_ready
        rises while the replay read is still in the SRAM wrapper. The next TLP's word meets the replayed
        word at the LCRC stage.
      - high
      - tl_tx_ready stays low after a replay until the last replay read has left the SRAM wrapper.
-     - errors (NAK during the acceptance of a short TLP)
+     - tx_replay (NAK while short TLPs are taken back to back)
    * - 20
      - Protocol model: three TLPs are held and a replay by timeout has just read the first when an ACK of the
        second purges the first two. Going on with sequence number + 1 replays a purged TLP.
      - medium
      - After each replayed TLP the replay goes on with the next sequence number if it is still held, else
        with the oldest held TLP, else it ends.
-     - errors (purge of the TLP being replayed and the next)
+     - tx_replay (three TLPs held, a timer replay and an ACK of the second near its start)

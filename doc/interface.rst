@@ -171,6 +171,11 @@ whole and in arrival order, each with its header dword first. Dwords are packed:
 after the previous frame's last one, so a beat can hold the end of one frame and the start of the next
 (``rtr_next``). ``rtr_dwen`` is 11 or 01. A frame is forwarded only once all of it has arrived.
 
+A beat moves when ``rtr_valid`` and ``rtr_ready`` are both 1 at a rising edge. While ``rtr_valid`` is 1 and
+``rtr_ready`` is 0, ``rtr_valid`` and the whole beat stay unchanged until the beat is taken. That covers all
+64 bits of ``rtr_data`` (the unused high dword of a 01 beat as well), ``rtr_dwen``, ``rtr_sop``, ``rtr_next``
+and ``rtr_eop``. Only a core reset withdraws a waiting beat.
+
 A frame that finds too little room in the 144-dword FIFO at its header is dropped whole and counted in error
 counter 5. With ``rtr_ready`` held high no frame is dropped, whatever the frame lengths. A frame that is open
 when lane bonding is lost, or that a marker set interrupts, is removed and counted as a frame error; the router

@@ -173,7 +173,22 @@ Bonding is lost, and both buffers are flushed and search again, when:
 - either lane is in reset.
 
 ``DESKEW_DEPTH`` is 32. The first synthesis at the planned depth of 24 gave 38,499 cells, and 32, the
-largest depth allowed, gave 39,405, which is the nearest to the planned 48,000 (see the runs record).
+largest depth allowed, gave 39,405. We took 32, the depth nearest to the 48,000 instances planned at the
+time, before the planned size was corrected to about 40,000 (see the runs record).
+
+Error counter 2 counts only the loss of a bonding that was taken. A flush during the search is not counted.
+
+A skew beyond the tolerated one (see "Deskew depth and tolerated skew") is outside this specification, and
+the rules above decide what the block does with it. Bonding is taken only if the late lane's marker is
+stored while the early lane's buffer holds fewer than ``DESKEW_DEPTH - 2`` words, which means at most
+``DESKEW_DEPTH - 3`` words behind the early marker at the deskew inputs. Reading starts two cycles later, so
+the early buffer then holds two words more than that distance and stays below ``DESKEW_DEPTH``. One word
+beyond the tolerated skew, at 25 words or 20.0 ns, the elastic buffers and skip words at their planned
+worst of four words put the late marker 29 words behind. The block therefore bonds and receives without
+loss, as it does within the tolerance. At a skew where the early buffer reaches ``DESKEW_DEPTH - 2`` words
+before the late marker arrives, the search flushes both buffers at every marker set and the lanes never
+bond. STATUS then shows them unbonded, nothing reaches ``tl_rx_*`` or ``rtr_*``, and no error counter
+counts it.
 
 Receive framing
 ~~~~~~~~~~~~~~~
@@ -448,7 +463,8 @@ Entries  Cause
 2        the search limit at ``DESKEW_DEPTH - 2``
 =======  =========================================================================================
 
-The hand-off runs at +300 ppm and at -300 ppm with the maximum tolerated skew check this allocation.
+The hand-off runs at +300 ppm and at -300 ppm with the maximum tolerated skew check this allocation. A
+run at +300 ppm one word beyond it checks the rule for a larger skew under "Deskew and bonding".
 
 Frame cost and transmit spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

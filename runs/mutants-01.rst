@@ -24,7 +24,23 @@ The survivors left, with the reasoning that no port check can separate them from
 - A TLP start while a TLP is open, without an abort, in rx_dll. rx_frame always ends an open TLP with its
   end or an abort before the next start, so this input never reaches rx_dll. No hand mutant was built.
 
-Known gaps of the bench, found while writing it and not covered by any run: an error counter saturating
-at 0xFFFF (65,535 events would take about 6 s of simulation), an UpdateFC arriving in exactly the cycle of
-a credit check, the stability of a waiting rtr_* beat (the interface notes do not state it), and the
-ACK-latency check under load, which has about 14 cycles of margin to its bound.
+Known gaps of the bench, found while writing it and not covered by any run at the time of this record: an
+error counter saturating at 0xFFFF, an UpdateFC arriving in exactly the cycle of a credit check, the
+stability of a waiting rtr_* beat (the interface notes did not state it), and the ACK-latency check under
+load, which has about 14 cycles of margin to its bound.
+
+Later checks close the first three:
+
+- The ahb run sends 65,535 symbol errors on lane 0 and 65,835 on lane 1 without a read between, reads
+  0xFFFF from both counters and then 0. This adds about 52 us of simulated time to that run.
+- The framing run sends 60 UpdateFCs, each granting one more posted header, while short posted TLPs pass
+  the credit gate, and expects exactly the 100 TLPs that the credits allow. On the RTL six of them arrive in
+  the cycle of a first beat's credit check, as counted by a probe inside the block, which the bench itself
+  can't have since it works at the ports.
+- Every run checks that a waiting rtr_* beat stays unchanged until it is taken, the rule that the interface
+  notes now state.
+
+Each of these failed on a hand mutant in a copy of the RTL: a counter that wraps to 0 after 0xFFFF, a
+credit gate that consumes in the cycle an UpdateFC is added and loses either the consume (too many TLPs)
+or the UpdateFC (too few), and a router output register that reloads its data while the beat waits. The
+ACK-latency margin under load is still open.

@@ -218,6 +218,34 @@ module silistra_dll_tb;
     finish_run();
   end
 
+  // LANE INPUT RECORD
+  // Recovered-clock edges, skip words sent, and the time each marker appears at the pins since the far
+  // end's last restart, for the skew and clock-compensation figures.
+  longint rx_edges [2] = '{0, 0};
+  longint skips_sent [2] = '{0, 0};
+  real marker_ns0[$];
+  real marker_ns1[$];
+
+  function automatic void lane_note(int lane, lane_word_t word);
+    rx_edges[lane]++;
+    if (word == {4'hF, LINK_SKIP}) skips_sent[lane]++;
+    if (word != {4'hF, LINK_MARKER}) return;
+    if (lane == 0) marker_ns0.push_back($realtime);
+    else marker_ns1.push_back($realtime);
+  endfunction
+
+  // Lane 1 against lane 0 at the pins, the largest over all marker sets seen by both lanes.
+  function automatic real pin_skew_ns();
+    real skew;
+    real largest;
+    largest = 0.0;
+    for (int i = 0; i < marker_ns0.size() && i < marker_ns1.size(); i++) begin
+      skew = marker_ns1[i] - marker_ns0[i];
+      if ((skew < 0.0 ? -skew : skew) > (largest < 0.0 ? -largest : largest)) largest = skew;
+    end
+    return largest;
+  endfunction
+
   // LANE INPUTS
   // Words change lane_delay after the recovered clock edge; the block samples them at the next edge.
   always @(posedge rx_clk0) begin
@@ -234,6 +262,7 @@ module silistra_dll_tb;
     end
     {rx0_ctrl, rx0_data} = word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[0]);
+    lane_note(0, word);
   end
 
   always @(posedge rx_clk1) begin
@@ -250,6 +279,7 @@ module silistra_dll_tb;
     end
     {rx1_ctrl, rx1_data} = word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[1]);
+    lane_note(1, word);
   end
 
   // RESET SYNCHRONIZER MODELS
@@ -478,6 +508,7 @@ module silistra_dll_tb;
 
   bit rx_hold = 1'b0;
   logic [67:0] rx_hold_beat;
+  longint tl_rx_words = 0;                 // beats taken
 
   function automatic void tl_rx_step();
     bit ready;
@@ -495,6 +526,7 @@ module silistra_dll_tb;
     rx_hold = tl_rx_valid === 1'b1 && !ready;
     rx_hold_beat = {tl_rx_data, tl_rx_sop, tl_rx_eop, tl_rx_dwen};
     if (!(tl_rx_valid && ready) || garbage_inputs) return;
+    tl_rx_words++;
     if (tl_rx_sop) begin
       if (rxs_open) ref_fail("tl_rx_sop inside a TLP");
       rxs_open = 1'b1;
@@ -528,6 +560,9 @@ module silistra_dll_tb;
   logic [31:0] rts_dwords[$];
   longint rtr_frames_seen = 0;
   longint rtr_dwords_seen = 0;            // since the last core reset, so the FIFO position is known
+  longint rtr_words = 0;                  // beats taken
+  bit rtr_hold = 1'b0;
+  logic [68:0] rtr_hold_beat;
 
   function automatic void rtr_frame_end();
     int length;
@@ -542,6 +577,9 @@ module silistra_dll_tb;
 
   function automatic void rtr_step();
     bit ready;
+    if (rtr_hold && core_sync4 === 1'b1 && !core_reset_prev &&
+        (rtr_valid !== 1'b1 || {rtr_data, rtr_sop, rtr_eop, rtr_next, rtr_dwen} !== rtr_hold_beat))
+      ref_fail("rtr beat changed before it was taken");
     case (rtr_ready_mode)
       READY_ALWAYS: ready = 1'b1;
       READY_RANDOM: ready = rng.chance(rtr_ready_percent);
@@ -549,8 +587,11 @@ module silistra_dll_tb;
     endcase
     if (garbage_inputs || !monitors_on) ready = rng.chance(50);
     rtr_ready = ready;
+    rtr_hold = monitors_on && rtr_valid === 1'b1 && !ready;
+    rtr_hold_beat = {rtr_data, rtr_sop, rtr_eop, rtr_next, rtr_dwen};
     if (!monitors_on) return;
     if (!(rtr_valid && ready) || garbage_inputs) return;
+    rtr_words++;
     if (rtr_dwen != 2'b01 && rtr_dwen != 2'b11) ref_fail($sformatf("rtr_dwen %b", rtr_dwen));
     if (rtr_next && rtr_dwen != 2'b11) ref_fail("rtr_next on a beat with one dword");
     if (rtr_next && rtr_sop) ref_fail("rtr_next and rtr_sop on one beat");
@@ -975,6 +1016,7 @@ module silistra_dll_tb;
       rxs_open = 1'b0;
       rts_open = 1'b0;
       rx_hold = 1'b0;
+      rtr_hold = 1'b0;
       rtr_dwords_seen = 0;
     end
     fork
@@ -985,6 +1027,8 @@ module silistra_dll_tb;
     join
     if (which & RST_CORE) begin
       peer.restart_transmitter($realtime);
+      marker_ns0.delete();
+      marker_ns1.delete();
       src_hold = 1'b0;
     end
   endtask
@@ -1229,20 +1273,27 @@ module silistra_dll_tb;
   endtask
 
   // PPM AND SKEW
-  // Both lanes at the same offset, the lagging lane (DESKEW_DEPTH - 8) words behind, with extra skip
-  // words on each lane at different words.
-  task automatic test_ppm(bit faster);
+  // Both lanes at the same offset, the lagging lane skew_words words of 0.8 ns behind at the pins, with
+  // extra skip words on each lane at different words.
+  task automatic test_ppm(bit faster, int skew_words);
     int early;
     int lag;
+    real skew_ns;
+    real measured;
+    longint first_cycle;
+    longint first_edges [2];
     watchdog_ns = 60000.0;
     lag = faster ? 1 : 0;
     early = 1 - lag;
     rx_period[0] = faster ? RX_FAST_NS : RX_SLOW_NS;
     rx_period[1] = rx_period[0];
-    rx_phase[early] = 0.3;
-    rx_phase[lag] = 0.25;
+    // The lagging lane's phase absorbs the lane delays and the clock offset, so the skew at the pins is
+    // exactly skew_words times 0.8 ns.
+    skew_ns = 0.8 * real'(skew_words);
+    rx_phase[early] = 0.35;
+    rx_phase[lag] = 0.35 + skew_ns - real'(skew_words) * rx_period[0] - (lane_delay[lag] - lane_delay[early]);
     peer.lag_lane = lag;
-    peer.lag_words = MAX_SKEW_WORDS;
+    peer.lag_words = skew_words;
     peer.extra_skip_min = 40;
     peer.extra_skip_max = 160;
     peer.clean_link = 1'b1;
@@ -1252,6 +1303,8 @@ module silistra_dll_tb;
     peer.router_percent = 35;
     start_clocks();
     bring_up();
+    first_cycle = cycle;
+    first_edges = rx_edges;
     peer.tlp_auto = 1'b1;
     peer.rtr_auto = 1'b1;
     peer.frame_idle_percent = 2;
@@ -1263,8 +1316,30 @@ module silistra_dll_tb;
     if (peer.rtr_dropped_room + peer.rtr_dropped_other != 0) ref_fail("router frames lost");
     if (peer.rtr_delivered < 100) ref_fail("too few router frames");
     if (peer.tl_rx_delivered < 200 || peer.dut_tlps_new < 200) ref_fail("too few TLPs");
-    expect_counters_zero(faster ? "ppm plus" : "ppm minus");
+    if (marker_ns0.size() < 20 || marker_ns1.size() < 20) ref_fail("too few marker sets to measure the skew");
+    measured = (lag == 1) ? pin_skew_ns() : -pin_skew_ns();
+    if (measured > skew_ns + 0.002 || measured < skew_ns - 0.002)
+      ref_fail($sformatf("skew at the pins is %0.3f ns, %0.3f ns intended", measured, skew_ns));
+    expect_counters_zero(test_name);
+    ppm_summary(cycle - first_cycle, rx_edges[0] - first_edges[0], rx_edges[1] - first_edges[1]);
   endtask
+
+  // Skip words inserted and dropped are the net corrections that each elastic buffer must make over the
+  // run, from the bench's count of recovered-clock against core-clock edges. The block's own count
+  // differs from it by the change in fill, a few words, since the ports do not show it.
+  function automatic void ppm_summary(longint core_cycles, longint lane0_edges, longint lane1_edges);
+    longint excess [2];
+    real skew;
+    skew = pin_skew_ns();
+    excess[0] = lane0_edges - core_cycles;
+    excess[1] = lane1_edges - core_cycles;
+    $display("%0.3f ns far end sent %0d skip words on lane 0 and %0d on lane 1; %0d core cycles, %0d and %0d recovered-clock edges",
+             $realtime, skips_sent[0], skips_sent[1], core_cycles, lane0_edges, lane1_edges);
+    $display("PPM SUMMARY test=%s skew_ns=%s%0.2f tl_rx_words=%0d tl_rx_tlps=%0d rtr_words=%0d rtr_frames=%0d lane0_skip_inserted=%0d lane0_skip_dropped=%0d lane1_skip_inserted=%0d lane1_skip_dropped=%0d",
+             test_name, skew < 0.0 ? "-" : "+", skew < 0.0 ? -skew : skew, tl_rx_words, peer.tl_rx_delivered, rtr_words, peer.rtr_delivered,
+             excess[0] < 0 ? -excess[0] : 0, excess[0] > 0 ? excess[0] : 0,
+             excess[1] < 0 ? -excess[1] : 0, excess[1] > 0 ? excess[1] : 0);
+  endfunction
 
   // RATES
   task automatic test_rates();
@@ -2091,6 +2166,36 @@ module silistra_dll_tb;
     bound(EV_NAK_RECEIVED, 1, 1);
     bound(EV_REPLAY, 1, 1);
     check_counters("credit flags during a replay");
+
+    // UpdateFCs of one more posted header each arrive while short posted TLPs pass the gate, so some meet
+    // the credit check of a first beat. That TLP may wait a cycle, but neither its header nor the new
+    // limit may be lost: exactly 40 + 60 TLPs leave before the credits run out.
+    for (int c = 0; c < 3; c++) begin
+      peer.adv_hdr[c] = 0;
+      peer.adv_data[c] = 0;
+    end
+    peer.adv_hdr[FC_P] = 40;
+    peer.hold_release[FC_P] = 1'b1;
+    pulse_reset(RST_CORE, reset_min_ns(RST_CORE));
+    wait_link(20000.0);
+    counts[FC_P] = peer.dut_new_by_class[FC_P];
+    for (int i = 0; i < 110; i++) src_list.push_back(make_tlp(rng, TLP_MWR, 1, src_next_id + i, 3));
+    src_next_id += 110;
+    src_mode = SRC_LIST;
+    for (int i = 0; i < 60; i++) begin
+      wait_cycles(rng.range(4, 12));
+      peer.peer_alloc_hdr[FC_P]++;
+      peer.peer_sent_hdr[FC_P] = peer.peer_alloc_hdr[FC_P];
+      peer.inject_body.push_back(dllp_flow(1'b0, FC_P, peer.peer_alloc_hdr[FC_P] & 255, 0));
+      peer.inject_bad_crc.push_back(1'b0);
+    end
+    wait_cycles(400);
+    if (peer.dut_new_by_class[FC_P] - counts[FC_P] != 100)
+      ref_fail($sformatf("%0d posted TLPs sent on 100 headers with UpdateFCs at the credit check", peer.dut_new_by_class[FC_P] - counts[FC_P]));
+    if (tl_tx_credit_p !== 1'b0) ref_fail("tl_tx_credit_p high with every posted header used");
+    peer.hold_release[FC_P] = 1'b0;
+    drain(10000.0);
+    expect_counters_zero("UpdateFC at the credit check");
   endtask
 
   // SEQUENCE WRAP
@@ -2312,7 +2417,8 @@ module silistra_dll_tb;
     int resps[$];
     int total;
     int resp;
-    watchdog_ns = 80000.0;
+    real start;
+    watchdog_ns = 100000.0;
     peer.lag_words = 3;
     start_clocks();
     bring_up();
@@ -2421,13 +2527,27 @@ module silistra_dll_tb;
     pulse_reset(RST_H, reset_min_ns(RST_H));
     reg_expect(REG_ACKNAK_LATENCY, 32'd777);
     reg_write(REG_ACKNAK_LATENCY, ACKNAK_LATENCY_DEFAULT);
+
+    // Counters saturate: lane 0 sends exactly 65,535 symbol errors and lane 1 another 300 beyond that,
+    // one on nearly every word, with no read in between. A read then clears each to 0.
+    peer.symbol_errors_left[0] = 65535;
+    peer.symbol_errors_left[1] = 65535 + 300;
+    start = $realtime;
+    while ((peer.symbol_errors_left[0] > 0 || peer.symbol_errors_left[1] > 0) && $realtime - start < 60000.0) wait_cycles(1000);
+    if (peer.symbol_errors_left[0] > 0 || peer.symbol_errors_left[1] > 0)
+      ref_fail($sformatf("only %0d and %0d symbol errors sent", 65535 - peer.symbol_errors_left[0], 65835 - peer.symbol_errors_left[1]));
+    wait_cycles(100);
+    reg_expect(REG_ERROR_COUNT, 32'h0000_FFFF);
+    reg_expect(REG_ERROR_COUNT + 12'd4, 32'h0000_FFFF);
+    reg_expect(REG_ERROR_COUNT, 32'd0);
+    reg_expect(REG_ERROR_COUNT + 12'd4, 32'd0);
     expect_counters_zero("registers");
   endtask
 
   // Each test runs in its own process, which keeps each compiled coroutine small.
   bit test_go = 1'b0;
   bit test_done = 1'b0;
-  string test_names[$] = '{"workload", "ack_latency", "ppm_plus", "ppm_minus", "rates", "rx_link", "tx_replay", "framing", "seq_wrap", "resets", "reset_ahb", "ahb"};
+  string test_names[$] = '{"workload", "ack_latency", "ppm_plus", "ppm_minus", "rates", "rx_link", "tx_replay", "framing", "seq_wrap", "resets", "reset_ahb", "ahb", "skew_beyond"};
 
   initial begin
     wait (test_go);
@@ -2448,7 +2568,7 @@ module silistra_dll_tb;
   initial begin
     wait (test_go);
     if (test_name == "ppm_plus") begin
-      test_ppm(1'b1);
+      test_ppm(1'b1, MAX_SKEW_WORDS);
       test_done = 1'b1;
     end
   end
@@ -2456,7 +2576,15 @@ module silistra_dll_tb;
   initial begin
     wait (test_go);
     if (test_name == "ppm_minus") begin
-      test_ppm(1'b0);
+      test_ppm(1'b0, MAX_SKEW_WORDS);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "skew_beyond") begin
+      test_ppm(1'b1, MAX_SKEW_WORDS + 1);
       test_done = 1'b1;
     end
   end
