@@ -1,5 +1,5 @@
 # Hooks run inside a procedure, so what the procedures below share is declared global.
-global block band fanout old_repeaters
+global block db band fanout old_repeaters
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -126,9 +126,10 @@ proc port_net {name} {
 }
 
 # The scan outputs are held low in the netlist. The port, or the port buffer in front of it, is
-# taken off the tie cell and put on the chain's last flop; a tie cell left with no load goes.
+# taken off the tie cell and put on the chain's last flop; a tie cell left with no load goes. A port
+# without a buffer gets one beside its pin, because the last flop's output may also feed logic.
 proc take_output {name chain_net} {
-  global block
+  global block db
   set bterm [$block findBTerm $name]
   set load $bterm
   set net [$bterm getNet]
@@ -149,7 +150,22 @@ proc take_output {name chain_net} {
     set net [$load getNet]
   }
   $load disconnect
-  $load connect $chain_net
+  if {[string match *dbBTerm* $load]} {
+    set base [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${base}_buffer"]
+    set port_net [odb::dbNet_create $block "${base}_port"]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+    $load connect $port_net
+    set pin [[lindex [$load getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    $load connect $chain_net
+  }
   if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
