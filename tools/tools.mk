@@ -137,6 +137,21 @@ check-sim:
 	test -n "$(SIM_DIR)" && test -n "$(SIM_TOP)" && test -f "$(SIM_DIR)/files.f"
 	cd $(SIM_DIR) && $(POPPY) sim -f files.f --top $(SIM_TOP) -nospecify --threads 4 --build-threads 4 --seed 1 > sim.log 2>&1
 
+# One run of the testbench on the RTL, named by BENCH_TEST, into BENCH_DIR/BENCH_TEST.log. The caller
+# judges the log, and a failed build leaves none.
+BENCH_DIR ?= build/bench-long
+BENCH_TEST ?=
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: bench-sim
+
+bench-sim:
+	test -n "$(BENCH_TEST)"
+	mkdir -p $(BENCH_DIR)
+	rm -f $(BENCH_DIR)/$(BENCH_TEST).log
+	$(POPPY) sim $(RTL_FILES) model/fakeram_256x64.sv tb/cells/icg_model.sv $(BENCH_FILES) +test=$(BENCH_TEST) \
+	  --top silistra_dll_tb --threads 4 --build-threads 4 --seed 1 > $(BENCH_DIR)/$(BENCH_TEST).log 2>&1
+
 # ROUTING AND SIGN-OFF
 # The stages after placement, each from the saved database of the stage before it, so that a changed
 # hook reruns from its own stage: flow-cts, flow-grt, flow-route, flow-eco (only where the routed
@@ -177,6 +192,20 @@ flow-final:
 	$(ORFS) $(FLOW_STAGE_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) $(FLOW_STAGE_ARGS) do-gds
 
+# Placement picture, coloured by unit with the fences outlined, and the congestion map of global routing
+# from its route guides. The global-route database is written out as DEF first, for openroad to read.
+MAPS_DIR ?= build/maps
+
+.PHONY: maps
+
+maps:
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb.def
+	$(ORFS) 5_1_grt.odb.def
+	mkdir -p $(MAPS_DIR)
+	$(PYTHON) scripts/layout_maps.py placement $(FLOW_RESULTS)/3_place.odb.def $(MAPS_DIR)/placement.png
+	$(PYTHON) scripts/layout_maps.py congestion $(FLOW_RESULTS)/5_1_grt.odb.def $(MAPS_DIR)/congestion.png \
+	  --guide $(FLOW_RESULTS)/route.guide
+
 # The clock report reads the DEF in openroad, which can't read laypnr's .odb.
 clock-report:
 	DESIGN=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
@@ -188,3 +217,29 @@ signoff: layout
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The router writes the block's abstract, the LVS netlist and the timing model of each corner, from the
+# routed DEF and sign-off's extraction. Each corner's model is written in a session of its own, from
+# the func SDC without set_driving_cell, because a session with several corners mixes their clock
+# latencies and a driver in the SDC would be counted into every arc. The rest of the hand-off is built
+# and read back in the Makefile's section of the same name.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
+HANDOFF_ROUTER = $(LAYPNR) -no_init -no_splash -threads 1 -exit
+
+$(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v &: handoff/abstract.tcl handoff/kit.tcl \
+    $(HANDOFF_DEF)
+	mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist $(HANDOFF_WORK)
+	DEF=$(HANDOFF_DEF) LEF=$(HANDOFF_DIR)/lef/silistra_dll.lef LVS_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll_lvs.v \
+	  $(HANDOFF_ROUTER) handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+
+$(HANDOFF_DIR)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl $(HANDOFF_WORK)/func_model.sdc \
+    $(HANDOFF_DEF) $(HANDOFF_DIR)/spef/silistra_dll_%.spef
+	mkdir -p $(HANDOFF_DIR)/lib
+	CORNER=$* DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef SDC=$(HANDOFF_WORK)/func_model.sdc \
+	  LIBERTY=$@ $(HANDOFF_ROUTER) handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
