@@ -8,7 +8,8 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: ci ci-signoff ci-early ci-floorplan model own-checks picture clean
+.PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift \
+  picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
 CI_STEPS := ci-signoff place-ci ci-equiv ci-early ci-floorplan
@@ -38,11 +39,21 @@ ci-floorplan:
 # The project's own checks on the final layout: Gray buses, SLVT share, four-state reset, scan shift
 FINAL_DIR = $(FLOW_RESULTS)
 
-own-checks:
+own-checks: gray-report vt-share xcheck-rtl xcheck-final scan-shift
+
+gray-report:
 	DESIGN=$(FINAL_DIR)/6_final.def SPEF=$(FINAL_DIR)/6_final.spef openroad -exit -no_init scripts/gray_report.tcl
+
+vt-share:
 	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/6_final.def
+
+xcheck-rtl:
 	$(PYTHON) scripts/xcheck --work build/checks/xcheck-rtl
+
+xcheck-final:
 	$(PYTHON) scripts/xcheck --netlist $(FINAL_DIR)/6_final.v --work build/checks/xcheck-final
+
+scan-shift:
 	$(PYTHON) scripts/scan_shift $(FINAL_DIR)/6_final.v --work build/checks/scan-shift
 
 # Picture of the routed layout for the README, without supplies and fill
@@ -68,3 +79,152 @@ PPM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 ppm-runs:
 	$(PYTHON) scripts/ppm_runs $(PPM_NETLIST) --out $(PPM_OUT)
+
+# HAND-OFF VIEWS
+# Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK and
+# SIGNOFF_OUT name the layout and its sign-off run. Each view is read back once by the open tool that an
+# integrator would use, and a failed read, a missing file or an empty view fails the target. The
+# abstract, the LVS netlist and the timing models are the router's, in tools/.
+HANDOFF_MODES := func scan
+HANDOFF_GRAY_CORNERS := SS FF
+HANDOFF_JOBS ?= 3
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+mode_of = $(firstword $(subst _, ,$1))
+corner_of = $(lastword $(subst _, ,$1))
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/silistra_dll_$(corner).spef)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/silistra_dll_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/silistra_dll.gds $(HANDOFF_DIR)/lef/silistra_dll.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/silistra_dll_$(corner).lib) \
+  $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+  $(foreach corner,$(HANDOFF_GRAY_CORNERS),$(HANDOFF_DIR)/timing/gray_buses_$(corner).txt) $(HANDOFF_DIR)/README.rst
+HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_netlist.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/block_$(corner).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
+  $(HANDOFF_DIR)/timing/port_arcs.txt
+
+.PHONY: handoff handoff-views
+
+# The ppm runs on the RTL and the shipped netlist come from their own target.
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
+	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
+	ls $(HANDOFF_DIR)/ppm/*.log
+	{ \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
+	  echo "layout $(HANDOFF_DEF)"; \
+	  echo "sign-off run $(SIGNOFF_OUT)"; \
+	  echo; \
+	  echo "bytes sha256 file"; \
+	  cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.txt -printf '%P\n' | sort | while read file; do \
+	    echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; \
+	  done; \
+	} > $(HANDOFF_WORK)/MANIFEST.txt
+	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
+	cat $(HANDOFF_DIR)/MANIFEST.txt
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
+	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
+
+# COPIED VIEWS
+# The GDS is the flow's merge of the routed block with the kit's cell layouts. The three SPEF files are
+# sign-off's extraction at each corner.
+$(HANDOFF_DIR)/gds/silistra_dll.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/netlist/silistra_dll.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/spef/silistra_dll_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/README.rst: handoff/README.rst
+	mkdir -p $(@D)
+	cp $< $@
+
+# CONSTRAINTS
+# The timing models are written without the input drivers of the SDC. Each mode's SDC is written out
+# at each corner as sign-off reads it, with the helper's reference pins resolved.
+$(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/sdc/silistra_dll_%.sdc: handoff/constraints.tcl handoff/kit.tcl constraints/silistra_dll_func.sdc \
+    constraints/silistra_dll_scan.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	CORNER=$(call corner_of,$*) SDC=constraints/silistra_dll_$(call mode_of,$*).sdc DEF=$(HANDOFF_DEF) \
+	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef OUT=$@ \
+	  $(HANDOFF_OPENROAD) handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
+
+# GRAY BUSES
+$(HANDOFF_DIR)/timing/gray_buses_%.txt: scripts/gray_report.tcl $(HANDOFF_DEF) $(HANDOFF_DIR)/spef/silistra_dll_%.spef
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	status=0; \
+	CORNER=$* DESIGN=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef \
+	  $(HANDOFF_OPENROAD) scripts/gray_report.tcl > $(HANDOFF_WORK)/gray_buses_$*.log 2>&1 || status=1; \
+	sed -n '/^Gray pointer buses/,$$p' $(HANDOFF_WORK)/gray_buses_$*.log > $@; \
+	test $$status -eq 0 || (tail -20 $(HANDOFF_WORK)/gray_buses_$*.log; exit 1)
+
+# READ-BACK
+$(HANDOFF_DIR)/readback/gds.txt: handoff/read_gds.py $(HANDOFF_DIR)/gds/silistra_dll.gds
+	mkdir -p $(@D)
+	klayout -b -r handoff/read_gds.py -rd gds=$(HANDOFF_DIR)/gds/silistra_dll.gds -rd top=silistra_dll \
+	  -rd allow_empty='fakeram_.*' -rd report=$@
+
+$(HANDOFF_DIR)/readback/lvs_netlist.txt: handoff/read_back_lvs.tcl handoff/kit.tcl $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll_lvs.v REPORT=$@ \
+	  $(HANDOFF_OPENROAD) handoff/read_back_lvs.tcl > $(HANDOFF_WORK)/read_back_lvs.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/read_back_lvs.log; exit 1)
+
+# The flat netlist with its SPEF and SDC, in one session for each mode and corner
+$(HANDOFF_DIR)/readback/flat_%.txt: handoff/read_back_flat.tcl handoff/ports.tcl handoff/kit.tcl \
+    $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
+	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SDC=$(HANDOFF_DIR)/sdc/silistra_dll_$*.sdc \
+	  REPORT=$@ PORT_TIMES=$(HANDOFF_WORK)/flat_ports_$*.tcl \
+	  $(HANDOFF_OPENROAD) handoff/read_back_flat.tcl > $(HANDOFF_WORK)/read_back_flat_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/read_back_flat_$*.log; exit 1)
+
+# The abstract and the model of each corner in a wrapper, against the flat timing of func mode
+$(HANDOFF_DIR)/readback/block_%.txt $(HANDOFF_WORK)/port_arcs_%.txt: handoff/read_back_block.tcl handoff/ports.tcl \
+    handoff/kit.tcl $(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/lib/silistra_dll_%.lib \
+    $(HANDOFF_DIR)/sdc/silistra_dll_func_%.sdc $(HANDOFF_DIR)/readback/flat_func_%.txt
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	CORNER=$* LEF=$(HANDOFF_DIR)/lef/silistra_dll.lef LIBERTY=$(HANDOFF_DIR)/lib/silistra_dll_$*.lib \
+	  SDC=$(HANDOFF_DIR)/sdc/silistra_dll_func_$*.sdc FLAT_TIMES=$(HANDOFF_WORK)/flat_ports_func_$*.tcl \
+	  WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v REPORT=$(HANDOFF_DIR)/readback/block_$*.txt \
+	  COMPARISON=$(HANDOFF_WORK)/port_arcs_$*.txt \
+	  $(HANDOFF_OPENROAD) handoff/read_back_block.tcl > $(HANDOFF_WORK)/read_back_block_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/read_back_block_$*.log; exit 1)
+
+$(HANDOFF_DIR)/timing/port_arcs.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_arcs_$(corner).txt)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# BENCH RUNS OUTSIDE CI
+# Runs of the testbench that the sign-off bench list can't take, since it holds at most twelve. A run
+# passes only when its log holds BENCH PASS and no failure line.
+BENCH_LONG_TESTS ?= skew_beyond
+
+.PHONY: bench-long
+
+bench-long:
+	@failed=0; \
+	for test in $(BENCH_LONG_TESTS); do \
+	  log=$(BENCH_DIR)/$$test.log; \
+	  $(MAKE) --no-print-directory bench-sim BENCH_TEST=$$test; \
+	  if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q -e 'BENCH FAIL' -e ' ERROR ' $$log; then \
+	    echo "bench-long: $$test passed, log $$log"; \
+	  else \
+	    echo "bench-long: $$test FAILED, log $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

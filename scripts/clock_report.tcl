@@ -73,8 +73,9 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
   set_propagated_clock [all_clocks]
 
   foreach clock $clocks {
-    # A built tree drives no more than a leaf's share of sinks from any one net, and never from the port.
-    set port_loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction==input"]
+    # A built tree drives no more than a leaf's share of sinks from any one net, and no register from the
+    # port itself. The tree builder may hang several buffers of the tree's first level on the port.
+    set port_loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction==input && is_register_clock==1"]
     set registers [all_registers -clock [get_clocks $clock] -clock_pins]
     if {[llength $registers] == 0} {
       give_up "$clock reaches no register in $mode mode"
@@ -85,8 +86,8 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
       set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
       set widest [expr {max($widest, $loads)}]
     }
-    if {$widest > 64 || ([llength $port_loads] > 1 && [llength $registers] > 64)} {
-      give_up "$clock has no clock tree: a net drives $widest clock pins and the port [llength $port_loads]"
+    if {$widest > 64 || ([llength $port_loads] > 0 && [llength $registers] > 64)} {
+      give_up "$clock has no clock tree: a net drives $widest clock pins and the port [llength $port_loads] registers"
     }
 
     # Latencies of the rising edge at every sink, SRAM clock pins included

@@ -1,5 +1,6 @@
 if {![info exists ::env(DESIGN)] && ![info exists ::env(NETLIST)]} {
-  puts "usage: DESIGN=F.def|F.odb \[SPEF=F\] \[SDC=F\] openroad -exit scripts/gray_report.tcl, or NETLIST=F.v SPEF=F \[SDC=F\] sta -exit scripts/gray_report.tcl"
+  puts "usage: DESIGN=F.def|F.odb \[SPEF=F\] \[SDC=F\] \[CORNER=SS|TT|FF\] openroad -exit scripts/gray_report.tcl, or NETLIST=F.v SPEF=F\
+\[SDC=F\] \[CORNER=SS|TT|FF\] sta -exit scripts/gray_report.tcl"
   exit 2
 }
 
@@ -8,6 +9,8 @@ set spread_limit_ps 200.0
 set gray_bits 5                                    ;# 16 entries and a wrap bit
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/silistra_dll_func.sdc"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corner_names [dict create SS slow TT typical FF fast]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set in_openroad [llength [info commands read_def]]
 
@@ -67,19 +70,23 @@ proc pin_of {cell name} {
   return [get_pins -of_objects $cell -filter "lib_pin_name==$name"]
 }
 
-# LIBRARIES, SLOW CORNER
+# LIBRARIES
+if {![dict exists $corner_names $corner]} {
+  give_up "CORNER is $corner; SS, TT or FF expected"
+}
 if {[llength [info commands suppress_message]]} {
   suppress_message STA 1212
   suppress_message STA 1140
 }
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
+# The SRAM has one view, used at every corner.
 read_liberty $lib_dir/fakeram_256x64.lib
 
 # DESIGN
@@ -227,7 +234,7 @@ proc worst_into {captures} {
 }
 
 # GRAY POINTER BUSES
-puts "Gray pointer buses at the slow corner (SS), clocks $clocking, wires $wires."
+puts "Gray pointer buses at the [dict get $corner_names $corner] corner ($corner), clocks $clocking, wires $wires."
 puts "Datapath: source clock pin to first synchronizer stage D, no clock latency, OCV derates of the SDC."
 puts ""
 puts [format "%-26s %-21s %4s %10s  %s" bus crossing bit "delay ps" "first stage"]

@@ -78,3 +78,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# FAULTS IN THE PROJECT'S OWN CHECKS
+[[fault]]
+name = "gray_bit_detour"
+build = "python3 tests/faults/detour_gray_net.py build/flow/results/asap7/silistra_dll/base/6_final.spef 'u_lane_rx1.u_sync_write_gray.stage1_q[2]'"
+needs = ["build/flow/results/asap7/silistra_dll/base/6_final.def", "build/flow/results/asap7/silistra_dll/base/6_final.spef"]
+command = "make gray-report"
+says = "u_lane_rx1.write_gray_q: spread"
+release = true
+
+[[fault]]
+name = "slvt_heavy_repair"
+build = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/silistra_dll/base/6_final.def"
+needs = ["build/flow/results/asap7/silistra_dll/base/6_final.def"]
+command = "make vt-share"
+says = "vt_share: FAIL: SLVT share"
+
+[[fault]]
+name = "rvt_clock_tree"
+build = "python3 tests/faults/rvt_clock_tree.py build/flow/results/asap7/silistra_dll/base/6_final.def"
+needs = ["build/flow/results/asap7/silistra_dll/base/6_final.def"]
+command = "make clock-report"
+says = "clock rows miss a limit"
+release = true
+
+[[fault]]
+name = "rx_buffer_count_no_reset"
+patch = "tests/faults/rx_buffer_count_no_reset.patch"
+command = "make xcheck-rtl"
+says = "XCHECK FAIL tl_rx_valid"
+
+[[fault]]
+name = "open_scan_enable"
+build = "python3 tests/faults/rewire_pin.py build/flow/results/asap7/silistra_dll/base/6_final.v 'u_rx_buffer.fifo_count_q[0]' SE"
+needs = ["build/flow/results/asap7/silistra_dll/base/6_final.v"]
+command = "make xcheck-final"
+says = "XCHECK FAIL tl_rx_valid"
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/rewire_pin.py build/flow/results/asap7/silistra_dll/base/6_final.v u_ahb_slave.req_toggle SE --net \"1'b0\""
+needs = ["build/flow/results/asap7/silistra_dll/base/6_final.v"]
+command = "make scan-shift"
+says = "SCAN FAIL chain 15 (hclk)"
+
+[[fault]]
+name = "macro_off_south_edge"
+build = "python3 tests/faults/lift_macro.py build/flow/results/asap7/silistra_dll/base/3_place.odb.def u_rx_buffer.u_mem_high.u_macro"
+needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/flow/results/asap7/silistra_dll/base/3_place.odb.def"]
+command = "make ci-floorplan PLACED_DEF=build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
+says = "FAIL  u_rx_buffer.u_mem_high.u_macro is flush with the south edge"
