@@ -12,7 +12,7 @@ FUNC_SDC := constraints/silistra_dll_func.sdc
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/silistra_dll.v
 
-.PHONY: synth eqcheck
+.PHONY: synth equiv-check
 
 synth: $(SYNTH_NETLIST)
 
@@ -36,7 +36,7 @@ EQ_WALL_S ?= 3600
 comma := ,
 space := $(subst ,, )
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equiv-check: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
 	$(GATESYN) ref --top silistra_dll $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libs.txt)) \
@@ -230,8 +230,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
 HANDOFF_ROUTER = $(LAYPNR) -no_init -no_splash -threads 1 -exit
 
-$(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v &: handoff/abstract.tcl handoff/kit.tcl \
-    $(HANDOFF_DEF)
+$(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v &: handoff/abstract.tcl \
+    handoff/kit.tcl $(HANDOFF_DEF)
 	mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist $(HANDOFF_WORK)
 	DEF=$(HANDOFF_DEF) LEF=$(HANDOFF_DIR)/lef/silistra_dll.lef LVS_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll_lvs.v \
 	  $(HANDOFF_ROUTER) handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
