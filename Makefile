@@ -28,7 +28,7 @@ ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-equiv:
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+	$(MAKE) equiv-check EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
 ci-early:
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
@@ -93,14 +93,18 @@ mode_of = $(firstword $(subst _, ,$1))
 corner_of = $(lastword $(subst _, ,$1))
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/silistra_dll_$(corner).spef)
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/silistra_dll_$(mode)_$(corner).sdc))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/silistra_dll_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/silistra_dll.gds $(HANDOFF_DIR)/lef/silistra_dll.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/silistra_dll_$(corner).lib) \
-  $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-  $(foreach corner,$(HANDOFF_GRAY_CORNERS),$(HANDOFF_DIR)/timing/gray_buses_$(corner).txt) $(HANDOFF_DIR)/README.rst
+  $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v \
+  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+  $(foreach corner,$(HANDOFF_GRAY_CORNERS),$(HANDOFF_DIR)/timing/gray_buses_$(corner).txt) \
+  $(HANDOFF_DIR)/README.rst
 HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_netlist.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/block_$(corner).txt) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
+  $(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
   $(HANDOFF_DIR)/timing/port_arcs.txt
 
 .PHONY: handoff handoff-views
@@ -163,7 +167,8 @@ $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc: handoff/constraints.tcl handoff/kit.tcl c
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
 
 # GRAY BUSES
-$(HANDOFF_DIR)/timing/gray_buses_%.txt: scripts/gray_report.tcl $(HANDOFF_DEF) $(HANDOFF_DIR)/spef/silistra_dll_%.spef
+$(HANDOFF_DIR)/timing/gray_buses_%.txt: scripts/gray_report.tcl $(HANDOFF_DEF) \
+    $(HANDOFF_DIR)/spef/silistra_dll_%.spef
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	status=0; \
 	CORNER=$* DESIGN=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef \
@@ -177,7 +182,8 @@ $(HANDOFF_DIR)/readback/gds.txt: handoff/read_gds.py $(HANDOFF_DIR)/gds/silistra
 	klayout -b -r handoff/read_gds.py -rd gds=$(HANDOFF_DIR)/gds/silistra_dll.gds -rd top=silistra_dll \
 	  -rd allow_empty='fakeram_.*' -rd report=$@
 
-$(HANDOFF_DIR)/readback/lvs_netlist.txt: handoff/read_back_lvs.tcl handoff/kit.tcl $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v
+$(HANDOFF_DIR)/readback/lvs_netlist.txt: handoff/read_back_lvs.tcl handoff/kit.tcl \
+    $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll_lvs.v REPORT=$@ \
 	  $(HANDOFF_OPENROAD) handoff/read_back_lvs.tcl > $(HANDOFF_WORK)/read_back_lvs.log 2>&1 \
@@ -194,8 +200,8 @@ $(HANDOFF_DIR)/readback/flat_%.txt: handoff/read_back_flat.tcl handoff/ports.tcl
 	  || (tail -20 $(HANDOFF_WORK)/read_back_flat_$*.log; exit 1)
 
 # The abstract and the model of each corner in a wrapper, against the flat timing of func mode
-$(HANDOFF_DIR)/readback/block_%.txt $(HANDOFF_WORK)/port_arcs_%.txt: handoff/read_back_block.tcl handoff/ports.tcl \
-    handoff/kit.tcl $(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/lib/silistra_dll_%.lib \
+$(HANDOFF_DIR)/readback/block_%.txt $(HANDOFF_WORK)/port_arcs_%.txt: handoff/read_back_block.tcl \
+    handoff/ports.tcl handoff/kit.tcl $(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/lib/silistra_dll_%.lib \
     $(HANDOFF_DIR)/sdc/silistra_dll_func_%.sdc $(HANDOFF_DIR)/readback/flat_func_%.txt
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	CORNER=$* LEF=$(HANDOFF_DIR)/lef/silistra_dll.lef LIBERTY=$(HANDOFF_DIR)/lib/silistra_dll_$*.lib \

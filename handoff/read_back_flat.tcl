@@ -1,0 +1,75 @@
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/ports.tcl
+set corner $::env(CORNER)
+set report $::env(REPORT)
+
+# NETLIST
+read_kit_lefs
+read_kit_liberty $corner
+read_cleanly $::env(NETLIST) {
+  read_verilog $::env(NETLIST)
+  link_design silistra_dll
+}
+set cell_count [llength [get_cells *]]
+set net_count [llength [get_nets *]]
+if {$cell_count == 0} {
+  give_up "$::env(NETLIST) links with no cells"
+}
+
+# PARASITICS
+# The unread inputs and the adders' unused carry outputs have no wire, so a few drivers stay bare.
+read_cleanly $::env(SPEF) {
+  read_spef $::env(SPEF)
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  give_up "no parasitic annotation report"
+}
+if {$unannotated > $net_count / 100} {
+  give_up "$unannotated drivers of $net_count nets have no parasitics from $::env(SPEF)"
+}
+
+# CONSTRAINTS
+read_cleanly $::env(SDC) {
+  read_sdc $::env(SDC)
+}
+set clock_count [llength [all_clocks]]
+if {$clock_count == 0} {
+  give_up "$::env(SDC) defines no clock"
+}
+
+# PORT TIMING
+set out [open $report w]
+puts $out "Flat read-back at $corner: $cell_count cells, $net_count nets, $unannotated drivers without\
+  parasitics, $clock_count clocks"
+puts $out "netlist $::env(NETLIST)\nparasitics $::env(SPEF)\nconstraints $::env(SDC)\n"
+close $out
+report_checks -from [all_inputs] -path_delay max -format end -group_path_count 10 >> $report
+report_checks -from [all_inputs] -path_delay min -format end -group_path_count 10 >> $report
+report_checks -to [all_outputs] -path_delay max -format end -group_path_count 10 >> $report
+report_checks -to [all_outputs] -path_delay min -format end -group_path_count 10 >> $report
+report_checks -from [all_inputs] -path_delay max -format full_clock_expanded >> $report
+report_checks -to [all_outputs] -path_delay max -format full_clock_expanded >> $report
+
+# FOR THE BLOCK'S READ-BACK
+# Port times for the comparison, and the clock's arrival at each reference pin of the SDC, on which
+# the wrapper's budgets stand.
+set out [open $::env(PORT_TIMES) w]
+foreach {port clock} $compared_ports {
+  puts $out [list port $port {*}[port_times $port]]
+}
+set in [open $::env(SDC)]
+set references [dict create]
+foreach line [split [read $in] \n] {
+  if {[regexp {\[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]*)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin
+  }
+}
+close $in
+dict for {clock pin} $references {
+  set pin [get_pins $pin]
+  puts $out [list reference $clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $out
