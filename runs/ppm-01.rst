@@ -58,3 +58,4 @@ most likely took the skew at the deskew buffers past their depth at 20.0 ns but 
 traced in waveforms. A buffer without drops would first overflow after about 40,000 core cycles at +300 ppm. A longer run, or a check of the block's own skip corrections, would close this gap.
 Neither is in the testbench yet. Another copy, with the output buffer of tl_rx_data[5] disconnected, failed
 all three netlist runs on the first TLP.
+PPM 02 makes the runs long enough to force skip-word drops, and there the copy whose lane 1 never drops fails ppm_plus.

@@ -1274,15 +1274,19 @@ module silistra_dll_tb;
 
   // PPM AND SKEW
   // Both lanes at the same offset, the lagging lane skew_words words of 0.8 ns behind at the pins, with
-  // extra skip words on each lane at different words.
+  // extra skip words on each lane at different words. +ppm_cycles=N sets the core cycles of traffic, and
+  // the short default suits the regular bench list. At 300 ppm a lane gains or loses one word every 3,333
+  // cycles, so a 16-entry buffer resting at 4 words is forced to drop skip words only after some 40,000.
   task automatic test_ppm(bit faster, int skew_words);
     int early;
     int lag;
+    int traffic_cycles;
     real skew_ns;
     real measured;
     longint first_cycle;
     longint first_edges [2];
-    watchdog_ns = 60000.0;
+    if (!$value$plusargs("ppm_cycles=%d", traffic_cycles)) traffic_cycles = 22000;
+    watchdog_ns = 42400.0 + core_period * real'(traffic_cycles);   // bring-up and drain limits, margin
     lag = faster ? 1 : 0;
     early = 1 - lag;
     rx_period[0] = faster ? RX_FAST_NS : RX_SLOW_NS;
@@ -1311,7 +1315,7 @@ module silistra_dll_tb;
     src_mode = SRC_RANDOM;
     rx_ready_mode = READY_RANDOM;
     rx_ready_percent = 90;
-    wait_cycles(22000);
+    wait_cycles(traffic_cycles);
     drain(20000.0);
     if (peer.rtr_dropped_room + peer.rtr_dropped_other != 0) ref_fail("router frames lost");
     if (peer.rtr_delivered < 100) ref_fail("too few router frames");
@@ -1326,7 +1330,7 @@ module silistra_dll_tb;
 
   // Skip words inserted and dropped are the net corrections that each elastic buffer must make over the
   // run, from the bench's count of recovered-clock against core-clock edges. The block's own count
-  // differs from it by the change in fill, a few words, since the ports do not show it.
+  // differs from it by the change in fill, a few words. Neither the ports nor the registers show it.
   function automatic void ppm_summary(longint core_cycles, longint lane0_edges, longint lane1_edges);
     longint excess [2];
     real skew;
@@ -1335,8 +1339,8 @@ module silistra_dll_tb;
     excess[1] = lane1_edges - core_cycles;
     $display("%0.3f ns far end sent %0d skip words on lane 0 and %0d on lane 1; %0d core cycles, %0d and %0d recovered-clock edges",
              $realtime, skips_sent[0], skips_sent[1], core_cycles, lane0_edges, lane1_edges);
-    $display("PPM SUMMARY test=%s skew_ns=%s%0.2f tl_rx_words=%0d tl_rx_tlps=%0d rtr_words=%0d rtr_frames=%0d lane0_skip_inserted=%0d lane0_skip_dropped=%0d lane1_skip_inserted=%0d lane1_skip_dropped=%0d",
-             test_name, skew < 0.0 ? "-" : "+", skew < 0.0 ? -skew : skew, tl_rx_words, peer.tl_rx_delivered, rtr_words, peer.rtr_delivered,
+    $display("PPM SUMMARY test=%s skew_ns=%s%0.2f cycles=%0d tl_rx_words=%0d tl_rx_tlps=%0d rtr_words=%0d rtr_frames=%0d lane0_skip_inserted=%0d lane0_skip_dropped=%0d lane1_skip_inserted=%0d lane1_skip_dropped=%0d",
+             test_name, skew < 0.0 ? "-" : "+", skew < 0.0 ? -skew : skew, core_cycles, tl_rx_words, peer.tl_rx_delivered, rtr_words, peer.rtr_delivered,
              excess[0] < 0 ? -excess[0] : 0, excess[0] > 0 ? excess[0] : 0,
              excess[1] < 0 ? -excess[1] : 0, excess[1] > 0 ? excess[1] : 0);
   endfunction
