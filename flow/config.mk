@@ -14,9 +14,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The platform's list would bar the scan flops from sizing. Its own settings come after this file,
-# so the list is set with override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL*
+# The platform's list would bar the scan flops from sizing and the kit's hold cells (HB*xp67) from hold
+# repair. Its own settings come after this file, so the list is set with override, and the other xp
+# cells are barred family by family.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* \
+  MAJ*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDFL*
 
 # FLOORPLAN
 # Core = (cell area, every plain flop counted as SDFHx1, + 6 x 16.72 x 42.0 um2 of SRAM) / 0.52,
@@ -53,7 +55,8 @@ export LANE_EARLY_PS = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export FLOW_SDC_FILE := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# The constraints' 8 ps hold uncertainty is the hold margin, so repair aims at zero slack.
+export HOLD_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_layers.tcl
