@@ -107,14 +107,16 @@ proc serpentine {insts} {
 
 # STITCH
 # SDFHx1 has only QN, so every link inverts. A scan input that got a port buffer feeds the chain
-# from that buffer's output.
+# from that buffer's output, and one without gets a buffer beside its pin, since hold repair no
+# longer puts one on every scan input.
 proc is_buffer {master} {
   regexp {^(BUF|HB)} [$master getName]
 }
 
 proc port_net {name} {
-  global block
-  set net [[$block findBTerm $name] getNet]
+  global block db
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
@@ -122,6 +124,26 @@ proc port_net {name} {
       return [[$inst findITerm [signal_pins [$inst getMaster] OUTPUT]] getNet]
     }
   }
+  if {[llength $loads] > 0} {
+    utl::error FLW 935 "$name already drives [llength $loads] pins."
+  }
+  return [port_buffer $bterm $net A Y]
+}
+
+# A buffer beside a scan port's pin, between the port's net and a new net, which it returns
+proc port_buffer {bterm port_side port_pin other_pin} {
+  global block db
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${base}_buffer"]
+  set net [odb::dbNet_create $block "${base}_port"]
+  [$buffer findITerm $port_pin] connect $port_side
+  [$buffer findITerm $other_pin] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   return $net
 }
 
@@ -151,18 +173,7 @@ proc take_output {name chain_net} {
   }
   $load disconnect
   if {[string match *dbBTerm* $load]} {
-    set base [string map {[ _ ] {}} $name]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${base}_buffer"]
-    set port_net [odb::dbNet_create $block "${base}_port"]
-    [$buffer findITerm A] connect $chain_net
-    [$buffer findITerm Y] connect $port_net
-    $load connect $port_net
-    set pin [[lindex [$load getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $load connect [port_buffer $load $chain_net A Y]
   } else {
     $load connect $chain_net
   }
