@@ -168,7 +168,7 @@ SIGNOFF_OUT ?= build/signoff/silistra_dll
 .PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final signoff clock-report
 
 layout: flow-place
-	$(MAKE) --no-print-directory flow-cts flow-grt flow-route flow-final
+	$(MAKE) --no-print-directory flow-cts flow-grt flow-route flow-eco flow-final
 
 flow-cts:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
