@@ -251,7 +251,7 @@ detailed_placement
 # TAP DELAYS
 # Taps over many clock gates get deeper trees than the lane ends, which the tree builder balances only
 # tap by tap. Each tap whose sinks arrive early is given buffers ahead of it, one at a time, until its
-# sinks' mean arrival comes within half a buffer of the latest tap's. The lane-end taps stay
+# sinks' mean arrival comes within half a buffer of the latest tap's. The lane-end taps stay at least
 # LANE_EARLY_PS ahead of that, so the tx output registers sit on the early side of the window.
 proc mean_arrival {tap_net} {
   set total 0.0
@@ -307,8 +307,10 @@ foreach net $tap_nets {
     [$tap findITerm A] connect $pad_net
     estimate_parasitics -placement
     set padded_mean [mean_arrival $net]
-    if {$padded_mean - $target > $target - $mean} {
-      # One buffer too many: take it back.
+    set lane_tap [expr {$net in $lane_tap_nets}]
+    if {$padded_mean - $target > $target - $mean || ($lane_tap && $padded_mean > $target)} {
+      # One buffer too many: take it back. A lane-end tap never passes its target, since the tx
+      # outputs need the early clock.
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $input
       odb::dbInst_destroy $pad

@@ -1,26 +1,25 @@
 # Run as the flow's run step on 5_route.odb, which it writes back in place.
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] region_groups.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-# TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
+# GRAY POINTERS
+# Sign-off bounds each pointer bit at 640 ps, and the project's report holds the bits of a bus within
+# 200 ps of each other. On the routed wires every bit is held to 160 ps, which keeps both well inside.
+# The bound is set only here, since one set before global routing moved the placement and the router.
+foreach lane {0 1} {
+  set_max_delay 160 -ignore_clock_latency -from [get_clocks rx_clk$lane] \
+    -to [get_pins u_lane_rx$lane.u_sync_write_gray.stage1_q*/D]
+  set_max_delay 160 -ignore_clock_latency -from [get_clocks core_clk] \
+    -to [get_pins u_lane_rx$lane.u_sync_read_gray.stage1_q*/D]
+}
 
-# REPAIR
-# Fillers come out so that the new cells find room, and go back in once the placement is legal.
+# REPAIR ON EXTRACTED WIRES
+# Cells are only resized, so that nothing new has to join a lane end's fence, and hold, slew and
+# capacitance are left as routed. Fillers come out so that larger cells find room.
 remove_fillers
-global_route -start_incremental
-repair_timing_helper
-join_region_groups
-detailed_placement
-global_route -end_incremental
-
-# The nets of moved or new cells lost their wires in the incremental route, and only those are routed.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -repair_args {-skip_buffering -skip_gate_cloning -skip_pin_swap} -skip_hold -skip_design
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
