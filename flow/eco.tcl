@@ -14,6 +14,13 @@ foreach lane {0 1} {
     -to [get_pins u_lane_rx$lane.u_sync_read_gray.stage1_q*/D]
 }
 
+# TX OUTPUTS
+# Repair sized some of the tx outputs' port buffers down to hold cells, which took about 20 ps off their
+# setup slack. Here the hold cells are barred, and the outputs are timed against 45 ps more output delay,
+# so that their port buffers are sized back up.
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_output_delay -clock core_clk -max 365 [get_ports {tx0_data[*] tx0_ctrl[*] tx1_data[*] tx1_ctrl[*]}]
+
 # REPAIR ON EXTRACTED WIRES
 # Cells are only resized, so that nothing new has to join a lane end's fence, and hold, slew and
 # capacitance are left as routed. Fillers come out so that larger cells find room.
