@@ -74,9 +74,11 @@ covers it. Test names are the bench's runs (``+test=NAME``), with the check insi
    * - 9
      - With 45 um lane ends the logic band above the SRAM row is far denser than the block.
      - medium
-     - The west end narrows to about 30 um and the centre takes the width. The floorplan check holds each
-       region's density.
-     - floorplan check, congestion map at global route
+     - The west end narrows to about 30 um and the centre takes the width. Each lane end's logic stands in a
+       fence in its south corner sized at 50%, deskew and bonding in a fence at the centre, and the placer
+       aims at 50%, so the centre's logic also uses the room above the lane fences. The floorplan check
+       holds every region between 35% and 55%.
+     - floorplan check in CI; placement and congestion maps and global-route overflow in the route 03 record
    * - 10
      - The locked cell ceiling of 96,000 with the 1.5 ratio lets three times the planned size pass.
      - medium

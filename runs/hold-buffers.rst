@@ -1,11 +1,12 @@
-Hold buffers of route 02
-========================
+Hold buffers of routes 02 and 03
+================================
 
 The route-02 layout holds 2,883 hold buffers (instances ``hold4897`` to ``hold7905``, 2,282 BUFx2 and 601
 BUFx4, all RVT). The repair after the clock tree added 1,586 of them in the functional mode and 34 in the
-scan shift pass, and the repair on global routes added 1,263. Every figure below is from the route-02
-layout, timed in openroad with the committed functional constraints at FF (the BC libraries) and SS (the
-WC libraries). Figures on SRAM pins rest on the macro's typical-only model and are estimates.
+scan shift pass, and the repair on global routes added 1,263. Every figure up to the section on route 03
+is from the route-02 layout, timed in openroad with the committed functional constraints at FF (the BC
+libraries) and SS (the WC libraries). Figures on SRAM pins rest on the macro's typical-only model and are
+estimates.
 
 Each hold buffer was given to the group of the endpoints whose worst hold path runs through it, at either
 corner. The slack before repair is that of the routed layout with exactly these 2,883 buffers removed
@@ -107,19 +108,19 @@ check stays at the model's 50 ps (the plan's budget table gives 55 ps), and the 
 The SRAM clock comes from its own BUFx8 beside a leaf buffer and reaches the pin after its input registers,
 35 ps at FF for the median pin (13 ps after common-path credit).
 
-The kit's hold cells HB1xp67 to HB4xp67 give up to 35 ps at FF in the area of a BUFx4, but the
-``*xp*_ASAP7*`` entry of DONT_USE_CELLS bars them with the other xp cells, so every multi-buffer chain is
-built from BUFx2.
+The kit's hold cells HB1xp67 to HB4xp67 give up to 35 ps at FF in the area of a BUFx4, but in route 02
+the ``*xp*_ASAP7*`` entry of DONT_USE_CELLS barred them with the other xp cells, so every multi-buffer
+chain there is built from BUFx2.
 
 Corrections
 -----------
 
 The largest share of the over-fix comes from the margin and the repair's padding past it, and the next
-from the barred delay cells. Both are settings in flow/config.mk. We propose:
+from the barred delay cells. Both are settings in flow/config.mk, and both were changed for route 03:
 
 ::
 
-    # The 8 ps hold uncertainty in the constraints is the hold margin, so repair aims at zero slack.
+    # The constraints' 8 ps hold uncertainty is the hold margin, so repair aims at zero slack.
     export HOLD_SLACK_MARGIN = 0
 
 in place of ``export HOLD_SLACK_MARGIN = 10``, and in place of the line
@@ -127,9 +128,9 @@ in place of ``export HOLD_SLACK_MARGIN = 10``, and in place of the line
 
 ::
 
-    # The platform's list would bar the scan flops from sizing and the kit's hold cells (HB*xp67) from
-    # hold repair. Its own settings come after this file, so the list is set with override, and the
-    # other xp cells are barred family by family.
+    # The platform's list would bar the scan flops from sizing and the kit's hold cells (HB*xp67) from hold
+    # repair. Its own settings come after this file, so the list is set with override, and the other xp
+    # cells are barred family by family.
     override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* \
       MAJ*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDFL*
 
@@ -154,10 +155,10 @@ margin 0 and HB cells allowed       78     144    562    2686   118    3588   19
 margin -1 ps                        138    342    742    1658   169    3049   1792 (-1091)   +1.5
 ==================================  =====  =====  =====  =====  =====  =====  =============  ===============
 
-With both changes we expect about 1,900 hold buffers, near 1,000 fewer: about 470 on the scan paths, 220
-on the SRAM pins, 210 on the lanes and 60 on the north streams. A margin just under zero also ends the
-repair's padding of ends that already meet hold and saves about 500 more on the scan paths, but its
-forecast leaves only 1.5 ps at FF, so it should wait for a layout and sign-off run.
+With both changes we expected about 1,900 hold buffers, near 1,000 fewer: about 470 on the scan paths, 220
+on the SRAM pins, 210 on the lanes and 60 on the north streams. Trial K of route 03 below has 2,128. A margin just
+under zero also ends the repair's padding of ends that already meet hold and saves about 500 more on the
+scan paths, but its forecast leaves only 1.5 ps at FF, so it should wait for a layout and sign-off run.
 
 Commands
 --------
@@ -186,5 +187,120 @@ Checks and gaps
   endpoints behind clock gates are unconstrained in that mode. The shift-mode pass of the clock-tree hook
   added only 34 buffers. The scan paths are timed in the functional mode, through the SI pin's
   unconditional hold check on the same clock tree, and that is where they were repaired.
-- The HB cells were not routed in this design. Other xp cells from synthesis (INVxp33, NAND2xp5 and more)
+- The HB cells were not routed in route 02. Other xp cells from synthesis (INVxp33, NAND2xp5 and more)
   were routed in route 02 with no DRC violation.
+
+Route 03, trial K
+-----------------
+
+Trial K of route 03 (runs/route-03.rst) is the layout of commit e011b8e, which set HOLD_SLACK_MARGIN to 0 and let repair use HB1xp67 to
+HB4xp67. It holds 2,128 hold buffers (``hold5476`` to ``hold7704``), 755 fewer than route 02 and 219 more
+than the forecast of 1,909. Every one is an HB cell, and none is a BUFx2 or BUFx4. The repair after the
+clock tree added 681 of them, the scan shift pass none, and the repair on global routes 1,447. One buffer
+of the first stage was a BUFx2 and was later resized to HB1xp67. The groups, corners, constraints and
+parasitics are those of route 02. The one buffer that serves both an SI pin and an SRAM pin is counted
+with the scan paths, as before. The forecast is route 02's count scaled group by group by the trial of
+both changes.
+
+.. list-table:: Hold buffers of trial K by endpoint group (slack in ps, worst / median)
+   :header-rows: 1
+
+   * - Group
+     - Buffers (clock tree / global route)
+     - BUFx2 / BUFx4 / HB1 / HB2 / HB3 / HB4
+     - Endpoints
+     - Before repair, FF
+     - Before repair, SS
+     - After, FF (SPEF)
+     - Route 02
+     - Forecast
+   * - North stream inputs
+     - 67 (18 / 49)
+     - 0 / 0 / 65 / 2 / 0 / 0
+     - 144 on 47 ports
+     - +13.5 / +25.3
+     - +22.9 / +51.2
+     - +20.9 / +29.4
+     - 125 (-58)
+     - 61 (+6)
+   * - Lane inputs
+     - 87 (82 / 5)
+     - 0 / 0 / 6 / 9 / 46 / 26
+     - 72
+     - -25.0 / -11.5
+     - -75.5 / -45.1
+     - +28.5 / +38.3
+     - 361 (-274)
+     - 148 (-61)
+   * - SRAM inputs (estimate)
+     - 458 (257 / 201)
+     - 0 / 0 / 259 / 156 / 43 / 0
+     - 375 of 444 pins
+     - -41.3 / -1.3
+     - +10.9 / +82.2
+     - +15.2 / +29.0
+     - 611 (-153)
+     - 392 (+66)
+   * - Scan paths
+     - 1,514 (324 / 1,190)
+     - 0 / 0 / 1,430 / 77 / 6 / 1
+     - 1,372
+     - -49.1 / +2.9
+     - -58.3 / +35.8
+     - +0.1 / +14.2
+     - 1,765 (-251)
+     - 1,299 (+215)
+   * - Others
+     - 2 (0 / 2)
+     - 0 / 0 / 2 / 0 / 0 / 0
+     - 3
+     - +2.6 / +3.9
+     - +39.6 / +42.8
+     - +28.2 / +28.6
+     - 21 (-19)
+     - 9 (-7)
+   * - Total
+     - 2,128 (681 / 1,447)
+     - 0 / 0 / 1,762 / 244 / 95 / 27
+     - 1,966
+     - -49.1
+     - -75.5
+     - +0.1
+     - 2,883 (-755)
+     - 1,909 (+219)
+
+The lanes gained most. A bit now takes mostly one HB3xp67 or HB4xp67 where it took about five BUFx2, and
+the group ends 61 buffers under the forecast. The scan and SRAM groups end above it, and the cause is again
+the pass on global routes. On its own estimates it found 13 failing endpoints, the worst at -14.4 ps on
+an SI pin, had none left after 325 buffers and still went on to 1,447, 1,190 of them on scan paths. Of the
+1,372 scan endpoints with a hold buffer, 876 met hold at both corners before repair. A zero margin
+therefore does not stop the repair's padding. The north streams met hold at both corners before repair,
+against -21.6 ps in route 02, and still got 67 buffers. On ``tl_tx_data[22]`` the register that the
+constraints take for the mean core_clk arrival reaches the clock 28 ps later than in route 02, and the
+port's input buffer ``input152`` is an HB1xp67 (26 ps at FF against 15 ps for route 02's BUFx2). Only the
+``hold*`` instances are removed, so cells such as this one keep the size that the flow gave them.
+
+The worst hold slack after repair is +0.12 ps at FF, from ``scan_in[13]`` through ``hold6041`` into the
+SI pin of ``u_lane_rx0.reset_history_q[2]``, where the trial forecast +7.0 ps. The flow's final report
+gives +2.38 ps on the same path, because its reference register for the mean rx_clk0 arrival reaches the
+clock 2.2 ps later (78.55 ps against 76.31 ps). No sign-off figure for trial K was read. The detailed
+router counted no violations at the end of trial K, HB cells included.
+
+The figures come from openroad 26Q2 on one or two threads, run as described under Commands on route
+K's 6_final.def and 6_final.spef, over all 34,111 endpoints. ``remove_buffers`` took out the 2,128
+``hold*`` instances (6,438 BUF and HB cells before, 4,310 after, no ``hold*`` left) before
+``estimate_parasitics -placement``. The split between the two stages comes from the ``hold*`` names in the
+clock-tree stage's database, read in the router. The scan mode was not timed. Trial K's results were
+overwritten by a later layout run after these figures were taken, so they cannot be timed again from the
+flow's results folder.
+
+The recorded build
+------------------
+
+The recorded build of route 03 (commit 6f710f6) adds, on top of trial K, a port buffer on every scan
+input and output, three free sites beside each router FIFO flop and lane-end clock taps that never pass
+their target. Its repair after the tree inserted 882 hold buffers and its repair at global route 1,432,
+and its final netlist holds 2,314 ``hold*`` instances: 1,946 HB1xp67, 278 HB2xp67, 79 HB3xp67 and 11
+HB4xp67 (counted in 6_final.v). The rise after the tree, 882 against trial K's 681, came with the lane-end
+taps that now stay ahead of their target. Which endpoints took the extra buffers, and the breakdown by
+group, were not run again on this build.

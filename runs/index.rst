@@ -64,7 +64,7 @@ rest on the SRAM's typical-only model are estimates.
      - +31.0
      - 0
      - +6.9 (FF)
-     - 0
+     - not recorded
      - 0
      - 9,850
      - 39,922
@@ -74,7 +74,48 @@ rest on the SRAM's typical-only model are estimates.
      - +49.1
      - 0
      - +8.0 (FF)
-     - 0
+     - 6 edges, one track over the reserve
      - 0
      - 9,906
      - 40,010
+   * - route-03 trial C
+     - f2129a2 (density 0.50 on the command line)
+     - global route; record runs/route-03.rst
+     - met (repair's estimate)
+     - 0
+     - +10.0 (estimate)
+     - 0 edges
+     - n/a
+     - n/a
+     - 40,010
+   * - route-03 trial J
+     - 75727ab
+     - global route
+     - met (repair's estimate)
+     - 0
+     - +11.1 (estimate)
+     - 0 edges
+     - n/a
+     - n/a
+     - 40,010
+   * - route-03 trial N
+     - 6f710f6
+     - routed with the Gray ECO, sign-off stopped after timing; worst setup a tx output
+     - +27.3
+     - 0
+     - not read
+     - 0 edges
+     - 0
+     - not read
+     - 40,010
+   * - route-03
+     - 2c2103e
+     - routed with ECO, whole sign-off, SIGNOFF PASS
+     - +29.7
+     - 0
+     - +4.0 (FF)
+     - 0 edges
+     - 0
+     - 9,693
+     - 40,010
+

@@ -35,13 +35,13 @@ the core_clk skew only to 57.4 ps, within its limit. Swapping that tap's tree bu
 the routed wires short of the smaller cells' output pins, so the extraction wrote a SPEF that the
 report could not read, and it failed with "can't be read" instead of on a limit.
 
-On the later layouts the clean report stops at a recovered clock:
+On the layouts of the fence trials the clean report first stopped at a recovered clock:
 
 ::
 
     clock_report: FAIL: rx_clk1 has no clock tree: a net drives 35 clock pins and the port 12
 
-The tree builder hung 12 root buffers (7 on rx_clk0 in an earlier build) directly on the port. The
-report takes any clock port with more than one load and over 64 registers for a missing tree, so it
-rejects a built tree with a wide root. Until that test or the tree's root changes, the report fails
-on the layout itself and the fault row fails its clean run.
+The tree builder had hung 12 first-level buffers (7 on rx_clk0 in an earlier build) directly on the port,
+and the report took any clock port with more than one load and over 64 registers for a missing tree. The
+report now looks for registers on the port itself (commit 4494648), and the clean report passes on the
+route-03 layout (runs/route-03.rst), so the fault row runs with the release bars.

@@ -1,0 +1,592 @@
+Silistra-DLL integration notes
+==============================
+
+Silistra-DLL is a hardened ASAP7 block of 318.60 x 82.89 um on the upstream port of the dock bridge. The
+two-lane PHY lies to its south, and the PCIe transaction layer and the router lie to its north. The block
+bonds the two recovered-clock lanes into one 64-bit stream on core_clk, runs the tunneled data-link layer on
+it and stripes the transmit stream back onto the lanes. It is laid out flat, with six fakeram_256x64 SRAMs
+in one row along the south edge and signal routing on M2 to M7. The ports, registers and link formats are
+given in the interface notes and the specification, and these notes add what the chip team needs to place,
+time and connect the block.
+
+Every layout figure below comes from route 03, the final layout, and from its sign-off run and hand-off
+(record in runs/route-03.rst). Figures that rest on the SRAM's typical-only timing view or on its
+behavioural model are marked as estimates.
+
+Views
+-----
+
+We build the views from a clean checkout in two steps:
+
+::
+
+    make signoff
+    make handoff
+
+``make signoff`` synthesizes the RTL, builds the layout through to the GDS under build/, runs the whole
+sign-off command on it and then the project's own checks (clock insertion and skew, Gray buses, SLVT share,
+four-state reset and scan shift). Synthesis and every flow stage run on the thread count that the Makefile
+pins, since the results repeat exactly only at a fixed count. ``make handoff`` then takes that layout and
+that sign-off run and writes the views into build/handoff. ``FLOW_WORK`` and ``SIGNOFF_OUT`` can name
+another layout and run. The place-and-route tool writes the abstract, the LVS netlist and the timing
+models, and the tools and their versions are listed in the Tools notes (section Steps).
+
+The target reads every view back with the open tool that an integrator would use, and a failed read, a
+missing file or an empty view fails it. It runs the ppm runs last, on the RTL and on the shipped netlist,
+and writes the manifest after everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in build/handoff
+     - Contents
+   * - Layout
+     - ``gds/silistra_dll.gds``
+     - the routed block merged with the kit's cell layouts. The SRAM cells are empty, because the kit has
+       no layout for fakeram_256x64.
+   * - Abstract
+     - ``lef/silistra_dll.lef``
+     - outline, the 486 signal pins as placed, VDD and VSS on M8 and M9, and every routing layer blocked
+       over the whole block, pins excepted
+   * - Timing models
+     - ``lib/silistra_dll_{SS,TT,FF}.lib``
+     - func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), from the routed design and
+       its parasitics, in ps and fF
+   * - Netlist
+     - ``netlist/silistra_dll.v``
+     - the final netlist, logic cells only
+   * - LVS netlist
+     - ``netlist/silistra_dll_lvs.v``
+     - the same with taps, fillers and decaps, and the supply pins of every cell
+   * - Parasitics
+     - ``spef/silistra_dll_{SS,TT,FF}.spef``
+     - sign-off's extraction at each corner. The kit has one set of extraction rules, so the three files
+       hold the same parasitics.
+   * - Constraints
+     - ``sdc/silistra_dll_{func,scan}_{SS,TT,FF}.sdc``
+     - each mode at each corner as sign-off reads it
+   * - Gray buses
+     - ``timing/gray_buses_{SS,FF}.txt``
+     - datapath delay of every Gray pointer bit of both lanes, and each bus's spread
+   * - Model check
+     - ``timing/port_arcs.txt``
+     - a few port times of each timing model against flat timing of the routed netlist
+   * - Read-back
+     - ``readback/``
+     - what the open tools read from each view
+   * - ppm runs
+     - ``ppm/``
+     - logs and a summary of ppm_plus, ppm_minus and skew_beyond on the RTL and on the netlist
+   * - Manifest
+     - ``MANIFEST.txt``
+     - the commit, the layout and the sign-off run, and each file's size and SHA-256
+   * - Notes
+     - ``README.rst``
+     - the hand-off notes
+
+The sign-off state of the views:
+
+.. list-table:: Sign-off of route 03
+   :header-rows: 1
+
+   * - Figure
+     - Route 03
+     - Limit
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS
+   * - setup slack, func, SS
+     - +29.7 ps
+     - 0
+   * - setup slack, scan, SS
+     - +163.7 ps
+     - 0
+   * - hold slack, both modes, FF
+     - +4.0 ps
+     - 0
+   * - hand-off commit
+     - the release commit, runs/release-1.0.rst
+     -
+
+Slack on paths through the SRAMs rests on the typical-only view and is an estimate.
+
+Timing model
+~~~~~~~~~~~~
+
+The models cover func mode only. Scan shift is timed flat, from the netlist, the SPEF and the scan SDC.
+The top must take four points into account when it times the block through a model.
+
+- The delay arcs carry no on-chip variation, so the top applies its own derates to the model as to any
+  cell. The setup and hold arcs already include the block's 5% derates.
+- The models were written without the input drivers of the SDC, so the top's own drivers are timed
+  against the model's pin capacitances.
+- Path exceptions with ``-to`` or ``-through`` are left out of the models. The reset ports therefore get
+  setup and hold arcs to every clock. The top must bound each reset port at 640 ps and cut its hold check,
+  as the block's SDC does.
+- The SRAM has a typical view only, derated by 10% at every corner, so every arc through it is an estimate.
+
+The hand-off compares the models with flat timing of the routed netlist at each corner, on the setup and
+hold times of a few inputs and the arrival times of a few outputs. The differences for the release are in
+runs/release-1.0.rst.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC files set the stream and bus budgets against the mean clock arrival of the built tree,
+through a procedure of the sign-off tools. The hand-off SDC files were written after that procedure ran,
+so each budget refers to the clock pin of the register nearest the mean arrival at that corner
+(``-reference_pin``) and needs nothing else. Each file also sets propagated clocks, the input drivers and the
+output loads.
+
+Pins
+----
+
+Every signal pin is a stub on the die edge, centred on a routing track of the 48 nm grid. North and south
+pins are vertical M5 stubs of 0.024 x 0.192 um, and east and west pins horizontal M4 stubs of 0.192 x
+0.024 um. Positions are pin centres from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Ports in order
+     - Span
+   * - south
+     - M5
+     - 0.336 um
+     - lane 0 group inside the west end, lane 1 group inside the east end, 74 pins each in the PHY's order
+     - x 4.140 to 28.668 (lane 0), 289.932 to 314.460 (lane 1)
+   * - north
+     - M5
+     - 0.960 um
+     - west to east: ``rtr_*`` (71), ``tl_rx_*`` (70), core_rst_n, core_clk, ``tl_tx_*`` (73)
+     - x 21.084 to 230.364, core_clk at 159.324
+   * - east
+     - M4
+     - 0.816 um
+     - south to north: hresetn, hsel, htrans, hwrite, hsize, hready, haddr, hwdata, hrdata, hreadyout,
+       hresp, with hclk between hwdata[21] and hwdata[22]
+     - y 5.964 to 76.956, hclk at 41.052
+   * - west
+     - M4
+     - 0.960 um
+     - south to north: scan_in[n] beside scan_out[n] for chains 0 to 15, with scan_en and test_mode between
+       chains 7 and 8
+     - y 25.596 to 57.276
+
+Inside each lane group the PHY's order runs from west to east: ``txN_data[0..31]``, ``txN_ctrl[0..3]``,
+``rx_rstN_n``, ``rxN_data[0..15]``, ``rx_clkN``, ``rxN_data[16..31]``, ``rxN_ctrl[0..3]``. rx_clk0 is at
+x 21.948 and rx_clk1 at x 307.740. The lane pins are on the tightest pitch of the block (seven tracks),
+because each group must stay inside its lane end and clear of the SRAM row.
+
+On the north edge each bus runs from bit 0 in the west, with its control bits ahead of the data:
+``rtr_valid``, ``rtr_sop``, ``rtr_eop``, ``rtr_next``, ``rtr_dwen[0..1]``, ``rtr_data[0..63]`` and
+``rtr_ready``, then the same order for ``tl_rx_*`` with ``tl_rx_ready`` last. East of core_clk come
+``tl_tx_ready``, ``tl_tx_credit_p``, ``tl_tx_credit_np``, ``tl_tx_credit_cpl``, ``tl_tx_valid``,
+``tl_tx_sop``, ``tl_tx_eop``, ``tl_tx_dwen[0..1]`` and ``tl_tx_data[0..63]``. One pin position is left
+empty between the router group and ``tl_rx_*``, between ``tl_rx_*`` and core_rst_n, and between core_clk
+and ``tl_tx_*``.
+
+Clocks
+------
+
+The block has four clocks, all asynchronous to each other, and each enters at its own pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional period
+     - Scan shift period
+     - Tree
+   * - core_clk
+     - north edge, centre
+     - 0.8 ns
+     - 10 ns
+     - trunk on M6 and M7 to both lane ends and every SRAM pair, leaves below its taps
+   * - rx_clk0, rx_clk1
+     - south edge, inside each lane group
+     - 0.79976 ns (+300 ppm) to 0.80024 ns (-300 ppm)
+     - 10 ns
+     - inside its lane end only
+   * - hclk
+     - east edge
+     - 2.5 ns
+     - 10 ns
+     - inside the east end only
+
+The recovered clocks are timed at their fast end. The lane-end registers of core_clk (the 72 transmit output
+registers) hang on taps that are kept at least 25 ps ahead of the latest column tap, so that the lane outputs
+take the early side of the skew window.
+
+The table gives the insertion of each tree in func mode, from the pin to the register clock pins, with the
+5% derates, and the skew over every sink, SRAM clock pins included. The mean arrival is the reference of
+the stream and bus budgets below. The lane-end column is the latest arrival at the transmit output
+registers for core_clk and at the lane input registers for each recovered clock.
+
+.. list-table:: Clock insertion in route 03, func mode, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, earliest to latest
+     - Skew
+     - Lane ends, latest
+     - Mean arrival
+   * - core_clk
+     - SS
+     - 209.7 to 296.2
+     - 53.8
+     - 254.7
+     - 266.7
+   * - core_clk
+     - FF
+     - 128.6 to 181.1
+     - 33.7
+     - 155.5
+     - 163.8
+   * - rx_clk0
+     - SS
+     - 110.7 to 144.3
+     - 10.8
+     - 137.9
+     - 129.1
+   * - rx_clk0
+     - FF
+     - 64.1 to 85.6
+     - 9.8
+     - 77.3
+     - 76.3
+   * - rx_clk1
+     - SS
+     - 114.1 to 162.5
+     - 24.5
+     - 141.4
+     - 138.6
+   * - rx_clk1
+     - FF
+     - 62.4 to 98.1
+     - 24.3
+     - 75.6
+     - 81.6
+   * - hclk
+     - SS
+     - 54.0 to 65.7
+     - 1.4
+     - none
+     - 61.3
+   * - hclk
+     - FF
+     - 30.3 to 36.6
+     - 1.3
+     - none
+     - 34.9
+
+The limits are 80 ps of skew and 350 ps of insertion for every clock. Our own check also holds the
+core_clk lane ends to 280 ps, which the lane output budget needs. When balancing the parent tree we take
+the block's core_clk pin as a sink whose own insertion is the mean arrival above. The registers of the
+transaction layer and of the router must be clocked at that arrival, since the 280 ps budgets of the north
+streams count from it. The same holds for hclk and the registers of the AHB-Lite master.
+
+The lane budgets count from the clocks at the block's pins instead. The PHY's transmit FIFO samples the
+lane outputs on core_clk with 320 ps of output delay and no hold requirement, both counted from the block's
+core_clk pin. Any lag of the FIFO's clock behind that pin therefore comes off the hold margin at the FIFO.
+The PHY must present each lane's words 60 ps to 360 ps after the rising edge of rx_clkN, both measured at
+the block's pins, so the clock and data wires of a lane must be matched to that window.
+
+Port budgets
+------------
+
+The block is signed off at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAM. The setup
+uncertainty is 3% of each period (24 ps at 0.8 ns and 75 ps at 2.5 ns, 300 ps in scan shift), and the hold
+uncertainty is 8 ps. Every input is driven by BUFx4_ASAP7_75t_R and every output carries 5 fF. The top
+must meet the same budgets from its side.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock and reference
+     - Input delay, min / max
+     - Output delay, min / max
+     - Assumes
+   * - ``rx0_data``, ``rx0_ctrl``
+     - rx_clk0 at the pin
+     - 60 / 360 ps
+     -
+     - words valid 60 ps to 360 ps after rx_clk0 at the pin, input registers at the pins
+   * - ``rx1_data``, ``rx1_ctrl``
+     - rx_clk1 at the pin
+     - 60 / 360 ps
+     -
+     - as lane 0
+   * - ``tx0_*``, ``tx1_*``
+     - core_clk at the pin
+     -
+     - 0 / 320 ps
+     - the PHY's transmit FIFO samples on core_clk at the block's pin. The block covers its lane-end
+       insertion, clock-to-Q, port buffer and wire within 456 ps.
+   * - ``tl_*``, ``rtr_*``
+     - core_clk, mean arrival
+     - 0 / 280 ps
+     - 0 / 280 ps
+     - the outside registers see core_clk at the block's mean arrival. The block's side has the other
+       496 ps, with its first and last registers planned within 30 um of their pins.
+   * - AHB-Lite inputs and outputs
+     - hclk, mean arrival
+     - 0 / 1,250 ps
+     - 0 / 1,250 ps
+     - the bus master's registers see hclk at the block's mean arrival
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - the chain's clock, mean arrival
+     - 0 / 25% of the period
+     - 0 / 25% of the period
+     - chains 0 to 12 on core_clk (200 ps), 13 on rx_clk0, 14 on rx_clk1, 15 on hclk (625 ps)
+   * - scan_en, test_mode
+     - every clock, mean arrival
+     - 0 / 25% of each period
+     -
+     - held at 0 in functional mode
+   * - core_rst_n, rx_rst0_n, rx_rst1_n, hresetn
+     - none
+     - at most 640 ps to the reset synchronizers, no hold check
+     -
+     - asynchronous assertion, release synchronized inside the block
+
+In scan shift every port of a chain's domain, the functional ports included, has 0 and 2.5 ns of input and
+output delay from the mean arrival of its clock, 25% of the 10 ns period. scan_en and test_mode have the
+same budget against every clock.
+
+The outside share of 280 ps on the north streams is meant for the wire and the first or last register on
+the transaction-layer side. Hold on the lane inputs was repaired against the 60 ps minimum with buffers
+ahead of the input registers, so that minimum must hold at the pins at every corner.
+
+Resets
+------
+
+Each reset port is active low and asynchronous. A reset_sync beside the pin takes it into its domain with
+two flops that assert asynchronously and release on the clock, followed by two plain flops. A reset
+therefore takes effect on the third edge of its clock after the pin falls and ends on the fifth edge after
+it rises. No other flop has an asynchronous clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, it
+   * - core_rst_n
+     - 16 cycles of every clock
+     - clears everything on core_clk, both lanes' write sides and both halves of the register handshake.
+       The registers return to their reset values, the link layer starts again from sequence number 0 and
+       sends InitFC, so the far end must be reset with it. While it lasts ``tl_tx_ready``,
+       ``tl_rx_valid`` and ``rtr_valid`` are 0, the lanes send idle words and every bus access ends in
+       ERROR.
+   * - rx_rst0_n, rx_rst1_n
+     - 16 cycles of rx_clkN and 16 of core_clk
+     - clears lane N's write side. The core side flushes that lane's read side and deskew buffer, and
+       bonding is lost and waits for new markers. The link layer keeps its state, so a TLP lost on the way
+       comes back by replay, and an open router frame is removed and counted.
+   * - hresetn
+     - 16 cycles of hclk and 16 of core_clk
+     - clears the bus interface and both halves of the register handshake and aborts a transfer in
+       progress. The registers keep their values, and a write that was already handed to the core may or
+       may not take effect.
+
+The lengths are in cycles of each clock, so they hold in scan shift as well. In scan modes test_mode holds
+every reset_sync output inactive, so the reset ports reach no logic.
+
+Scan test
+---------
+
+The block has 16 scan chains that never mix clocks. The flops were replaced by SDFHx1 scan flops after
+the floorplan and stitched by location after global placement. The core_clk flops are cut into 13 strips of
+equal count from west to east. Synchronizer and reset_sync flops stay out of the chains.
+
+.. list-table:: Scan chains of route 03
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+   * - 0 to 11
+     - core_clk
+     - 1,169
+     - ``scan_in[0..11]``, ``scan_out[0..11]``
+   * - 12
+     - core_clk
+     - 1,170
+     - ``scan_in[12]``, ``scan_out[12]``
+   * - 13
+     - rx_clk0
+     - 619
+     - ``scan_in[13]``, ``scan_out[13]``
+   * - 14
+     - rx_clk1
+     - 619
+     - ``scan_in[14]``, ``scan_out[14]``
+   * - 15
+     - hclk
+     - 64
+     - ``scan_in[15]``, ``scan_out[15]``
+
+In scan shift all four clocks run at 100 MHz from their own ports, and scan_en and test_mode are 1. In
+functional mode both are 0. Clock gates take scan_en on their test enable, and scan_en reaches its pins
+through a buffer tree inside the block. Only the functional and scan shift modes are constrained. The
+longest chain needs 1,170 shift cycles, about 11.7 us a pattern at 100 MHz.
+
+The scan flop drives only its inverted output, so every link of a chain inverts. A chain of odd length
+(0 to 11, 13 and 14) returns its input inverted, and a chain of even length (12 and 15) returns it true.
+Every scan output leaves through a BUFx4 port buffer beside its pin, because the last flop of a chain may
+also drive logic. The chains exist only in the routed netlist, and in the RTL each ``scan_out`` is tied
+low.
+
+Power and supply
+----------------
+
+The power grid has M1 rails and M2 followpins, straps on M5 and M6, and a top mesh on M8 and M9 that carries
+the supply pins. M7 is the top signal layer and holds only the straps that join M6 to M8. The SRAMs bring
+their supply on M4 stripes, on which the M5 straps land.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Stripes per net
+   * - M9
+     - vertical, across the core height
+     - 1.6 um
+     - 20 um, VSS 3.2 um west of VDD
+     - 16
+   * - M8
+     - horizontal, across the core width
+     - 1.6 um
+     - 12 um, VSS 3.2 um south of VDD
+     - 7
+
+The drop analysis of sign-off feeds each net at its 16 M9 stripes as ideal supplies. The chip grid must
+therefore land on every M9 stripe of both nets for the drop below to hold. The limit of 3% per rail is the
+block's own share, from its supply pins down, and the drop in the chip grid adds to it.
+
+.. list-table:: Power and static drop of route 03 (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Route 03
+     - Limit
+   * - power on the sustained workload, func mode, TT
+     - 79.5 mW
+     - none
+   * - of which the SRAMs
+     - 51.0 mW
+     -
+   * - static drop, VDD
+     - 2.22%
+     - 3%
+   * - static drop, VSS
+     - 1.97%
+     - 3%
+
+Both the power and the drop count 5 mW for each SRAM on top of its typical-only Liberty view, so they are
+estimates. The workload's activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+Receive rate over a long credit loop
+------------------------------------
+
+The receive buffer is 4 KB and we advertise it as 256 credits: posted 12 headers and 192 data credits,
+non-posted 4 and 4, completions 4 and 40. The posted credits allow 12 TLPs of 256 bytes in flight. Full
+rate is one such TLP every 36 core cycles, so the credit loop must be at most 12 x 36 = 432 cycles, or
+345.6 ns. The loop runs from the far end sending a TLP to its receiving the UpdateFC that returns that
+TLP's credits. Our own share of it is planned at 70 ns to 100 ns.
+
+The replay buffer is sized for an 800 ns round trip through the host's tunnel buffers. A receive credit
+loop of that length and a 4 KB buffer can't carry 80 Gb/s. We keep the buffer at the size asked for and
+state the bound instead (Design review, case 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit loop
+     - Cycles per 256-byte TLP
+     - TLP payload
+     - Link words
+   * - up to 345.6 ns
+     - 36
+     - 71.1 Gb/s
+     - 80 Gb/s
+   * - 800 ns
+     - 83.3
+     - 30.7 Gb/s
+     - 34.6 Gb/s
+
+The testbench of every sign-off run measures the receive rate of back-to-back 256-byte writes with the far
+end's delay set so that the loop is 800 ns:
+
+.. list-table:: Receive rate in the sign-off run of route 03 (estimate)
+   :header-rows: 1
+
+   * - Figure
+     - Route 03
+     - Specification
+   * - credit loop (bench_rx_credit_loop_ns)
+     - 800 ns
+     - 800 ns
+   * - TLP payload rate (bench_rx_rate_800ns_gbps)
+     - 31 Gb/s
+     - 30.7 Gb/s
+
+The run fails below 85% of the credit bound. The rate rests on the SRAM's behavioural model and is an
+estimate. Where the receive direction needs the full rate, the chip team must keep the credit loop at
+345.6 ns or less.
+
+Far end and transaction layer
+-----------------------------
+
+The block relies on its partners for the following. The link and stream formats are specified in the
+interface notes.
+
+The far end of the tunnel must:
+
+- keep the two lanes within 24 words (19.2 ns) of each other at the block's pins, each within 300 ppm of
+  core_clk,
+- send a skip word on each lane at least once in every 1,056 words, anywhere and independently on each
+  lane, since a lane that goes about 3,300 words without one loses data,
+- send marker sets only between frames and at least 64 words apart,
+- have no more TLPs in flight than the credits that we advertise,
+- send InitFC for all three types, since the block takes no TLP from the transaction layer before they
+  have arrived,
+- send no TLP with more than 64 payload dwords,
+- be reset together with core_rst_n.
+
+Our own transmitter keeps the same rules. While the transaction layer offers each TLP without pauses, it
+sends a marker set, with the skip words that belong to it, every 1,024 to 1,056 words, and no other skip
+words.
+
+The transaction layer must:
+
+- hold each beat on ``tl_tx_*`` until it is taken, and never withdraw a TLP once its sop beat is offered,
+- hold ``tl_tx_valid`` from a TLP's sop beat to its eop beat, because a pause inside a TLP is sent as idle
+  dwords inside its frame and delays the next marker set, and with it the skip words that the far end
+  receives, by as much,
+- offer a TLP only when ``tl_tx_credit_p``, ``tl_tx_credit_np`` or ``tl_tx_credit_cpl`` of its type is 1 in
+  the cycle it offers the sop beat, or when it knows that the TLP fits,
+- send payloads of at most 64 dwords (256 bytes).
+
+A TLP offered without credit waits at the gate and holds ``tl_tx_ready`` low for every TLP behind it, which
+can deadlock peer-to-peer reads through the host. A TLP offered on its flag never waits for credit.
+``tl_tx_ready`` is also low during a replay, while the replay index is full and while the replay buffer has
+no room for a maximum TLP.
+
+On the receive side ``tl_rx_ready`` and ``rtr_ready`` may be low for any time. While ``tl_rx_ready`` is low
+the block returns no credit, and the far end stops when its credit is used up. A router frame that finds
+too little room in the 144-dword FIFO is dropped whole and counted, and with ``rtr_ready`` held high no
+frame is dropped.

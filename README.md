@@ -12,46 +12,66 @@ fakeram_256x64 SRAMs.
 
 The picture is the routed layout of the recorded sign-off run, without supplies and fill: the SRAM row on
 the south edge (the receive buffer pair west of centre, the replay buffer's two pairs east of it), lane 0's
-end on the west, and lane 1's with the register interface on the east. The die is 318.6 x 82.9 um.
+fence in the south-west corner, lane 1's with the register interface in the south-east, and the deskew and
+bonding fence at the centre of the logic band. The die is 318.60 x 82.89 um and the core 314.28 x 78.57 um.
 
 ## Targets and results
 
-The figures come from the sign-off run of runs/route-02.rst, on the RTL of commit 4f7b975 and the flow of
-commit 24bbe9f, and from the project's own checks on the same layout. That run ended in SIGNOFF PASS.
+The figures come from the sign-off run of runs/route-03.rst, on the layout of commit 2c2103e (RTL unchanged
+since 4f7b975), recorded in runs/signoff.csv at commit f08965f, and from the project's own checks on the same
+layout. That run ended in SIGNOFF PASS.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | Throughput, 256-byte writes at the lane outputs (tx_tlp_cycles) | at most 36 cycles | 36 | bench run workload |
 | Throughput, 256-byte writes at tl_rx (rx_tlp_cycles) | at most 36 cycles | 36 | bench run workload |
 | Acknowledge latency (ack_cycles) | at most 28 cycles | 21 | bench run ack_latency |
-| No lost or reordered data at +300 and -300 ppm with 19.2 ns of skew | pass | pass | bench runs ppm_plus, ppm_minus |
-| Setup, both modes, SS with 5% OCV | met | +49.1 ps func, +155.3 ps scan | sign-off slack |
-| Hold, both modes, SS and FF | met | +8.0 ps (FF) | sign-off slack |
-| core_clk skew and insertion, SS | 80 ps, 350 ps | 33.6 ps, 289.6 ps | scripts/clock_report.tcl |
-| Recovered clocks, skew and insertion, SS | 80 ps, 350 ps | 12.9 ps, 195.6 ps | scripts/clock_report.tcl |
-| Lane-end insertion (planned) | 280 ps | 267.2 ps | scripts/clock_report.tcl |
-| Gray pointer buses, datapath and spread | 640 ps, 200 ps | 207.6 ps, 67.1 ps | scripts/gray_report.tcl |
-| SLVT share of cells | at most 25% | 4.6% | scripts/vt_share.py |
-| Static IR drop per rail, 5 mW a SRAM | at most 3% | 1.11% | sign-off ir |
-| Starting utilization | 52% | 51.9% at the floorplan, 57.5% routed | flow/config.mk, sign-off placement |
+| No lost or reordered data at +300 and -300 ppm with 19.2 ns of skew | pass | pass, RTL and final netlist | bench runs ppm_plus, ppm_minus; runs/ppm-02.rst |
+| Setup, both modes, SS with 5% OCV | met | +29.7 ps func, +163.7 ps scan | sign-off slack |
+| Hold, both modes, SS and FF | met | +4.0 ps FF, +13.0 ps SS | sign-off slack |
+| core_clk skew and insertion, SS | 80 ps, 350 ps | 53.8 ps, 296.2 ps | scripts/clock_report.tcl |
+| Recovered clocks, skew and insertion, SS | 80 ps, 350 ps | 24.5 ps, 162.5 ps | scripts/clock_report.tcl |
+| Lane-end insertion (planned) | 280 ps | 254.7 ps | scripts/clock_report.tcl |
+| Gray pointer buses, datapath and spread, SS | 640 ps, 200 ps | 145.4 ps, 35.4 ps | scripts/gray_report.tcl |
+| SLVT share of cells | at most 25% | 4.8% | scripts/vt_share.py |
+| Static IR drop per rail, 5 mW a SRAM (estimate) | at most 3% | 2.22% VDD, 1.97% VSS | sign-off ir |
+| Die area (outline fixed at RTL freeze) | at most 26,409 um2 | 26,409 um2 | sign-off goals |
+| Starting utilization | 52% | 52.3% at the floorplan, 56.7% routed | floorplan check, sign-off placement |
+| Global-routing overflow | 0 | 0 | the router's global-route log |
+| Region density, every region | 35% to 55% | 43.2% to 51.0% | scripts/check_floorplan.py |
 | Signal routing layers | M1 to M7 | M2 to M7 | sign-off routing |
 | Synthesized cells | planned 40,000 (corrected from 48,000), ceiling 96,000 | 40,010 | sign-off size |
 | Coverage, lines and branches | 90% | 99.3%, 98.8% | sign-off coverage |
 | Mutants caught | 85%, 70% in control | 90%, 95% | sign-off mutants |
-| Power on the workload, TT | none | 80.3 mW | sign-off power |
+| Power on the workload, TT (estimate) | none | 79.5 mW | sign-off power |
 
 Throughput and latency rest on the project's behavioural model of the SRAM, and the timing of paths through
 the SRAMs on its typical-only Liberty view derated by 10%; those figures are estimates.
 
 ## Status
 
-The design is signed off: the whole sign-off run ended in SIGNOFF PASS, and the project's own checks
-(clock insertion and skew, Gray buses, SLVT share, four-state reset, scan shift through all 16 chains)
-pass on the same layout. The RTL is frozen; from now on an RTL change needs a reason from a report, a
-review or a failing test. Nothing stands in signoff/pending. Open: global routing ends with 6 gcell edges one
-track over their reserve (within the physical tracks; detailed routing is clean), caused by the dense
-centre beside lane ends that are 15 to 19% full (runs/route-02.rst), and the scan chains are about 1,170 flops long
-instead of the planned 600 to 700, because the design has more flops than planned.
+The design is signed off: the whole sign-off run ended in SIGNOFF PASS, with the outline goal and the
+fault rows of the project's own checks, and the project's own checks (clock insertion and skew, Gray buses,
+SLVT share, four-state reset, scan shift through all 16 chains, floorplan and region densities) pass on the
+same layout. Global routing ends with zero overflow. The RTL is frozen. Nothing stands in signoff/pending.
+
+Closed since route 02: the lane ends are fences sized to their cells and the centre's logic uses the room
+above them, deskew and bonding stand at the centre, and global routing has no overflow (runs/route-03.rst);
+the scan stitching names its nets and buffers every scan port; hold repair aims at zero slack and may use the
+kit's hold cells, which cut the hold buffers from 2,883 to 2,314 (runs/hold-buffers.rst); the flow, synthesis
+and sign-off run on one pinned thread count (THREADS in the Makefile).
+
+Open:
+
+- The scan chains are about 1,170 flops long on core_clk instead of the planned 600 to 700, because the 16
+  scan ports fix the chain count and the design has 16,574 flops.
+- Compared with route 02, the core_clk skew rose from 33.6 to 53.8 ps, the rx inputs' hold slack at FF fell
+  from +30.2 to +25.9 ps, and the static drop on VDD rose from 1.11 to 2.22%; all stay within their limits
+  and runs/route-03.rst gives the causes.
+- The run one word beyond the tolerated skew (skew_beyond) and the long ppm runs run outside CI, since the
+  sign-off bench list holds at most 12 runs; they run in `make ppm-runs` and `make handoff`.
+- The ppm runs cannot show that a lane repeats skip words at -300 ppm, because no port or register shows the
+  block's own skip corrections (runs/ppm-02.rst).
 
 ## Building and testing
 
@@ -62,8 +82,13 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow through global
 placement, the equivalence of the placed netlist with the RTL, the sign-off command's early constraint
 checks on the placed design, and the floorplan and scan check, in about eight minutes. `make model` runs the protocol models (installs rumur).
-`make signoff` rebuilds the layout from synthesis to GDS under build/, runs the whole sign-off command,
-and then the project's own checks (`make clock-report own-checks`). `make picture` draws the layout.
+`make signoff` rebuilds the layout from synthesis to GDS under build/, runs the whole sign-off command on
+the Makefile's eight threads, and then the project's own checks (`make clock-report own-checks`). After it,
+`make handoff` builds the hand-off views into build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists,
+SPEF, SDC for both modes, the Gray-bus report at SS and FF, the ppm runs and a manifest) and reads each one
+back; doc/integration.rst describes them. `make ppm-runs` runs the long ppm runs and skew_beyond on the RTL
+and the final netlist, `make bench-long` a bench run outside CI, `make picture` draws the routed layout and
+`make maps` the placement and congestion maps.
 
 The project needs the machine's `signoff` command, the sign-off tool, which judges everything it builds.
 Synthesis, place and route, simulation and equivalence use the team's tools, which are named, with their
@@ -79,8 +104,10 @@ OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and Python 3.
 | tb/ | the top-level testbench and the four-state reset bench |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | flow settings and hooks: floorplan, pins, power grid, scan |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the ppm runs, layout pictures and report excerpts |
+| handoff/ | scripts that build and read back the hand-off views |
+| tests/faults/ | deliberate faults that the project's own checks must catch |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface notes, design review |
+| doc/ | specification, interface notes, integration notes, design review |
 | runs/ | run table and records |
 | tools/ | everything that names the team's tools |
