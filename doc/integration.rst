@@ -127,8 +127,11 @@ The top must take four points into account when it times the block through a mod
 - The SRAM has a typical view only, derated by 10% at every corner, so every arc through it is an estimate.
 
 The hand-off compares the models with flat timing of the routed netlist at each corner, on the setup and
-hold times of a few inputs and the arrival times of a few outputs. The differences for the release are in
-runs/release-1.0.rst.
+hold times of a few inputs and the arrival times of a few outputs (timing/port_arcs.txt). For release 1.0
+the models came within 0.7 ps of flat timing at every compared port, with the SDC's derates applied to the
+model as the top will apply its own, except the setup time of ``tl_tx_data[0]``, which the models give
+7.4 ps (SS), 5.1 ps (TT) and 4.1 ps (FF) earlier than flat timing, on the safe side. Without derates on the
+model, the output arrivals came out about 24 ps off at SS on the route-02 layout.
 
 Constraints
 ~~~~~~~~~~~

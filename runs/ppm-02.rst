@@ -17,9 +17,13 @@ that shows any correction in the wrong direction.
 
 We ran `make ppm-runs PPM_OUT=build/ppm-03` on commit 4494648790add14e114d51a722e624c2627ef130, whose RTL is
 unchanged since 4f7b975, with uncommitted bench changes (the plusarg, the cycles field of the PPM SUMMARY
-line and the run length and checks of the target). The netlist is 6_final.v of the route-03 layout, whose
-SHA-256 begins ee6b12dc1ddc, simulated from X with the kit's cell models and the specify blocks off, so
-without delays.
+line and the run length and checks of the target). The netlist is 6_final.v of a trial layout of route 03,
+whose SHA-256 begins ee6b12dc1ddc, simulated from X with the kit's cell models and the specify blocks off,
+so without delays.
+
+The release's `make handoff`, from a fresh clone at commit e817555, ran the same six runs on the RTL and on
+the shipped netlist of the recorded route-03 layout (SHA-256 beginning 334cddd749bc), and all six passed with
+exactly the figures in the table below; their logs are build/handoff/ppm of that build.
 All six runs passed, and the RTL and the netlist gave the same figures in every run:
 
 ===========  ========  ======  ===========  ==========  =========  ==========  =============  =============  ======  =======

@@ -82,7 +82,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 # FAULTS IN THE PROJECT'S OWN CHECKS
 [[fault]]
 name = "gray_bit_detour"
-build = "python3 tests/faults/detour_gray_net.py build/flow/results/asap7/silistra_dll/base/6_final.spef 'u_lane_rx1.u_sync_write_gray.stage1_q[2]'"
+build = "python3 tests/faults/detour_gray_net.py build/flow/results/asap7/silistra_dll/base/6_final.spef 'u_lane_rx1.u_sync_write_gray.stage1_q[2]' --cap-ff 60"
 needs = ["build/flow/results/asap7/silistra_dll/base/6_final.def", "build/flow/results/asap7/silistra_dll/base/6_final.spef"]
 command = "make gray-report"
 says = "u_lane_rx1.write_gray_q: spread"
