@@ -45,3 +45,8 @@ The tree builder had hung 12 first-level buffers (7 on rx_clk0 in an earlier bui
 and the report took any clock port with more than one load and over 64 registers for a missing tree. The
 report now looks for registers on the port itself (commit 4494648), and the clean report passes on the
 route-03 layout (runs/route-03.rst), so the fault row runs with the release bars.
+
+The release run of runs/release-1.0.rst ran both release-only rows on the route-03 layout, and both failed
+their checks as they should. The Gray-bus row stretches its net to 60 fF since then: at 30 fF the bus of the
+route-03 layout, whose pointer drivers the ECO had sized up, stayed within its 200 ps spread, so the report
+passed and the row was no fault.

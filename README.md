@@ -48,6 +48,17 @@ layout. That run ended in SIGNOFF PASS.
 Throughput and latency rest on the project's behavioural model of the SRAM, and the timing of paths through
 the SRAMs on its typical-only Liberty view derated by 10%; those figures are estimates.
 
+## Release 1.0
+
+Release 1.0 is commit 38602b3 (runs/release-1.0.rst). From a fresh clone with an empty build folder,
+`make signoff` gave SIGNOFF PASS with the record check passing and every own check passing, `make handoff`
+built and read back every view, and `signoff run signoff/silistra_dll.toml --release` gave SIGNOFF PASS
+with 30 checks, both release-only fault rows included. The first release run had failed one fault row that
+was too weak for this layout; runs/release-1.0.rst gives it and its correction.
+The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the netlist and the LVS netlist, SPEF, SDC for
+func and scan at each corner, the Gray-bus report at SS and FF, the ppm runs on the RTL and the shipped
+netlist, and a manifest with sizes and checksums; doc/integration.rst tells the chip team how to use them.
+
 ## Status
 
 The design is signed off: the whole sign-off run ended in SIGNOFF PASS, with the outline goal and the
