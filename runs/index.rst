@@ -118,4 +118,13 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,693
      - 40,010
-
+   * - release-1.0
+     - 38602b3
+     - fresh clone: make signoff, make handoff, release run, SIGNOFF PASS; record runs/release-1.0.rst
+     - +29.7
+     - 0
+     - +4.0 (FF)
+     - 0 edges
+     - 0
+     - 9,693
+     - 40,010
