@@ -234,3 +234,22 @@ bench-long:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# ECO 1: SKIP-WORD COUNTERS
+# Release 1.0's rtl/, tb/ and constraints/ stay as they are. eco/ holds the change as patches, which are
+# applied to a copy in ECO_SRC together with a design file that names the copy.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/bench.patch
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv constraints/*.sdc)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json

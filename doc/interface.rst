@@ -244,6 +244,16 @@ Registers
      - RO, read clears
      - 0
      - [15:0] saturating event count
+   * - 0x080, 0x084
+     - SKIP_DROP0, SKIP_DROP1
+     - RO, read clears
+     - 0
+     - [15:0] saturating count of skip words that lane 0 or 1 dropped (release 1.1 on)
+   * - 0x088, 0x08C
+     - SKIP_REPEAT0, SKIP_REPEAT1
+     - RO, read clears
+     - 0
+     - [15:0] saturating count of skip words that lane 0 or 1 repeated (release 1.1 on)
 
 Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any other address ends in ERROR.
 
@@ -305,6 +315,39 @@ Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any oth
 A read of a counter in the same cycle as its event returns the count before the event and leaves the counter
 at 1, so no event is lost. A counter stays at 0xFFFF once it gets there until it is read.
 
+Skip-word counters
+~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the four skip-word counters show each lane's clock compensation. They follow the error
+counters at 0x080, because all 16 slots from 0x040 to 0x07C are taken, and they keep the error counters'
+read-clear and saturation rules. A drop is a skip word that the lane's write side does not store because it
+sees the buffer above its target fill. A repeat is a core cycle in which the lane's read side holds a skip
+word in its output register, so that the word is delivered once more. Each skip word that a lane delivers
+twice counts one repeat. Deskew and bonding discard skip words afterwards, so neither count shows at
+``tl_rx_*`` or ``rtr_*``.
+
+A drop is counted at most six core cycles after the dropped word was in the lane's input register, and a
+repeat three core cycles after the cycle in which the skip word was held. A read returns the count of the events counted
+before its clear, and an event counted in the clear cycle starts the next count at 1 (or 2, where two drops
+are counted in that cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the skip-word counters
+   * - rx_rstN_n alone
+     - All four keep their values, and the other lane's events are still counted. Lane N's drops and
+       repeats stop being counted once the core side sees the lane in reset, and counting resumes when the
+       lane writes again. A drop of lane N in the last two recovered-clock cycles before its reset takes
+       effect may or may not be counted.
+   * - core_rst_n alone
+     - All four clear, since the lanes' write sides and the registers reset with the core. Drops and
+       repeats during the reset are never counted, also not after it.
+   * - hresetn alone
+     - All four keep their values and go on counting. A read that hresetn aborts may already have been
+       handed to the core, and then the counter is cleared without the count being returned.
+
 Requests that meet
 ------------------
 
@@ -314,7 +357,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - bus read of a counter and its event in one core cycle
-     - the read returns the old count and the counter becomes 1
+     - the read returns the old count and the counter becomes 1 (a drop counter 1 or 2)
+   * - bus read of a skip-word counter aborted by hresetn
+     - the counter may already be cleared, and that count is lost
    * - bus write to REPLAY_TIMEOUT while the timer runs
      - the running timer is compared with the new limit from the next cycle
    * - ACK that purges the TLP now being replayed

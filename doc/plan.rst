@@ -363,6 +363,37 @@ Registers
 The AHB-Lite slave runs on hclk and hands each access to the registers on core_clk by a toggle handshake
 with held address and data. The register map is in the interface notes.
 
+ECO 1: skip-word counters
+-------------------------
+
+Release 1.1 adds four counters that show each lane's clock compensation, taken as an ECO on the routed
+database of release 1.0. Their addresses, access rules and reset behaviour are in the interface notes. Each
+lane reports its drops and repeats to the registers on core_clk, where the four counters sit beside the
+error counters and share their read-clear path.
+
+Repeats happen on core_clk, so lane_rx registers each repeat cycle and the registers count it. Drops happen
+on the write side, and we can't bound their spacing. A skip word is dropped while the registered fill flag
+is set, and that flag sees a drop two recovered-clock cycles late. Two skip words in a row, which the link
+allows on either lane, are therefore both dropped, one cycle apart. A toggle per drop would lose one of them.
+
+Each lane therefore keeps a 2-bit Gray count of its drops on rx_clkN. It crosses into core_clk through a
+two-flop synchronizer like the pointers, with the same 640 ps bound and cut hold. The core side subtracts
+the count it saw in the cycle before, which gives 0, 1 or 2 drops a cycle. The count steps at most once a
+recovered-clock period of at least 799.76 ps, and a core period is 800 ps, so at most two steps fall between
+two samples, even where one sample resolves a bit that was changing at its edge. Two bits tell four values
+apart, so one value is left as margin. The bench asserts that no cycle sees more than two.
+
+The Gray count clears with the write pointer, eight cycles into the lane's reset, and it stays at 0 until
+writing resumes. The core side ignores the count while the lane's in-reset flag is set, and the register
+that holds the last seen count has no reset, so that it follows the synchronized count through every
+reset. A clear is never taken as drops, because the in-reset flag reaches the core side at least five
+core cycles before the cleared count and falls at least three cycles after it has settled.
+
+The ECO adds these registers and the changed read path (``ack_rdata`` and ``ack_error``) to the routed
+block, with the fan-in cones of the new synthesis. The new lane flops stay in their lane's region, the
+counters go next to the register block, and the new scan flops join the chain of their clock. The flow
+is described in the run record of the ECO.
+
 Sizes and margins
 -----------------
 
@@ -625,6 +656,7 @@ schemes:
 Crossing                                                         Scheme
 ===============================================================  ===========================================
 elastic buffer pointers, between rx_clkN and core_clk both ways  Gray code, two flops
+skip-word drop count, rx_clkN to core_clk (release 1.1)          Gray code, two flops
 elastic buffer storage to its read multiplexer                   qualified by the synchronized write pointer
 lane in-reset flag, rx_clkN to core_clk                          two flops
 core-in-reset flag, core_clk to hclk                             two flops
