@@ -253,3 +253,12 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv t
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
 	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
+
+# The patched copy is synthesized as release 1.0 was, into ECO_DIR/synth.
+ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
+  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc
+
+.PHONY: eco-synth
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth $(ECO_SYNTH_ARGS)

@@ -7,6 +7,12 @@ if {![info exists ::env(DESIGN)] && ![info exists ::env(NETLIST)]} {
 set limit_ps 640.0
 set spread_limit_ps 200.0
 set gray_bits 5                                    ;# 16 entries and a wrap bit
+# Gray counts beside the pointers, with their width: DROP_COUNT=1 for the layouts of release 1.1 on, whose
+# lanes send their skip-word drops to core_clk as a 2-bit Gray count.
+set count_buses [dict create]
+if {[info exists ::env(DROP_COUNT)] && $::env(DROP_COUNT)} {
+  dict set count_buses drop_gray_q 2
+}
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/silistra_dll_func.sdc"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -257,14 +263,21 @@ foreach lane {0 1} {
   }
 
   set directions {}
+  set counts_found {}
   dict for {bus bits} $buses {
-    if {[llength $bits] < 2} {
+    set count_name [lindex [split $bus .] end]
+    if {[dict exists $count_buses $count_name]} {
+      set expected [dict get $count_buses $count_name]
+      lappend counts_found "$count_name [lindex $bits 0 3]"
+    } elseif {[llength $bits] < 2} {
       lappend flags {*}$bits
       continue
+    } else {
+      set expected $gray_bits
+      lappend directions [lindex $bits 0 3]
     }
-    lappend directions [lindex $bits 0 3]
-    if {[llength $bits] != $gray_bits} {
-      lappend failures "$bus: [llength $bits] bits reach synchronizers, $gray_bits expected"
+    if {[llength $bits] != $expected} {
+      lappend failures "$bus: [llength $bits] bits reach synchronizers, $expected expected"
     }
     set delays {}
     foreach entry [lsort -integer -index 0 $bits] {
@@ -290,6 +303,11 @@ foreach lane {0 1} {
   }
   if {[lsort $directions] ne [lsort [list "rx_clk$lane -> core_clk" "core_clk -> rx_clk$lane"]]} {
     lappend failures "$unit: Gray pointer buses found for [join $directions {, }], one each way expected"
+  }
+  foreach count_name [dict keys $count_buses] {
+    if {"$count_name rx_clk$lane -> core_clk" ni $counts_found} {
+      lappend failures "$unit: no Gray count $count_name from rx_clk$lane to core_clk found"
+    }
   }
 
   # Lane in-reset flag and buffer words, for information

@@ -85,3 +85,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
+
+# RELEASE 1.0 FROZEN
+[frozen]
+start = "build/flow/results/asap7/silistra_dll/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 adds the skip-word counters to release 1.0's routed block, whose ports, outline, placement and clock tree the chip integration already holds"
