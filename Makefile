@@ -262,3 +262,10 @@ ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth $(ECO_SYNTH_ARGS)
+
+# The ECO configuration's [frozen] table, from the change list of the ECO layout. It is written only on
+# request and committed, so that sign-off holds every later ECO layout to the recorded list.
+.PHONY: eco-frozen
+
+eco-frozen:
+	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/eco1_changes.txt signoff/silistra_dll_eco1.frozen.toml

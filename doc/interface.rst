@@ -203,7 +203,8 @@ the registers on core_clk and back, so a read or a write takes several hclk wait
 access. An ERROR is the two-cycle AHB response. IDLE and BUSY transfers get a zero-wait OKAY.
 
 hresetn alone aborts a transfer in progress: the bus interface forgets it, and the registers keep their
-values. A write that was already handed to the core may or may not take effect. core_rst_n resets the
+values. A write that was already handed to the core may or may not take effect, and a read of a counter that
+was already handed to the core may or may not clear it, without its count being returned. core_rst_n resets the
 registers; every access while the core domain is in reset, and every access in progress when it enters reset,
 ends in ERROR.
 
@@ -320,14 +321,23 @@ Skip-word counters
 
 From release 1.1 the four skip-word counters show each lane's clock compensation. They follow the error
 counters at 0x080, because all 16 slots from 0x040 to 0x07C are taken, and they keep the error counters'
-read-clear and saturation rules. A drop is a skip word that the lane's write side does not store because it
-sees the buffer above its target fill. A repeat is a core cycle in which the lane's read side holds a skip
-word in its output register, so that the word is delivered once more. Each skip word that a lane delivers
-twice counts one repeat. Deskew and bonding discard skip words afterwards, so neither count shows at
-``tl_rx_*`` or ``rtr_*``.
+read-clear and saturation rules. Release 1.0 answers ERROR at 0x080, which tells software the two apart, since
+the ID register is the same in both.
 
-A drop is counted at most six core cycles after the dropped word was in the lane's input register, and a
-repeat three core cycles after the cycle in which the skip word was held. A read returns the count of the events counted
+A drop is a skip word that the lane's write side does not store because it sees more than 6 words in the
+buffer (``DROP_ABOVE``). A repeat is a core cycle in which the lane's read side holds a skip word in its
+output register, so that the word is delivered once more. The read side sees the buffer's fill one cycle
+late, so a hold usually lasts two cycles and a repeated skip word usually counts two repeats. Each count is
+the number of words that the lane removed or inserted. Deskew and bonding discard skip words afterwards, so
+neither count shows at ``tl_rx_*`` or ``rtr_*``.
+
+Both counters of a lane can rise at either frequency offset. A two-cycle hold can lift the fill above what
+the write side allows, which then drops a skip word, and dense skip words can be dropped in pairs. Over a
+run, drops less repeats equal the words that the lane's recovered clock gained on core_clk, less the change
+of the buffer's fill, which stays within the bands given in the specification.
+
+A drop is counted at most seven core cycles after the rx_clkN edge that loaded the dropped word into the
+lane's input register, and a repeat three core cycles after the cycle in which the skip word was held. A read returns the count of the events counted
 before its clear, and an event counted in the clear cycle starts the next count at 1 (or 2, where two drops
 are counted in that cycle).
 

@@ -377,7 +377,9 @@ is set, and that flag sees a drop two recovered-clock cycles late. Two skip word
 allows on either lane, are therefore both dropped, one cycle apart. A toggle per drop would lose one of them.
 
 Each lane therefore keeps a 2-bit Gray count of its drops on rx_clkN. It crosses into core_clk through a
-two-flop synchronizer like the pointers, with the same 640 ps bound and cut hold. The core side subtracts
+two-flop synchronizer like the pointers, with the same 640 ps bound and cut hold, and its two bits are held
+within the same 200 ps of each other, which the Gray report checks. Two steps that arrived out of order
+would read as six drops for two. The core side subtracts
 the count it saw in the cycle before, which gives 0, 1 or 2 drops a cycle. The count steps at most once a
 recovered-clock period of at least 799.76 ps, and a core period is 800 ps, so at most two steps fall between
 two samples, even where one sample resolves a bit that was changing at its edge. Two bits tell four values
@@ -423,7 +425,8 @@ Figures that the testbench measures
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-A skip word moves the fill by exactly one word, and only where one arrives. Between two skip words the
+A dropped skip word moves the fill by one word, and a repeated one usually by two, since the read side holds
+it for two cycles (the counters of release 1.1 show it). A correction is made only where a skip word arrives. Between two skip words the
 fill drifts by the spacing times the frequency offset, which is 1,024 x 300e-6 = 0.31 words for skip words
 1,024 words apart at 300 ppm. The fill stays bounded as long as that drift is below one word, so skip words
 must be less than 1 / 300e-6 = 3,333 words apart. At 1,024 words only about one skip word in three has to

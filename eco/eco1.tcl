@@ -357,7 +357,6 @@ proc clock_port_of {net} {
 
 set clock_memo [dict create]
 set sinks [dict create]
-set scan_flops {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [dict exists $is_added $inst]} {
@@ -367,9 +366,6 @@ foreach inst [$block getInsts] {
   set port [clock_port_of $net]
   if {$port != "" && [is_register [$inst getMaster]]} {
     dict lappend sinks $port [list [centre_of $inst] $net]
-  }
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_flops [list $inst $port [centre_of $inst]]
   }
 }
 
@@ -396,25 +392,106 @@ foreach register $new_registers {
 }
 
 # SCAN
-# A new scan flop takes scan_en from its nearest scan flop and goes into that flop's chain just ahead of
-# the nearest scan flop on its own clock: it takes that flop's scan input and drives it.
+# The chains are traced from their scan_in ports, through the port buffers. A new scan flop goes into the
+# shortest chain of its clock, which keeps the core chains within one flop of each other, just ahead of
+# that chain's flop nearest to it: it takes that flop's scan input and drives it, and it takes scan_en
+# from the same flop.
+proc chain_next {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] == "SI"} {
+        lappend found $inst
+      }
+    } elseif {[is_repeater $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend found {*}[chain_next [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root_of {net} {
+  while {$net != "NULL"} {
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set chains [dict create]
+set chain_clock [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set members {}
+  set links [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {[llength $links] == 1} {
+    set flop [lindex $links 0]
+    lappend members [list $flop [centre_of $flop]]
+    set links [chain_next [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $members] == 0} {
+    error "scan chain $chain holds no flop"
+  }
+  dict set chains $chain $members
+  dict set chain_clock $chain [clock_root_of [[[lindex $members 0 0] findITerm CLK] getNet]]
+}
+
 foreach register $new_registers {
   lassign $register inst clock scan
   if {!$scan} {
     continue
   }
   set here [centre_of $inst]
-  set best ""
-  foreach flop $scan_flops {
-    lassign $flop other port place
-    if {$port != $clock} {
+  set shortest ""
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] != $clock} {
       continue
     }
-    set gap [distance $here $place]
-    if {$best == "" || $gap < $best} {
-      set best $gap
-      set next $other
+    set nearest ""
+    foreach member $members {
+      set gap [distance $here [lindex $member 1]]
+      if {$nearest == "" || $gap < $nearest} {
+        set nearest $gap
+        set flop [lindex $member 0]
+      }
     }
+    set rank [list [llength $members] $nearest]
+    if {$shortest == "" || [lindex $rank 0] < [lindex $shortest 0] \
+        || ([lindex $rank 0] == [lindex $shortest 0] && [lindex $rank 1] < [lindex $shortest 1])} {
+      set shortest $rank
+      set chosen $chain
+      set next $flop
+    }
+  }
+  if {$shortest == ""} {
+    error "no scan chain on $clock for [$inst getName]"
   }
   set enable_net [[$next findITerm SE] getNet]
   [$inst findITerm SE] connect $enable_net
@@ -430,8 +507,8 @@ foreach register $new_registers {
   foreach net [list $enable_net $chain_net] {
     dict set touched_nets $net 1
   }
-  lappend scan_flops [list $inst $clock $here]
-  puts $changes "chain [$inst getName] ahead of [$next getName]"
+  dict lappend chains $chosen [list $inst $here]
+  puts $changes "chain [$inst getName] into chain $chosen ahead of [$next getName]"
 }
 global_connect
 
@@ -463,17 +540,20 @@ foreach net [$block getNets] {
   }
 }
 
+# The new paths are held to 30 ps of setup slack on these estimates, which keeps them behind the release's
+# worst path once extracted, and to 15 ps of hold, since the placement estimates came out up to 10 ps
+# optimistic on the new scan links once routed and extracted.
 repair_design
 check_release_places "repair_design"
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 check_release_places "repair_timing -setup"
-repair_timing -hold
+repair_timing -hold -hold_margin 15
 check_release_places "repair_timing -hold"
 
 # Shift hold on the new scan inputs, with scan_en and test_mode at 1 as in the release's own repair
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing -hold
+repair_timing -hold -hold_margin 15
 check_release_places "repair_timing -hold"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
@@ -532,8 +612,10 @@ read_spef $::env(RESULTS_DIR)/6_0_eco1.spef
 puts "ECO end, extracted:"
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5
-report_checks -path_delay min -group_path_count 5
+report_checks -path_delay max -format end -group_path_count 10 -endpoint_path_count 1
+report_checks -path_delay min -format end -group_path_count 10 -endpoint_path_count 1
+report_checks -path_delay max
+report_checks -path_delay min
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

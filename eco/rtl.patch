@@ -1,6 +1,6 @@
 diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 --- a/rtl/csr.sv	2026-12-24 09:24:40.170526845 +0000
-+++ b/rtl/csr.sv	2026-12-24 09:25:16.349560517 +0000
++++ b/rtl/csr.sv	2026-12-24 10:46:22.381396608 +0000
 @@ -18,6 +18,10 @@
    input  logic        fc_init_done,
    input  logic        replay_active,
@@ -12,7 +12,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
    output logic [15:0] replay_timeout,
    output logic [15:0] acknak_latency
  );
-@@ -39,6 +43,10 @@
+@@ -39,6 +43,13 @@
    logic        hit_timeout;
    logic        hit_latency;
    logic        hit_counter;
@@ -20,10 +20,13 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 +  logic [1:0]  skip_events [4];
 +  logic [15:0] skip_count [4];
 +  logic [3:0]  skip_clear;
++  logic [15:0] skip_sum [4];
++  logic [2:0]  skip_low_sum [4];
++  logic [3:0]  skip_saturates;
    logic [15:0] count_clear;
    logic [31:0] read_data;
  
-@@ -77,6 +85,7 @@
+@@ -77,6 +88,7 @@
    assign hit_timeout = access_addr == 10'h002;
    assign hit_latency = access_addr == 10'h003;
    assign hit_counter = access_addr[9:4] == 6'b000001;
@@ -31,7 +34,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
  
    // STATUS AND EVENT INPUTS
    always_ff @(posedge clk) begin
-@@ -126,6 +135,42 @@
+@@ -126,6 +138,52 @@
      end
    end
  
@@ -57,16 +60,26 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 +    end
 +  end
 +
++  // The sum saturates where the top 14 bits are all 1 and the low two bits carry, which keeps the test off
++  // the adder's carry chain.
++  always_comb begin
++    for (int i = 0; i < 4; i++) begin
++      skip_sum[i] = skip_count[i] + {14'd0, skip_events[i]};
++      skip_low_sum[i] = {1'b0, skip_count[i][1:0]} + {1'b0, skip_events[i]};
++      skip_saturates[i] = (&skip_count[i][15:2]) & skip_low_sum[i][2];
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    for (int i = 0; i < 4; i++) begin
 +      if (!rst_n) begin
 +        skip_count[i] <= '0;
 +      end else if (skip_clear[i]) begin
 +        skip_count[i] <= {14'd0, skip_events[i]};
-+      end else if ({1'b0, skip_count[i]} + {15'd0, skip_events[i]} > 17'h0FFFF) begin
++      end else if (skip_saturates[i]) begin
 +        skip_count[i] <= 16'hFFFF;
 +      end else begin
-+        skip_count[i] <= skip_count[i] + {14'd0, skip_events[i]};
++        skip_count[i] <= skip_sum[i];
 +      end
 +    end
 +  end
@@ -74,7 +87,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
    // READ DATA
    always_comb begin
      read_data = '0;
-@@ -144,6 +189,9 @@
+@@ -144,6 +202,9 @@
      if (hit_counter) begin
        read_data[15:0] = error_count[access_addr[3:0]];
      end
@@ -84,7 +97,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
    end
  
    // ACKNOWLEDGE
-@@ -155,7 +203,7 @@
+@@ -155,7 +216,7 @@
        ack_error <= 1'b1;
      end else if (access) begin
        ack_toggle <= !ack_toggle;

@@ -159,7 +159,7 @@ def region_boxes(block):
 
 
 def placed_boxes(block):
-    """Boxes in um of the placed cells and of the macros with their halos."""
+    """Boxes in um of the placed cells, fill left out, and of the macros with their halos."""
     cells, blocked = [], []
     for inst in block.getInsts():
         b = inst.getBBox()
@@ -167,9 +167,14 @@ def placed_boxes(block):
         if inst.getMaster().isBlock():
             halo = 2.0
             blocked.append((box[0] - halo, box[1], box[2] + halo, box[3] + halo))
-        elif inst.getPlacementStatus() not in ("NONE", "UNPLACED"):
+        elif inst.getPlacementStatus() not in ("NONE", "UNPLACED") and not is_fill(inst):
             cells.append(box)
     return cells, blocked
+
+
+def is_fill(inst):
+    """Filler and decap cells of a routed layout, which the densities leave out."""
+    return inst.getName().startswith("FILLER_") or inst.getMaster().getType() == "CORE_SPACER"
 
 
 def overlap(a, b):

@@ -1,4 +1,4 @@
-include = "signoff/silistra_dll.limits.toml"
+include = ["signoff/silistra_dll.limits.toml", "signoff/silistra_dll_eco1.frozen.toml"]
 name = "silistra_dll-eco1"
 design = "build/eco1/src/design.json"
 
@@ -86,8 +86,28 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 
-# RELEASE 1.0 FROZEN
-[frozen]
-start = "build/flow/results/asap7/silistra_dll/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the skip-word counters to release 1.0's routed block, whose ports, outline, placement and clock tree the chip integration already holds"
+
+# ECO TARGETS
+# From the synthesized patch: 978 cells in the new cones and 94 new registers, with room for repair's
+# buffers; the old cones held 225 gates; no release cell may move or change size. A rerouted net is one of
+# the patch's 1,529 nets, one of the clock, enable and chain nets that the new registers join, or a
+# neighbour that the router moved to make way.
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_removed"
+max = 225
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
