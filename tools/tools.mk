@@ -209,14 +209,14 @@ maps:
 
 # The clock report reads the DEF in openroad, which can't read laypnr's .odb.
 clock-report:
-	DESIGN=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
+	DESIGN=$(FINAL_DIR)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
 
-# Both run, and either one's failure fails the target.
+# Release 1.0 and then ECO 1 (the Makefile's section on sign-off). Both run, and either one's failure fails
+# the target.
 signoff: layout
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -279,3 +279,10 @@ eco-layout: eco-synth
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+.PHONY: eco-equiv
+
+eco-equiv:
+	$(MAKE) --no-print-directory equiv-check EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_NAME=eco1 SYNTH_DIR=$(ECO_DIR)/synth \
+	  DESIGN_JSON=$(ECO_SRC)/design.json
