@@ -12,7 +12,7 @@ include tools/tools.mk
   picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
-CI_STEPS := ci-signoff place-ci ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-eco-signoff place-ci ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -27,6 +27,10 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+ci-eco-signoff:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/silistra_dll_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+
 ci-equiv:
 	$(MAKE) equiv-check EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
@@ -36,25 +40,34 @@ ci-early:
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
-# The project's own checks on the final layout: Gray buses, SLVT share, four-state reset, scan shift
+# The project's own checks on the final layout: Gray buses, SLVT share, four-state reset, scan shift and the
+# floorplan check. FINAL_DIR, CHECKS_DIR, CHECK_DESIGN and DROP_COUNT name another layout, such as the ECO's.
 FINAL_DIR = $(FLOW_RESULTS)
+CHECKS_DIR ?= build/checks
+CHECK_DESIGN ?= design.json
+DROP_COUNT ?= 0
+CHECK_SDC ?= constraints/silistra_dll_func.sdc
 
-own-checks: gray-report vt-share xcheck-rtl xcheck-final scan-shift
+own-checks: gray-report vt-share xcheck-rtl xcheck-final scan-shift floorplan-final
 
 gray-report:
-	DESIGN=$(FINAL_DIR)/6_final.def SPEF=$(FINAL_DIR)/6_final.spef openroad -exit -no_init scripts/gray_report.tcl
+	DESIGN=$(FINAL_DIR)/6_final.def SPEF=$(FINAL_DIR)/6_final.spef DROP_COUNT=$(DROP_COUNT) SDC=$(CHECK_SDC) \
+	  openroad -exit -no_init scripts/gray_report.tcl
+
+floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/6_final.def
 
 xcheck-rtl:
-	$(PYTHON) scripts/xcheck --work build/checks/xcheck-rtl
+	$(PYTHON) scripts/xcheck --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/xcheck-rtl
 
 xcheck-final:
-	$(PYTHON) scripts/xcheck --netlist $(FINAL_DIR)/6_final.v --work build/checks/xcheck-final
+	$(PYTHON) scripts/xcheck --netlist $(FINAL_DIR)/6_final.v --work $(CHECKS_DIR)/xcheck-final
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift $(FINAL_DIR)/6_final.v --work build/checks/scan-shift
+	$(PYTHON) scripts/scan_shift $(FINAL_DIR)/6_final.v --work $(CHECKS_DIR)/scan-shift
 
 # Picture of the routed layout for the README, without supplies and fill
 picture:
@@ -74,11 +87,12 @@ clean:
 # ppm_plus, ppm_minus and skew_beyond on the RTL and on a netlist, one log each under PPM_OUT
 PPM_OUT ?= build/ppm
 PPM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+PPM_DESIGN ?= design.json
 
 .PHONY: ppm-runs
 
 ppm-runs:
-	$(PYTHON) scripts/ppm_runs $(PPM_NETLIST) --out $(PPM_OUT)
+	$(PYTHON) scripts/ppm_runs $(PPM_NETLIST) --design $(PPM_DESIGN) --out $(PPM_OUT)
 
 # HAND-OFF VIEWS
 # Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK and
@@ -86,6 +100,7 @@ ppm-runs:
 # integrator would use, and a failed read, a missing file or an empty view fails the target. The
 # abstract, the LVS netlist and the timing models are the router's, in tools/.
 HANDOFF_MODES := func scan
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_GRAY_CORNERS := SS FF
 HANDOFF_JOBS ?= 3
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
@@ -107,12 +122,26 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
   $(HANDOFF_DIR)/timing/port_arcs.txt
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-one handoff-views
+
+# Release 1.0's views in HANDOFF_DIR, then ECO 1's in ECO_HANDOFF_DIR, whose abstract is compared with the
+# release's: the chip team keeps its floorplan only if outline and pins are unchanged.
+ECO_HANDOFF_DIR ?= build/handoff-eco1
+ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=build/handoff-eco1-work \
+  FLOW_WORK=$(ECO_FLOW_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
+  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc DROP_COUNT=1 PPM_DESIGN=$(ECO_SRC)/design.json \
+  LEF_REFERENCE=$(HANDOFF_DIR)/lef/silistra_dll.lef
+
+handoff:
+	$(MAKE) --no-print-directory handoff-one
+	$(MAKE) --no-print-directory handoff-one $(ECO_HANDOFF_ARGS)
 
 # The ppm runs on the RTL and the shipped netlist come from their own target.
-handoff:
+handoff-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
+	$(if $(LEF_REFERENCE),$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/lef/silistra_dll.lef \
+	  > $(HANDOFF_DIR)/readback/lef_against_release_1.0.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.0.txt; exit 1))
 	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
 	ls $(HANDOFF_DIR)/ppm/*.log
 	{ \
@@ -158,10 +187,10 @@ $(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
 	sed '/^set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/sdc/silistra_dll_%.sdc: handoff/constraints.tcl handoff/kit.tcl constraints/silistra_dll_func.sdc \
-    constraints/silistra_dll_scan.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS)
+$(HANDOFF_DIR)/sdc/silistra_dll_%.sdc: handoff/constraints.tcl handoff/kit.tcl $(HANDOFF_SDC_DIR)/silistra_dll_func.sdc \
+    $(HANDOFF_SDC_DIR)/silistra_dll_scan.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	CORNER=$(call corner_of,$*) SDC=constraints/silistra_dll_$(call mode_of,$*).sdc DEF=$(HANDOFF_DEF) \
+	CORNER=$(call corner_of,$*) SDC=$(HANDOFF_SDC_DIR)/silistra_dll_$(call mode_of,$*).sdc DEF=$(HANDOFF_DEF) \
 	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef OUT=$@ \
 	  $(HANDOFF_OPENROAD) handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
@@ -171,8 +200,8 @@ $(HANDOFF_DIR)/timing/gray_buses_%.txt: scripts/gray_report.tcl $(HANDOFF_DEF) \
     $(HANDOFF_DIR)/spef/silistra_dll_%.spef
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	status=0; \
-	CORNER=$* DESIGN=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef \
-	  $(HANDOFF_OPENROAD) scripts/gray_report.tcl > $(HANDOFF_WORK)/gray_buses_$*.log 2>&1 || status=1; \
+	CORNER=$* DESIGN=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef DROP_COUNT=$(DROP_COUNT) \
+	  SDC=$(HANDOFF_SDC_DIR)/silistra_dll_func.sdc $(HANDOFF_OPENROAD) scripts/gray_report.tcl > $(HANDOFF_WORK)/gray_buses_$*.log 2>&1 || status=1; \
 	sed -n '/^Gray pointer buses/,$$p' $(HANDOFF_WORK)/gray_buses_$*.log > $@; \
 	test $$status -eq 0 || (tail -20 $(HANDOFF_WORK)/gray_buses_$*.log; exit 1)
 
@@ -269,3 +298,34 @@ eco-synth: eco-src
 
 eco-frozen:
 	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/eco1_changes.txt signoff/silistra_dll_eco1.frozen.toml
+
+# SIGN-OFF OF BOTH CONFIGURATIONS
+# Release 1.0 and then ECO 1, each with the sign-off command, the clock report and the own checks. Every
+# step runs, and any failure fails the target. The ECO starts from release 1.0's layout and extraction.
+ECO_CONFIG := signoff/silistra_dll_eco1.toml
+ECO_SIGNOFF_OUT ?= build/signoff/silistra_dll_eco1
+ECO_CHECK_ARGS = FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=build/checks/eco1 CHECK_DESIGN=$(ECO_SRC)/design.json DROP_COUNT=1 \
+  CHECK_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc
+
+.PHONY: signoff-release signoff-eco eco-own-checks
+
+signoff-release:
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory eco-layout RELEASE_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics || exit 1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
+	exit $$status

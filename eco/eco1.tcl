@@ -394,8 +394,7 @@ foreach register $new_registers {
 # SCAN
 # The chains are traced from their scan_in ports, through the port buffers. A new scan flop goes into the
 # shortest chain of its clock, which keeps the core chains within one flop of each other, just ahead of
-# that chain's flop nearest to it: it takes that flop's scan input and drives it, and it takes scan_en
-# from the same flop.
+# that chain's flop nearest to it: it takes that flop's scan input and drives it.
 proc chain_next {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -463,6 +462,32 @@ for {set chain 0} {$chain < 16} {incr chain} {
   dict set chain_clock $chain [clock_root_of [[[lindex $members 0 0] findITerm CLK] getNet]]
 }
 
+# scan_en comes from the leaf of its buffer tree at the nearest scan flop, at most four new loads a leaf
+set enable_leaves {}
+dict for {chain members} $chains {
+  foreach member $members {
+    lappend enable_leaves [list [lindex $member 1] [[[lindex $member 0] findITerm SE] getNet]]
+  }
+}
+set added_enables [dict create]
+
+proc nearest_enable {here} {
+  global enable_leaves added_enables
+  set best ""
+  foreach leaf $enable_leaves {
+    lassign $leaf place net
+    if {[dict exists $added_enables $net] && [dict get $added_enables $net] >= 4} {
+      continue
+    }
+    set gap [distance $here $place]
+    if {$best == "" || $gap < $best} {
+      set best $gap
+      set best_net $net
+    }
+  }
+  return $best_net
+}
+
 foreach register $new_registers {
   lassign $register inst clock scan
   if {!$scan} {
@@ -493,8 +518,9 @@ foreach register $new_registers {
   if {$shortest == ""} {
     error "no scan chain on $clock for [$inst getName]"
   }
-  set enable_net [[$next findITerm SE] getNet]
+  set enable_net [nearest_enable $here]
   [$inst findITerm SE] connect $enable_net
+  dict incr added_enables $enable_net
   set next_input [$next findITerm SI]
   set chain_net [$next_input getNet]
   $next_input disconnect
