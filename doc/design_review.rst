@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL, by readers who had no part in it and worked
-concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15. The
+concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15, and the review of ECO 1 (the
+skip-word counters) added cases 21 to 27. The
 table keeps each fault with its failing case, its severity, what the plan now does, and the test or run that
 covers it. Test names are the bench's runs (``+test=NAME``), with the check inside the run in parentheses.
 
@@ -159,3 +160,50 @@ covers it. Test names are the bench's runs (``+test=NAME``), with the check insi
      - After each replayed TLP the replay goes on with the next sequence number if it is still held, else
        with the oldest held TLP, else it ends.
      - tx_replay (three TLPs held, a timer replay and an ACK of the second near its start)
+   * - 21
+     - ECO 1: at -300 ppm a skip word is held in the lane's output register for two cycles, because the read
+       side sees the fill one cycle late, so it is delivered three times and counts two repeats. The notes
+       said that each repeated skip word counts one.
+     - medium
+     - The counters count words removed or inserted, and the interface notes and the specification say so.
+       The elastic buffer is release 1.0's and is not changed by the ECO.
+     - ppm_minus (drops less repeats against the net edges, within the fill band)
+   * - 22
+     - ECO 1: the two-cycle hold lifts the fill past what the write side allows, which then drops a skip
+       word at -300 ppm, and dense skip words are dropped in pairs at +300 ppm, so both counters rise at
+       either offset.
+     - medium
+     - The interface notes say that both counts can rise and that drops less repeats follow the clock
+       offset less the change of fill.
+     - ppm_plus, ppm_minus (the counter in the wrong direction is checked, and a count there fails the run)
+   * - 23
+     - ECO 1: the drop count bus had only the 640 ps bound. Two bits 640 ps apart let a step arrive after the
+       next one, which reads as six drops for two.
+     - low
+     - The specification holds the count's two bits within 200 ps, and the Gray report checks its spread
+       like the pointers'.
+     - scripts/gray_report.tcl with DROP_COUNT=1 on the ECO layout
+   * - 24
+     - ECO 1: the drop latency named no reference edge, and measured from the edge that loads the word it is
+       seven core cycles, not six.
+     - low
+     - The interface notes give at most seven core cycles from the rx_clkN edge that loads the word.
+     - ppm_plus, ppm_minus (reads after 40 quiet cycles)
+   * - 25
+     - ECO 1: the notes called a drop a word above the target fill, where the write side drops above 6 words.
+     - low
+     - The notes name ``DROP_ABOVE`` and 6 words.
+     - none needed
+   * - 26
+     - ECO 1: an access aborted by hresetn can clear any read-clear counter without returning its count, and
+       the notes said the registers keep their values.
+     - low
+     - The AHB section says it for every counter.
+     - not tested: the ports don't show whether the aborted read reached the core
+   * - 27
+     - ECO 1: the plan said the bench asserts the drop spacing before the bench had it.
+     - low
+     - The ECO's bench checks that no lane takes three skip words within one core period, which is what can
+       step the count three times between two samples.
+     - every run of the ECO's bench (skip spacing check)
+

@@ -88,9 +88,9 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 
 
 # ECO TARGETS
-# From the synthesized patch: 978 cells in the new cones and 94 new registers, with room for repair's
+# From the synthesized patch: 1,017 cells in the new cones and 94 new registers, with about 90 of repair's
 # buffers; the old cones held 225 gates; no release cell may move or change size. A rerouted net is one of
-# the patch's 1,529 nets, one of the clock, enable and chain nets that the new registers join, or a
+# the patch's 1,568 nets, one of the clock, enable and chain nets that the new registers join, or a
 # neighbour that the router moved to make way.
 [[goal]]
 figure = "cells_added"

@@ -1,0 +1,169 @@
+ECO 1: skip-word counters on the release 1.0 layout
+===================================================
+
+ECO 1 adds four saturating skip-word counters (SKIP_DROP0/1 at 0x080 and 0x084, SKIP_REPEAT0/1 at 0x088 and
+0x08C) to release 1.0's routed database, as the specification's section "ECO 1: skip-word counters" and the
+interface notes describe. Release 1.0's rtl/, tb/, constraints/ and flow/ are unchanged. The change is three
+patches in eco/ (RTL, constraints, bench), which ``make eco-src`` applies to a copy in build/eco1/src.
+
+Flow
+----
+
+``make eco-layout`` runs these steps:
+
+- It synthesizes the patched copy as release 1.0 was synthesized, into build/eco1/synth.
+- eco/cones.tcl reads that netlist and writes the fan-in cones of the new registers and of the changed ones
+  (``u_csr.ack_rdata[15:0]`` and ``u_csr.ack_error``, listed in eco/eco1_registers.tcl). The cones are cut at
+  registers, macros and ports.
+- eco/eco1.tcl works on a copy of release 1.0's 6_final.odb, with sign-off's SS and FF extraction of it:
+  - It checks that the patched netlist keeps every release register and adds only the listed ones.
+  - It copies the cones in, and removes the old cone gates that lose every load.
+  - It places the new cells at the mean of their neighbours and legalizes them with every release cell
+    locked. The new cells join a lane-end fence where they land.
+  - It hangs each new register on the nearest ungated leaf net of its clock, with at most four new sinks a
+    leaf.
+  - It swaps the new flops (synchronizer stages excepted) for scan flops and stitches each into the
+    shortest chain of its clock, ahead of that chain's nearest flop. scan_en comes from the nearest leaf.
+  - It reads the patched constraints again once the new pins exist. It repairs only the new logic, every
+    release cell and untouched net being held, to 30 ps of setup and 15 ps of hold margin on placement
+    estimates, in functional mode and with scan_en at 1.
+  - It removes the wires of every net whose pins changed, routes those nets again with an incremental
+    global route and a detailed route, checks antennas, and puts the fill back.
+- The flow's final report and GDS merge follow. eco-equiv proves the routed netlist equal to the patched RTL.
+
+The script checks after each step that no release cell has moved. In the first runs, repair moved six
+release cells by one site while it placed its own buffers. Since then the release cells stay locked until
+the last legalization, and none moves.
+
+Figures
+-------
+
+The figures come from sign-off runs of signoff/silistra_dll_eco1.toml on the ECO layout built at commit
+5552fc2 from the release 1.0 layout of the same build. ``--only parasitics,slack,electrical,frozen,goals,clocks``
+was run on this layout. The whole configuration was run on the layout before the last two script changes
+(the chain balance and the scan_en leaves), and it passed every check but record, electrical and those that
+the changes addressed. A run with ``--record`` on the final layout was started but is not in this record.
+
+.. list-table:: The ECO's changes (sign-off's frozen check, goals derived in the configuration)
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - Goal
+   * - Cells added (1,017 cone cells, 94 registers, repair's buffers)
+     - 1,178
+     - at most 1,200
+   * - Cells removed (old read-data and error-flag cone)
+     - 225
+     - at most 225
+   * - Release cells moved, resized
+     - 0, 0
+     - 0, 0
+   * - Nets rerouted
+     - 2,420
+     - at most 2,500
+   * - New sinks on the clock tree
+     - 94
+     - listed under except
+
+.. list-table:: Release 1.0 and ECO 1 (sign-off, ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - Setup func SS / TT / FF
+     - +29.7 / +156.0 / +215.4
+     - +29.7 / +156.2 / +215.5
+   * - Setup scan SS / TT / FF
+     - +163.7 / +323.5 / +410.3
+     - +161.7 / +320.9 / +408.4
+   * - Hold FF / SS / TT (both modes)
+     - +4.0 / +13.0 / +8.9
+     - +4.0 / +12.7 / +8.5
+   * - Sign-off clock skew, clock slew
+     - 51.5, 47.3
+     - 51.4, 47.3
+   * - Worst path of the new logic, setup SS
+     - none
+     - +44.3 (``u_csr.ack_rdata[11]``)
+
+The worst setup path is release 1.0's (``u_rx_dll.fin_class_q[0]``) in both. Before the counter's
+saturation was taken off the adder's carry chain, the counters were the worst paths at +14.5 ps. A hold
+miss of -1.3 ps on a new scan link (``u_lane_rx1.skip_repeated`` to ``u_csr.skip_count[2][0]/SI``) led to the
+15 ps hold margin. 51 SE pins over the slew limit, where all counter flops had taken one scan_en leaf, led
+to the four-load limit.
+
+Not yet measured on the ECO layout: the clock report's insertion and skew per clock and at the lane ends,
+the Gray report (with the drop count), IR drop, power, utilization and the SLVT share. ``make signoff`` runs
+them as eco-own-checks, and they are not in this record.
+
+Hold buffers of release 1.0
+---------------------------
+
+The release 1.0 build holds 2,314 hold buffers (1,946 HB1, 278 HB2, 79 HB3, 11 HB4). The repair after the
+clock tree added 882 and the repair on global routes 1,432. They were grouped as in runs/hold-buffers.rst:
+each buffer goes to the endpoints whose worst FF or SS hold path runs through it. The slack after repair is
+from the routed layout with sign-off's SPEF, and the slack before repair from the same layout without the
+buffers, on placement estimates.
+
+.. list-table:: Hold buffers of release 1.0 by endpoint group (ps, worst / median)
+   :header-rows: 1
+
+   * - Group
+     - Buffers (tree / global route)
+     - Before, FF
+     - After, FF
+     - Trial K
+   * - North stream inputs
+     - 117 (24 / 93)
+     - -10.3 / +13.9
+     - +21.5 / +35.9
+     - 67
+   * - Lane inputs
+     - 72 (72 / 0)
+     - -13.9 / +1.1
+     - +25.9 / +35.7
+     - 87
+   * - SRAM inputs (estimate)
+     - 338 (282 / 56)
+     - -24.2 / +3.7
+     - +14.5 / +27.9
+     - 458
+   * - Scan SI pins
+     - 1,767 (504 / 1,263)
+     - -49.7 / -0.5
+     - +8.7 / +23.5
+     - 1,514
+   * - Others
+     - 20 (0 / 20)
+     - -34.1 / -17.6
+     - +24.9 / +44.1
+     - 2
+
+The global-route pass again padded endpoints that already met hold. It found four failing endpoints on its
+own estimates and still inserted 1,432 buffers. Of the scan endpoints with a buffer, 704 of 1,448 met hold
+before repair at both corners. Scan mode was not timed for this table. The SS hold figure of that analysis
+(+10.5 ps) differs from sign-off's +13.0 ps, and the cause was not found.
+
+Constraints across the scan swap
+--------------------------------
+
+The functional SDC creates 14 set_max_delay and 14 hold cuts. Timing merges the hold cuts that share a
+clock, so every SDC that the flow writes holds 21 exceptions. The scan swap replaces each flop by a new
+instance with the same name. Four set_max_delay bounds and two merged hold cuts name only clock pins of
+swapped flops: the held request, the held acknowledge and the two lanes' buffer words. When the old
+instances go, the router drops these six, with a warning each, in the session of the tap-cell step that
+runs the swap.
+
+No later stage lost them. That step writes only its database. The floorplan's SDC was written before the
+swap, and the scan flops keep the old names, so every later stage reads all 21 exceptions from its stage
+SDC (checked for 2_floorplan, 3_place, 4_cts, 5_1_grt, 5_route and 6_1_fill). The clock-tree hook also
+reads the source SDC again, and sign-off reads the source SDC. The ECO reads the patched SDC after its edits.
+
+Open
+----
+
+- The record run, the fresh-clone ``make signoff`` of both configurations, ``make handoff`` of the ECO,
+  ``signoff run --release`` and release 1.1 were not done.
+- The ppm runs' counter figures are not in this record.

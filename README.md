@@ -48,6 +48,18 @@ layout. That run ended in SIGNOFF PASS.
 Throughput and latency rest on the project's behavioural model of the SRAM, and the timing of paths through
 the SRAMs on its typical-only Liberty view derated by 10%; those figures are estimates.
 
+## ECO 1 and release 1.1 (open)
+
+ECO 1 adds four skip-word counters (0x080 to 0x08C) to release 1.0's routed layout, with the RTL, constraint
+and bench changes as patches in eco/ and its own sign-off configuration, signoff/silistra_dll_eco1.toml,
+which holds the release's ports, pins, outline, placement and clock tree frozen (runs/eco1.rst). Release
+1.0's sources and scripts are unchanged, so `make` still rebuilds its database, and `make signoff` now
+builds release 1.0 and then the ECO and signs off both. On the ECO layout of commit 5552fc2, sign-off's
+timing, electrical, clock, frozen and goal checks pass with release 1.0's slack (setup +29.7 ps, hold
++4.0 ps), 1,178 cells added, 225 removed, none moved, and 2,420 nets rerouted; the routed netlist is proved
+equal to the patched RTL. Release 1.1 is not yet cut: the fresh-clone sign-off of both configurations, the
+ECO's hand-off and the release run are still to do, so the ECO is not signed off.
+
 ## Release 1.0
 
 Release 1.0 is commit 38602b3 (runs/release-1.0.rst). From a fresh clone with an empty build folder,
