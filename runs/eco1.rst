@@ -94,9 +94,44 @@ miss of -1.3 ps on a new scan link (``u_lane_rx1.skip_repeated`` to ``u_csr.skip
 15 ps hold margin. 51 SE pins over the slew limit, where all counter flops had taken one scan_en leaf, led
 to the four-load limit.
 
-Not yet measured on the ECO layout: the clock report's insertion and skew per clock and at the lane ends,
-the Gray report (with the drop count), IR drop, power, utilization and the SLVT share. ``make signoff`` runs
-them as eco-own-checks, and they are not in this record.
+``make eco-own-checks`` on the same ECO layout passed every own check: clock report, Gray report with the
+drop count, SLVT share, four-state reset on the patched RTL and on the routed netlist, scan shift through all
+16 chains, and the floorplan check (core chains 1,175 to 1,176 flops, lane chains 621).
+
+.. list-table:: Own checks, release 1.0 and ECO 1 (ps, SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - core_clk insertion, skew, lane ends
+     - 209.7 to 296.2, 53.8, 254.7
+     - 210.3 to 301.5, 57.9, 254.8
+   * - rx_clk0 insertion, skew
+     - 110.7 to 144.3, 10.8
+     - 110.7 to 148.2, 14.8
+   * - rx_clk1 insertion, skew
+     - 114.1 to 162.5, 24.5
+     - 114.1 to 162.6, 24.6
+   * - hclk insertion, skew
+     - 54.0 to 65.7, 1.4
+     - 54.0 to 65.8, 1.4
+   * - core_clk at FF: insertion, skew
+     - 128.6 to 181.1, 33.7
+     - 129.0 to 181.3, 33.3
+   * - Gray pointers, worst and largest spread
+     - 145.4, 35.4
+     - 146.2, 35.5
+   * - Drop count buses, worst and largest spread
+     - none
+     - 218.3, 39.7 (lane 0)
+   * - SLVT share
+     - 4.8%
+     - 5.0%
+
+The 94 new sinks on existing leaf nets moved core_clk's skew from 53.8 to 57.9 ps, inside the 80 ps limit.
+IR drop, power and utilization of the ECO layout come from the sign-off run with ``--record``, which is not
+in this record.
 
 Hold buffers of release 1.0
 ---------------------------
