@@ -122,7 +122,7 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
   $(HANDOFF_DIR)/timing/port_arcs.txt
 
-.PHONY: handoff handoff-one handoff-views
+.PHONY: handoff handoff-one handoff-eco handoff-views
 
 # Release 1.0's views in HANDOFF_DIR, then ECO 1's in ECO_HANDOFF_DIR, whose abstract is compared with the
 # release's: the chip team keeps its floorplan only if outline and pins are unchanged.
@@ -134,6 +134,9 @@ ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=build/handoff-eco
 
 handoff:
 	$(MAKE) --no-print-directory handoff-one
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-eco:
 	$(MAKE) --no-print-directory handoff-one $(ECO_HANDOFF_ARGS)
 
 # The ppm runs on the RTL and the shipped netlist come from their own target.

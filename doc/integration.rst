@@ -593,3 +593,26 @@ On the receive side ``tl_rx_ready`` and ``rtr_ready`` may be low for any time. W
 the block returns no credit, and the far end stops when its credit is used up. A router frame that finds
 too little room in the 144-dword FIFO is dropped whole and counted, and with ``rtr_ready`` held high no
 frame is dropped.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 adds the four skip-word counters of the interface notes (SKIP_DROP0 and SKIP_DROP1 at 0x080 and
+0x084, SKIP_REPEAT0 and SKIP_REPEAT1 at 0x088 and 0x08C, read clears, saturating at 0xFFFF) for link
+bring-up. It is an ECO on the routed layout of release 1.0, so the chip team's floorplan and timing budgets
+stand:
+
+- The outline, every pin's shape, layer and order, and the placement of every release cell are unchanged.
+  The hand-off compares the new abstract with release 1.0's (readback/lef_against_release_1.0.txt).
+- The clock tree is the release's, with 94 new registers on its existing leaf nets. The core_clk skew at SS
+  is 57.9 ps where it was 53.8 ps, and the lane-end insertion is unchanged at 254.8 ps.
+- The functional SDC gains one bound per lane, on the skip-drop Gray count into its synchronizer (640 ps,
+  hold cut), beside the pointers' bounds. Use the SDC of the release 1.1 hand-off.
+- The scan chains gain the new flops: the core chains hold 1,175 or 1,176 flops and each lane chain 621.
+  Pattern sets written for release 1.0 do not fit release 1.1.
+- Software tells the releases apart by reading 0x080, which answers ERROR on release 1.0. The ID register
+  is the same in both.
+
+What each count means, and how the resets treat the counters, is in the interface notes under
+"Skip-word counters". Drops less repeats over a run follow the lane's frequency offset against core_clk, so
+after link-up a lane that is fast shows about one net drop in every 3,300 words at +300 ppm.
