@@ -111,3 +111,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2500
+
+# FAULTS IN THE BENCH
+# A lane that never repeats a skip word passed release 1.0's ppm runs. ppm_minus now reads the repeat
+# counters and must fail.
+[[fault]]
+name = "fill_low_tied"
+build = "python3 tests/faults/tie_fill_low.py build/eco1/src/rtl/lane_rx.sv"
+needs = ["build/eco1/src/rtl/lane_rx.sv"]
+fails = "bench"
