@@ -133,6 +133,36 @@ The 94 new sinks on existing leaf nets moved core_clk's skew from 53.8 to 57.9 p
 IR drop, power and utilization of the ECO layout come from the sign-off run with ``--record``, which is not
 in this record.
 
+Hand-off and ppm runs
+---------------------
+
+``make handoff-eco`` (7 min 7 s, commit d5e2be0 with the ECO layout above) built and read back every view of
+the ECO layout into build/handoff-eco1. Its abstract has the outline and all 488 pins of release 1.0's,
+identical in direction, layer and shape (compare_lef: PASS). The Gray report at SS from sign-off's extraction
+gives the drop count buses 209.0 ps worst with a spread of 36.4 ps (lane 0), and 135.7 and 4.6 ps (lane 1).
+
+The ppm runs of the hand-off ran the patched bench on the patched RTL and on the shipped netlist, 80,000
+cycles of traffic each, and all six passed. The RTL and the netlist gave the same counts:
+
+===========  ===========  ==============  ==============
+Run          Net edges    Lane 0 drops /  Lane 1 drops /
+             per lane     repeats         repeats
+===========  ===========  ==============  ==============
+ppm_plus     +24          24 / 0          23 / 0
+ppm_minus    -25          0 / 24          0 / 24
+skew_beyond  +23          23 / 0          23 / 0
+===========  ===========  ==============  ==============
+
+The bench requires at least the corrections that a 16-entry buffer resting at 4 words must make, none in
+the wrong direction, and drops less repeats equal to the net recovered-clock edges less the change of fill
+within the specified band. Net edges are the bench's count of recovered-clock edges less core edges over
+the run. The repeat counts of 24 against 25 net edges fit two-cycle holds, each inserting two words.
+
+A lane whose fill-low register is tied to 0 passed release 1.0's ppm runs. With the counters the ECO's
+bench fails it: ppm_minus reports 0 repeats where at least 4 are expected, and the resets run reports
+0 repeats after a lane reset where 100 to 422 are expected. The fault is the configuration's [[fault]] row
+fill_low_tied, which a sign-off faults run saw caught.
+
 Hold buffers of release 1.0
 ---------------------------
 
@@ -199,6 +229,5 @@ reads the source SDC again, and sign-off reads the source SDC. The ECO reads the
 Open
 ----
 
-- The record run, the fresh-clone ``make signoff`` of both configurations, ``make handoff`` of the ECO,
-  ``signoff run --release`` and release 1.1 were not done.
-- The ppm runs' counter figures are not in this record.
+- The fresh-clone ``make signoff`` of both configurations, ``make handoff`` of both from a fresh clone,
+  ``signoff run --release`` and the release 1.1 record were not done.
