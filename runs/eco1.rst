@@ -38,11 +38,12 @@ the last legalization, and none moves.
 Figures
 -------
 
-The figures come from sign-off runs of signoff/silistra_dll_eco1.toml on the ECO layout built at commit
-5552fc2 from the release 1.0 layout of the same build. ``--only parasitics,slack,electrical,frozen,goals,clocks``
-was run on this layout. The whole configuration was run on the layout before the last two script changes
-(the chain balance and the scan_en leaves), and it passed every check but record, electrical and those that
-the changes addressed. A run with ``--record`` on the final layout was started but is not in this record.
+The figures come from the whole sign-off run of signoff/silistra_dll_eco1.toml with ``--record`` on the ECO
+layout built at commit 5552fc2 from the release 1.0 layout of the same build. It ended in SIGNOFF PASS with 29
+checks (frozen and goals among them; faults not listed yet then, and run on their own afterwards), and its
+figures are in runs/signoff.csv. Utilization is 57.0% routed (release 56.7%), IR drop 2.22% of VDD as in the
+release, and power on the workload 79.8 mW (79.5), the last two estimates. An earlier whole run, before the
+chain balance and the scan_en leaves, had failed electrical on 51 SE pins over the slew limit.
 
 .. list-table:: The ECO's changes (sign-off's frozen check, goals derived in the configuration)
    :header-rows: 1
@@ -229,5 +230,6 @@ reads the source SDC again, and sign-off reads the source SDC. The ECO reads the
 Open
 ----
 
-- The fresh-clone ``make signoff`` of both configurations, ``make handoff`` of both from a fresh clone,
-  ``signoff run --release`` and the release 1.1 record were not done.
+- The fresh-clone ``make signoff`` of both configurations in one run, ``make handoff`` of both from a fresh
+  clone, ``signoff run --release`` on both and the release 1.1 record were not done, so release 1.1 is not
+  cut. The passes above are from separate runs in the working build.

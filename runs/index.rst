@@ -128,3 +128,14 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,693
      - 40,010
+   * - eco1
+     - 5552fc2
+     - ECO 1 on the release 1.0 database, whole sign-off of the ECO configuration, SIGNOFF PASS; record
+       runs/eco1.rst
+     - +29.7
+     - 0
+     - +4.0 (FF)
+     - not run (incremental)
+     - 0
+     - 9,787
+     - 40,753 (patched RTL; 1,111 cells and registers copied)

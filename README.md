@@ -54,11 +54,12 @@ ECO 1 adds four skip-word counters (0x080 to 0x08C) to release 1.0's routed layo
 and bench changes as patches in eco/ and its own sign-off configuration, signoff/silistra_dll_eco1.toml,
 which holds the release's ports, pins, outline, placement and clock tree frozen (runs/eco1.rst). Release
 1.0's sources and scripts are unchanged, so `make` still rebuilds its database, and `make signoff` now
-builds release 1.0 and then the ECO and signs off both. On the ECO layout of commit 5552fc2, sign-off's
-timing, electrical, clock, frozen and goal checks pass with release 1.0's slack (setup +29.7 ps, hold
-+4.0 ps), 1,178 cells added, 225 removed, none moved, and 2,420 nets rerouted; the routed netlist is proved
-equal to the patched RTL. Release 1.1 is not yet cut: the fresh-clone sign-off of both configurations, the
-ECO's hand-off and the release run are still to do, so the ECO is not signed off.
+builds release 1.0 and then the ECO and signs off both. The ECO layout of commit 5552fc2 gave SIGNOFF PASS
+with 29 checks (runs/signoff.csv), with release 1.0's slack (setup +29.7 ps, hold +4.0 ps). It added 1,178
+cells and removed 225, moved none and rerouted 2,420 nets, and its routed netlist is proved equal to the
+patched RTL. The own checks pass on it, and its hand-off abstract has release 1.0's outline and pins. Release
+1.1 is not yet cut, because the fresh-clone `make signoff`, `make handoff` and release runs of both
+configurations are still to do.
 
 ## Release 1.0
 
