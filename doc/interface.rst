@@ -129,6 +129,8 @@ waits. Because of that, the transaction layer must offer a TLP only when ``tl_tx
 in the cycle it offers the sop beat, or when it knows that the TLP fits. A flag counts a TLP from the cycle
 after its sop beat is taken, which is before the next sop beat can be offered, so a TLP offered on its flag
 never waits for credit. Nothing is taken before the far end's InitFC DLLPs have arrived.
+The transaction layer must not offer a TLP whose header gives more than 64 payload dwords, and a length
+field of 0 (1,024 dwords) counts as more. The block's framing of such a TLP is not specified.
 ``tl_tx_ready`` is also low during a replay and until its last word has left the replay buffer, while the
 replay index is full, and while the replay buffer has no room for a maximum TLP (34 words). The transaction
 layer must hold ``tl_tx_valid`` from a TLP's sop beat to its eop beat. A pause inside a TLP is sent as idle

@@ -176,7 +176,9 @@ Bonding is lost, and both buffers are flushed and search again, when:
 largest depth allowed, gave 39,405. We took 32, the depth nearest to the 48,000 instances planned at the
 time, before the planned size was corrected to about 40,000 (see the runs record).
 
-Error counter 2 counts only the loss of a bonding that was taken. A flush during the search is not counted.
+Error counter 2 counts only the loss of a bonding that was taken. A flush during the search is not counted. A
+lane reset whose in-reset flag reaches core_clk in the cycle that both markers of a set stand at the buffer
+heads may or may not count as a loss, because the flag crosses with an uncertainty of one core cycle.
 
 A skew beyond the tolerated one (see "Deskew depth and tolerated skew") is outside this specification, and
 the rules above decide what the block does with it. Bonding is taken only if the late lane's marker is

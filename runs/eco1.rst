@@ -227,6 +227,45 @@ swap, and the scan flops keep the old names, so every later stage reads all 21 e
 SDC (checked for 2_floorplan, 3_place, 4_cts, 5_1_grt, 5_route and 6_1_fill). The clock-tree hook also
 reads the source SDC again, and sign-off reads the source SDC. The ECO reads the patched SDC after its edits.
 
+Mutant survivors
+----------------
+
+The mutation run on the patched RTL catches 27 of 30 mutants drawn over all modules and 19 of 20 in control
+logic (bars 26 and 14), the same draw and the same four survivors as release 1.0's run. None lies in the
+ECO's logic. We studied each survivor against the specification with scratch benches that reach inside the
+design and are not part of the project, and found no specified behaviour at the ports that tells it from the
+design, so the bench patch stays as it was. The fresh-clone run of the release gave the same four.
+
+- 9, ``u_ahb_slave.u_core_rst_sync.stage1_q`` stuck at 1. The synchronized core reset only widens the
+  register interface's refusal window, and that window always lies inside the handshake reset's. Both
+  assert on the second hclk edge after the core reset reaches hclk, and at the specified clocks the
+  handshake reset releases at least 10.0 ns after core_rst_n rises, the synchronized flag by 9.0 ns. The
+  nesting holds while core_clk's period is at most 0.4 of hclk's (0.32 at the specified clocks). A scratch
+  run with a 4.0 ns core_clk showed the mutant: an access four hclk cycles after the release was answered
+  OKAY while the core was still in reset. A monitor over the twelve bench runs at the specified clocks
+  never saw the flag low with both register-interface resets high after the first reset had acted.
+- 10, ``~lane_reset`` stuck at 1 in the bonding condition. A lane reset blocks bonding only in the first
+  cycle of the in-reset flag on core_clk, because the deskew buffer is cleared after that. The mutant bonds
+  in that one cycle and loses the bonding in the next, so error counter 2 counts one loss where the design
+  counts none. A sweep of a lane 0 reset over 70 offsets 0.1 ns apart after a marker on lane 1 gave the
+  mutant's count from 3.2 ns on and the design's from 4.0 ns on, one core cycle apart, which is exactly what
+  a design whose flag crosses through one more flop gives. The specification fixes no such latency, so the
+  count at that boundary is now stated as open in the specification's "Deskew and bonding".
+- 20, an inverted constant in the continuation header's HEC with ``last`` at 0. Such a header is sent only
+  for a TLP of more than 128 link dwords, which no legal TLP reaches (64 payload dwords at most). The bench
+  sends every legal continuation length, 1 to 6, many times per run, and the mutant leaves those headers
+  unchanged. A scratch TLP with a length field of 0 showed it (header ``ec000040`` against ``eb000040``).
+  The interface notes' transmit paragraph now forbids such a TLP and leaves its framing unspecified.
+- 93, ``in_valid_q && in_sop_q`` stuck at 0 in ``u_rx_dll.drop_open``. Receive framing raises its abort
+  whenever a TLP start meets an open TLP, and every other way of closing an open TLP without its end dword
+  raises it too. The abort reaches the link layer no later than the new start beat (in the same cycle for
+  a one-dword frame), so the link layer never sees a start beat while its TLP is open. A monitor over the
+  twelve runs saw none. Only a bench that drives the link layer's input alone could show this mutant.
+
+The bench took 36.2 s of simulation in the fresh-clone run (budget 40 s). Under a load of about 13 it took
+46.3 s, and ``test=ahb`` alone takes 12 to 18 s of it. The abort path of the receive link layer is reached
+only a few times (twice in rx_link and twice in resets).
+
 Open
 ----
 
