@@ -131,6 +131,15 @@ drop count, SLVT share, four-state reset on the patched RTL and on the routed ne
      - 5.0%
 
 The 94 new sinks on existing leaf nets moved core_clk's skew from 53.8 to 57.9 ps, inside the 80 ps limit.
+The floorplan check gives the east lane end 54.9% of placed density and lane 1's fence 54.4%, against 54.2%
+and 52.3% on release 1.0's routed layout and a limit of 55%. These two regions now have the least room left
+for a later ECO.
+
+The incremental global route of the 2,061 touched nets first left an overflow of 52 and, after rerouting
+them with their neighbours, ended with 2 gcell edges 2 tracks over the adjusted capacity, with free tracks
+on both. Release 1.0's global route had no such edge. Detailed routing of the ECO ended with 0 violations,
+and sign-off's routing and drc checks pass, so the edges were left as they are (the router's ECO log,
+build/eco1/flow/logs/asap7/silistra_dll/base/6_0_eco1.log).
 IR drop, power and utilization of the ECO layout come from the sign-off run with ``--record``, which is not
 in this record.
 

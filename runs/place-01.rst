@@ -42,6 +42,6 @@ The placed density by region was 14.8% in the west lane end, 19.2% in the east o
 centre, against 46.8% for the core. The lane ends are wider than their logic needs; narrowing them to
 about 20 and 32 um would bring the centre to about 53% (an estimate, not run).
 
-A later run with a new outline failed at global placement with FLW-0935: timing-driven placement had put a
+A later run with a new outline failed at global placement, because timing-driven placement had put a
 clock inverter (CKINVDC) on scan_en, which the stitching script did not recognise as a repeater. The script
 now follows clock inverters as well.

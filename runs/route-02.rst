@@ -58,11 +58,8 @@ early and the latest late arrival, so their difference also holds the 5% derates
 150 ps, within the 350 ps cap, and hold on the lane inputs is met. Slack on paths through the SRAMs rests
 on the macro's typical-only view derated by 10% and is an estimate.
 
-Global routing did not end with zero overflow. Its last pass reported:
-
-::
-
-    [INFO GRT-9038] Overflow: 6 tracks on 6 gcell edges, 0 edges short of tracks.
+Global routing did not end with zero overflow. Its last pass reported 6 tracks of overflow on 6 gcell
+edges, and no edge short of tracks.
 
 Each such edge is one track over the routing reserve but within the physical tracks, and detailed routing
 finished with no violation. The edges lie in a band at y of about 33 to 36 um and x of about 50 to 95 um,

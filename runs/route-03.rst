@@ -63,8 +63,8 @@ Setup was met at every trial's global route and hold stood at +3 to +11 ps after
 placement density (G) and a lighter M7 grid (H, I) left an edge over: the overflowing edges of E to I all
 lay in the router FIFO, where no grid strap stood at trial I, and the nets through them were the FIFO
 flops' outputs into the read multiplexers. From K on, the tightest gcells lay west of the receive buffer's
-channel instead. The figures come from each trial's global-route log (GRT-9010, GRT-9011 and the final
-congestion report).
+channel instead. The figures come from each trial's global-route log (the router's overflow lines and the
+final congestion report).
 
 Trial M was routed, and its sign-off run passed every check it reached before it was stopped (all but
 mutants, goals, faults and record). Two of our own checks then moved
