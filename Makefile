@@ -9,7 +9,7 @@ THREADS := 8
 include tools/tools.mk
 
 .PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift \
-  picture clean
+  picture eco-picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
 CI_STEPS := ci-signoff ci-eco-signoff place-ci ci-equiv ci-early ci-floorplan
@@ -74,6 +74,11 @@ picture:
 	DEF=$(FINAL_DIR)/6_final.def OUT=$(CURDIR)/build/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	convert build/routed.png -resize 900x doc/images/routed.png
+
+# Picture of the ECO layout with the cells that the ECO added in red
+eco-picture:
+	$(PYTHON) scripts/layout_maps.py eco $(ECO_RESULTS)/6_final.def doc/images/eco1.png \
+	  --changes $(ECO_RESULTS)/eco1_changes.txt
 
 # Protocol models, outside CI
 model:

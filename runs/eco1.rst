@@ -38,6 +38,17 @@ the last legalization, and none moves.
 Figures
 -------
 
+.. image:: ../doc/images/eco1.png
+   :alt: ECO 1 layout with the added cells in red
+
+The picture (``make eco-picture``) shows the ECO layout in grey with the 1,178 added cells in red and the
+three fences outlined. Most of them stand in and beside lane 1's fence in the south-east corner, where the
+register interface and lane 1's drop counter are, and a smaller group in lane 0's fence in the south-west.
+The rest are scan links, scan_en leaves and repair buffers spread along the SRAM row's channels. The change
+list names 1,196 added cells, and 1,178 of them are in the final layout, which is also sign-off's count. The
+other 18 are copied cone gates (16 AND gates and two inverters). Their removal was not traced; timing
+repair, which also added eight remapped gates, is the likely cause.
+
 The figures come from the whole sign-off run of signoff/silistra_dll_eco1.toml with ``--record`` on the ECO
 layout built at commit 5552fc2 from the release 1.0 layout of the same build. It ended in SIGNOFF PASS with 29
 checks (frozen and goals among them; faults not listed yet then, and run on their own afterwards), and its

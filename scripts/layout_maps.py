@@ -108,6 +108,42 @@ def placement(block, out):
     write_png(out, image)
 
 
+# ECO CELLS
+# The layout in light grey, with the cells that an ECO added in red, each drawn at least 3 pixels wide so
+# that a single inverter shows. The change list names them as the DEF does.
+def eco(block, changes_path, out):
+    added = set()
+    with open(changes_path) as changes:
+        for line in changes:
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "added":
+                added.add(fields[1].replace("\\", ""))
+    if not added:
+        sys.exit(f"layout_maps: no added cells in {changes_path}")
+    image, scale = canvas(block)
+    marked = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            fill(image, scale, inst.getBBox(), MACRO_COLOUR)
+        elif inst.getName().replace("\\", "") in added:
+            marked.append(inst.getBBox())
+        elif master.getType() == "CORE" and inst.getPlacementStatus() not in ("NONE", "UNPLACED"):
+            fill(image, scale, inst.getBBox(), (205, 205, 205))
+    for box in marked:
+        x, y = int((box.xMin() + box.xMax()) / 2 * scale), int((box.yMin() + box.yMax()) / 2 * scale)
+        half = max(1, int(box.getDX() * scale / 2))
+        image[max(0, y - 1):y + 2, max(0, x - half):x + half + 1] = (220, 0, 0)
+    for region in block.getRegions():
+        for region_box in region.getBoundaries():
+            outline(image, scale, region_box, REGION_COLOUR)
+    write_png(out, image)
+    # Repair may take out some of the copied cone's buffers again, so not every listed cell remains.
+    print(f"eco picture: {len(marked)} of the {len(added)} cells listed as added are in the layout and marked")
+    if not marked:
+        sys.exit("layout_maps: no added cell is in the layout")
+
+
 # CONGESTION
 # Demand per gcell from the global router's guides: each net's guide that runs over two gcells or more
 # on a layer counts one track in every gcell it covers. Guides of one gcell, which mostly stand for
@@ -165,17 +201,22 @@ def congestion(block, guide_path, reserve, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Placement and congestion pictures of a layout.")
-    parser.add_argument("kind", choices=["placement", "congestion"])
+    parser = argparse.ArgumentParser(description="Placement, congestion and ECO pictures of a layout.")
+    parser.add_argument("kind", choices=["placement", "congestion", "eco"])
     parser.add_argument("def_file")
     parser.add_argument("out")
     parser.add_argument("--guide", help="route guides of global routing, for the congestion map")
+    parser.add_argument("--changes", help="an ECO's change list, for the eco picture")
     parser.add_argument("--reserve", default="M2=0,M3=0,M4=0,M5=0,M6=0,M7=0",
                         help="routing reserve per layer, such as M3=0.15")
     args = parser.parse_args()
     block = load(args.def_file)
     if args.kind == "placement":
         placement(block, args.out)
+    elif args.kind == "eco":
+        if not args.changes:
+            sys.exit("layout_maps: eco needs --changes")
+        eco(block, args.changes, args.out)
     else:
         if not args.guide:
             sys.exit("layout_maps: congestion needs --guide")
