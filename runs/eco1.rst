@@ -16,6 +16,7 @@ Flow
   (``u_csr.ack_rdata[15:0]`` and ``u_csr.ack_error``, listed in eco/eco1_registers.tcl). The cones are cut at
   registers, macros and ports.
 - eco/eco1.tcl works on a copy of release 1.0's 6_final.odb, with sign-off's SS and FF extraction of it:
+
   - It checks that the patched netlist keeps every release register and adds only the listed ones.
   - It copies the cones in, and removes the old cone gates that lose every load.
   - It places the new cells at the mean of their neighbours and legalizes them with every release cell
@@ -46,7 +47,7 @@ three fences outlined. Most of them stand in and beside lane 1's fence in the so
 register interface and lane 1's drop counter are, and a smaller group in lane 0's fence in the south-west.
 The rest are scan links, scan_en leaves and repair buffers spread along the SRAM row's channels. The change
 list names 1,196 added cells, and 1,178 of them are in the final layout, which is also sign-off's count. The
-other 18 are copied cone gates (16 AND gates and two inverters). Their removal was not traced; timing
+other 18 are copied cone gates (16 AND gates and two inverters). Their removal was not traced. Timing
 repair, which also added eight remapped gates, is the likely cause.
 
 The figures come from the whole sign-off run of signoff/silistra_dll_eco1.toml with ``--record`` on the ECO
@@ -289,6 +290,8 @@ only a few times (twice in rx_link and twice in resets).
 Open
 ----
 
-- The fresh-clone ``make signoff`` of both configurations in one run, ``make handoff`` of both from a fresh
-  clone, ``signoff run --release`` on both and the release 1.1 record were not done, so release 1.1 is not
-  cut. The passes above are from separate runs in the working build.
+- The fresh-clone runs of release 1.1 are in runs/release-1.1.rst. The passes above come from separate runs
+  in the working build, and the fresh clone gave the same figures and the same ECO layout (its DEF has the
+  checksum of the working build's).
+- The incremental global route's 2 gcell edges over the reserve and the east lane end's 54.9% (above).
+- The four mutant survivors (above).

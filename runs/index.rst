@@ -135,7 +135,18 @@ rest on the SRAM's typical-only model are estimates.
      - +29.7
      - 0
      - +4.0 (FF)
-     - not run (incremental)
+     - 2 edges, free tracks (incremental)
      - 0
      - 9,787
      - 40,753 (patched RTL; 1,111 cells and registers copied)
+   * - release-1.1
+     - cfc5059
+     - fresh clone: make signoff (both configurations), make handoff, release runs of both, SIGNOFF PASS;
+       record runs/release-1.1.rst
+     - +29.7
+     - 0
+     - +4.0 (FF)
+     - 2 edges, free tracks (incremental)
+     - 0
+     - 9,787
+     - 40,753 (patched RTL)
