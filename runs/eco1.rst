@@ -152,6 +152,15 @@ them with their neighbours, ended with 2 gcell edges 2 tracks over the adjusted 
 on both. Release 1.0's global route had no such edge. Detailed routing of the ECO ended with 0 violations,
 and sign-off's routing and drc checks pass, so the edges were left as they are (the router's ECO log,
 build/eco1/flow/logs/asap7/silistra_dll/base/6_0_eco1.log).
+
+Both edges lie at x of about 277.0 to 278.2 um and y of 17.1 to 18.2 um, in the west end of lane 1's fence,
+and the nets over them are mostly the register interface's new read logic (the global router's congestion
+report). More rounds of congestion repair in the incremental route changed nothing. One free site each
+side of the new cells at legalization (set_placement_padding on the added instances) spread that logic and
+left no edge over the reserve, 2,351 nets rerouted and 1,172 cells added. But the new scan link from
+``u_lane_rx1.drop_seen_q[0]`` to a replay-buffer flop's SI then had the worst hold at FF, +1.9 ps against
++4.0 ps (sign-off's slack check on that layout), so the trial was not taken into release 1.1. A later ECO in
+that corner should pad its cells and repair hold to more margin on the routed scan links.
 IR drop, power and utilization of the ECO layout come from the sign-off run with ``--record``, which is not
 in this record.
 
