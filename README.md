@@ -111,7 +111,8 @@ constraint warnings drop no constraint from a later stage.
 Open:
 
 - The ECO's incremental global route ends with 2 gcell edges 2 tracks over the routing reserve, with free
-  tracks on both, where release 1.0 had none. Detailed routing is clean and sign-off passes.
+  tracks on both, where release 1.0 had none. Detailed routing is clean and sign-off passes. A trial that
+  padded the new cells cleared them but brought hold at FF to +1.9 ps on a new scan link (runs/eco1.rst).
 - The east lane end and lane 1's fence are at 54.9% and 54.4% of placed density after the ECO, near the 55%
   limit, so a later ECO there has little room.
 - The four mutants that survive (the same in both releases) show no specified behaviour at the ports; the
