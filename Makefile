@@ -5,6 +5,10 @@ PYTHON ?= python3
 # One thread count for synthesis, every flow stage and the sign-off run, since their results repeat
 # exactly only at a fixed count. The recorded run was built with it.
 THREADS := 8
+# The machine's flow and kit, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 
