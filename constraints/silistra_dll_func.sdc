@@ -126,6 +126,11 @@ foreach lane {0 1} {
   set_max_delay 640 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to $first_stage
   set_false_path -hold -from [get_clocks rx_clk$lane] -to $first_stage
 
+  # Gray count of dropped skip words into a two-flop synchronizer on core_clk, as the write pointer.
+  set first_stage [get_pins u_lane_rx$lane.u_sync_drop_gray.stage1_q*/D]
+  set_max_delay 640 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to $first_stage
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to $first_stage
+
   # Buffer words are read on core_clk only once the synchronized write pointer shows them written, two
   # core edges or more after the write, so the read mux needs only a bound and hold is cut.
   set words [get_pins u_lane_rx$lane.g_entry*word_q*/CLK]

@@ -18,6 +18,10 @@ module csr (
   input  logic        fc_init_done,
   input  logic        replay_active,
   input  logic [15:0] error_events,
+  input  logic [1:0]  lane0_skip_dropped,
+  input  logic [1:0]  lane1_skip_dropped,
+  input  logic        lane0_skip_repeated,
+  input  logic        lane1_skip_repeated,
   output logic [15:0] replay_timeout,
   output logic [15:0] acknak_latency
 );
@@ -39,6 +43,13 @@ module csr (
   logic        hit_timeout;
   logic        hit_latency;
   logic        hit_counter;
+  logic        hit_skip;
+  logic [1:0]  skip_events [4];
+  logic [15:0] skip_count [4];
+  logic [3:0]  skip_clear;
+  logic [15:0] skip_sum [4];
+  logic [2:0]  skip_low_sum [4];
+  logic [3:0]  skip_saturates;
   logic [15:0] count_clear;
   logic [31:0] read_data;
 
@@ -77,6 +88,7 @@ module csr (
   assign hit_timeout = access_addr == 10'h002;
   assign hit_latency = access_addr == 10'h003;
   assign hit_counter = access_addr[9:4] == 6'b000001;
+  assign hit_skip = access_addr[9:2] == 8'b00001000;
 
   // STATUS AND EVENT INPUTS
   always_ff @(posedge clk) begin
@@ -126,6 +138,52 @@ module csr (
     end
   end
 
+  // SKIP-WORD COUNTERS
+  // Drops of lanes 0 and 1, then repeats of lanes 0 and 1. A drop count can rise by two in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_events[0] <= '0;
+      skip_events[1] <= '0;
+      skip_events[2] <= '0;
+      skip_events[3] <= '0;
+    end else begin
+      skip_events[0] <= lane0_skip_dropped;
+      skip_events[1] <= lane1_skip_dropped;
+      skip_events[2] <= {1'b0, lane0_skip_repeated};
+      skip_events[3] <= {1'b0, lane1_skip_repeated};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      skip_clear[i] = access && !access_write && hit_skip && access_addr[1:0] == i[1:0];
+    end
+  end
+
+  // The sum saturates where the top 14 bits are all 1 and the low two bits carry, which keeps the test off
+  // the adder's carry chain.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      skip_sum[i] = skip_count[i] + {14'd0, skip_events[i]};
+      skip_low_sum[i] = {1'b0, skip_count[i][1:0]} + {1'b0, skip_events[i]};
+      skip_saturates[i] = (&skip_count[i][15:2]) & skip_low_sum[i][2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n) begin
+        skip_count[i] <= '0;
+      end else if (skip_clear[i]) begin
+        skip_count[i] <= {14'd0, skip_events[i]};
+      end else if (skip_saturates[i]) begin
+        skip_count[i] <= 16'hFFFF;
+      end else begin
+        skip_count[i] <= skip_sum[i];
+      end
+    end
+  end
+
   // READ DATA
   always_comb begin
     read_data = '0;
@@ -144,6 +202,9 @@ module csr (
     if (hit_counter) begin
       read_data[15:0] = error_count[access_addr[3:0]];
     end
+    if (hit_skip) begin
+      read_data[15:0] = skip_count[access_addr[1:0]];
+    end
   end
 
   // ACKNOWLEDGE
@@ -155,7 +216,7 @@ module csr (
       ack_error <= 1'b1;
     end else if (access) begin
       ack_toggle <= !ack_toggle;
-      ack_error <= !(hit_id || hit_status || hit_timeout || hit_latency || hit_counter);
+      ack_error <= !(hit_id || hit_status || hit_timeout || hit_latency || hit_counter || hit_skip);
     end
   end
 

@@ -18,7 +18,9 @@ module lane_rx
   output logic [31:0] lane_data,
   output logic [1:0]  lane_kind,
   output logic        lane_symbol_error,
-  output logic        lane_in_reset
+  output logic        lane_in_reset,
+  output logic [1:0]  skip_dropped,          // skip words dropped, 0 to 2 a core cycle
+  output logic        skip_repeated
 );
 
   localparam int ENTRIES = 16;
@@ -95,6 +97,22 @@ module lane_rx
     above_target_q <= (write_ptr - to_binary(read_gray_rx)) > 5'(DROP_ABOVE);
   end
 
+  // SKIP-WORD DROP COUNT
+  // Two skip words in a row can both be dropped, so drops cross as a two-bit Gray count, not a toggle.
+  // The count clears with the pointers, inside the lane's in-reset window.
+  logic       skip_drop;
+  logic [1:0] drop_gray_q;
+
+  assign skip_drop = write_open & in_skip & above_target_q;
+
+  always_ff @(posedge rx_clk) begin
+    if (pointer_clear) begin
+      drop_gray_q <= '0;
+    end else if (skip_drop) begin
+      drop_gray_q <= {drop_gray_q[0], ~drop_gray_q[1]};
+    end
+  end
+
   // WRITE-SIDE CLASSIFICATION
   // Each word is stored with its kind and error flag, so the read side in core_clk only selects an
   // entry and the crossing bound covers no decode.
@@ -157,6 +175,14 @@ module lane_rx
     .clk (core_clk),
     .d   (in_reset_q),
     .q   (lane_in_reset)
+  );
+
+  logic [1:0] drop_gray_core;
+
+  sync_2ff #(.WIDTH(2)) u_sync_drop_gray (
+    .clk (core_clk),
+    .d   (drop_gray_q),
+    .q   (drop_gray_core)
   );
 
   // HEAD WORD
@@ -241,6 +267,30 @@ module lane_rx
   always_ff @(posedge core_clk) begin
     if (advance) begin
       lane_data <= head_word[31:0];
+    end
+  end
+
+  // SKIP-WORD EVENTS
+  // The last seen drop count has no reset. It follows the synchronized count through every reset, so a
+  // count cleared in the lane's reset is never taken as drops.
+  logic [1:0] drop_seen_q;
+  logic [1:0] drop_count_core;
+  logic [1:0] drop_count_seen;
+
+  assign drop_count_core = {drop_gray_core[1], drop_gray_core[1] ^ drop_gray_core[0]};
+  assign drop_count_seen = {drop_seen_q[1], drop_seen_q[1] ^ drop_seen_q[0]};
+
+  always_ff @(posedge core_clk) begin
+    drop_seen_q <= drop_gray_core;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_flush) begin
+      skip_dropped <= '0;
+      skip_repeated <= 1'b0;
+    end else begin
+      skip_dropped <= drop_count_core - drop_count_seen;
+      skip_repeated <= repeat_skip;
     end
   end
 

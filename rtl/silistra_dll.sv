@@ -131,11 +131,15 @@ module silistra_dll #(
   logic [1:0]  lane0_kind;
   logic        lane0_symbol_error;
   logic        lane0_in_reset;
+  logic [1:0]  lane0_skip_dropped;
+  logic        lane0_skip_repeated;
   logic        lane1_valid;
   logic [31:0] lane1_data;
   logic [1:0]  lane1_kind;
   logic        lane1_symbol_error;
   logic        lane1_in_reset;
+  logic [1:0]  lane1_skip_dropped;
+  logic        lane1_skip_repeated;
 
   lane_rx u_lane_rx0 (
     .rx_clk            (rx_clk0),
@@ -149,7 +153,9 @@ module silistra_dll #(
     .lane_data         (lane0_data),
     .lane_kind         (lane0_kind),
     .lane_symbol_error (lane0_symbol_error),
-    .lane_in_reset     (lane0_in_reset)
+    .lane_in_reset     (lane0_in_reset),
+    .skip_dropped      (lane0_skip_dropped),
+    .skip_repeated     (lane0_skip_repeated)
   );
 
   lane_rx u_lane_rx1 (
@@ -164,7 +170,9 @@ module silistra_dll #(
     .lane_data         (lane1_data),
     .lane_kind         (lane1_kind),
     .lane_symbol_error (lane1_symbol_error),
-    .lane_in_reset     (lane1_in_reset)
+    .lane_in_reset     (lane1_in_reset),
+    .skip_dropped      (lane1_skip_dropped),
+    .skip_repeated     (lane1_skip_repeated)
   );
 
   // DESKEW AND BONDING
@@ -626,6 +634,10 @@ module silistra_dll #(
     .fc_init_done   (fc_init_done),
     .replay_active  (replay_active),
     .error_events   (error_events),
+    .lane0_skip_dropped  (lane0_skip_dropped),
+    .lane1_skip_dropped  (lane1_skip_dropped),
+    .lane0_skip_repeated (lane0_skip_repeated),
+    .lane1_skip_repeated (lane1_skip_repeated),
     .replay_timeout (replay_timeout),
     .acknak_latency (acknak_latency)
   );
