@@ -13,10 +13,10 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 
 .PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift \
-  picture eco-picture clean
+  picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
-CI_STEPS := ci-signoff ci-eco-signoff place-ci ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff place-ci ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -31,10 +31,6 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci-eco-signoff:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/silistra_dll_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
-
 ci-equiv:
 	$(MAKE) equiv-check EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
@@ -45,11 +41,11 @@ ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
 # The project's own checks on the final layout: Gray buses, SLVT share, four-state reset, scan shift and the
-# floorplan check. FINAL_DIR, CHECKS_DIR, CHECK_DESIGN and DROP_COUNT name another layout, such as the ECO's.
+# floorplan check. FINAL_DIR, CHECKS_DIR and CHECK_DESIGN name another layout.
 FINAL_DIR = $(FLOW_RESULTS)
 CHECKS_DIR ?= build/checks
 CHECK_DESIGN ?= design.json
-DROP_COUNT ?= 0
+DROP_COUNT ?= 1
 CHECK_SDC ?= constraints/silistra_dll_func.sdc
 
 own-checks: gray-report vt-share xcheck-rtl xcheck-final scan-shift floorplan-final
@@ -78,11 +74,6 @@ picture:
 	DEF=$(FINAL_DIR)/6_final.def OUT=$(CURDIR)/build/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	convert build/routed.png -resize 900x doc/images/routed.png
-
-# Picture of the ECO layout with the cells that the ECO added in red
-eco-picture:
-	$(PYTHON) scripts/layout_maps.py eco $(ECO_RESULTS)/6_final.def doc/images/eco1.png \
-	  --changes $(ECO_RESULTS)/eco1_changes.txt
 
 # Protocol models, outside CI
 model:
@@ -131,29 +122,21 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
   $(HANDOFF_DIR)/timing/port_arcs.txt
 
-.PHONY: handoff handoff-one handoff-eco handoff-views
+.PHONY: handoff handoff-one handoff-views
 
-# Release 1.0's views in HANDOFF_DIR, then ECO 1's in ECO_HANDOFF_DIR, whose abstract is compared with the
-# release's: the chip team keeps its floorplan only if outline and pins are unchanged.
-ECO_HANDOFF_DIR ?= build/handoff-eco1
-ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=build/handoff-eco1-work \
-  FLOW_WORK=$(ECO_FLOW_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
-  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc DROP_COUNT=1 PPM_DESIGN=$(ECO_SRC)/design.json \
-  LEF_REFERENCE=$(HANDOFF_DIR)/lef/silistra_dll.lef
+# The abstract is compared with release 1.1's pin table, since the chip team keeps its floorplan only if
+# outline and pins are unchanged.
+LEF_REFERENCE ?= handoff/release-1.1-pins.txt
 
 handoff:
 	$(MAKE) --no-print-directory handoff-one
-	$(MAKE) --no-print-directory handoff-eco
-
-handoff-eco:
-	$(MAKE) --no-print-directory handoff-one $(ECO_HANDOFF_ARGS)
 
 # The ppm runs on the RTL and the shipped netlist come from their own target.
 handoff-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	$(if $(LEF_REFERENCE),$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/lef/silistra_dll.lef \
-	  > $(HANDOFF_DIR)/readback/lef_against_release_1.0.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.0.txt; exit 1))
+	  > $(HANDOFF_DIR)/readback/lef_against_release_1.1.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.1.txt; exit 1))
 	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
 	ls $(HANDOFF_DIR)/ppm/*.log
 	{ \
@@ -275,69 +258,3 @@ bench-long:
 	  fi; \
 	done; \
 	test $$failed -eq 0
-
-# ECO 1: SKIP-WORD COUNTERS
-# Release 1.0's rtl/, tb/ and constraints/ stay as they are. eco/ holds the change as patches, which are
-# applied to a copy in ECO_SRC together with a design file that names the copy.
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/bench.patch
-
-.PHONY: eco-src
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv constraints/*.sdc)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
-	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
-
-# The patched copy is synthesized as release 1.0 was, into ECO_DIR/synth.
-ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
-  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc
-
-.PHONY: eco-synth
-
-eco-synth: eco-src
-	$(MAKE) --no-print-directory synth $(ECO_SYNTH_ARGS)
-
-# The ECO configuration's [frozen] table, from the change list of the ECO layout. It is written only on
-# request and committed, so that sign-off holds every later ECO layout to the recorded list.
-.PHONY: eco-frozen
-
-eco-frozen:
-	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/eco1_changes.txt signoff/silistra_dll_eco1.frozen.toml
-
-# SIGN-OFF OF BOTH CONFIGURATIONS
-# Release 1.0 and then ECO 1, each with the sign-off command, the clock report and the own checks. Every
-# step runs, and any failure fails the target. The ECO starts from release 1.0's layout and extraction.
-ECO_CONFIG := signoff/silistra_dll_eco1.toml
-ECO_SIGNOFF_OUT ?= build/signoff/silistra_dll_eco1
-ECO_CHECK_ARGS = FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=build/checks/eco1 CHECK_DESIGN=$(ECO_SRC)/design.json DROP_COUNT=1 \
-  CHECK_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc
-
-.PHONY: signoff-release signoff-eco eco-own-checks
-
-signoff-release:
-	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-signoff-eco:
-	status=0; \
-	$(MAKE) --no-print-directory eco-layout RELEASE_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics || exit 1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-eco-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
-	exit $$status

@@ -3,18 +3,43 @@ import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser(usage="scripts/compare_lef.py REFERENCE.lef NEW.lef   (outline and pins of the macro)")
-parser.add_argument("reference")
-parser.add_argument("new")
+parser = argparse.ArgumentParser(usage="scripts/compare_lef.py REFERENCE NEW.lef   (outline and pins of the macro)\n"
+                                 "       scripts/compare_lef.py --table LEF > PINS.txt   (the pin table of an abstract)")
+parser.add_argument("reference", help="an abstract, or a pin table written by --table")
+parser.add_argument("new", nargs="?")
+parser.add_argument("--table", action="store_true")
 arguments = parser.parse_args()
 
 
+def read_table(path, text):
+    """Size and pins of a pin table, in the form that --table writes."""
+    name, size, pins = None, None, {}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "macro" and len(words) == 2:
+            name = words[1]
+        elif words[0] == "size" and len(words) == 3:
+            size = (float(words[1]), float(words[2]))
+        elif words[0] == "pin" and len(words) == 9:
+            pin = pins.setdefault(words[1], (words[2], words[3], []))
+            pin[2].append((words[4], tuple(round(float(value), 4) for value in words[5:9])))
+        else:
+            sys.exit(f"compare_lef: FAIL: {path}:{number}: unparsed line")
+    if name is None or size is None or not pins:
+        sys.exit(f"compare_lef: FAIL: {path}: no macro, size or pins")
+    return name, size, {pin: (direction, use, sorted(shapes)) for pin, (direction, use, shapes) in pins.items()}
+
+
 def read_macro(path):
-    """Size and pins (direction, use, shapes by layer) of the one macro in an abstract."""
+    """Size and pins (direction, use, shapes by layer) of the one macro in an abstract or a pin table."""
     try:
         text = open(path).read()
     except OSError as error:
         sys.exit(f"compare_lef: FAIL: {error}")
+    if text.startswith("# Pin table"):
+        return read_table(path, text)
     macros = re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M)
     if len(macros) != 1:
         sys.exit(f"compare_lef: FAIL: {path} holds {len(macros)} macros, one expected")
@@ -41,6 +66,18 @@ def read_macro(path):
 
 
 reference = read_macro(arguments.reference)
+if arguments.table:
+    name, size, pins = reference
+    print(f"# Pin table of {arguments.reference}, written by scripts/compare_lef.py --table")
+    print(f"macro {name}")
+    print(f"size {size[0]} {size[1]}")
+    for pin in sorted(pins):
+        direction, use, shapes = pins[pin]
+        for layer, box in shapes:
+            print(f"pin {pin} {direction} {use} {layer} " + " ".join(f"{value:.4f}" for value in box))
+    sys.exit(0)
+if arguments.new is None:
+    parser.error("NEW.lef is needed")
 new = read_macro(arguments.new)
 differences = []
 if reference[0] != new[0]:

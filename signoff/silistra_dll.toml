@@ -38,6 +38,11 @@ reason = "elastic buffer pointers in Gray code, one bit changing at a time, into
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_lane_rx*.drop_gray_q"]
+reason = "each lane's 2-bit Gray count of dropped skip words, one bit changing at a time and at most one step a recovered-clock period, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_lane_rx*.in_reset_q", "u_rst_core.stage4_q"]
 reason = "lane in-reset flags into core_clk and the core-in-reset flag into hclk, levels held for many cycles"
 
@@ -129,3 +134,11 @@ build = "python3 tests/faults/lift_macro.py build/flow/results/asap7/silistra_dl
 needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/flow/results/asap7/silistra_dll/base/3_place.odb.def"]
 command = "make ci-floorplan PLACED_DEF=build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
 says = "FAIL  u_rx_buffer.u_mem_high.u_macro is flush with the south edge"
+
+# FAULTS IN THE BENCH
+# A lane that never repeats a skip word passed release 1.0's ppm runs. ppm_minus reads the repeat counters
+# and must fail.
+[[fault]]
+name = "fill_low_tied"
+build = "python3 tests/faults/tie_fill_low.py rtl/lane_rx.sv"
+fails = "bench"

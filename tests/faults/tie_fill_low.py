@@ -2,8 +2,8 @@ import argparse
 import sys
 
 # A lane whose read side never sees its fill as low, so it never repeats a skip word: the fill-low register
-# of the patched lane_rx.sv is tied to 0. Release 1.0's bench passed every ppm run with this fault, since no
-# port or register showed the block's own corrections.
+# of lane_rx.sv is tied to 0. Release 1.0's bench passed every ppm run with this fault, since no port or
+# register showed the block's own corrections.
 
 parser = argparse.ArgumentParser(usage="tests/faults/tie_fill_low.py LANE_RX.sv")
 parser.add_argument("path")
