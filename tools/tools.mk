@@ -211,13 +211,9 @@ maps:
 clock-report:
 	DESIGN=$(FINAL_DIR)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
 
-# Release 1.0 and then ECO 1 (the Makefile's section on sign-off). Both run, and either one's failure fails
-# the target.
+# The sign-off command, the clock report and the own checks (the Makefile's section on sign-off)
 signoff: layout
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-release
 
 # HAND-OFF VIEWS
 # The router writes the block's abstract, the LVS netlist and the timing model of each corner, from the
@@ -244,45 +240,3 @@ $(HANDOFF_DIR)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl 
 	CORNER=$* DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef SDC=$(HANDOFF_WORK)/func_model.sdc \
 	  LIBERTY=$@ $(HANDOFF_ROUTER) handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
-
-# ECO 1 LAYOUT
-# The ECO starts from release 1.0's routed database and sign-off's extraction of it. eco/cones.tcl reads the
-# patched netlist in the router and writes the cones to copy; eco/eco1.tcl applies them to a copy of the
-# release database in ECO_FLOW_WORK, and the flow's final report and GDS merge follow there.
-ECO_FLOW_WORK = $(CURDIR)/$(ECO_DIR)/flow
-ECO_RESULTS = $(ECO_FLOW_WORK)/results/asap7/silistra_dll/base
-RELEASE_RESULTS := $(CURDIR)/build/flow/results/asap7/silistra_dll/base
-RELEASE_SPEF ?= $(CURDIR)/build/signoff/silistra_dll/parasitics
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ECO_FLOW_WORK) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/silistra_dll.v) \
-  SDC_FILE=$(abspath $(ECO_SRC)/constraints/silistra_dll_func.sdc) \
-  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
-
-.PHONY: eco-layout
-
-eco-layout: eco-synth
-	test -s $(RELEASE_RESULTS)/6_final.odb && test -s $(RELEASE_SPEF)/SS.spef && test -s $(RELEASE_SPEF)/FF.spef
-	rm -rf $(ECO_FLOW_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_FLOW_WORK)/logs/asap7/silistra_dll/base
-	cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
-	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
-	cp $(ECO_DIR)/synth/silistra_dll.v $(ECO_RESULTS)/1_2_yosys.v
-	cp $(ECO_SRC)/constraints/silistra_dll_func.sdc $(ECO_RESULTS)/1_2_yosys.sdc
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NETLIST=$(ECO_DIR)/synth/silistra_dll.v PATCH=$(ECO_DIR)/patch.tcl \
-	  $(LAYPNR) -exit -no_init -threads 1 eco/cones.tcl > $(ECO_DIR)/cones.log 2>&1 || (tail -20 $(ECO_DIR)/cones.log; exit 1)
-	grep '^ECO patch' $(ECO_DIR)/cones.log
-	ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) ECO_SDC=$(abspath $(ECO_SRC)/constraints/silistra_dll_func.sdc) \
-	  ECO_SPEF=$(RELEASE_SPEF) ECO_CHANGES=$(ECO_RESULTS)/eco1_changes.txt \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
-
-# Equivalence of the ECO's routed netlist with the patched RTL
-.PHONY: eco-equiv
-
-eco-equiv:
-	$(MAKE) --no-print-directory equiv-check EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_NAME=eco1 SYNTH_DIR=$(ECO_DIR)/synth \
-	  DESIGN_JSON=$(ECO_SRC)/design.json
