@@ -55,8 +55,10 @@ export LANE_EARLY_PS = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export FLOW_SDC_FILE := $(SDC_FILE)
-# The constraints' 8 ps hold uncertainty is the hold margin, so repair aims at zero slack.
-export HOLD_SLACK_MARGIN = 0
+# The constraints carry 8 ps of hold uncertainty. Repair aims 3 ps above it, the hold slack that release
+# 1.2 keeps for a later ECO, and buffers only the ends that miss that: padding ends that already meet it
+# took about 1,400 buffers in release 1.1.
+export HOLD_SLACK_MARGIN = 3
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_layers.tcl

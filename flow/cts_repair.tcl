@@ -6,9 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # FUNCTIONAL REPAIR
+# Hold repair buffers only the ends that miss the margin, without padding those that meet it.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 join_region_groups
 detailed_placement
 
@@ -17,7 +21,7 @@ detailed_placement
 # and test_mode at 1 those paths get their hold repair, and the functional case analysis then returns.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 join_region_groups
 detailed_placement

@@ -5,14 +5,14 @@ source [file join [file dirname [info script]] region_groups.tcl]
 # group, so it is skipped and done here instead.
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 join_region_groups
 
-# The repair adds over a thousand hold buffers, so the whole design is routed again rather than only
-# the nets that changed.
+# The whole design is routed again rather than only the nets that changed.
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -verbose -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 report_tns
