@@ -12,7 +12,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 
-.PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift \
+.PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift grt-check \
   picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
@@ -48,7 +48,7 @@ CHECK_DESIGN ?= design.json
 DROP_COUNT ?= 1
 CHECK_SDC ?= constraints/silistra_dll_func.sdc
 
-own-checks: gray-report vt-share xcheck-rtl xcheck-final scan-shift floorplan-final
+own-checks: gray-report vt-share xcheck-rtl xcheck-final scan-shift floorplan-final grt-check
 
 gray-report:
 	DESIGN=$(FINAL_DIR)/6_final.def SPEF=$(FINAL_DIR)/6_final.spef DROP_COUNT=$(DROP_COUNT) SDC=$(CHECK_SDC) \
@@ -56,6 +56,10 @@ gray-report:
 
 floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def
+
+# Global-route overflow of the routing stage, from its log
+grt-check:
+	$(PYTHON) scripts/check_grt.py $(FLOW_WORK)/logs/asap7/silistra_dll/base/5_1_grt.log
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/6_final.def

@@ -15,6 +15,7 @@ ASPECT = (3.8, 4.2)
 WEST_END = 30.0
 EAST_END = 45.0
 REGION_DENSITY = (35.0, 55.0)  # percent of the free area, placed cells, for a fence density of 50%
+LANE_FENCE_MAX = 53.0  # the lane-end fences keep room for the cells of a later ECO
 CHANNEL = 10.0
 CHANNEL_MIN = 8.0
 CORE_CHAINS = 13
@@ -206,8 +207,9 @@ def check_density(block, boxes):
     placed = placed_boxes(block)
     for name, box in parts.items():
         value = density(placed, box)
-        check(REGION_DENSITY[0] <= value <= REGION_DENSITY[1],
-              f"placed density {value:.1f}% in the {name} ({REGION_DENSITY[0]:.0f} to {REGION_DENSITY[1]:.0f}%)")
+        high = LANE_FENCE_MAX if re.match(r"lane\d_end fence", name) else REGION_DENSITY[1]
+        check(REGION_DENSITY[0] <= value <= high,
+              f"placed density {value:.1f}% in the {name} ({REGION_DENSITY[0]:.0f} to {high:.0f}%)")
 
 
 # PINS
