@@ -163,7 +163,11 @@ bench-sim:
 # keeps it. The tree builder spends skew on timing unless -max_skew bounds it; the slew aim leaves
 # room under the 60 ps clock slew limit at the typical corner.
 CTS_TOOL_ARGS ?= -max_skew 50 -max_slew 45
-FLOW_STAGE_ARGS = CTS_ARGS="-keep_tree -apply_ndr none" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+# Without -hold_missed_only, the router's hold repair also pads ends that meet the margin narrowly, up to
+# 0.6% of the area.
+HOLD_REPAIR_ARGS ?= -hold_missed_only
+FLOW_STAGE_ARGS = CTS_ARGS="-keep_tree -apply_ndr none" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 SIGNOFF_OUT ?= build/signoff/silistra_dll
 
 .PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final signoff clock-report
