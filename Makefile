@@ -98,6 +98,27 @@ PPM_DESIGN ?= design.json
 ppm-runs:
 	$(PYTHON) scripts/ppm_runs $(PPM_NETLIST) --design $(PPM_DESIGN) --out $(PPM_OUT)
 
+# POWER REPORT
+# Power by group, by unit and by register group from the power check of a sign-off run, with the hold
+# buffer count. The clock-pin power of flops and SRAMs comes from a second session of that check's own
+# settings. POWER_MAX_HOLD, where set, fails the target above that many hold buffers.
+POWER_RUN ?= build/signoff/silistra_dll
+POWER_OUT ?= build/power/power_report.txt
+POWER_MAX_HOLD ?=
+POWER_CLOCK_PINS = $(basename $(POWER_OUT))_clock_pins.tsv
+
+.PHONY: power-report
+
+power-report:
+	test -f $(POWER_RUN)/power/power.tcl || { echo "power-report: no power check in $(POWER_RUN)"; exit 1; }
+	mkdir -p $(dir $(POWER_OUT))
+	rm -f $(POWER_CLOCK_PINS) $(POWER_OUT)
+	POWER_RUN=$(abspath $(POWER_RUN)) OUT=$(abspath $(POWER_CLOCK_PINS)) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_pin_power.tcl > $(basename $(POWER_OUT))_clock_pins.log 2>&1 \
+	  || (tail -20 $(basename $(POWER_OUT))_clock_pins.log; exit 1)
+	$(PYTHON) scripts/power_report.py $(POWER_RUN) --clock-pins $(POWER_CLOCK_PINS) -o $(POWER_OUT) \
+	  $(if $(POWER_MAX_HOLD),--max-hold-buffers $(POWER_MAX_HOLD))
+
 # HAND-OFF VIEWS
 # Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK and
 # SIGNOFF_OUT name the layout and its sign-off run. Each view is read back once by the open tool that an
@@ -262,3 +283,16 @@ bench-long:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# The sign-off command, the clock report, the own checks and the power report with its hold-buffer limit.
+# Every step runs, and any failure fails the target.
+.PHONY: signoff-release
+
+signoff-release:
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT) POWER_MAX_HOLD=1000 || status=1; \
+	exit $$status
