@@ -142,3 +142,25 @@ says = "FAIL  u_rx_buffer.u_mem_high.u_macro is flush with the south edge"
 name = "fill_low_tied"
 build = "python3 tests/faults/tie_fill_low.py rtl/lane_rx.sv"
 fails = "bench"
+
+# RELEASE 1.2 GOALS
+# Release 1.1 drew 79.8 mW on the workload at the typical corner (an estimate, since it rests on the SRAM
+# model), of which the SRAMs took 51.0 mW. The goal takes 2.8 mW, about 10%, off the 28.8 mW that is not
+# SRAM. Its cells covered 9,786.7 um2. Its slack was +29.7 ps setup and +4.0 ps hold; the recovery keeps
+# 20 ps and 3 ps of them for a later ECO. The hold-buffer count, overflow and region densities are goals of
+# the own checks that make signoff runs.
+[[goal]]
+figure = "power_mw"
+max = 77.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9600
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
