@@ -3,6 +3,7 @@ module csr (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hs_rst_n,
+  input  logic        scan_en,
   input  logic        req_toggle,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] req_addr,   // word aligned
@@ -37,7 +38,9 @@ module csr (
   logic [15:0] access_wdata;
   logic [4:0]  status;
   logic [15:0] events;
-  logic [15:0] error_count [16];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [15:0] error_count [16];           // one gated clock per counter
+  /* verilator lint_on MULTIDRIVEN */
   logic        hit_id;
   logic        hit_status;
   logic        hit_timeout;
@@ -45,7 +48,9 @@ module csr (
   logic        hit_counter;
   logic        hit_skip;
   logic [1:0]  skip_events [4];
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] skip_count [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  skip_clear;
   logic [15:0] skip_sum [4];
   logic [2:0]  skip_low_sum [4];
@@ -74,12 +79,19 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_new) begin
-      access_addr <= req_addr[11:2];
-      access_write <= req_write;
-      access_wdata <= req_wdata[15:0];
-    end
+  logic access_gclk;
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (req_new),
+    .scan_en (scan_en),
+    .gclk    (access_gclk)
+  );
+
+  always_ff @(posedge access_gclk) begin
+    access_addr <= req_addr[11:2];
+    access_write <= req_write;
+    access_wdata <= req_wdata[15:0];
   end
 
   // ADDRESS DECODE
@@ -104,17 +116,36 @@ module csr (
   end
 
   // CONFIGURATION
-  always_ff @(posedge clk) begin
+  logic timeout_gclk;
+  logic latency_gclk;
+
+  clock_gate u_timeout_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (access && access_write && hit_timeout)),
+    .scan_en (scan_en),
+    .gclk    (timeout_gclk)
+  );
+
+  clock_gate u_latency_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (access && access_write && hit_latency)),
+    .scan_en (scan_en),
+    .gclk    (latency_gclk)
+  );
+
+  always_ff @(posedge timeout_gclk) begin
     if (!rst_n) begin
       replay_timeout <= REPLAY_TIMEOUT_RESET;
+    end else begin
+      replay_timeout <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge latency_gclk) begin
+    if (!rst_n) begin
       acknak_latency <= ACKNAK_LATENCY_RESET;
-    end else if (access && access_write) begin
-      if (hit_timeout) begin
-        replay_timeout <= access_wdata;
-      end
-      if (hit_latency) begin
-        acknak_latency <= access_wdata;
-      end
+    end else begin
+      acknak_latency <= access_wdata;
     end
   end
 
@@ -126,13 +157,22 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
+  for (genvar i = 0; i < 16; i++) begin : g_count
+    logic count_gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (!rst_n || count_clear[i] || (events[i] && error_count[i] != 16'hFFFF)),
+      .scan_en (scan_en),
+      .gclk    (count_gclk)
+    );
+
+    always_ff @(posedge count_gclk) begin
       if (!rst_n) begin
         error_count[i] <= '0;
       end else if (count_clear[i]) begin
         error_count[i] <= {15'd0, events[i]};
-      end else if (events[i] && error_count[i] != 16'hFFFF) begin
+      end else begin
         error_count[i] <= error_count[i] + 16'd1;
       end
     end
@@ -170,8 +210,18 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+  // A count without an event keeps its value, so its clock stops.
+  for (genvar i = 0; i < 4; i++) begin : g_skip
+    logic skip_gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (!rst_n || skip_clear[i] || skip_events[i] != 2'd0),
+      .scan_en (scan_en),
+      .gclk    (skip_gclk)
+    );
+
+    always_ff @(posedge skip_gclk) begin
       if (!rst_n) begin
         skip_count[i] <= '0;
       end else if (skip_clear[i]) begin
@@ -220,10 +270,17 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      ack_rdata <= read_data;
-    end
+  logic ack_gclk;
+
+  clock_gate u_ack_gate (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (ack_gclk)
+  );
+
+  always_ff @(posedge ack_gclk) begin
+    ack_rdata <= read_data;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module fc_credit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tl_tx_valid,
   input  logic [63:0] tl_tx_data,
   input  logic        tl_tx_sop,
@@ -55,12 +56,14 @@ module fc_credit
 
   // INPUT FIFO
   // Each entry keeps the credit type and data credits of a first beat, decoded at the port.
-  logic [63:0] fifo_data_q [FIFO_DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0] fifo_data_q [FIFO_DEPTH];   // one gated clock per entry
   logic        fifo_sop_q [FIFO_DEPTH];
   logic        fifo_eop_q [FIFO_DEPTH];
   logic [1:0]  fifo_dwen_q [FIFO_DEPTH];
   logic [1:0]  fifo_type_q [FIFO_DEPTH];
   logic [5:0]  fifo_need_q [FIFO_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  write_ptr_q;
   logic [1:0]  read_ptr_q;
   logic [1:0]  fifo_count_q;
@@ -80,14 +83,23 @@ module fc_credit
   assign port_type = tlp_credit_type(tl_tx_data[31:0]);
   assign fifo_count_next = fifo_count_q + 2'(push) - 2'(pop);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data_q[write_ptr_q] <= tl_tx_data;
-      fifo_sop_q[write_ptr_q] <= tl_tx_sop;
-      fifo_eop_q[write_ptr_q] <= tl_tx_eop;
-      fifo_dwen_q[write_ptr_q] <= tl_tx_dwen;
-      fifo_type_q[write_ptr_q] <= port_type;
-      fifo_need_q[write_ptr_q] <= port_need;
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && write_ptr_q == 2'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data_q[e] <= tl_tx_data;
+      fifo_sop_q[e] <= tl_tx_sop;
+      fifo_eop_q[e] <= tl_tx_eop;
+      fifo_dwen_q[e] <= tl_tx_dwen;
+      fifo_type_q[e] <= port_type;
+      fifo_need_q[e] <= port_need;
     end
   end
 
@@ -111,10 +123,12 @@ module fc_credit
   end
 
   // FAR-END LIMITS
-  logic [7:0]  avail_hdr_q [TYPES];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0]  avail_hdr_q [TYPES];        // one gated clock per type
   logic [11:0] avail_data_q [TYPES];
   logic [7:0]  limit_hdr_q [TYPES];
   logic [11:0] limit_data_q [TYPES];
+  /* verilator lint_on MULTIDRIVEN */
   logic        infinite_hdr_q [TYPES];
   logic        infinite_data_q [TYPES];
   logic [TYPES-1:0] init_seen_q;
@@ -295,10 +309,6 @@ module fc_credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TYPES; t++) begin
-        avail_hdr_q[t] <= '0;
-        avail_data_q[t] <= '0;
-        limit_hdr_q[t] <= '0;
-        limit_data_q[t] <= '0;
         infinite_hdr_q[t] <= 1'b0;
         infinite_data_q[t] <= 1'b0;
       end
@@ -317,33 +327,71 @@ module fc_credit
         if (received_valid_q && received_select_q[t]) begin
           if (received_init_q && !init_seen_q[t]) begin
             init_seen_q[t] <= 1'b1;
-            limit_hdr_q[t] <= received_hdr_q;
-            limit_data_q[t] <= received_data_q;
             infinite_hdr_q[t] <= received_hdr_q == 8'd0;
             infinite_data_q[t] <= received_data_q == 12'd0;
           end else if (!received_init_q && init_seen_q[t]) begin
-            limit_hdr_q[t] <= received_hdr_q;
-            limit_data_q[t] <= received_data_q;
             delta_hdr_valid_q[t] <= 1'b1;
             delta_data_valid_q[t] <= 1'b1;
           end
         end
+      end
+    end
+  end
 
-        // Nothing is consumed before every type has its InitFC, so avail starts at the limit. A delta
-        // and a consume never meet, as the gate holds its first beat in the delta cycle.
-        if (received_valid_q && received_select_q[t] && received_init_q && !init_seen_q[t]) begin
-          avail_hdr_q[t] <= received_hdr_q;
-        end else if (delta_hdr_valid_q[t]) begin
+  // Nothing is consumed before every type has its InitFC, so avail starts at the limit. A delta
+  // and a consume never meet, as the gate holds its first beat in the delta cycle. The two delta
+  // flags are always equal, so either one opens the avail clock for both sums.
+  for (genvar t = 0; t < TYPES; t++) begin : g_type
+    logic init_load;
+    logic limit_load;
+    logic consume_type;
+    logic limit_gclk;
+    logic avail_gclk;
+
+    assign init_load = received_valid_q && received_select_q[t] && received_init_q && !init_seen_q[t];
+    assign limit_load = received_valid_q && received_select_q[t] && received_init_q != init_seen_q[t];
+    assign consume_type = consume && stage_type_q == 2'(t);
+
+    clock_gate u_limit_gate (
+      .clk     (clk),
+      .enable  (!rst_n || limit_load),
+      .scan_en (scan_en),
+      .gclk    (limit_gclk)
+    );
+
+    clock_gate u_avail_gate (
+      .clk     (clk),
+      .enable  (!rst_n || init_load || delta_hdr_valid_q[t] || delta_data_valid_q[t] || consume_type),
+      .scan_en (scan_en),
+      .gclk    (avail_gclk)
+    );
+
+    always_ff @(posedge limit_gclk) begin
+      if (!rst_n) begin
+        limit_hdr_q[t] <= '0;
+        limit_data_q[t] <= '0;
+      end else begin
+        limit_hdr_q[t] <= received_hdr_q;
+        limit_data_q[t] <= received_data_q;
+      end
+    end
+
+    always_ff @(posedge avail_gclk) begin
+      if (!rst_n) begin
+        avail_hdr_q[t] <= '0;
+        avail_data_q[t] <= '0;
+      end else if (init_load) begin
+        avail_hdr_q[t] <= received_hdr_q;
+        avail_data_q[t] <= received_data_q;
+      end else begin
+        if (delta_hdr_valid_q[t]) begin
           avail_hdr_q[t] <= avail_hdr_q[t] + delta_hdr_q;
-        end else if (consume && stage_type_q == 2'(t)) begin
+        end else begin
           avail_hdr_q[t] <= avail_hdr_q[t] - 8'd1;
         end
-
-        if (received_valid_q && received_select_q[t] && received_init_q && !init_seen_q[t]) begin
-          avail_data_q[t] <= received_data_q;
-        end else if (delta_data_valid_q[t]) begin
+        if (delta_data_valid_q[t]) begin
           avail_data_q[t] <= avail_data_q[t] + delta_data_q;
-        end else if (consume && stage_type_q == 2'(t)) begin
+        end else begin
           avail_data_q[t] <= avail_data_q[t] - 12'(stage_need_q);
         end
       end
@@ -415,8 +463,10 @@ module fc_credit
   assign tl_tx_credit_cpl = credit_cpl_q;
 
   // RECEIVE-SIDE ALLOCATION
-  logic [7:0]       alloc_hdr_q [TYPES];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0]       alloc_hdr_q [TYPES];   // one gated clock per type
   logic [11:0]      alloc_data_q [TYPES];
+  /* verilator lint_on MULTIDRIVEN */
   logic [TYPES-1:0] update_q;
   logic             present_valid_q;
   logic [1:0]       present_type_q;
@@ -441,20 +491,31 @@ module fc_credit
 
   assign update_next = sent ? update_cleared : update_kept;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int t = 0; t < TYPES; t++) begin
+  for (genvar t = 0; t < TYPES; t++) begin : g_alloc
+    logic alloc_gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (!rst_n || (freed_valid && freed_type == 2'(t))),
+      .scan_en (scan_en),
+      .gclk    (alloc_gclk)
+    );
+
+    always_ff @(posedge alloc_gclk) begin
+      if (!rst_n) begin
         alloc_hdr_q[t] <= ALLOC_HDR_RESET[t];
         alloc_data_q[t] <= ALLOC_DATA_RESET[t];
+      end else begin
+        alloc_hdr_q[t] <= alloc_hdr_q[t] + 8'd1;
+        alloc_data_q[t] <= alloc_data_q[t] + 12'(freed_data);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       update_q <= '0;
     end else begin
-      for (int t = 0; t < TYPES; t++) begin
-        if (freed_valid && freed_type == 2'(t)) begin
-          alloc_hdr_q[t] <= alloc_hdr_q[t] + 8'd1;
-          alloc_data_q[t] <= alloc_data_q[t] + 12'(freed_data);
-        end
-      end
       update_q <= update_next;
     end
   end

@@ -230,21 +230,23 @@ module rx_buffer
   assign mem_addr = write_go ? written_q[7:0] : read_q[7:0];
 
   sram_256x64 u_mem_low (
-    .clk   (clk),
-    .ce    (write_go || read_go),
-    .we    (write_go),
-    .addr  (mem_addr),
-    .wdata (write_entry[63:0]),
-    .rdata (read_entry[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_go || read_go),
+    .we      (write_go),
+    .addr    (mem_addr),
+    .wdata   (write_entry[63:0]),
+    .rdata   (read_entry[63:0])
   );
 
   sram_256x64 u_mem_high (
-    .clk   (clk),
-    .ce    (write_go || read_go),
-    .we    (write_go),
-    .addr  (mem_addr),
-    .wdata (write_entry[127:64]),
-    .rdata (read_entry[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_go || read_go),
+    .we      (write_go),
+    .addr    (mem_addr),
+    .wdata   (write_entry[127:64]),
+    .rdata   (read_entry[127:64])
   );
 
   // LANDING

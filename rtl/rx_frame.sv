@@ -461,7 +461,9 @@ module rx_frame
   // DLLP QUEUE
   logic [31:0] body0_q;
   logic [31:0] body1_q;
-  logic [47:0] dllp_slot_q [DLLP_SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [47:0] dllp_slot_q [DLLP_SLOTS];   // one gated clock per slot
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  dllp_wptr_q;
   logic [2:0]  dllp_rptr_q;
 
@@ -470,17 +472,27 @@ module rx_frame
   logic [31:0] check;
   logic        check_now;
   logic        check_pair;
+  logic        body0_load_high;
+  logic        body0_load_low;
+  logic        body1_load_high;
+  logic        body1_load_low;
+  logic        dllp_write;
   logic [2:0]  dllp_fill;
   logic        dllp_room;
   logic        dllp_pop;
 
+  assign body0_load_high = a_dllp_q[1] && a_body0_q[1];
+  assign body0_load_low = a_dllp_q[0] && a_body0_q[0];
+  assign body1_load_high = a_dllp_q[1] && !a_body0_q[1] && !a_check_q[1];
+  assign body1_load_low = a_dllp_q[0] && !a_body0_q[0] && !a_check_q[0];
+
   always_comb begin
     body0 = body0_q;
     body1 = body1_q;
-    if (a_dllp_q[0] && a_body0_q[0]) begin
+    if (body0_load_low) begin
       body0 = a_data_q[31:0];
     end
-    if (a_dllp_q[0] && !a_body0_q[0] && !a_check_q[0]) begin
+    if (body1_load_low) begin
       body1 = a_data_q[31:0];
     end
     check_now = (a_dllp_q[0] && a_check_q[0]) || (a_dllp_q[1] && a_check_q[1]);
@@ -491,23 +503,53 @@ module rx_frame
   assign dllp_fill = dllp_wptr_q - dllp_rptr_q;
   assign dllp_room = dllp_fill <= 3'(DLLP_SLOTS - 2);
   assign dllp_pop = dllp_fill != 3'd0;
+  assign dllp_write = check_now && dllp_room;
 
-  always_ff @(posedge clk) begin
-    if (a_dllp_q[1] && a_body0_q[1]) begin
-      body0_q <= a_data_q[63:32];
-    end else if (a_dllp_q[0] && a_body0_q[0]) begin
-      body0_q <= a_data_q[31:0];
-    end
-    if (a_dllp_q[1] && !a_body0_q[1] && !a_check_q[1]) begin
-      body1_q <= a_data_q[63:32];
-    end else if (a_dllp_q[0] && !a_body0_q[0] && !a_check_q[0]) begin
-      body1_q <= a_data_q[31:0];
-    end
-    if (check_now && dllp_room) begin
-      dllp_slot_q[dllp_wptr_q[1:0]] <= {check[15:0], body0};
-      if (check_pair) begin
-        dllp_slot_q[dllp_wptr_q[1:0] + 2'd1] <= {check[31:16], body1};
-      end
+  // DLLP bodies
+  logic body0_gclk;
+  logic body1_gclk;
+
+  clock_gate u_body0_gate (
+    .clk     (clk),
+    .enable  (body0_load_high || body0_load_low),
+    .scan_en (scan_en),
+    .gclk    (body0_gclk)
+  );
+
+  clock_gate u_body1_gate (
+    .clk     (clk),
+    .enable  (body1_load_high || body1_load_low),
+    .scan_en (scan_en),
+    .gclk    (body1_gclk)
+  );
+
+  always_ff @(posedge body0_gclk) begin
+    body0_q <= body0_load_high ? a_data_q[63:32] : a_data_q[31:0];
+  end
+
+  always_ff @(posedge body1_gclk) begin
+    body1_q <= body1_load_high ? a_data_q[63:32] : a_data_q[31:0];
+  end
+
+  // DLLP slots
+  // A pair writes its first DLLP at the write pointer and its second in the slot after it.
+  for (genvar k = 0; k < DLLP_SLOTS; k++) begin : g_slot
+    logic first_here;
+    logic second_here;
+    logic slot_gclk;
+
+    assign first_here = dllp_wptr_q[1:0] == 2'(k);
+    assign second_here = check_pair && dllp_wptr_q[1:0] + 2'd1 == 2'(k);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (dllp_write && (first_here || second_here)),
+      .scan_en (scan_en),
+      .gclk    (slot_gclk)
+    );
+
+    always_ff @(posedge slot_gclk) begin
+      dllp_slot_q[k] <= first_here ? {check[15:0], body0} : {check[31:16], body1};
     end
   end
 
@@ -517,7 +559,7 @@ module rx_frame
       dllp_rptr_q <= '0;
       dllp_valid <= 1'b0;
     end else begin
-      if (check_now && dllp_room) begin
+      if (dllp_write) begin
         dllp_wptr_q <= dllp_wptr_q + (check_pair ? 3'd2 : 3'd1);
       end
       if (dllp_pop) begin
@@ -779,13 +821,20 @@ module rx_frame
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      r1_even_q <= even_bank[read_even_q];
-      r1_odd_q <= odd_bank[read_odd_q];
-      r1_two_q <= take_two;
-      r1_swap_q <= rptr_q[0];
-    end
+  logic r1_gclk;
+
+  clock_gate u_r1_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (r1_gclk)
+  );
+
+  always_ff @(posedge r1_gclk) begin
+    r1_even_q <= even_bank[read_even_q];
+    r1_odd_q <= odd_bank[read_odd_q];
+    r1_two_q <= take_two;
+    r1_swap_q <= rptr_q[0];
   end
 
   // ROUTER OUTPUT REGISTERS
@@ -815,10 +864,17 @@ module rx_frame
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && r1_valid_q) begin
-      rtr_data <= {out_high[31:0], out_low[31:0]};
-    end
+  logic rtr_gclk;
+
+  clock_gate u_rtr_gate (
+    .clk     (clk),
+    .enable  (out_load && r1_valid_q),
+    .scan_en (scan_en),
+    .gclk    (rtr_gclk)
+  );
+
+  always_ff @(posedge rtr_gclk) begin
+    rtr_data <= {out_high[31:0], out_low[31:0]};
   end
 
 endmodule

@@ -433,6 +433,7 @@ module silistra_dll #(
   fc_credit u_fc_credit (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .tl_tx_valid       (tl_tx_valid),
     .tl_tx_data        (tl_tx_data),
     .tl_tx_sop         (tl_tx_sop),
@@ -537,6 +538,7 @@ module silistra_dll #(
   tx_frame u_tx_frame (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .tlp_valid     (txl_valid),
     .tlp_data      (txl_data),
     .tlp_dwen      (txl_dwen),
@@ -621,6 +623,7 @@ module silistra_dll #(
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .hs_rst_n       (hs_core_rst_n),
+    .scan_en        (scan_en),
     .req_toggle     (req_toggle),
     .req_addr       (req_addr),
     .req_write      (req_write),

@@ -1,6 +1,7 @@
 // Single-port 256 x 64 SRAM macro with registers on every pin.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -40,10 +41,17 @@ module sram_256x64 (
     read_q <= ce_q & ~we_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= macro_rdata;
-    end
+  logic read_gclk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_q),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

@@ -180,9 +180,6 @@ module tx_dll
     if (!rst_n) begin
       in_ready_q <= 1'b0;
       in_open_q <= 1'b0;
-      next_seq_q <= '0;
-      open_seq_q <= '0;
-      open_start_q <= '0;
       open_words_q <= '0;
       write_addr_q <= '0;
       last_q <= 12'hFFF;
@@ -193,9 +190,6 @@ module tx_dll
         write_addr_q <= write_addr_q + 1'b1;
       end
       if (accept && in_sop) begin
-        next_seq_q <= next_seq_q + 12'd1;
-        open_seq_q <= next_seq_q;
-        open_start_q <= write_addr_q;
         open_words_q <= COUNT_BITS'(1);
       end else if (write) begin
         open_words_q <= open_words_q + 1'b1;
@@ -203,6 +197,28 @@ module tx_dll
       if (accept_last) begin
         last_q <= in_sop ? next_seq_q : open_seq_q;
       end
+    end
+  end
+
+  // TLP start registers
+  logic start_gclk;
+
+  clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (accept && in_sop)),
+    .scan_en (scan_en),
+    .gclk    (start_gclk)
+  );
+
+  always_ff @(posedge start_gclk) begin
+    if (!rst_n) begin
+      next_seq_q <= '0;
+      open_seq_q <= '0;
+      open_start_q <= '0;
+    end else begin
+      next_seq_q <= next_seq_q + 12'd1;
+      open_seq_q <= next_seq_q;
+      open_start_q <= write_addr_q;
     end
   end
 
@@ -318,9 +334,6 @@ module tx_dll
       replay_state_q <= REPLAY_IDLE;
       replay_seq_q <= '0;
       replay_restart_q <= 1'b0;
-      read_addr_q <= '0;
-      read_left_q <= '0;
-      read_first_q <= 1'b0;
       replay_num_q <= '0;
       timer_q <= '0;
       timer_expired_q <= 1'b0;
@@ -390,9 +403,6 @@ module tx_dll
           if (nak_request) begin
             replay_restart_q <= 1'b1;
           end
-          read_addr_q <= index_read_start;
-          read_left_q <= index_read_words;
-          read_first_q <= 1'b1;
           replay_state_q <= REPLAY_READ;
         end
 
@@ -400,16 +410,37 @@ module tx_dll
           if (nak_request) begin
             replay_restart_q <= 1'b1;
           end
-          if (read) begin
-            read_addr_q <= read_addr_q + 1'b1;
-            read_left_q <= read_left_q - 1'b1;
-            read_first_q <= 1'b0;
-            if (read_last) begin
-              replay_state_q <= REPLAY_PICK;
-            end
+          if (read && read_last) begin
+            replay_state_q <= REPLAY_PICK;
           end
         end
       endcase
+    end
+  end
+
+  // Replay read address
+  logic read_gclk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (!rst_n || replay_state_q == REPLAY_LOAD || read),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    if (!rst_n) begin
+      read_addr_q <= '0;
+      read_left_q <= '0;
+      read_first_q <= 1'b0;
+    end else if (replay_state_q == REPLAY_LOAD) begin
+      read_addr_q <= index_read_start;
+      read_left_q <= index_read_words;
+      read_first_q <= 1'b1;
+    end else begin
+      read_addr_q <= read_addr_q + 1'b1;
+      read_left_q <= read_left_q - 1'b1;
+      read_first_q <= 1'b0;
     end
   end
 
@@ -424,12 +455,13 @@ module tx_dll
     assign bank_ce[b] = (write && write_addr_q[9:8] == 2'(b)) || (read && read_addr_q[9:8] == 2'(b));
 
     sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (write),
-      .addr  (bank_addr),
-      .wdata (in_data),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[b]),
+      .we      (write),
+      .addr    (bank_addr),
+      .wdata   (in_data),
+      .rdata   (bank_rdata[b])
     );
   end
 
@@ -607,10 +639,13 @@ module tx_dll
 
   // OUTPUT QUEUE
   // Sources start a beat only while the queue can take every beat in flight, so it never overflows.
+  // Each entry is written on its own gated clock, so the arrays have one driver per entry.
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0]         queue_data_q [QUEUE_DEPTH];
   logic [1:0]          queue_dwen_q [QUEUE_DEPTH];
   logic                queue_sop_q [QUEUE_DEPTH];
   logic                queue_eop_q [QUEUE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [QUEUE_BITS-1:0] queue_write_q;
   logic [QUEUE_BITS-1:0] queue_read_q;
   logic [QUEUE_BITS:0]   queue_count_q;
@@ -623,12 +658,21 @@ module tx_dll
   assign out_eop = queue_eop_q[queue_read_q];
   assign pop = out_valid && out_ready;
 
-  always_ff @(posedge clk) begin
-    if (align_valid_q) begin
-      queue_data_q[queue_write_q] <= link_data;
-      queue_dwen_q[queue_write_q] <= link_dwen;
-      queue_sop_q[queue_write_q] <= align_sop_q;
-      queue_eop_q[queue_write_q] <= align_eop_q;
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (align_valid_q && queue_write_q == QUEUE_BITS'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data_q[e] <= link_data;
+      queue_dwen_q[e] <= link_dwen;
+      queue_sop_q[e] <= align_sop_q;
+      queue_eop_q[e] <= align_eop_q;
     end
   end
 

@@ -4,6 +4,7 @@ module tx_frame
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         tlp_valid,
   input  logic [63:0]  tlp_data,
   input  logic [1:0]   tlp_dwen,
@@ -317,9 +318,22 @@ module tx_frame
   assign count_next = kept + (write ? 3'(tlp_dwen[0]) + 3'(tlp_dwen[1]) : 3'd0);
 
   // REGISTERS
+  // The DLLP dwords move only at a take and while a DLLP frame is sent.
+  logic dllp_gclk;
+
+  clock_gate u_dllp_gate (
+    .clk     (clk),
+    .enable  (dllp_take || (mode_q == MODE_DLLP && dllp_left_q != 2'd1)),
+    .scan_en (scan_en),
+    .gclk    (dllp_gclk)
+  );
+
+  always_ff @(posedge dllp_gclk) begin
+    dllp_q <= dllp_next;
+  end
+
   always_ff @(posedge clk) begin
     buffer_q <= buffer_next;
-    dllp_q <= dllp_next;
     continue_header_q <= {frame_hec({PATH_PCIE, FRAME_TLP, 1'b0, continue_last, 9'd0, continue_len}), PATH_PCIE, FRAME_TLP, 1'b0, continue_last, 9'd0, continue_len};
     if (write && tlp_sop) begin
       total_q <= write_total;
