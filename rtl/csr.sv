@@ -38,9 +38,7 @@ module csr (
   logic [15:0] access_wdata;
   logic [4:0]  status;
   logic [15:0] events;
-  /* verilator lint_off MULTIDRIVEN */
-  logic [15:0] error_count [16];           // one gated clock per counter
-  /* verilator lint_on MULTIDRIVEN */
+  logic [15:0] error_count [16];
   logic        hit_id;
   logic        hit_status;
   logic        hit_timeout;
@@ -48,9 +46,7 @@ module csr (
   logic        hit_counter;
   logic        hit_skip;
   logic [1:0]  skip_events [4];
-  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] skip_count [4];
-  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  skip_clear;
   logic [15:0] skip_sum [4];
   logic [2:0]  skip_low_sum [4];
@@ -158,7 +154,8 @@ module csr (
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_count
-    logic count_gclk;
+    logic        count_gclk;
+    logic [15:0] error_count_q;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -169,13 +166,15 @@ module csr (
 
     always_ff @(posedge count_gclk) begin
       if (!rst_n) begin
-        error_count[i] <= '0;
+        error_count_q <= '0;
       end else if (count_clear[i]) begin
-        error_count[i] <= {15'd0, events[i]};
+        error_count_q <= {15'd0, events[i]};
       end else begin
-        error_count[i] <= error_count[i] + 16'd1;
+        error_count_q <= error_count_q + 16'd1;
       end
     end
+
+    assign error_count[i] = error_count_q;
   end
 
   // SKIP-WORD COUNTERS
@@ -212,7 +211,8 @@ module csr (
 
   // A count without an event keeps its value, so its clock stops.
   for (genvar i = 0; i < 4; i++) begin : g_skip
-    logic skip_gclk;
+    logic        skip_gclk;
+    logic [15:0] skip_count_q;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -223,15 +223,17 @@ module csr (
 
     always_ff @(posedge skip_gclk) begin
       if (!rst_n) begin
-        skip_count[i] <= '0;
+        skip_count_q <= '0;
       end else if (skip_clear[i]) begin
-        skip_count[i] <= {14'd0, skip_events[i]};
+        skip_count_q <= {14'd0, skip_events[i]};
       end else if (skip_saturates[i]) begin
-        skip_count[i] <= 16'hFFFF;
+        skip_count_q <= 16'hFFFF;
       end else begin
-        skip_count[i] <= skip_sum[i];
+        skip_count_q <= skip_sum[i];
       end
     end
+
+    assign skip_count[i] = skip_count_q;
   end
 
   // READ DATA

@@ -56,14 +56,12 @@ module fc_credit
 
   // INPUT FIFO
   // Each entry keeps the credit type and data credits of a first beat, decoded at the port.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [63:0] fifo_data_q [FIFO_DEPTH];   // one gated clock per entry
-  logic        fifo_sop_q [FIFO_DEPTH];
-  logic        fifo_eop_q [FIFO_DEPTH];
-  logic [1:0]  fifo_dwen_q [FIFO_DEPTH];
-  logic [1:0]  fifo_type_q [FIFO_DEPTH];
-  logic [5:0]  fifo_need_q [FIFO_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [63:0] fifo_data [FIFO_DEPTH];
+  logic        fifo_sop [FIFO_DEPTH];
+  logic        fifo_eop [FIFO_DEPTH];
+  logic [1:0]  fifo_dwen [FIFO_DEPTH];
+  logic [1:0]  fifo_type [FIFO_DEPTH];
+  logic [5:0]  fifo_need [FIFO_DEPTH];
   logic [1:0]  write_ptr_q;
   logic [1:0]  read_ptr_q;
   logic [1:0]  fifo_count_q;
@@ -84,7 +82,13 @@ module fc_credit
   assign fifo_count_next = fifo_count_q + 2'(push) - 2'(pop);
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-    logic entry_clk;
+    logic        entry_clk;
+    logic [63:0] fifo_data_q;
+    logic        fifo_sop_q;
+    logic        fifo_eop_q;
+    logic [1:0]  fifo_dwen_q;
+    logic [1:0]  fifo_type_q;
+    logic [5:0]  fifo_need_q;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -94,13 +98,20 @@ module fc_credit
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_data_q[e] <= tl_tx_data;
-      fifo_sop_q[e] <= tl_tx_sop;
-      fifo_eop_q[e] <= tl_tx_eop;
-      fifo_dwen_q[e] <= tl_tx_dwen;
-      fifo_type_q[e] <= port_type;
-      fifo_need_q[e] <= port_need;
+      fifo_data_q <= tl_tx_data;
+      fifo_sop_q <= tl_tx_sop;
+      fifo_eop_q <= tl_tx_eop;
+      fifo_dwen_q <= tl_tx_dwen;
+      fifo_type_q <= port_type;
+      fifo_need_q <= port_need;
     end
+
+    assign fifo_data[e] = fifo_data_q;
+    assign fifo_sop[e] = fifo_sop_q;
+    assign fifo_eop[e] = fifo_eop_q;
+    assign fifo_dwen[e] = fifo_dwen_q;
+    assign fifo_type[e] = fifo_type_q;
+    assign fifo_need[e] = fifo_need_q;
   end
 
   // The port takes no beat before the far end's InitFC set, and never in reset.
@@ -123,12 +134,10 @@ module fc_credit
   end
 
   // FAR-END LIMITS
-  /* verilator lint_off MULTIDRIVEN */
-  logic [7:0]  avail_hdr_q [TYPES];        // one gated clock per type
-  logic [11:0] avail_data_q [TYPES];
-  logic [7:0]  limit_hdr_q [TYPES];
-  logic [11:0] limit_data_q [TYPES];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]  avail_hdr [TYPES];
+  logic [11:0] avail_data [TYPES];
+  logic [7:0]  limit_hdr [TYPES];
+  logic [11:0] limit_data [TYPES];
   logic        infinite_hdr_q [TYPES];
   logic        infinite_data_q [TYPES];
   logic [TYPES-1:0] init_seen_q;
@@ -169,8 +178,8 @@ module fc_credit
     received_limit_hdr = '0;
     received_limit_data = '0;
     for (int t = 0; t < TYPES; t++) begin
-      received_limit_hdr = received_limit_hdr | (limit_hdr_q[t] & {8{received_select_q[t]}});
-      received_limit_data = received_limit_data | (limit_data_q[t] & {12{received_select_q[t]}});
+      received_limit_hdr = received_limit_hdr | (limit_hdr[t] & {8{received_select_q[t]}});
+      received_limit_data = received_limit_data | (limit_data[t] & {12{received_select_q[t]}});
     end
   end
 
@@ -212,25 +221,25 @@ module fc_credit
   always_comb begin
     case (read_ptr_q)
       2'd0: begin
-        head_type = fifo_type_q[0];
-        head_need = fifo_need_q[0];
+        head_type = fifo_type[0];
+        head_need = fifo_need[0];
       end
       2'd1: begin
-        head_type = fifo_type_q[1];
-        head_need = fifo_need_q[1];
+        head_type = fifo_type[1];
+        head_need = fifo_need[1];
       end
       default: begin
-        head_type = fifo_type_q[2];
-        head_need = fifo_need_q[2];
+        head_type = fifo_type[2];
+        head_need = fifo_need[2];
       end
     endcase
   end
 
   always_comb begin
     for (int t = 0; t < TYPES; t++) begin
-      header_ok[t] = infinite_hdr_q[t] || header_fits(avail_hdr_q[t]);
-      head_data_ok[t] = infinite_data_q[t] || data_fits(avail_data_q[t], head_need);
-      stage_data_ok[t] = infinite_data_q[t] || data_fits(avail_data_q[t], stage_need_q);
+      header_ok[t] = infinite_hdr_q[t] || header_fits(avail_hdr[t]);
+      head_data_ok[t] = infinite_data_q[t] || data_fits(avail_data[t], head_need);
+      stage_data_ok[t] = infinite_data_q[t] || data_fits(avail_data[t], stage_need_q);
     end
     case (head_type)
       FC_NP: head_fits = header_ok[FC_NP] && head_data_ok[FC_NP];
@@ -247,12 +256,12 @@ module fc_credit
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_data_q <= fifo_data_q[read_ptr_q];
-      stage_sop_q <= fifo_sop_q[read_ptr_q];
-      stage_eop_q <= fifo_eop_q[read_ptr_q];
-      stage_dwen_q <= fifo_dwen_q[read_ptr_q];
-      stage_type_q <= fifo_type_q[read_ptr_q];
-      stage_need_q <= fifo_need_q[read_ptr_q];
+      stage_data_q <= fifo_data[read_ptr_q];
+      stage_sop_q <= fifo_sop[read_ptr_q];
+      stage_eop_q <= fifo_eop[read_ptr_q];
+      stage_dwen_q <= fifo_dwen[read_ptr_q];
+      stage_type_q <= fifo_type[read_ptr_q];
+      stage_need_q <= fifo_need[read_ptr_q];
     end
   end
 
@@ -342,11 +351,15 @@ module fc_credit
   // and a consume never meet, as the gate holds its first beat in the delta cycle. The two delta
   // flags are always equal, so either one opens the avail clock for both sums.
   for (genvar t = 0; t < TYPES; t++) begin : g_type
-    logic init_load;
-    logic limit_load;
-    logic consume_type;
-    logic limit_gclk;
-    logic avail_gclk;
+    logic        init_load;
+    logic        limit_load;
+    logic        consume_type;
+    logic        limit_gclk;
+    logic        avail_gclk;
+    logic [7:0]  limit_hdr_q;
+    logic [11:0] limit_data_q;
+    logic [7:0]  avail_hdr_q;
+    logic [11:0] avail_data_q;
 
     assign init_load = received_valid_q && received_select_q[t] && received_init_q && !init_seen_q[t];
     assign limit_load = received_valid_q && received_select_q[t] && received_init_q != init_seen_q[t];
@@ -368,34 +381,39 @@ module fc_credit
 
     always_ff @(posedge limit_gclk) begin
       if (!rst_n) begin
-        limit_hdr_q[t] <= '0;
-        limit_data_q[t] <= '0;
+        limit_hdr_q <= '0;
+        limit_data_q <= '0;
       end else begin
-        limit_hdr_q[t] <= received_hdr_q;
-        limit_data_q[t] <= received_data_q;
+        limit_hdr_q <= received_hdr_q;
+        limit_data_q <= received_data_q;
       end
     end
 
     always_ff @(posedge avail_gclk) begin
       if (!rst_n) begin
-        avail_hdr_q[t] <= '0;
-        avail_data_q[t] <= '0;
+        avail_hdr_q <= '0;
+        avail_data_q <= '0;
       end else if (init_load) begin
-        avail_hdr_q[t] <= received_hdr_q;
-        avail_data_q[t] <= received_data_q;
+        avail_hdr_q <= received_hdr_q;
+        avail_data_q <= received_data_q;
       end else begin
         if (delta_hdr_valid_q[t]) begin
-          avail_hdr_q[t] <= avail_hdr_q[t] + delta_hdr_q;
+          avail_hdr_q <= avail_hdr_q + delta_hdr_q;
         end else begin
-          avail_hdr_q[t] <= avail_hdr_q[t] - 8'd1;
+          avail_hdr_q <= avail_hdr_q - 8'd1;
         end
         if (delta_data_valid_q[t]) begin
-          avail_data_q[t] <= avail_data_q[t] + delta_data_q;
+          avail_data_q <= avail_data_q + delta_data_q;
         end else begin
-          avail_data_q[t] <= avail_data_q[t] - 12'(stage_need_q);
+          avail_data_q <= avail_data_q - 12'(stage_need_q);
         end
       end
     end
+
+    assign limit_hdr[t] = limit_hdr_q;
+    assign limit_data[t] = limit_data_q;
+    assign avail_hdr[t] = avail_hdr_q;
+    assign avail_data[t] = avail_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -441,8 +459,8 @@ module fc_credit
   always_comb begin
     for (int t = 0; t < TYPES; t++) begin
       flag_count[t] = waiting_q[t] + 3'(taken_q[t]) + 3'd1;
-      header_cover[t] = infinite_hdr_q[t] || ((!avail_hdr_q[t][7] || avail_hdr_q[t][6:0] == 7'd0) && (avail_hdr_q[t][7:3] != 5'd0 || avail_hdr_q[t][2:0] >= flag_count[t]));
-      data_cover[t] = infinite_data_q[t] || ((!avail_data_q[t][11] || avail_data_q[t][10:0] == 11'd0) && (avail_data_q[t][11:7] != 5'd0 || avail_data_q[t][6:4] >= flag_count[t]));
+      header_cover[t] = infinite_hdr_q[t] || ((!avail_hdr[t][7] || avail_hdr[t][6:0] == 7'd0) && (avail_hdr[t][7:3] != 5'd0 || avail_hdr[t][2:0] >= flag_count[t]));
+      data_cover[t] = infinite_data_q[t] || ((!avail_data[t][11] || avail_data[t][10:0] == 11'd0) && (avail_data[t][11:7] != 5'd0 || avail_data[t][6:4] >= flag_count[t]));
     end
   end
 
@@ -463,10 +481,8 @@ module fc_credit
   assign tl_tx_credit_cpl = credit_cpl_q;
 
   // RECEIVE-SIDE ALLOCATION
-  /* verilator lint_off MULTIDRIVEN */
-  logic [7:0]       alloc_hdr_q [TYPES];   // one gated clock per type
-  logic [11:0]      alloc_data_q [TYPES];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]       alloc_hdr [TYPES];
+  logic [11:0]      alloc_data [TYPES];
   logic [TYPES-1:0] update_q;
   logic             present_valid_q;
   logic [1:0]       present_type_q;
@@ -492,7 +508,9 @@ module fc_credit
   assign update_next = sent ? update_cleared : update_kept;
 
   for (genvar t = 0; t < TYPES; t++) begin : g_alloc
-    logic alloc_gclk;
+    logic        alloc_gclk;
+    logic [7:0]  alloc_hdr_q;
+    logic [11:0] alloc_data_q;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -503,13 +521,16 @@ module fc_credit
 
     always_ff @(posedge alloc_gclk) begin
       if (!rst_n) begin
-        alloc_hdr_q[t] <= ALLOC_HDR_RESET[t];
-        alloc_data_q[t] <= ALLOC_DATA_RESET[t];
+        alloc_hdr_q <= ALLOC_HDR_RESET[t];
+        alloc_data_q <= ALLOC_DATA_RESET[t];
       end else begin
-        alloc_hdr_q[t] <= alloc_hdr_q[t] + 8'd1;
-        alloc_data_q[t] <= alloc_data_q[t] + 12'(freed_data);
+        alloc_hdr_q <= alloc_hdr_q + 8'd1;
+        alloc_data_q <= alloc_data_q + 12'(freed_data);
       end
     end
+
+    assign alloc_hdr[t] = alloc_hdr_q;
+    assign alloc_data[t] = alloc_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -562,7 +583,7 @@ module fc_credit
 
   assign fc_update_pending = present_valid_q;
   assign fc_update_type = present_type_q;
-  assign fc_update_hdr = alloc_hdr_q[present_type_q];
-  assign fc_update_data = alloc_data_q[present_type_q];
+  assign fc_update_hdr = alloc_hdr[present_type_q];
+  assign fc_update_data = alloc_data[present_type_q];
 
 endmodule

@@ -461,9 +461,7 @@ module rx_frame
   // DLLP QUEUE
   logic [31:0] body0_q;
   logic [31:0] body1_q;
-  /* verilator lint_off MULTIDRIVEN */
-  logic [47:0] dllp_slot_q [DLLP_SLOTS];   // one gated clock per slot
-  /* verilator lint_on MULTIDRIVEN */
+  logic [47:0] dllp_slot [DLLP_SLOTS];
   logic [2:0]  dllp_wptr_q;
   logic [2:0]  dllp_rptr_q;
 
@@ -534,9 +532,10 @@ module rx_frame
   // DLLP slots
   // A pair writes its first DLLP at the write pointer and its second in the slot after it.
   for (genvar k = 0; k < DLLP_SLOTS; k++) begin : g_slot
-    logic first_here;
-    logic second_here;
-    logic slot_gclk;
+    logic        first_here;
+    logic        second_here;
+    logic        slot_gclk;
+    logic [47:0] dllp_slot_q;
 
     assign first_here = dllp_wptr_q[1:0] == 2'(k);
     assign second_here = check_pair && dllp_wptr_q[1:0] + 2'd1 == 2'(k);
@@ -549,8 +548,10 @@ module rx_frame
     );
 
     always_ff @(posedge slot_gclk) begin
-      dllp_slot_q[k] <= first_here ? {check[15:0], body0} : {check[31:16], body1};
+      dllp_slot_q <= first_here ? {check[15:0], body0} : {check[31:16], body1};
     end
+
+    assign dllp_slot[k] = dllp_slot_q;
   end
 
   always_ff @(posedge clk) begin
@@ -570,7 +571,7 @@ module rx_frame
   end
 
   always_ff @(posedge clk) begin
-    {dllp_crc, dllp_body} <= dllp_slot_q[dllp_rptr_q[1:0]];
+    {dllp_crc, dllp_body} <= dllp_slot[dllp_rptr_q[1:0]];
   end
 
   // ROUTER FIFO ADMISSION

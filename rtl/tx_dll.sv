@@ -639,27 +639,28 @@ module tx_dll
 
   // OUTPUT QUEUE
   // Sources start a beat only while the queue can take every beat in flight, so it never overflows.
-  // Each entry is written on its own gated clock, so the arrays have one driver per entry.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [63:0]         queue_data_q [QUEUE_DEPTH];
-  logic [1:0]          queue_dwen_q [QUEUE_DEPTH];
-  logic                queue_sop_q [QUEUE_DEPTH];
-  logic                queue_eop_q [QUEUE_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [63:0]           queue_data [QUEUE_DEPTH];
+  logic [1:0]            queue_dwen [QUEUE_DEPTH];
+  logic                  queue_sop [QUEUE_DEPTH];
+  logic                  queue_eop [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write_q;
   logic [QUEUE_BITS-1:0] queue_read_q;
   logic [QUEUE_BITS:0]   queue_count_q;
   logic                  pop;
 
   assign out_valid = queue_count_q != '0;
-  assign out_data = queue_data_q[queue_read_q];
-  assign out_dwen = queue_dwen_q[queue_read_q];
-  assign out_sop = queue_sop_q[queue_read_q];
-  assign out_eop = queue_eop_q[queue_read_q];
+  assign out_data = queue_data[queue_read_q];
+  assign out_dwen = queue_dwen[queue_read_q];
+  assign out_sop = queue_sop[queue_read_q];
+  assign out_eop = queue_eop[queue_read_q];
   assign pop = out_valid && out_ready;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic entry_clk;
+    logic        entry_clk;
+    logic [63:0] queue_data_q;
+    logic [1:0]  queue_dwen_q;
+    logic        queue_sop_q;
+    logic        queue_eop_q;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -669,11 +670,16 @@ module tx_dll
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_data_q[e] <= link_data;
-      queue_dwen_q[e] <= link_dwen;
-      queue_sop_q[e] <= align_sop_q;
-      queue_eop_q[e] <= align_eop_q;
+      queue_data_q <= link_data;
+      queue_dwen_q <= link_dwen;
+      queue_sop_q <= align_sop_q;
+      queue_eop_q <= align_eop_q;
     end
+
+    assign queue_data[e] = queue_data_q;
+    assign queue_dwen[e] = queue_dwen_q;
+    assign queue_sop[e] = queue_sop_q;
+    assign queue_eop[e] = queue_eop_q;
   end
 
   always_ff @(posedge clk) begin
