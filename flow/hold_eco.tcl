@@ -1,0 +1,86 @@
+# Run as the flow's run step on 6_1_fill.odb, which it writes back in place with its SDC. HOLD_SPEF names
+# the folder of sign-off's extraction of the same layout.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] region_groups.tcl]
+
+set block [ord::get_db_block]
+
+# SIGN-OFF PARASITICS
+# The flow's own extraction puts the gated branches of the clock tree up to 9 ps early at the fast
+# corner against sign-off's, so hold that the routed repair met can still miss there. This stage times
+# the routed layout on sign-off's parasitics of each corner and mends hold alone.
+read_spef -corner slow $::env(HOLD_SPEF)/SS.spef
+read_spef -corner fast $::env(HOLD_SPEF)/FF.spef
+puts "Hold ECO start, sign-off parasitics:"
+report_worst_slack -max
+report_worst_slack -min
+
+# Every cell in place is locked and held, so that repair only inserts buffers and the placer moves only
+# those.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+remove_fillers
+set locked {}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+
+# HOLD IN BOTH MODES
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend added $inst
+  }
+}
+join_region_groups
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+# ROUTING
+# The nets on the new buffers lose their wires and are routed again. The router keeps all others.
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 970 "Hold ECO: [llength $added] buffers added, [dict size $touched] nets routed again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
