@@ -170,10 +170,10 @@ FLOW_STAGE_ARGS = CTS_ARGS="-keep_tree -apply_ndr none" CTS_TOOL_ARGS="$(CTS_TOO
   HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 SIGNOFF_OUT ?= build/signoff/silistra_dll
 
-.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final signoff clock-report
+.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco signoff clock-report
 
 layout: flow-place
-	$(MAKE) --no-print-directory flow-cts flow-grt flow-route flow-eco flow-final
+	$(MAKE) --no-print-directory flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco
 
 flow-cts:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
@@ -195,6 +195,22 @@ flow-eco:
 flow-final:
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) $(FLOW_STAGE_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) $(FLOW_STAGE_ARGS) do-gds
+
+# Hold ECO on the final layout, timed on sign-off's parasitics of each corner. The sign-off run here only
+# extracts and times the layout for the ECO: its verdict is not read, and its SPEF files must exist.
+HOLD_SIGNOFF_OUT ?= build/signoff/hold-eco
+
+flow-hold-eco:
+	rm -rf $(HOLD_SIGNOFF_OUT)
+	signoff run $(CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_timing.log 2>&1 || true
+	tail -4 $(FLOW_WORK)/hold_eco_timing.log
+	test -s $(HOLD_SIGNOFF_OUT)/parasitics/SS.spef && test -s $(HOLD_SIGNOFF_OUT)/parasitics/FF.spef
+	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics run \
+	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
+	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds
+	$(ORFS) $(FLOW_STAGE_ARGS) do-6_report
 	$(ORFS) $(FLOW_STAGE_ARGS) do-gds
 
 # Placement picture, coloured by unit with the fences outlined, and the congestion map of global routing
