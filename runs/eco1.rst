@@ -47,8 +47,13 @@ three fences outlined. Most of them stand in and beside lane 1's fence in the so
 register interface and lane 1's drop counter are, and a smaller group in lane 0's fence in the south-west.
 The rest are scan links, scan_en leaves and repair buffers spread along the SRAM row's channels. The change
 list names 1,196 added cells, and 1,178 of them are in the final layout, which is also sign-off's count. The
-other 18 are copied cone gates (16 AND gates and two inverters). Their removal was not traced. Timing
-repair, which also added eight remapped gates, is the likely cause.
+other 18 are copied cone gates of the register interface's address decode (11 AND2x2, 5 AND3x1, an INVx1
+and an INVx2, eco1_cell_425 to eco1_cell_480), which the ECO's own setup repair
+(``repair_timing -setup -setup_margin 30``) rebuilt. Its log reports three rebuilt cones of logic, and in the
+final DEF the outputs of those cones are driven by its eight new gates (remap7999 to remap8001 and remap8105
+to remap8109, AND3 and AND4), while the nets inside them are gone. The copied cells were not held, and the
+change list writes an added line when each cell is created, before repair, with no removed line for the
+ECO's own cells. Traced on the release 1.1 build's ECO log, change list and final DEF.
 
 The figures come from the whole sign-off run of signoff/silistra_dll_eco1.toml with ``--record`` on the ECO
 layout built at commit 5552fc2 from the release 1.0 layout of the same build. It ended in SIGNOFF PASS with 29
