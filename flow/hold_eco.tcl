@@ -1,7 +1,12 @@
-# Run as the flow's run step on 6_1_fill.odb, which it writes back in place with its SDC. HOLD_SPEF names
-# the folder of sign-off's extraction of the same layout.
+# Run as the flow's run step on 6_1_fill.odb, which it writes back in place. HOLD_SPEF names the folder of
+# sign-off's extraction of the same layout. The first pass runs on the layout's own SDC, and HOLD_SDC names
+# the shift-mode constraints, copied beside the layout, for a second pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+set mode_sdc 6_1_fill.sdc
+if {[info exists ::env(HOLD_SDC)]} {
+  set mode_sdc $::env(HOLD_SDC)
+}
+load_design 6_1_fill.odb $mode_sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] region_groups.tcl]
 
@@ -38,11 +43,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# HOLD IN BOTH MODES
+# HOLD
+# Only the shift constraints give the scan inputs their budgets, so the second pass runs on them.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set added {}
 foreach inst [$block getInsts] {
@@ -75,7 +78,7 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 970 "Hold ECO: [llength $added] buffers added, [dict size $touched] nets routed again."
+utl::info FLW 970 "Hold ECO on $mode_sdc: [llength $added] buffers added, [dict size $touched] nets routed again."
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -83,4 +86,3 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
