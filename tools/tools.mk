@@ -209,6 +209,9 @@ flow-hold-eco:
 	test -s $(HOLD_SIGNOFF_OUT)/parasitics/SS.spef && test -s $(HOLD_SIGNOFF_OUT)/parasitics/FF.spef
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics run \
 	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco
+	cp constraints/silistra_dll_scan.sdc $(FLOW_RESULTS)/6_0_scan.sdc
+	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics HOLD_SDC=6_0_scan.sdc run \
+	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco_scan
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds
 	$(ORFS) $(FLOW_STAGE_ARGS) do-6_report
