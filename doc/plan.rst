@@ -900,3 +900,115 @@ The static IR drop is at most 3% of the supply on each rail, counting 5 mW for e
 power from the activity of the sustained workload. The analysis feeds the grid at the points where the chip
 grid lands on the top mesh, as the integration notes state. The 3% is the block's own share, from its
 supply pins down, since the drop in the chip grid above adds to it.
+
+Power
+-----
+
+Release 1.1 drew 79.8 mW on the sustained workload at the typical corner, an estimate because the SRAMs
+are abstract models. The SRAMs took 51.0 mW of it, 30 mW as the 5 mW that the limits count for each one and
+20.2 mW at their clock pins, which the model charges on every edge whatever the chip enable does. Of the
+28.8 mW that is not SRAM, the clock network took 16.9 mW (tree 7.9, gates 0.6, flop clock pins 8.4), the
+rest of the flops 5.8 mW, the logic 5.7 mW and hold buffers 0.3 mW. 3,034 flops were clocked in cycles in
+which they did not change, at 4.5 mW. The breakdown by unit and register group is in runs/power-01.rst and
+comes from ``make power-report``.
+
+Release 1.2 keeps the function, bench, pins and outline of release 1.1, and aims at:
+
+- power at most 77.0 mW, which is 2.8 mW or about 10% off the power that is not SRAM;
+- cell area at most 9,600 um2 (release 1.1: 9,786.7);
+- setup slack at least +20 ps and hold slack at least +3 ps at sign-off (release 1.1: +29.7 and +4.0), so
+  that a later ECO still has room;
+- at most 1,000 hold buffers (release 1.1: 2,340), no gcell edge over capacity after global routing, every
+  region at most 55% placed density and each lane-end fence at most 53%.
+
+We do not gate the SRAM clocks. A real memory gates its internal clock on its chip enable, so the 20 mW
+that a gate would save exists only in the model.
+
+Clock gates
+~~~~~~~~~~~
+
+Register groups that the breakdown showed clocked while idle load through a clock gate. Each enable is the
+condition under which the group can take a new value, reset included, so the gate replaces the group's hold
+multiplexer and changes no register's value in any cycle. Every gate takes scan_en as its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Gates x bits
+     - Enable
+   * - SRAM wrapper rdata (u_tx_dll.g_bank[0..3].u_sram, u_rx_buffer.u_mem_low and u_mem_high)
+     - 6 x 64
+     - read_q: a read was issued to the macro at the edge before (chip enable with write enable low)
+   * - u_tx_dll.g_queue[e] (queue data, dword enables, start and end)
+     - 8 x 68
+     - a beat leaves the realignment stage (align_valid_q) and the queue write pointer is e
+   * - u_tx_dll next_seq_q, open_seq_q, open_start_q
+     - 1 x 34
+     - reset, or the first beat of a TLP is accepted
+   * - u_tx_dll read_addr_q, read_left_q, read_first_q
+     - 1 x 17
+     - reset, replay state LOAD, or a replay word is read
+   * - u_csr access_addr, access_write, access_wdata
+     - 1 x 27
+     - a new bus request: the synchronized request toggle differs from the last one seen
+   * - u_csr.replay_timeout, u_csr.acknak_latency
+     - 2 x 16
+     - reset, or a register write to that address
+   * - u_csr.g_count[i].error_count_q
+     - 16 x 16
+     - reset, a read of counter i (read-to-clear), or event i with the count below 0xFFFF
+   * - u_csr.g_skip[i].skip_count_q
+     - 4 x 16
+     - reset, a read of counter i, or a skip event for counter i
+   * - u_csr.ack_rdata
+     - 1 x 32
+     - a register access is acknowledged
+   * - u_rx_frame.body0_q, u_rx_frame.body1_q
+     - 2 x 32
+     - a DLLP frame's first, or second, body dword arrives in either half of the parsed word
+   * - u_rx_frame.g_slot[k].dllp_slot_q
+     - 4 x 48
+     - a DLLP CRC dword arrives with slot room and k is the write slot, or the slot after it when the frame
+       carries two DLLPs
+   * - u_rx_frame r1_even_q, r1_odd_q, r1_two_q, r1_swap_q
+     - 1 x 68
+     - a router FIFO read is issued
+   * - u_rx_frame.rtr_data
+     - 1 x 64
+     - the router output register loads (rtr_valid low or rtr_ready high) with read data waiting
+   * - u_fc_credit.g_fifo[e] (data, start, end, dword enables, type, credits needed)
+     - 3 x 76
+     - a transmit beat is accepted and the FIFO write pointer is e
+   * - u_fc_credit.g_type[t] limit registers
+     - 3 x 20
+     - reset, or an FC DLLP of type t (the first InitFC, or an UpdateFC after it)
+   * - u_fc_credit.g_type[t] available-credit registers
+     - 3 x 20
+     - reset, the first InitFC of type t, an UpdateFC delta for t, or a type-t TLP passing the credit gate
+   * - u_fc_credit.g_alloc[t] allocated-credit registers
+     - 3 x 20
+     - reset, or receive buffer space of type t is freed
+   * - u_tx_frame.dllp_q
+     - 1 x 96
+     - a DLLP frame is taken, or a DLLP frame is being sent with more than one dword left
+
+Groups that load every cycle (the SRAM write data and address, the DLLP generator's frame, the credit
+deltas), busy pipelines and groups under about 16 bits keep a free clock. The access registers of u_csr
+and its ack_rdata stand at the two ends of the register handshake's crossing, and their gates open on the
+same conditions that loaded them before, so the handshake's rules are unchanged.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+- Hold repair aims at +3 ps over the 8 ps uncertainty and buffers only the ends that miss it. A margin of
+  exactly 0 had the router pad ends that met hold narrowly, which gave 1,432 of release 1.1's buffers.
+- The scan chains are ordered again after the clock tree: the flops of one leaf follow each other, and the
+  leaves follow in steps of 10 ps of arrival, latest first. The chains keep their flops, ports and lengths.
+  The stitch by location after the first placement had left links that the later placement pulled apart,
+  so the new order also takes about 270,000 um off the placed wire length.
+- The clock tree's leaves take 30 sinks, not 20.
+- A last hold ECO times the routed layout on sign-off's parasitics of each corner, in functional and shift
+  mode, and inserts buffers only where an end misses +3 ps.
+- Power recovery by sizing on paths with slack was tried and left out: it saved 0.08 mW for 12.7 ps of
+  setup slack (runs/power-02.rst).
