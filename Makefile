@@ -150,7 +150,8 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
 .PHONY: handoff handoff-one handoff-views
 
 # The abstract is compared with release 1.1's pin table, since the chip team keeps its floorplan only if
-# outline and pins are unchanged.
+# outline and pins are unchanged, and each corner's timing model with release 1.1's arc table, whose
+# differences over 2 ps are listed for the chip team.
 LEF_REFERENCE ?= handoff/release-1.1-pins.txt
 
 handoff:
@@ -162,6 +163,12 @@ handoff-one:
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	$(if $(LEF_REFERENCE),$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/lef/silistra_dll.lef \
 	  > $(HANDOFF_DIR)/readback/lef_against_release_1.1.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.1.txt; exit 1))
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/compare_liberty.py handoff/release-1.1-arcs-$$corner.txt $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib \
+	    > $(HANDOFF_DIR)/readback/liberty_against_release_1.1_$$corner.txt || \
+	    { cat $(HANDOFF_DIR)/readback/liberty_against_release_1.1_$$corner.txt; exit 1; }; \
+	  head -2 $(HANDOFF_DIR)/readback/liberty_against_release_1.1_$$corner.txt | tail -1; \
+	done
 	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
 	ls $(HANDOFF_DIR)/ppm/*.log
 	{ \
