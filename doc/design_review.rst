@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before the RTL, by readers who had no part in it and worked
 concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15, and the review of ECO 1 (the
-skip-word counters) added cases 21 to 27. The
+skip-word counters) added cases 21 to 27. The review of release 1.2's clock gates added cases 28 to 45. For
+it, the bench's port traces of the RTL before and after the gates were compared in all twelve runs
+(identical from reset on), and each gate's loads were counted in each run. No fault was found. The
 table keeps each fault with its failing case, its severity, what the plan now does, and the test or run that
 covers it. Test names are the bench's runs (``+test=NAME``), with the check inside the run in parentheses.
 
@@ -206,4 +208,93 @@ covers it. Test names are the bench's runs (``+test=NAME``), with the check insi
      - The ECO's bench checks that no lane takes three skip words within one core period, which is what can
        step the count three times between two samples.
      - every run of the ECO's bench (skip spacing check)
-
+   * - 28
+     - Release 1.2 clock gates, SRAM wrapper rdata (6 gates): a gate opened on the chip enable, a cycle early, would load stale macro output, and a replayed TLP would leave with its LCRC rebuilt over the wrong word.
+     - high
+     - The enable is read_q, the select of the old hold multiplexer, high exactly in the cycle after the macro's read edge.
+     - workload, ack_latency, ppm_plus, ppm_minus, rates, rx_link, framing, seq_wrap, resets (receive buffer); tx_replay, framing, seq_wrap, resets (replay banks)
+   * - 29
+     - Transmit queue entries (8 gates): a write decode one entry off would overwrite the entry still waiting, and the far end would see LCRC failures.
+     - high
+     - align_valid_q and the queue write pointer, the old write decode.
+     - every run but rx_link, reset_ahb and ahb (far end's LCRC and sequence checks)
+   * - 30
+     - Transmit sequence and start registers: without the reset term, the first TLP after core_rst_n in mid-traffic would leave with a sequence number other than 0.
+     - high
+     - Reset, or the first beat of a TLP accepted, as the old branches.
+     - resets (core reset in mid-traffic), seq_wrap, workload
+   * - 31
+     - Replay read address, count and first flag: without the LOAD term a replay would read from the previous TLP's address.
+     - high
+     - Reset, replay state LOAD, or a replay word read.
+     - tx_replay, framing, seq_wrap; no other run replays
+   * - 32
+     - Register interface access registers: a gate opened a cycle late would decode the previous request, and a write would land on the previous address.
+     - high
+     - req_new, from the synchronizer output and the last toggle seen, both core_clk flops. The held request is stable before its toggle flips, as the crossing rules state.
+     - every run; ahb (back-to-back transfers and read-back), reset_ahb, resets (first access after each reset); sign-off crossings
+   * - 33
+     - Replay timeout and ACK/NAK latency registers: without the reset term, core_rst_n would leave the written values in place.
+     - medium
+     - Reset, or a register write to the address.
+     - ahb (reset values, write and read-back, values kept over hresetn), reset_ahb, tx_replay, ack_latency
+   * - 34
+     - Error counters (16 gates): without the 0xFFFF term a counter would wrap to 0, and without the clear term a read would not clear it.
+     - medium
+     - Reset, a read of the counter, or its event with the count below 0xFFFF, the old three load branches.
+     - ahb (saturation of counters 0 and 1, read-to-clear under events, a refused read does not clear); counters 2 to 15 see only small counts
+   * - 35
+     - Skip-word counters (4 gates): without the clear term a read would not clear the counter.
+     - medium
+     - Reset, a read of the counter, or a skip event.
+     - ahb, ppm_plus and ppm_minus (counts against the skip words sent), resets, reset_ahb
+   * - 36
+     - Register read data (ack_rdata): loaded a cycle after the acknowledge toggle flips, the bus side would read the previous access's data across the crossing.
+     - high
+     - access, the same condition that flips ack_toggle; held until the next access.
+     - ahb (back-to-back reads), register reads in every run; sign-off crossings
+   * - 37
+     - DLLP body registers: a second-body gate without the CRC term would be overwritten by the CRC dword, and the second DLLP of a pair would fail its CRC.
+     - medium
+     - The same terms as the old if and else-if branches.
+     - every run, most loads in framing and reset_ahb
+   * - 38
+     - DLLP slots (4 gates): a wrong second-slot decode would lose the second DLLP of a pair or overwrite an unread slot.
+     - medium
+     - A DLLP write and the slot being the first or the second written, the old index.
+     - every run; pairs mainly in framing
+   * - 39
+     - Router read stage and rtr_data: a gate on rtr_ready alone would miss the load after idle, and the router would get stale data.
+     - high
+     - issue, and the output register's load with read data waiting, the old conditions. rtr_ready, an input port, now reaches a gate's enable, which the sign-off slack check times at the gate's own clock pin.
+     - ppm_plus, ppm_minus, framing, resets; sign-off slack
+   * - 40
+     - Credit FIFO entries (3 gates): a pointer decode off by one would put a beat into the wrong entry and reorder a TLP.
+     - high
+     - A transmit beat accepted and the write pointer. tl_tx_valid, an input port, reaches the enable.
+     - every run but rx_link, reset_ahb and ahb; sign-off slack
+   * - 41
+     - Credit limits (3 gates): a gate on InitFC alone would leave a limit stale after an UpdateFC, count the next delta twice and over-grant credits.
+     - high
+     - Reset, or a selected FC DLLP of that type (the first InitFC, or an UpdateFC after it).
+     - InitFC in every run; UpdateFC in framing, reset_ahb, resets, ahb
+   * - 42
+     - Available credits (3 gates): without the consume term a type's credits would never fall and TLPs would pass beyond the far end's credits.
+     - high
+     - Reset, the first InitFC, an UpdateFC delta, or a TLP of the type passing the credit gate. The header and data delta flags are set and cleared together.
+     - workload, ppm, framing, seq_wrap, resets (type P); ppm, tx_replay, framing, seq_wrap, resets (NP, CPL)
+   * - 43
+     - Allocated credits (3 gates): without the reset term, the UpdateFC after a core reset would advertise the allocation from before it, and the receive buffer could overflow.
+     - high
+     - Reset, or receive buffer space of the type freed.
+     - workload, ack_latency, ppm, rates, rx_link, framing, seq_wrap, resets
+   * - 44
+     - Transmit DLLP dwords: without the DLLP-mode term the third dword of a pair frame would not shift in, and the second DLLP would leave with a stale CRC.
+     - medium
+     - A DLLP frame taken, or a DLLP frame in progress with more than one dword left: every case where the next value differs.
+     - every run
+   * - 45
+     - Every gate's test enable: no bench run drives scan_en to 1 on the RTL. In the router's timing a gate with its test enable held at 1 passes no rising edge, so the flow's shift-mode hold pass does not see the 2,280 flops behind the new gates.
+     - low
+     - The scan shift simulation shifts through every chain on the netlist, and sign-off times the gated flops in scan mode. Their SI links are also repaired in the functional pass on the same tree.
+     - scan shift check (make scan-shift), sign-off slack in scan mode; not in the bench
