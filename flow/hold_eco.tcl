@@ -2,6 +2,10 @@
 # sign-off's extraction of the same layout. The first pass runs on the layout's own SDC, and HOLD_SDC names
 # the shift-mode constraints, copied beside the layout, for a second pass.
 source $::env(SCRIPTS_DIR)/load.tcl
+# The port budgets of the shift-mode constraints count from the clock tree's mean arrival, which they
+# take only once the tree is marked as built. Without it they time the ports against ideal clocks, and
+# hold repair pads every input.
+set ::clock_tree_built 1
 set mode_sdc 6_1_fill.sdc
 if {[info exists ::env(HOLD_SDC)]} {
   set mode_sdc $::env(HOLD_SDC)
