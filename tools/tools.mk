@@ -171,7 +171,7 @@ FLOW_STAGE_ARGS = CTS_ARGS="-keep_tree -apply_ndr none" CTS_TOOL_ARGS="$(CTS_TOO
   HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 SIGNOFF_OUT ?= build/signoff/silistra_dll
 
-.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco signoff clock-report
+.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco hold-eco-scan signoff clock-report
 
 layout: flow-place
 	$(MAKE) --no-print-directory flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco
@@ -209,6 +209,18 @@ flow-hold-eco:
 	test -s $(HOLD_SIGNOFF_OUT)/parasitics/SS.spef && test -s $(HOLD_SIGNOFF_OUT)/parasitics/FF.spef
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics run \
 	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco
+	$(MAKE) --no-print-directory hold-eco-scan
+
+# The shift-mode pass needs an extraction of the layout that the functional pass changed, since a SPEF
+# that names split nets leaves them without parasitics and shows hundreds of false misses.
+hold-eco-scan:
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
+	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
+	$(ORFS) $(FLOW_STAGE_ARGS) do-6_report
+	rm -rf $(HOLD_SIGNOFF_OUT)
+	signoff run $(CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_scan_timing.log 2>&1 || true
+	tail -4 $(FLOW_WORK)/hold_eco_scan_timing.log
+	test -s $(HOLD_SIGNOFF_OUT)/parasitics/SS.spef && test -s $(HOLD_SIGNOFF_OUT)/parasitics/FF.spef
 	cp constraints/silistra_dll_scan.sdc $(FLOW_RESULTS)/6_0_scan.sdc
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics HOLD_SDC=6_0_scan.sdc run \
 	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco_scan
