@@ -48,7 +48,26 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # HOLD
-# Only the shift constraints give the scan inputs their budgets, so the second pass runs on them.
+# Only the shift constraints give the scan ports their budgets, so the second pass runs on them, on the
+# scan ports and chain links alone. Padded there for shift-mode hold, the functional outputs lost 25 ps
+# of functional setup (tx1_ctrl[3]), while sign-off met their shift-mode hold without it.
+if {$mode_sdc != "6_1_fill.sdc"} {
+  set functional_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_in* [get_full_name $port]]} {
+      lappend functional_inputs $port
+    }
+  }
+  set functional_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend functional_outputs $port
+    }
+  }
+  set_false_path -hold -from $functional_inputs
+  set_false_path -hold -to $functional_outputs
+  utl::info FLW 971 "Shift pass: hold from [llength $functional_inputs] functional inputs and to [llength $functional_outputs] outputs left to sign-off."
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 set added {}
