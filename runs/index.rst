@@ -150,3 +150,45 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,787
      - 40,753 (patched RTL)
+   * - power-01
+     - cfc5059
+     - power breakdown of release 1.1's sign-off run, hold-buffer cause; record runs/power-01.rst
+     - +29.7
+     - 0
+     - +4.0 (FF)
+     - n/a
+     - n/a
+     - 9,787
+     - 40,753
+   * - power-02 b0
+     - ce3d659
+     - release 1.1's flow on the release 1.2 sources, full sign-off (record check fails on the new figures);
+       record runs/power-02.rst
+     - +48.5
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 9,856
+     - 40,753
+   * - power-02 trials 2 to 4
+     - b82f43d
+     - from b0's placement: scan order by leaf and hold without padding; with power recovery; with leaves
+       of 30; sign-off slack, electrical and power
+     - +37.3, +24.6, +30.0
+     - 0
+     - -5.8, -4.5, -3.4 (FF)
+     - 0
+     - n/a
+     - n/a
+     - 40,753
+   * - power-02 trials 5 and 6
+     - b057d6b
+     - clock gates from synthesis, hold ECO on sign-off's parasitics; 6 with leaves of 30
+     - +20.6, +35.1
+     - 0
+     - +2.6, +3.2 (FF)
+     - 0
+     - n/a
+     - n/a
+     - 37,304
