@@ -308,9 +308,11 @@ foreach net $tap_nets {
     estimate_parasitics -placement
     set padded_mean [mean_arrival $net]
     set lane_tap [expr {$net in $lane_tap_nets}]
-    if {$padded_mean - $target > $target - $mean || ($lane_tap && $padded_mean > $target)} {
-      # One buffer too many: take it back. A lane-end tap never passes its target, since the tx
-      # outputs need the early clock.
+    if {$padded_mean - $target > $target - $mean || ($lane_tap && $padded_mean > $target + 15.0)} {
+      # One buffer too many: take it back. A lane-end tap passes its target by at most 15 ps, since
+      # the tx outputs need the early clock. A pad buffer adds 40 to 45 ps, so a lane tap held
+      # strictly under its target stayed 38 ps early of it, and its tx registers 41 ps early of the
+      # port registers' mean, beyond the 40 ps port skew limit.
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $input
       odb::dbInst_destroy $pad
