@@ -68,7 +68,7 @@ if {$mode_sdc != "6_1_fill.sdc"} {
   set_false_path -hold -to $functional_outputs
   utl::info FLW 971 "Shift pass: hold from [llength $functional_inputs] functional inputs and to [llength $functional_outputs] outputs left to sign-off."
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 set added {}
 foreach inst [$block getInsts] {
