@@ -100,3 +100,100 @@ the clock network with core_clk skew 51 ps at SS and insertion at most 294 ps, a
 
 The clock gates took 2.8 mW off the flops (sign-off's sequential group, 13.2 to 10.4 mW) and cut 3,455
 synthesized cells (40,759 to 37,304), most of them hold multiplexers.
+
+The first fresh-clone build of these settings (commit 351fb1f) failed sign-off's port skew check at SS by
+1.4 ps: lane 1's tap had been left 38 ps under its early target because one more pad buffer (40 to 45 ps)
+would have passed it, so its tx registers arrived 41 ps before the port registers' mean, against a 40 ps
+limit, and the own clock report read core_clk skew at 80.7 ps. A lane tap may now pass its target by 15 ps.
+On that layout the hold ECO aimed at 3 ps and sign-off read +0.03 ps at tl_tx_data inputs, whose port budgets
+the flow reads from the SDC frozen after the tree; an aim of 6 ps gave +2.8 ps and the release aims at 9 ps.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2's figures come from the fresh-clone ``make signoff`` at commit 780c6ea (runs/release-1.2.rst),
+release 1.1's from its sign-off run at commit cfc5059. Power and the SRAM rows are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Power on the workload, TT
+     - 75.14 mW
+     - 79.80 mW
+   * - Clock buffers and inverters / clock gates / flop clock pins
+     - 7.46 / 0.70 / 5.33 mW
+     - 7.89 / 0.64 / 8.38 mW
+   * - Registers / logic / hold buffers / leakage
+     - 5.07 / 5.22 / 0.25 / 0.86 mW
+     - 5.76 / 5.74 / 0.28 / 0.85 mW
+   * - SRAMs (clock pins, rest, fixed 5 mW each)
+     - 20.18 + 0.08 + 30.0 mW
+     - 20.18 + 0.08 + 30.0 mW
+   * - Power that is not SRAM
+     - 24.9 mW
+     - 28.8 mW
+   * - u_tx_dll / u_rx_buffer / u_rx_frame / u_fc_credit, with SRAMs
+     - 38.98 / 19.55 / 5.21 / 1.35 mW
+     - 40.31 / 20.02 / 6.27 / 2.05 mW
+   * - Idle flops (clocked at over 0.9 of the free rate, under 0.05 toggles a cycle)
+     - 1,318, 1.91 mW
+     - 3,034, 4.49 mW
+   * - Cell area
+     - 9,509.6 um2
+     - 9,786.7 um2
+   * - Synthesized cells / placed instances
+     - 37,298 / 44,115
+     - 40,753 / 48,743
+   * - Hold buffers: SI pins, SRAM inputs, lane inputs, north inputs, others
+     - 744: 228, 354, 72, 44, 46
+     - 2,340: 1,793, 334, 72, 107, 34
+   * - Setup func SS / TT / FF
+     - +42.9 / +165.9 / +221.3 ps
+     - +29.7 / +156.2 / +215.5 ps
+   * - Setup scan SS / TT / FF
+     - +185.6 / +340.5 / +425.7 ps
+     - +161.7 / +320.9 / +408.4 ps
+   * - Hold, both modes, FF / SS / TT
+     - +7.8 / +17.5 / +11.2 ps
+     - +4.0 / +12.7 / +8.5 ps
+   * - core_clk insertion and skew, SS (lane ends)
+     - 204.3 to 294.7, 55.1 ps (259.2)
+     - 210.3 to 301.5, 57.9 ps (254.8)
+   * - rx_clk0 / rx_clk1, SS
+     - 109.7 to 141.5, 9.1 / 116.6 to 152.8, 14.0 ps
+     - 110.7 to 148.2, 14.8 / 114.1 to 162.6, 24.6 ps
+   * - hclk, SS
+     - 53.6 to 66.3, 2.6 ps
+     - 54.0 to 65.8, 1.4 ps
+   * - Gray buses, worst and largest spread, SS
+     - 136.8 ps, 31.5 ps
+     - 218.3 ps, 39.7 ps
+   * - Static IR drop, worst rail
+     - 2.09%
+     - 2.22%
+   * - Utilization routed
+     - 55.9%
+     - 57.0%
+   * - Placed density: lane0 / lane1 fences, east lane end, deskew fence
+     - 52.2 / 52.3%, 53.1%, 52.4%
+     - 50.3 / 54.4%, 54.9%, 51.0%
+   * - Global-route edges over capacity
+     - 0
+     - 2 (ECO)
+   * - Routed wire length
+     - 387,000 um
+     - 672,000 um
+   * - SLVT share
+     - 4.9%
+     - 5.0%
+
+The hold ECO of the release added 293 buffers in its functional pass and 2 in its shift pass; the repairs
+after the tree and on global routes added the other 449. The SRAM inputs keep their buffers, since the
+SRAM model asks 50 ps of hold at every corner, and the scan SI group fell by 87%.
+
+Not done: the SRAM clock pins (20.2 mW in the model) are left as they are, for the reason in
+runs/power-01.rst. The lane-end fences are at 52.2% and 52.3%, under the 53% goal but above release 1.0's
+50%.
