@@ -17,18 +17,42 @@ if {$cell_count == 0} {
 }
 
 # PARASITICS
-# The unread inputs and the adders' unused carry outputs have no wire, so a few drivers stay bare.
+# The unread inputs and the adders' unused carry outputs have no wire, so their drivers stay bare. A bare
+# driver with a load means a net that the SPEF lacks.
 read_cleanly $::env(SPEF) {
   read_spef $::env(SPEF)
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
   give_up "no parasitic annotation report"
 }
-if {$unannotated > $net_count / 100} {
-  give_up "$unannotated drivers of $net_count nets have no parasitics from $::env(SPEF)"
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pattern [string map {[ \[ ] \]} $name]
+  if {[llength [get_pins -quiet $pattern]] > 0} {
+    set net [get_nets -quiet -of_objects [get_pins $pattern]]
+  } elseif {[llength [get_ports -quiet $pattern]] > 0} {
+    set net [get_nets -quiet $pattern]
+  } else {
+    give_up "unparsed line in the annotation report: $name"
+  }
+  if {[llength $net] == 0} {
+    continue
+  }
+  set sinks [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $sinks] + [llength $outputs] > 0} {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded] > 0} {
+  give_up "[llength $loaded] of $unannotated bare drivers in $::env(SPEF) have loads, such as [lrange $loaded 0 4]"
 }
 
 # CONSTRAINTS
