@@ -249,7 +249,7 @@ $(HANDOFF_DIR)/readback/lvs_netlist.txt: handoff/read_back_lvs.tcl handoff/kit.t
 $(HANDOFF_DIR)/readback/flat_%.txt: handoff/read_back_flat.tcl handoff/ports.tcl handoff/kit.tcl \
     $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
 	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SDC=$(HANDOFF_DIR)/sdc/silistra_dll_$*.sdc \
 	  REPORT=$@ PORT_TIMES=$(HANDOFF_WORK)/flat_ports_$*.tcl \
 	  $(HANDOFF_OPENROAD) handoff/read_back_flat.tcl > $(HANDOFF_WORK)/read_back_flat_$*.log 2>&1 \
