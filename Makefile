@@ -184,6 +184,12 @@ handoff-one:
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
+# The integration notes' list of Liberty arcs that moved against release 1.1, from the last make handoff
+.PHONY: liberty-changes
+liberty-changes:
+	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt \
+	  -o doc/liberty-changes-1.2.rst
+
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
 

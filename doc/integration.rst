@@ -616,3 +616,51 @@ stand:
 What each count means, and how the resets treat the counters, is in the interface notes under
 "Skip-word counters". Drops less repeats over a run follow the lane's frequency offset against core_clk, so
 after link-up a lane that is fast shows about one net drop in every 3,300 words at +300 ppm.
+
+Release 1.2 (power and area recovery)
+-------------------------------------
+
+Release 1.2 holds the same function, registers, pins and outline as release 1.1 and is built from
+synthesis, so its cells and wires are new. For the chip team:
+
+- The outline and every pin's shape, layer and order are release 1.1's. The hand-off compares the
+  abstract with release 1.1's pin table (readback/lef_against_release_1.1.txt).
+- The timing models are compared arc by arc with release 1.1's at each corner, on the first entry of each
+  table (zero input slew, smallest load). Every arc that moved by more than 2 ps is listed in
+  readback/liberty_against_release_1.1_CORNER.txt, and the largest moves are below.
+- The scan chains keep their ports and counts (1,173 or 1,174 flops on each core chain, 621 on each lane
+  chain, 64 on hclk's) but not their order, which now follows the clock tree. Pattern sets written for
+  release 1.1 do not fit release 1.2.
+- 61 new clock gates take scan_en as their test enable, like the existing ones, so scan shift is unchanged
+  for the tester.
+- Power on the workload at the typical corner is 75.1 mW against 79.8 mW, an estimate because of the
+  SRAM model. The static drop is 2.09% of VDD at that power.
+- In scan mode, where the SDC holds scan_en at 1, OpenSTA (OpenROAD 26Q2) passes no rising edge through
+  an ICG cell whose test enable is held at 1, so it leaves the 13,299 registers behind clock gates untimed
+  in shift mode; the hand-off's flat read-back counts them and checks that each sits behind a gate. The
+  sign-off command times them, and shift-mode setup and hold are met at every corner (runs/release-1.2.rst).
+  To time shift mode in OpenSTA, read the scan SDC without its ``set_case_analysis 1`` on scan_en: every
+  register clock pin then gets its edge, at the cost of timing the functional paths into the flops' D pins
+  as well.
+
+The models' arcs moved against release 1.1's because the layout is new. The largest moves, from the
+hand-off's comparison at commit 2ee193f (the full list follows):
+
+- Outputs come out earlier: the transaction layer's receive data and the router's stream (tl_rx_data,
+  rtr_data, rtr_sop, rtr_next, rtr_dwen) by up to 132 ps at SS, 81 ps at TT and 59 ps at FF, and the
+  earliest output times with them. The top's hold checks at the receiving registers need the new models.
+- Setup times of the transmit inputs (tl_tx_data, tl_tx_sop, tl_tx_eop) fell by up to 127 ps at SS, and
+  their hold times rose by up to 79 ps at SS and 30 ps at FF: the top must hold those inputs longer after
+  the edge than it did for release 1.1. Lane 1's inputs (rx1_data) hold up to 51 ps longer at SS and 25 ps
+  at FF. These were not traced arc by arc; release 1.2's hold repair pads no input beyond the
+  specification's budgets (runs/power-02.rst), which leaves shorter input paths, and sign-off checks
+  every input against those budgets.
+- The reset inputs' recovery and removal times moved by up to 111 ps (core_rst_n at SS).
+- Scan ports moved by up to 123 ps, since the chains were reordered.
+- The minimum period of rx_clk1 rose from 593.2 to 659.0 ps at SS and that of rx_clk0 fell from 587.2 to
+  538.2 ps; both stay under the lanes' period.
+
+Liberty arcs against release 1.1
+--------------------------------
+
+.. include:: liberty-changes-1.2.rst
