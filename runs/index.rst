@@ -192,3 +192,36 @@ rest on the SRAM's typical-only model are estimates.
      - n/a
      - n/a
      - 37,304
+   * - power-02 fresh clone
+     - 351fb1f
+     - fresh clone: make signoff; SIGNOFF FAIL on port skew at SS by 1.4 ps (lane 1's tap 38 ps early), which
+       led to the lane-tap and hold-ECO aim fixes; record runs/power-02.rst
+     - not recorded
+     - 0
+     - +0.03 (tl_tx_data)
+     - 0
+     - 0
+     - not recorded
+     - 37,304
+   * - release-1.2 first try
+     - 780c6ea
+     - fresh clone: make signoff, SIGNOFF PASS in 24.5 min; make handoff failed at the parasitics read-back
+       (469 bare drivers without loads); record runs/release-1.2.rst
+     - +42.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 9,510
+     - 37,298
+   * - release-1.2
+     - 37580eb, 2ee193f
+     - fresh clone: make signoff and release run at 37580eb, SIGNOFF PASS in both; make handoff at 2ee193f,
+       abstract identical to release 1.1's; record runs/release-1.2.rst
+     - +42.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 9,510
+     - 37,298

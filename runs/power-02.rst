@@ -111,7 +111,13 @@ the flow reads from the SDC frozen after the tree; an aim of 6 ps gave +2.8 ps a
 Release 1.2 against release 1.1
 -------------------------------
 
-Release 1.2's figures come from the fresh-clone ``make signoff`` at commit 780c6ea (runs/release-1.2.rst),
+.. image:: ../doc/images/routed.png
+   :alt: Routed layout of release 1.2
+
+The routed layout of release 1.2 (``make picture``), without supplies and fill.
+
+Release 1.2's figures come from the fresh-clone ``make signoff`` at commit 780c6ea, which the release's
+fresh-clone run at 37580eb gave again with every recorded figure equal (runs/release-1.2.rst),
 release 1.1's from its sign-off run at commit cfc5059. Power and the SRAM rows are estimates.
 
 .. list-table::
