@@ -16,8 +16,9 @@ A second synthesis at the largest depth, 32, gave:
     clock_gates       379
     macros              6
     slvt_share        2.2%
-    FLOW-040: 39405 cells, 16381 of them registers, area 11442.1; the clock of 800 ps is met with 4 ps
-    to spare, by an estimate of the layout
+
+Synthesis's own estimate of the layout gave an area of 11,442.1 um2 and the 800 ps clock met with 4 ps to
+spare.
 
 Depth 32 is therefore the nearest, and the RTL now uses it. The count is still about 18% under 48,000, so
 the specification's planned size was corrected to about 40,000 synthesized cells, with the reason (the
