@@ -119,8 +119,9 @@ The second ``make handoff``, at 2ee193f, passed in 6 minutes 35 seconds:
 The abstract is release 1.1's: outline 318.6 x 82.89 um and all 488 pins with their 532 shapes, layers and
 order. The timing models have release 1.1's arcs; the arcs that moved by more than 2 ps are listed in the
 integration notes, section "Liberty arcs against release 1.1", made by ``make liberty-changes`` from this
-hand-off. Each model was read back in a wrapper against flat timing of the routed netlist, and every
-compared time lies within 1.4 ps of it (tl_tx_data[0]'s setup, 1.4 ps early at SS).
+hand-off; given a comparison with one line cut, that script failed (``unparsed line``). Each model was
+read back in a wrapper against flat timing of the routed netlist, and every compared time lies within
+1.4 ps of it (tl_tx_data[0]'s setup, 1.4 ps early at SS).
 
 The views, as the manifest gives them:
 
