@@ -61,8 +61,8 @@ timing of paths through the SRAMs on its typical-only views; those figures are e
 Release 1.2 is signed off from a fresh clone: `make signoff` gave SIGNOFF PASS (30 checks, goals 8 of 8,
 faults 6 of 6, record 22 of 22) with every own check passing, `signoff run signoff/silistra_dll.toml
 --release` gave SIGNOFF PASS with all eight fault rows, and `make handoff` built and read back every view,
-found the abstract identical to release 1.1's (outline and all 488 pins) and the timing models' arcs the
-same, and passed the six ppm runs with release 1.1's counts (runs/release-1.2.rst). The Liberty arcs that
+found the abstract identical to release 1.1's (outline and all 488 pins) and the timing models with the
+same set of arcs, and passed the six ppm runs with release 1.1's counts (runs/release-1.2.rst). The Liberty arcs that
 moved by more than 2 ps against release 1.1, 1,632 of 1,864 at SS, are listed for the chip team in the
 integration notes, section "Liberty arcs against release 1.1".
 
