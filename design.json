@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_bit.sv",
     "rtl/sram_256x64.sv",
     "rtl/lane_rx.sv",
     "rtl/deskew.sv",

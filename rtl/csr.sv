@@ -52,6 +52,7 @@ module csr (
   logic [2:0]  skip_low_sum [4];
   logic [3:0]  skip_saturates;
   logic [15:0] count_clear;
+  logic [15:0] revision;
   logic [31:0] read_data;
 
   // REQUEST CAPTURE
@@ -236,11 +237,20 @@ module csr (
     assign skip_count[i] = skip_count_q;
   end
 
+  // REVISION FIELD
+  for (genvar i = 0; i < 16; i++) begin : g_revision
+    revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
+
   // READ DATA
   always_comb begin
     read_data = '0;
     if (hit_id) begin
-      read_data = BLOCK_ID;
+      read_data = {BLOCK_NUMBER, revision};
     end
     if (hit_status) begin
       read_data[4:0] = status;
