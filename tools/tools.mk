@@ -150,7 +150,7 @@ bench-sim:
 	test -n "$(BENCH_TEST)"
 	mkdir -p $(BENCH_DIR)
 	rm -f $(BENCH_DIR)/$(BENCH_TEST).log
-	$(POPPY) sim $(RTL_FILES) model/fakeram_256x64.sv tb/cells/icg_model.sv $(BENCH_FILES) +test=$(BENCH_TEST) \
+	$(POPPY) sim $(RTL_FILES) model/fakeram_256x64.sv tb/cells/icg_model.sv tb/cells/tie_model.sv $(BENCH_FILES) +test=$(BENCH_TEST) \
 	  --top silistra_dll_tb --threads 4 --build-threads 4 --seed 1 > $(BENCH_DIR)/$(BENCH_TEST).log 2>&1
 
 # ROUTING AND SIGN-OFF
