@@ -52,12 +52,27 @@ set report $::env(RESULTS_DIR)/ci_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set lines [split [string trim [read [set channel [open $report]]]] \n]
 close $channel
-if {[llength $lines] > 0 && [lindex $lines 0] != ""} {
-  foreach line [lrange $lines 0 19] {
+
+# Spare flops keep their clock pin on the group's tie until a metal fix joins them to a leaf, so the
+# timer lists exactly those pins, under a count line of its own, as unclocked.
+set spare_flops [llength [get_cells -quiet spare_*_flop_*]]
+set spare_pins [lsearch -all -inline -regexp $lines {^\s*spare_[a-z0-9]+_[0-9]+_flop_[0-9]+/CLK$}]
+set others [lsearch -all -inline -not -regexp $lines {^\s*spare_[a-z0-9]+_[0-9]+_flop_[0-9]+/CLK$}]
+if {$spare_flops > 0} {
+  set others [lsearch -all -inline -not -exact $others "Warning: There are $spare_flops unclocked register/latch pins."]
+}
+if {[llength $spare_pins] == $spare_flops} {
+  pass "the $spare_flops spare flops alone are unclocked"
+} else {
+  fail "check_setup lists [llength $spare_pins] spare flop clock pins, for $spare_flops spare flops"
+}
+set others [lsearch -all -inline -not -exact $others ""]
+if {[llength $others] > 0} {
+  foreach line [lrange $others 0 19] {
     fail "check_setup: $line"
   }
 } else {
-  pass "no unconstrained endpoint and no unclocked register"
+  pass "no unconstrained endpoint and no other unclocked register"
 }
 
 # MACROS

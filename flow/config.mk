@@ -28,6 +28,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*
 # flush with the south edge sit on tracks.
 export DIE_AREA = 0 0 318.600 82.890
 export CORE_AREA = 2.160 2.160 316.440 80.730
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -40,7 +41,8 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # fence density everywhere and spreads the centre's logic over all the room it has.
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Scan chains are stitched, and the spare groups added, once the logic has its place.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_done.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] region_groups.tcl]
 
+# SPARE FLOPS
+# Held like the other spares now that the tree is built, since a held flop stops the tree builder.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # The north and east port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

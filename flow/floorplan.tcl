@@ -137,6 +137,7 @@ while {[llength $frontier] > 0} {
 # out of a fence, so a fence of the whole core height would leave most of its lane end empty; above
 # the fence the lane end is room for the centre's logic. The centre fence spans the logic band above
 # the SRAM row and is as wide as its cells need.
+source [file join [file dirname [info script]] spare_plan.tcl]
 set fence_density 0.50
 set row_height 0.27
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
@@ -163,22 +164,28 @@ foreach {name anchor paths ports} $regions {
       incr count
     }
   }
-  set needed [expr {$cell_area / $fence_density}]
-  switch $anchor {
-    west - east {
-      set width [expr {$anchor == "west" ? $west_end : $east_end}]
-      set xl [expr {$anchor == "west" ? $core_xl : $core_xh - $east_end}]
-      set xh [expr {$xl + $width}]
-      set yl $core_yl
-      set yh [expr {min($core_yh, $core_yl + ceil($needed / $width / $row_height) * $row_height)}]
+  # The spare groups that the fence will hold count in its area, and their number follows the fence's
+  # size, so the size is found twice.
+  set spare_area 0.0
+  foreach pass {first second} {
+    set needed [expr {($cell_area + $spare_area) / $fence_density}]
+    switch $anchor {
+      west - east {
+        set width [expr {$anchor == "west" ? $west_end : $east_end}]
+        set xl [expr {$anchor == "west" ? $core_xl : $core_xh - $east_end}]
+        set xh [expr {$xl + $width}]
+        set yl $core_yl
+        set yh [expr {min($core_yh, $core_yl + ceil($needed / $width / $row_height) * $row_height)}]
+      }
+      centre {
+        set yl [expr {$core_yl + ceil(($band_yl - $core_yl) / $row_height) * $row_height}]
+        set yh $core_yh
+        set half [expr {ceil($needed / ($yh - $yl) / 2.0 / $site_width) * $site_width}]
+        set xl [snap_to_site [expr {($core_xl + $core_xh) / 2.0 - $half}]]
+        set xh [expr {$xl + 2 * $half}]
+      }
     }
-    centre {
-      set yl [expr {$core_yl + ceil(($band_yl - $core_yl) / $row_height) * $row_height}]
-      set yh $core_yh
-      set half [expr {ceil($needed / ($yh - $yl) / 2.0 / $site_width) * $site_width}]
-      set xl [snap_to_site [expr {($core_xl + $core_xh) / 2.0 - $half}]]
-      set xh [expr {$xl + 2 * $half}]
-    }
+    set spare_area [expr {[llength [spare_centres $xl $yl $xh $yh]] * [spare_group_area]}]
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -189,8 +196,8 @@ foreach {name anchor paths ports} $regions {
       $group addInst $object
     }
   }
-  utl::info FLW 910 [format "Region %s holds %d instances, %.1f um2 as scan flops, in %.2f x %.2f um at (%.2f, %.2f)." \
-    $name $count $cell_area [expr {$xh - $xl}] [expr {$yh - $yl}] $xl $yl]
+  utl::info FLW 910 [format "Region %s holds %d instances, %.1f um2 as scan flops and %.1f um2 of spares, in %.2f x %.2f um at (%.2f, %.2f)." \
+    $name $count $cell_area $spare_area [expr {$xh - $xl}] [expr {$yh - $yl}] $xl $yl]
 }
 
 # SRAM ROW
