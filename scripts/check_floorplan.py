@@ -22,6 +22,17 @@ CORE_CHAINS = 13
 CHAIN_LENGTH = (600, 700)
 SCAN_EN_FANOUT_MAX = 64
 CHAIN_CLOCKS = ["core_clk"] * CORE_CHAINS + ["rx_clk0", "rx_clk1", "hclk"]
+SPARE_GROUPS = {"lane0": 1, "lane1": 2, "westend": 2, "eastend": 4, "deskew": 2, "bandwest": 3, "bandeast": 3,
+                "sramrow": 12}
+SPARE_MIX = {"nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2), "nand3": ("NAND3x1", 1), "nor3": ("NOR3x1", 1),
+             "inv": ("INVx2", 2), "aoi21": ("AOI21x1", 1), "oai21": ("OAI21x1", 1), "aoi22": ("AOI22x1", 1),
+             "oai22": ("OAI22x1", 1), "xor2": ("XOR2x1", 1), "ao22": ("AO22x1", 1), "buf": ("BUFx2", 2),
+             "flop": ("SDFHx1", 3), "tiehi": ("TIEHIx1", 1), "tielo": ("TIELOx1", 1), "tie": ("TIELOx1", 1)}
+# The groups' grid puts every free point within 34.5 um (x plus y) of a group. Before legalization a
+# register can still stand over a macro's edge, so the check allows 1.5 um more.
+SPARE_REACH = 36.0
+REVISION_BITS = 16
+REVISION_GAP = 1.0  # um between a revision tie and its spare of the other value
 
 failures = []
 
@@ -352,8 +363,12 @@ def reaches_port(net, port, seen=None):
     return False
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def check_chains(block):
-    scan_flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")}
+    scan_flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH") and not is_spare(i)}
     on_chains = set()
     lengths = []
     for chain in range(16):
@@ -391,10 +406,130 @@ def check_chains(block):
                 reached += 1
             elif single_input(inst.getMaster()):
                 nets += [i.getNet() for i in inst.getITerms() if i.isOutputSignal() and i.getNet()]
-    scan_pins = sum(1 for i in block.getInsts() if i.findITerm("SE") is not None)
+    scan_pins = sum(1 for i in block.getInsts() if i.findITerm("SE") is not None and not is_spare(i))
     check(reached == scan_pins, f"scan_en reaches all {scan_pins} SE pins ({reached})")
     check(max(fanouts) <= SCAN_EN_FANOUT_MAX and len(fanouts) > 1,
           f"scan_en has a buffer tree, largest fanout {max(fanouts)}")
+
+
+# SPARES
+def spare_regions(block, boxes):
+    """Boxes in um of the regions that hold spare groups, as the layout script derives them."""
+    xl, yl, xh, yh = core_box(block)
+    fence = {name: tuple(um(block, v) for v in (b.xMin(), b.yMin(), b.xMax(), b.yMax())) for name, b in boxes.items()}
+    lane0, lane1, deskew = fence["lane0_end"], fence["lane1_end"], fence["deskew_bond"]
+    spans, top = [], yl
+    for inst in macros(block):
+        b = inst.getBBox()
+        spans.append((um(block, b.xMin()) - 2.0, um(block, b.xMax()) + 2.0))
+        top = max(top, um(block, b.yMax()) + 2.0)
+    sram, free = [], lane0[2]
+    for low, high in sorted(spans):
+        if low > free:
+            sram.append((free, yl, low, top))
+        free = max(free, high)
+    if free < lane1[0]:
+        sram.append((free, yl, lane1[0], top))
+    return {
+        "lane0": [lane0], "lane1": [lane1], "deskew": [deskew],
+        "westend": [(lane0[0], lane0[3], lane0[2], yh)], "eastend": [(lane1[0], lane1[3], lane1[2], yh)],
+        "bandwest": [(lane0[2], top, deskew[0], yh)], "bandeast": [(deskew[2], top, lane1[0], yh)],
+        "sramrow": sram,
+    }
+
+
+def centre(block, inst):
+    b = inst.getBBox()
+    return um(block, b.xMin() + b.xMax()) / 2, um(block, b.yMin() + b.yMax()) / 2
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def check_spares(block, boxes):
+    regions = spare_regions(block, boxes)
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"spare_([a-z0-9]+)_(\d+)_([a-z0-9]+?)(?:_\d+)?$", inst.getName())
+        if match:
+            groups.setdefault((match.group(1), int(match.group(2))), []).append((match.group(3), inst))
+    counts = {}
+    bad_mix, bad_ties, misplaced = [], [], []
+    centres = []
+    for (region, index), members in sorted(groups.items()):
+        name = f"spare_{region}_{index}"
+        counts[region] = counts.get(region, 0) + 1
+        mix = {}
+        for kind, inst in members:
+            mix.setdefault(kind, []).append(inst.getMaster().getName())
+        wanted = {kind: [f"{cell}_ASAP7_75t_R"] * count for kind, (cell, count) in SPARE_MIX.items()}
+        if {k: sorted(v) for k, v in mix.items()} != wanted:
+            bad_mix.append(name)
+        tie = [inst for kind, inst in members if kind == "tie"]
+        tie_net = tie[0].findITerm("L").getNet() if tie else None
+        for kind, inst in members:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() != "SIGNAL":
+                    continue
+                net = iterm.getNet()
+                if kind == "tie":
+                    ok = iterm.isOutputSignal() and net is not None and net.getName() == f"{name}_low"
+                elif iterm.isInputSignal():
+                    ok = net is not None and tie_net is not None and net.getName() == tie_net.getName()
+                else:
+                    ok = net is None or (len(net.getITerms()) == 1 and not net.getBTerms())
+                if not ok:
+                    bad_ties.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        points = [centre(block, inst) for kind, inst in members]
+        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        centres.append(middle)
+        fenced = region in ("lane0", "lane1", "deskew")
+        if region not in regions or not any(inside(middle, box) for box in regions[region]) \
+                or (fenced and not all(inside(p, regions[region][0]) for p in points)):
+            misplaced.append(name)
+    for region, planned in SPARE_GROUPS.items():
+        check(counts.get(region, 0) == planned, f"spares: {counts.get(region, 0)} groups in region {region}, {planned} planned")
+    extra = sorted(set(counts) - set(SPARE_GROUPS))
+    check(not extra, f"spares: no group outside the planned regions ({', '.join(extra) or 'none'})")
+    check(not bad_mix, f"spares: every group holds the planned mix ({', '.join(bad_mix[:4]) or 'all do'})")
+    check(not bad_ties, f"spares: every input on its group's tie, no output connected ({len(bad_ties)} pins not, {', '.join(bad_ties[:3])})")
+    check(not misplaced, f"spares: every group inside its region, fenced groups wholly ({', '.join(misplaced[:4]) or 'all are'})")
+    far = []
+    for inst in block.getInsts():
+        if is_spare(inst) or inst.findITerm("CLK") is None or inst.getMaster().getName().startswith("ICG"):
+            continue
+        x, y = centre(block, inst)
+        reach = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        if reach > SPARE_REACH:
+            far.append((reach, inst.getName()))
+    check(not far, f"spares: every register within {SPARE_REACH} um of a group ({len(far)} not"
+          + (f", worst {max(far)[1]} at {max(far)[0]:.1f} um)" if far else ")"))
+    total = sum(len(m) for m in groups.values())
+    area_spares = sum(area(inst) for m in groups.values() for _, inst in m)
+    print(f"spares: {len(groups)} groups, {total} cells, {area_spares:.1f} um2")
+
+
+def check_revision(block):
+    ties = {}
+    for inst in block.getInsts():
+        match = re.match(r"u_csr\.g_revision\[(\d+)\]\.u_bit\.g_(high|low)\.u_tie$", inst.getName().replace("\\", ""))
+        if match:
+            ties[int(match.group(1))] = (match.group(2), inst)
+    check(sorted(ties) == list(range(REVISION_BITS)), f"revision field: {len(ties)} tie cells, {REVISION_BITS} planned")
+    apart = []
+    for bit, (value, inst) in sorted(ties.items()):
+        spare = block.findInst(f"spare_revision_{bit}")
+        other = "TIELOx1" if value == "high" else "TIEHIx1"
+        if spare is None or not spare.getMaster().getName().startswith(other):
+            apart.append(f"bit {bit} has no spare {other}")
+            continue
+        a, b = inst.getBBox(), spare.getBBox()
+        gap = um(block, max(0, max(a.xMin(), b.xMin()) - min(a.xMax(), b.xMax()))) \
+            + um(block, max(0, max(a.yMin(), b.yMin()) - min(a.yMax(), b.yMax())))
+        if gap > REVISION_GAP:
+            apart.append(f"bit {bit} {gap:.2f} um from its spare")
+    check(not apart, f"revision field: every tie has a tie of the other value within {REVISION_GAP} um ({'; '.join(apart[:3]) or 'all do'})")
 
 
 def main():
@@ -413,6 +548,8 @@ def main():
     check_macros(placed)
     boxes = region_boxes(placed)
     check_density(placed, boxes)
+    check_spares(placed, boxes)
+    check_revision(placed)
     check_pins(placed)
     check_chains(placed)
 
