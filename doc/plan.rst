@@ -1012,3 +1012,115 @@ Layout changes
   mode, and inserts buffers only where an end misses +3 ps.
 - Power recovery by sizing on paths with slack was tried and left out: it saved 0.08 mW for 12.7 ps of
   setup slack (runs/power-02.rst).
+
+Spare cells and the revision field
+----------------------------------
+
+Release 1.3 is an all-layer revision that prepares the base layers for fixes in metal alone. It keeps
+release 1.2's function apart from the ID register, and its bench figures, ports, pins and outline. It adds
+spare cells across the floorplan and a revision field held by tie cells, so that the next fix and the
+next revision number need only new metal and vias. Its goals, from release 1.2's figures:
+
+- power at most 75.5 mW (release 1.2: 75.1 mW, an estimate), with room for the spares' leakage and a new
+  placement;
+- cell area at most 9,700 um2 (release 1.2: 9,509.6 um2), about 2% for the spares and the revision ties;
+- setup slack at least +20 ps and hold slack at least +3 ps at sign-off, as in release 1.2;
+- at most 1,000 hold buffers, no gcell edge over capacity, every region at most 55% and each lane-end
+  fence at most 53% of placed density with the spares counted, and an SLVT share of at most 25%.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each of the 16 revision bits of the ID register comes from a tie cell inside a ``revision_bit`` wrapper,
+which synthesis keeps like the clock-gate and synchronizer wrappers. The flow holds these cells and their
+nets before its tie repair, which would otherwise replace them by new tie cells at their loads. After
+global placement each one gets a spare tie cell of the other value in the next sites of its row
+(``spare_revision_N``). A metal-only fix rewrites a bit by moving the bit's net from one tie's output to its
+neighbour's, on M1 and M2. The field's encoding is in the interface notes, section "ID register".
+
+Where fixes land
+~~~~~~~~~~~~~~~~
+
+A fix after tape-out lands where the logic it changes stands, so every region of the floorplan keeps spares
+of its own:
+
+- each lane-end fence, on its recovered clock, beside the lane ports on the south edge;
+- the deskew and bonding fence at the centre of the logic band;
+- the east lane end above lane 1's fence, and the fence itself, which hold the bus interface on hclk, the
+  registers and the AHB ports on the east edge;
+- the west lane end above lane 0's fence;
+- the logic band west and east of the deskew fence, with the link layers and the registers behind the
+  north ports;
+- the SRAM row: the room west of the receive pair and the channels with the SRAM wrapper registers.
+
+A spare gate adds its delay and the wire to the group and back. The groups stand on a grid of tiles at most
+33 um wide and 36 um tall in each region, one group at the centre of each tile, so no point of a region
+lies more than 34.5 um (x plus y) from a group. The logic band is 34.6 um tall, so one row of groups at its
+mid-height serves it, and the 36 um tiles give the SRAM row two rows. Across the die this gives:
+
+====================================  ======  ===========================
+Region                                Groups  Tiles
+====================================  ======  ===========================
+lane 0 fence                          1       30.0 x 23.2 um
+lane 1 fence                          2       2 x 1 over 45.0 x 31.3 um
+west lane end above its fence         2       1 x 2
+east lane end above its fence         4       2 x 2
+deskew fence                          2       2 x 1
+logic band west of the deskew fence   3       3 x 1
+logic band east of the deskew fence   3       3 x 1
+SRAM row, west of the receive pair    6       3 x 2
+SRAM row, three channels              6       1 x 2 each
+total                                 29
+====================================  ======  ===========================
+
+Each group holds what a fix of a few gates and two or three flops needs, in any clock domain:
+
+=============================  =====  ====================================================
+Cells                          Count  Serve as
+=============================  =====  ====================================================
+NAND2x1, NOR2x1                2, 2   any two-input function with the inverters
+NAND3x1, NOR3x1                1, 1   wider decodes
+INVx2                          2      inversions
+AOI21x1, OAI21x1               1, 1   and-or terms
+AOI22x1, OAI22x1               1, 1   and-or terms, a multiplexer with an inverter
+AO22x1                         1      a multiplexer with an inverted select
+XOR2x1                         1      parity and compare
+BUFx2                          2      a driver for a longer new net
+SDFHx1                         3      registers, with their scan pins for a later chain
+TIEHIx1, TIELOx1               1, 1   constants for a new input
+TIELOx1                        1      holds every input of the group low
+=============================  =====  ====================================================
+
+That is 29 groups of 22 cells and the 16 ties beside the revision field, 654 cells, 1.75% of the 37,310
+synthesized cells. Their area counts in the placed density of each region, and the fences are sized for
+their groups.
+
+Spares
+~~~~~~
+
+Spares are named ``spare_REGION_N_KIND_M``, with the group's tie ``spare_REGION_N_tie``. Every input of a
+spare is on its group's tie and no spare output is connected, so a spare drives nothing and draws only
+leakage. The gates and ties are held from their creation, so that sizing and repair leave them alone, and
+they lie on no timed path.
+
+A spare flop's clock pin is on the group's tie, not on a clock leaf. It is then no sink of the tree,
+adds no clock power or skew, and is left out of the scan chains, whose stitching and order start from the
+scan ports. The timer lists exactly these clock pins as unclocked, and the flow's early check expects that.
+A fix joins the pin to the nearest leaf net of its domain. The flops stay free until the tree is built and
+are held from then on, since a held flop stops the tree builder. SDFHx1 has no reset pin. Every register of
+the design outside the reset synchronizers is reset synchronously, so a spare flop that needs a reset takes
+it through a spare gate on D from its domain's synchronized reset.
+
+The floorplan and scan check holds the placed spares to this plan: the groups per region, each group's mix,
+the ties, every register within 34.5 um of a group (36 um before legalization, where a register can stand
+over a macro's edge), and a tie of the other value beside each revision tie.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+Before the release we show that the base takes a metal-only change. The trial copies the routed database,
+writes the revision field to 0x1301, and passes the next state of ``u_csr.ack_error`` through a spare NAND2
+and a spare inverter of the nearest group in lane 1's fence, the NAND2's other input on the group's spare
+TIEHI. The change is an AND with an enable held on, so the function stays that of the RTL with the new
+revision. Only the touched nets are routed, and sign-off's frozen check compares the result with the
+routed database, keeping base layers, pins and outline.

@@ -135,6 +135,13 @@ needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "buil
 command = "make ci-floorplan PLACED_DEF=build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
 says = "FAIL  u_rx_buffer.u_mem_high.u_macro is flush with the south edge"
 
+[[fault]]
+name = "region_without_spares"
+build = "python3 tests/faults/drop_spares.py build/flow/results/asap7/silistra_dll/base/3_3_place_gp.odb.def lane1"
+needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/flow/results/asap7/silistra_dll/base/3_3_place_gp.odb.def"]
+command = "make ci-floorplan"
+says = "FAIL  spares: 0 groups in region lane1"
+
 # FAULTS IN THE BENCH
 # A lane that never repeats a skip word passed release 1.0's ppm runs. ppm_minus reads the repeat counters
 # and must fail.
@@ -143,19 +150,19 @@ name = "fill_low_tied"
 build = "python3 tests/faults/tie_fill_low.py rtl/lane_rx.sv"
 fails = "bench"
 
-# RELEASE 1.2 GOALS
-# Release 1.1 drew 79.8 mW on the workload at the typical corner (an estimate, since it rests on the SRAM
-# model), of which the SRAMs took 51.0 mW. The goal takes 2.8 mW, about 10%, off the 28.8 mW that is not
-# SRAM. Its cells covered 9,786.7 um2. Its slack was +29.7 ps setup and +4.0 ps hold; the recovery keeps
-# 20 ps and 3 ps of them for a later ECO. The hold-buffer count, overflow and region densities are goals of
-# the own checks that make signoff runs.
+# RELEASE 1.3 GOALS
+# Release 1.2 drew 75.1 mW on the workload at the typical corner (an estimate, since it rests on the SRAM
+# model); the goal leaves 0.4 mW for the spares' leakage and a new placement. Its cells covered 9,509.6 um2,
+# and the spares and revision ties need about 2% more. Its slack goals of +20 ps setup and +3 ps hold stay,
+# so that a later ECO has room. The hold-buffer count, overflow and region densities are goals of the own
+# checks that make signoff runs.
 [[goal]]
 figure = "power_mw"
-max = 77.0
+max = 75.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 9600
+max = 9700
 
 [[goal]]
 figure = "setup_slack_ns"
