@@ -31,6 +31,10 @@ nets = drop("NETS", rf"^\s*-\s+{prefix}\d+_low\s[^;]*;\n")
 if cells == 0:
     sys.exit(f"drop_spares: no spare cells of region {arguments.region} in {arguments.def_path}")
 text = re.sub(rf"\(\s*{prefix}\d+_\S+\s+\S+\s*\)\s*", "", text)
+groups = re.search(r"^GROUPS\s.*?^END GROUPS", text, re.M | re.S)
+if groups:
+    members = re.sub(rf"[ \t]+{prefix}\d+_[^\s;]+", "", groups.group(0))
+    text = text[:groups.start()] + members + text[groups.end():]
 
 temporary = arguments.def_path + ".fault"
 with open(temporary, "w") as handle:
