@@ -149,10 +149,10 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
 
 .PHONY: handoff handoff-one handoff-views
 
-# The abstract is compared with release 1.1's pin table, since the chip team keeps its floorplan only if
-# outline and pins are unchanged, and each corner's timing model with release 1.1's arc table, whose
+# The abstract is compared with release 1.2's pin table, since the chip team keeps its floorplan only if
+# outline and pins are unchanged, and each corner's timing model with release 1.2's arc table, whose
 # differences over 2 ps are listed for the chip team.
-LEF_REFERENCE ?= handoff/release-1.1-pins.txt
+LEF_REFERENCE ?= handoff/release-1.2-pins.txt
 
 handoff:
 	$(MAKE) --no-print-directory handoff-one
@@ -162,12 +162,12 @@ handoff-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	$(if $(LEF_REFERENCE),$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/lef/silistra_dll.lef \
-	  > $(HANDOFF_DIR)/readback/lef_against_release_1.1.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.1.txt; exit 1))
+	  > $(HANDOFF_DIR)/readback/lef_against_release_1.2.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.2.txt; exit 1))
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) scripts/compare_liberty.py handoff/release-1.1-arcs-$$corner.txt $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib \
-	    > $(HANDOFF_DIR)/readback/liberty_against_release_1.1_$$corner.txt || \
-	    { cat $(HANDOFF_DIR)/readback/liberty_against_release_1.1_$$corner.txt; exit 1; }; \
-	  head -2 $(HANDOFF_DIR)/readback/liberty_against_release_1.1_$$corner.txt | tail -1; \
+	  $(PYTHON) scripts/compare_liberty.py handoff/release-1.2-arcs-$$corner.txt $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib \
+	    > $(HANDOFF_DIR)/readback/liberty_against_release_1.2_$$corner.txt || \
+	    { cat $(HANDOFF_DIR)/readback/liberty_against_release_1.2_$$corner.txt; exit 1; }; \
+	  head -2 $(HANDOFF_DIR)/readback/liberty_against_release_1.2_$$corner.txt | tail -1; \
 	done
 	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
 	ls $(HANDOFF_DIR)/ppm/*.log
@@ -184,11 +184,11 @@ handoff-one:
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
-# The integration notes' list of Liberty arcs that moved against release 1.1, from the last make handoff
+# The integration notes' list of Liberty arcs that moved against release 1.2, from the last make handoff
 .PHONY: liberty-changes
 liberty-changes:
-	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt \
-	  -o doc/liberty-changes-1.2.rst
+	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt --old 1.2 --new 1.3 \
+	  -o doc/liberty-changes-1.3.rst
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
