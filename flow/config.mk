@@ -57,6 +57,10 @@ export LANE_EARLY_PS = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export FLOW_SDC_FILE := $(SDC_FILE)
+# Setup repair aims at the 20 ps that the setup goal keeps for a later ECO. Without a margin, release
+# 1.3's first layout met setup by 20.9 ps at sign-off (rx_dll's CRC into the frame class), where release
+# 1.2's had 42.9 ps.
+export SETUP_SLACK_MARGIN = 20
 # The constraints carry 8 ps of hold uncertainty. Repair aims 3 ps above it, the hold slack that release
 # 1.2 keeps for a later ECO, and buffers only the ends that miss that: padding ends that already meet it
 # took about 1,400 buffers in release 1.1.

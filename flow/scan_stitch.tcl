@@ -278,6 +278,9 @@ foreach inst $old_repeaters {
   odb::dbInst_destroy $inst
 }
 
+# The tree's buffers are held. With scan_en at 0 in the functional constraints, the setup repair after
+# the clock tree took out two thirds of them, which left 51 SE pins on one net and broke the slew limit
+# at SS.
 set level 0
 set count 0
 while {[llength $pins] > $fanout} {
@@ -298,6 +301,7 @@ while {[llength $pins] > $fanout} {
     }
     $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     lappend inputs [$buffer findITerm A]
     incr count
   }

@@ -20,7 +20,7 @@ proc spare_box {box} {
 
 # One group at (x, y): the spares in three rows around the centre, for the placer to legalize, all
 # inputs on the group's tie cell, nothing on the outputs
-proc add_spare_group {name x y} {
+proc add_spare_group {name x y fence} {
   set block $::spare_block
   set cells [list [list tie $::spare_tie]]
   foreach {kind cell count} $::spare_mix {
@@ -45,6 +45,9 @@ proc add_spare_group {name x y} {
     $inst setLocation [spare_dbu $cell_x] [spare_dbu $cell_y]
     $inst setPlacementStatus PLACED
     lset offsets $row [expr {[lindex $offsets $row] + [spare_um [$master getWidth]]}]
+    if {$fence != ""} {
+      $fence addInst $inst
+    }
     set row [expr {($row + 1) % 3}]
     foreach mterm [$master getMTerms] {
       set iterm [$inst findITerm [$mterm getName]]
@@ -111,28 +114,79 @@ set spare_regions [list \
   bandeast [list [list $deskew_xh $macro_top $lane1_xl $core_yh]] \
   sramrow [lmap span $sram_spans {list [lindex $span 0] $core_yl [lindex $span 1] $macro_top}]]
 
+# The fenced regions' spares join the fence's group by name, since tie cells are no plain core cells
+# and the flow's own joining passes them by.
+set fence_of [dict create lane0 lane0_end lane1 lane1_end deskew deskew_bond]
 foreach {region boxes} $spare_regions {
+  set fence ""
+  if {[dict exists $fence_of $region]} {
+    set fence [$block findGroup [dict get $fence_of $region]]
+  }
   set index 0
   foreach box $boxes {
     foreach centre [spare_centres {*}$box] {
-      add_spare_group spare_${region}_[incr index] {*}$centre
+      add_spare_group spare_${region}_[incr index] {*}$centre $fence
     }
   }
   utl::info FLW 961 "Region $region: $index spare groups."
 }
 
 # REVISION FIELD
-# Each revision tie gets a tie of the other value in the next sites, so a metal-only fix can move the
-# bit's net from one to the other.
+# Each revision tie gets a tie of the other value in the next sites of its row, so a metal-only fix can
+# move the bit's net from one to the other. Both are set on legal sites and fixed there, clear of the
+# fixed cells and of each other, since the legalizer would otherwise part them by several microns.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed_boxes [spare_box [$inst getBBox]]
+  }
+}
+
+proc spare_clear {xl yl xh yh boxes} {
+  foreach box $boxes {
+    lassign $box bxl byl bxh byh
+    if {$xl < $bxh - 1e-6 && $xh > $bxl + 1e-6 && $yl < $byh - 1e-6 && $yh > $byl + 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach inst [$block getInsts] {
   if {![regexp {^u_csr\.g_revision\[(\d+)\]\.u_bit\.g_(high|low)\.u_tie$} [string map {\\ {}} [$inst getName]] -> bit value]} {
     continue
   }
   set other [spare_master [expr {$value == "high" ? "TIELOx1" : "TIEHIx1"}]]
   set spare [odb::dbInst_create $block $other spare_revision_$bit]
+  if {[$inst getGroup] != "NULL"} {
+    [$inst getGroup] addInst $spare
+  }
   lassign [spare_box [$inst getBBox]] xl yl xh yh
-  $spare setLocation [spare_dbu $xh] [spare_dbu $yl]
-  $spare setPlacementStatus PLACED
+  set row_found ""
+  foreach row [$block getRows] {
+    lassign [spare_box [$row getBBox]] rxl ryl rxh ryh
+    if {$xl < $rxl || $xl > $rxh - 2.0} {
+      continue
+    }
+    if {$row_found == "" || abs($ryl - $yl) < abs($row_y - $yl)} {
+      set row_found $row
+      set row_y $ryl
+      set row_x $rxl
+      set row_height [expr {$ryh - $ryl}]
+    }
+  }
+  set site [spare_um [[$row_found getSite] getWidth]]
+  set width [expr {[spare_um [[$inst getMaster] getWidth]] + [spare_um [$other getWidth]]}]
+  set x [expr {$row_x + round(($xl - $row_x) / $site) * $site}]
+  while {![spare_clear $x $row_y [expr {$x + $width}] [expr {$row_y + $row_height}] $fixed_boxes]} {
+    set x [expr {$x + $site}]
+  }
+  foreach cell [list $inst $spare] offset [list 0 [spare_um [[$inst getMaster] getWidth]]] {
+    $cell setOrient [$row_found getOrient]
+    $cell setLocation [spare_dbu [expr {$x + $offset}]] [spare_dbu $row_y]
+    $cell setPlacementStatus FIRM
+  }
+  lappend fixed_boxes [list $x $row_y [expr {$x + $width}] [expr {$row_y + $row_height}]]
   $spare setDoNotTouch 1
   incr ::spare_count
 }
