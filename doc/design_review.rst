@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before the RTL, by readers who had no part in it and worked
 concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15, and the review of ECO 1 (the
-skip-word counters) added cases 21 to 27. The review of release 1.2's clock gates added cases 28 to 45. For
+skip-word counters) added cases 21 to 27. The review of release 1.2's clock gates added cases 28 to 45, and the review of release 1.3's revision
+field and spare cells cases 46 to 51. For
 it, the bench's port traces of the RTL before and after the gates were compared in all twelve runs
 (identical from reset on), and each gate's loads were counted in each run. No fault was found. The
 table keeps each fault with its failing case, its severity, what the plan now does, and the test or run that
@@ -298,3 +299,45 @@ covers it. Test names are the bench's runs (``+test=NAME``), with the check insi
      - low
      - The scan shift simulation shifts through every chain on the netlist, and sign-off times the gated flops in scan mode. Their SI links are also repaired in the functional pass on the same tree.
      - scan shift check (make scan-shift), sign-off slack in scan mode; not in the bench
+   * - 46
+     - Revision field: the flow's tie repair replaces every tie cell by new ones at its loads, so the revision
+       ties lose their names and the spare of the other value beside them, and no metal change can reach
+       the field.
+     - high
+     - The revision ties and their nets are held before the tie repair. Each gets a spare tie of the other
+       value in the next sites after global placement.
+     - floorplan check (revision field rows) in CI and on the final layout
+   * - 47
+     - Revision field: synthesis folds a constant into the read multiplexer, so the ID's bits come from
+       logic that only new base layers can change.
+     - high
+     - Each bit is a library tie cell inside the ``revision_bit`` wrapper, which synthesis keeps as it keeps
+       the clock-gate cell. Equivalence and sign-off's equiv and rtl checks compare the ties like any cell.
+     - ahb (ID reads 0x5D111300), equivalence of the placed netlist, sign-off equiv and rtl
+   * - 48
+     - Spares inside a lane fence: a spare outside the fence's group is moved out of the fence by the
+       detailed placer, and a fix on the recovered clock then needs wire from outside the fence.
+     - medium
+     - Spares placed in a fence join the fence's group, and the fence is sized with its groups' area.
+     - floorplan check (every group inside its region, fenced groups wholly; fence densities)
+   * - 49
+     - Spares inside a lane fence: the fence's density rises above the 53% that keeps room for a later ECO.
+     - medium
+     - The fence sizing counts the spare area at the fence density of 50%, one more row in lane 1's fence.
+     - floorplan check (lane-end fences at most 53%) on the final layout
+   * - 50
+     - Spares near crossings: a spare flop joined by a fix to the leaf of another domain than its data,
+       or a spare gate put on a Gray pointer bit, makes a crossing that no synchronizer or Gray bound
+       covers.
+     - medium
+     - Spare flops start on no clock. A fix that touches a crossing's source or its synchronizer adds its
+       [[crossing]] entry and bound as ECO 1 did, and runs make signoff, whose crossings check and Gray
+       report judge it. The metal-only recipe runs only the frozen check.
+     - sign-off crossings and the Gray report on the changed layout; not in the metal-only trial
+   * - 51
+     - Spare flops in scan: a spare flop taken into a chain by the stitch would shift an X, and one left
+       with its SE open would float.
+     - medium
+     - Spares are added after the stitch, and the chain order after the tree starts from the scan ports.
+       Every spare input, SE and SI included, is on the group's tie.
+     - floorplan check (chains, spare ties), scan shift check on the final netlist
