@@ -276,3 +276,40 @@ $(HANDOFF_DIR)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl 
 	CORNER=$* DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef SDC=$(HANDOFF_WORK)/func_model.sdc \
 	  LIBERTY=$@ $(HANDOFF_ROUTER) handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
+
+# METAL-ONLY ECO
+# flow/metal_eco.tcl changes a copy of a routed layout in metal alone, and scripts/metal_eco_timing.tcl
+# times the nets it routed again on the router's extraction of the layout before and after, one corner a
+# session. Both run in the router through the flow's run step, since openroad can't read the router's
+# database, with their logs in METAL_DIR/flow. METAL_LAYOUT names the folder of the routed layout
+# (6_final.odb, .def and .v, and 6_final.sdc or 6_1_fill.sdc), which is copied to METAL_DIR/start. The
+# changed layout goes to METAL_DIR/trial.
+METAL_LAYOUT ?= $(CURDIR)/build/flow/results/asap7/silistra_dll/base
+METAL_DIR ?= build/metal-trial
+METAL_CORNERS := SS FF
+METAL_ORFS = $(ORFS) WORK_HOME=$(abspath $(METAL_DIR))/flow NUM_CORES=4
+METAL_LOGS = $(METAL_DIR)/flow/logs/asap7/silistra_dll/base
+
+.PHONY: metal-eco metal-eco-timing
+
+metal-eco:
+	rm -rf $(METAL_DIR)
+	mkdir -p $(METAL_DIR)/start $(METAL_DIR)/trial
+	cp $(METAL_LAYOUT)/6_final.odb $(METAL_LAYOUT)/6_final.def $(METAL_LAYOUT)/6_final.v $(METAL_DIR)/start/
+	cp $(firstword $(wildcard $(METAL_LAYOUT)/6_final.sdc $(METAL_LAYOUT)/6_1_fill.sdc)) $(METAL_DIR)/start/6_final.sdc
+	$(METAL_ORFS) METAL_START=$(abspath $(METAL_DIR))/start/6_final.odb METAL_RESULT=$(abspath $(METAL_DIR))/trial \
+	  run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco > /dev/null \
+	  || (tail -20 $(METAL_LOGS)/metal_eco.log; exit 1)
+	grep -E '^(Revision field|.* D: |[0-9]+ spares used)' $(METAL_LOGS)/metal_eco.log
+
+metal-eco-timing:
+	mkdir -p $(METAL_DIR)/timing
+	for layout in start trial; do \
+	  for corner in $(METAL_CORNERS); do \
+	    $(METAL_ORFS) DESIGN=$(abspath $(METAL_DIR))/$$layout/6_final.odb CORNER=$$corner SDC=$(abspath $(FUNC_SDC)) \
+	      NETS=$(abspath $(METAL_DIR))/trial/nets_routed.txt REPORT=$(abspath $(METAL_DIR))/timing/$${layout}_$$corner.txt \
+	      run RUN_SCRIPT=$(CURDIR)/scripts/metal_eco_timing.tcl RUN_LOG_NAME_STEM=timing_$${layout}_$$corner > /dev/null \
+	      || { tail -20 $(METAL_LOGS)/timing_$${layout}_$$corner.log; exit 1; }; \
+	    echo "$$layout $$corner: $$(grep '^worst' $(METAL_DIR)/timing/$${layout}_$$corner.txt)"; \
+	  done; \
+	done
