@@ -119,6 +119,16 @@ power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_RUN) --clock-pins $(POWER_CLOCK_PINS) -o $(POWER_OUT) \
 	  $(if $(POWER_MAX_HOLD),--max-hold-buffers $(POWER_MAX_HOLD))
 
+# METAL-ONLY TRIAL
+# The metal-only ECO of flow/metal_eco.tcl on a copy of the routed layout, the slack of the nets that it
+# routed again, and sign-off's frozen check of the result against the copy. Nothing of it ships.
+# METAL_LAYOUT names the routed layout's folder and METAL_DIR the trial's (both in tools/tools.mk).
+.PHONY: metal-trial
+
+metal-trial:
+	$(MAKE) --no-print-directory metal-eco metal-eco-timing
+	signoff run signoff/silistra_dll_metal_trial.toml --only frozen -D trial=$(METAL_DIR) --out build/signoff/metal-trial
+
 # HAND-OFF VIEWS
 # Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK and
 # SIGNOFF_OUT name the layout and its sign-off run. Each view is read back once by the open tool that an
