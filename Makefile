@@ -127,7 +127,8 @@ power-report:
 
 metal-trial:
 	$(MAKE) --no-print-directory metal-eco metal-eco-timing
-	signoff run signoff/silistra_dll_metal_trial.toml --only frozen -D trial=$(METAL_DIR) --out build/signoff/metal-trial
+	signoff run signoff/silistra_dll_metal_trial.toml --only frozen -v -D trial=$(METAL_DIR) \
+	  --out build/signoff/metal-trial
 
 # HAND-OFF VIEWS
 # Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK and
