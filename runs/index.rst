@@ -225,3 +225,15 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,510
      - 37,298
+   * - metal-trial
+     - 64fe16b
+     - metal-only ECO on a copy of release 1.3's first routed layout (9ba1ad1): revision 0x1301 and an AND
+       on u_csr.ack_error from spares, 6 nets routed again; frozen check (base layers, pins, outline)
+       PASS; record runs/metal-trial.rst
+     - n/a (changed nets +140.1)
+     - n/a
+     - n/a (changed nets +93.3, FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a

@@ -144,6 +144,7 @@ protocol models (installs rumur).
 | `make power-report` | power by group, unit and register group from a sign-off run's power check | 3 min |
 | `make ppm-runs`, `make bench-long` | the long ppm runs and skew_beyond on the RTL and the final netlist, a bench run outside CI | |
 | `make picture`, `make maps` | the routed layout, the placement and congestion maps | |
+| `make metal-trial` | after a routed layout: the metal-only ECO of flow/metal_eco.tcl on a copy in build/metal-trial, the changed nets' slack at SS and FF, and sign-off's frozen check of base layers, pins and outline (runs/metal-trial.rst); `METAL_LAYOUT` names another layout's folder | 2 min |
 
 A release is the two steps above from a fresh clone, then `signoff run signoff/silistra_dll.toml --release`.
 doc/integration.rst describes the views.
