@@ -333,6 +333,10 @@ with a tie cell of the other value placed beside it, so a metal-only fix can rew
      - 0x07C
      - replay rollover (four replays without progress)
 
+Counter 9 counts each DLLP whose CRC fails and each DLLP whose type is not in the table of the specification's
+DLLP section (a reserved type such as 04, 30 or 84). Such a DLLP is dropped and has no effect on ACK/NAK, replay
+or credits. The other DLLP of its frame is still taken.
+
 A read of a counter in the same cycle as its event returns the count before the event and leaves the counter
 at 1, so no event is lost. A counter stays at 0xFFFF once it gets there until it is read.
 
