@@ -530,6 +530,8 @@ package silistra_ref_pkg;
     real initfc_all_sent_ns;
     logic [31:0] inject_body[$];
     bit inject_bad_crc[$];
+    logic [47:0] exact_dllp[$];  // CRC and body of DLLP frames sent as given, ahead of all others
+    int exact_count[$];          // DLLPs in each of those frames, 1 or 2
     rtr_frame rtr_new[$];
     bit corrupt_header_next;
     bit corrupt_header_router_only;
@@ -763,6 +765,8 @@ package silistra_ref_pkg;
       initfc_all_sent_ns = -1.0;
       inject_body.delete();
       inject_bad_crc.delete();
+      exact_dllp.delete();
+      exact_count.delete();
       foreach (early_body[i]) begin
         inject_body.push_back(early_body[i]);
         inject_bad_crc.push_back(1'b0);
@@ -1154,7 +1158,7 @@ package silistra_ref_pkg;
           if (initfc_sets_left < 0) initfc_done = 1'b1;
         end
       end
-      if (initfc_q.size() > 0 || inject_body.size() > 0 || nak_ready) begin
+      if (initfc_q.size() > 0 || inject_body.size() > 0 || exact_count.size() > 0 || nak_ready) begin
         due = 1'b1;
         urgent = 1'b1;
       end
@@ -1176,6 +1180,12 @@ package silistra_ref_pkg;
       logic [15:0] crc0;
       logic [15:0] crc1;
       int c;
+      if (exact_count.size() > 0) begin
+        push_dllp_frame(exact_dllp[0], exact_count[0] == 2 ? exact_dllp[1] : 48'd0, exact_count[0]);
+        repeat (exact_count.pop_front()) void'(exact_dllp.pop_front());
+        tlps_since_dllp = 0;
+        return;
+      end
       while (bodies.size() < 2 && initfc_q.size() > 0) begin
         bodies.push_back(initfc_q.pop_front());
         bad.push_back(1'b0);
@@ -1217,18 +1227,23 @@ package silistra_ref_pkg;
         return;
       end
       crc0 = dllp_crc(bodies[0]) ^ (bad[0] ? 16'h0100 : 16'h0000);
-      if (bodies.size() == 1) begin
-        push_dword(DW_DATA, maybe_corrupt_header(frame_header(4'd0, 2'd1, 1'b0, 1'b0, 2), 1'b0), -1);
-        push_dword(DW_DATA, bodies[0], -1);
-        push_dword(DW_DATA, {16'd0, crc0}, -1);
-      end else begin
-        crc1 = dllp_crc(bodies[1]) ^ (bad[1] ? 16'h0020 : 16'h0000);
-        push_dword(DW_DATA, maybe_corrupt_header(frame_header(4'd0, 2'd1, 1'b0, 1'b0, 3), 1'b0), -1);
-        push_dword(DW_DATA, bodies[0], -1);
-        push_dword(DW_DATA, bodies[1], -1);
-        push_dword(DW_DATA, {crc1, crc0}, -1);
-      end
+      crc1 = (bodies.size() == 2) ? dllp_crc(bodies[1]) ^ (bad[1] ? 16'h0020 : 16'h0000) : 16'h0000;
+      push_dllp_frame({crc0, bodies[0]}, (bodies.size() == 2) ? {crc1, bodies[1]} : 48'd0, bodies.size());
       tlps_since_dllp = 0;
+    endfunction
+
+    // One or two DLLPs, each given as its CRC and body.
+    function void push_dllp_frame(logic [47:0] first, logic [47:0] second, int count);
+      if (count == 1) begin
+        push_dword(DW_DATA, maybe_corrupt_header(frame_header(4'd0, 2'd1, 1'b0, 1'b0, 2), 1'b0), -1);
+        push_dword(DW_DATA, first[31:0], -1);
+        push_dword(DW_DATA, {16'd0, first[47:32]}, -1);
+      end else begin
+        push_dword(DW_DATA, maybe_corrupt_header(frame_header(4'd0, 2'd1, 1'b0, 1'b0, 3), 1'b0), -1);
+        push_dword(DW_DATA, first[31:0], -1);
+        push_dword(DW_DATA, second[31:0], -1);
+        push_dword(DW_DATA, {second[47:32], first[47:32]}, -1);
+      end
     endfunction
 
     // EVENTS FROM THE BLOCK'S DLLPS, APPLIED AFTER THE LINK DELAY
