@@ -2074,9 +2074,68 @@ module silistra_dll_tb;
     check_counters("replay corners");
   endtask
 
+  // DLLPS THAT THE BLOCK MUST DROP
+  // Rounds 0 to 3 carry reserved types with type bit 2 set, rounds 4 to 7 other reserved types. Rounds 8 to 11
+  // carry an ACK, NAK or UpdateFC whose type bit 2 (body bit 26) flipped after its CRC was made, so only the
+  // CRC tells it from a DLLP that acts. Every valid type has that bit at 0.
+  localparam logic [7:0] RESERVED_TYPES [24] = '{
+    8'h04, 8'h84, 8'h14, 8'h44, 8'h94, 8'hA4, 8'h54, 8'h64, 8'h0C, 8'h1C, 8'h8C, 8'hFC,
+    8'h01, 8'h20, 8'h30, 8'h02, 8'h70, 8'h48, 8'h08, 8'hB0, 8'hC0, 8'h11, 8'hE0, 8'hF0};
+
+  // CRC and body. The fields name the newest TLP of the block and more posted headers than the far end has
+  // granted, so the DLLP would show if it were taken as an ACK, NAK or flow-control DLLP.
+  function automatic logic [47:0] dropped_dllp(int round, int index);
+    logic [7:0] kind;
+    logic [31:0] body;
+    logic [11:0] newest;
+    int header;
+    newest = peer.rcv_next - 12'd1;
+    header = (peer.peer_alloc_hdr[FC_P] + 4) & 255;
+    if (round >= 8) begin
+      case ((index + round) % 3)
+        0: body = dllp_flow(1'b0, FC_P, header, 0);
+        1: body = dllp_acknak(1'b0, newest);
+        default: body = dllp_acknak(1'b1, newest);
+      endcase
+      return {dllp_crc(body), body ^ 32'h0400_0000};
+    end
+    kind = RESERVED_TYPES[index];
+    if (kind[7:5] == 3'd0) body = {kind, 12'd0, newest};
+    else body = {kind, 8'(header), 16'd0};
+    return {dllp_crc(body), body};
+  endfunction
+
+  // One more posted header from the far end.
+  function automatic logic [47:0] posted_grant();
+    logic [31:0] body;
+    peer.peer_alloc_hdr[FC_P]++;
+    peer.peer_sent_hdr[FC_P] = peer.peer_alloc_hdr[FC_P];
+    body = dllp_flow(1'b0, FC_P, peer.peer_alloc_hdr[FC_P] & 255, 0);
+    return {dllp_crc(body), body};
+  endfunction
+
+  function automatic void send_dllps(logic [47:0] first, logic [47:0] second, int count);
+    peer.exact_dllp.push_back(first);
+    if (count == 2) peer.exact_dllp.push_back(second);
+    peer.exact_count.push_back(count);
+  endfunction
+
+  task automatic wait_posted(longint target, string label);
+    real start;
+    start = $realtime;
+    while (peer.dut_new_by_class[FC_P] < target && $realtime - start < 500.0) wait_cycles(4);
+    wait_cycles(60);
+    if (peer.dut_new_by_class[FC_P] != target)
+      ref_fail($sformatf("%s: %0d posted TLPs sent, %0d granted", label, peer.dut_new_by_class[FC_P], target));
+  endtask
+
   // FRAMING, LANES, ROUTER PORT AND CREDIT FLAGS
   task automatic test_framing();
     logic [31:0] status;
+    logic [47:0] odd_dllp [3];
+    logic [11:0] first_seq;
+    longint granted;
+    longint replayed;
     longint frames;
     longint reads;
     longint dropped;
@@ -2415,6 +2474,59 @@ module silistra_dll_tb;
     peer.hold_release[FC_P] = 1'b0;
     drain(10000.0);
     expect_counters_zero("UpdateFC at the credit check");
+
+    // Reserved types and type bit errors, alone and on either side of an UpdateFC that grants one posted
+    // header. The far end sends no other DLLP meanwhile, so each round moves the three positions five DLLPs
+    // on, and four rounds of a kind put each position at every DLLP count modulo 4. In even rounds the single
+    // frame goes first, so the pair behind it starts in a high dword. ACKs are withheld, so the closing NAK
+    // must replay every TLP of the rounds.
+    peer.hold_release[FC_P] = 1'b1;
+    for (int i = 0; i < 200; i++) src_list.push_back(make_tlp(rng, TLP_MWR, 1, src_next_id + i, 3));
+    src_next_id += 200;
+    src_mode = SRC_LIST;
+    do begin
+      frames = peer.dut_new_by_class[FC_P];
+      wait_cycles(200);
+    end while (peer.dut_new_by_class[FC_P] != frames);
+    if (src_list.size() == 0) ref_fail("posted credits outlast 200 TLPs");
+    start = $realtime;
+    while (!peer.block_acknowledged() && $realtime - start < 2000.0) wait_cycles(16);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd60000);
+    peer.withhold_acks = 1'b1;
+    first_seq = peer.rcv_next;
+    granted = peer.dut_new_by_class[FC_P];
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 3; k++) odd_dllp[k] = dropped_dllp(round, 3 * (round % 8) + k);
+      if (round % 2 == 0) begin
+        send_dllps(odd_dllp[0], 48'd0, 1);
+        send_dllps(odd_dllp[1], posted_grant(), 2);
+      end else begin
+        send_dllps(odd_dllp[1], posted_grant(), 2);
+        send_dllps(odd_dllp[0], 48'd0, 1);
+      end
+      granted++;
+      wait_posted(granted, $sformatf("round %0d, UpdateFC second", round));
+      send_dllps(posted_grant(), odd_dllp[2], 2);
+      granted++;
+      wait_posted(granted, $sformatf("round %0d, UpdateFC first", round));
+    end
+    replayed = peer.dut_tlps_dup;
+    peer.nak_ready = 1'b1;
+    peer.nak_ready_seq = first_seq - 12'd1;
+    start = $realtime;
+    while (peer.dut_tlps_dup - replayed < 24 && $realtime - start < 3000.0) wait_cycles(8);
+    wait_cycles(100);
+    replayed = peer.dut_tlps_dup - replayed;
+    if (replayed != 24) ref_fail($sformatf("NAK replayed %0d of the 24 TLPs sent since the ACKs stopped", replayed));
+    peer.withhold_acks = 1'b0;
+    peer.hold_release[FC_P] = 1'b0;
+    drain(10000.0);
+    src_list.delete();
+    bounds_zero();
+    bound(EV_DLLP, 36, 36);
+    bound(EV_NAK_RECEIVED, 1, 1);
+    bound(EV_REPLAY, 1, 1);
+    check_counters("reserved DLLP types and type bit errors");
   endtask
 
   // SEQUENCE WRAP
