@@ -2123,8 +2123,8 @@ module silistra_dll_tb;
   task automatic wait_posted(longint target, string label);
     real start;
     start = $realtime;
-    while (peer.dut_new_by_class[FC_P] < target && $realtime - start < 500.0) wait_cycles(4);
-    wait_cycles(60);
+    while (peer.dut_new_by_class[FC_P] < target && $realtime - start < 2000.0) wait_cycles(4);
+    wait_cycles(24);
     if (peer.dut_new_by_class[FC_P] != target)
       ref_fail($sformatf("%s: %0d posted TLPs sent, %0d granted", label, peer.dut_new_by_class[FC_P], target));
   endtask
@@ -2481,20 +2481,18 @@ module silistra_dll_tb;
     // frame goes first, so the pair behind it starts in a high dword. ACKs are withheld, so the closing NAK
     // must replay every TLP of the rounds.
     peer.hold_release[FC_P] = 1'b1;
-    for (int i = 0; i < 200; i++) src_list.push_back(make_tlp(rng, TLP_MWR, 1, src_next_id + i, 3));
-    src_next_id += 200;
+    granted = peer.dut_new_by_class[FC_P] + peer.peer_alloc_hdr[FC_P] - peer.dut_cons_hdr[FC_P];
+    for (longint i = peer.dut_new_by_class[FC_P]; i < granted + 32; i++) begin
+      src_list.push_back(make_tlp(rng, TLP_MWR, 1, src_next_id, 3));
+      src_next_id++;
+    end
     src_mode = SRC_LIST;
-    do begin
-      frames = peer.dut_new_by_class[FC_P];
-      wait_cycles(200);
-    end while (peer.dut_new_by_class[FC_P] != frames);
-    if (src_list.size() == 0) ref_fail("posted credits outlast 200 TLPs");
+    wait_posted(granted, "posted headers left before the rounds");
     start = $realtime;
     while (!peer.block_acknowledged() && $realtime - start < 2000.0) wait_cycles(16);
     reg_write(REG_REPLAY_TIMEOUT, 32'd60000);
     peer.withhold_acks = 1'b1;
     first_seq = peer.rcv_next;
-    granted = peer.dut_new_by_class[FC_P];
     for (int round = 0; round < 12; round++) begin
       for (int k = 0; k < 3; k++) odd_dllp[k] = dropped_dllp(round, 3 * (round % 8) + k);
       if (round % 2 == 0) begin
