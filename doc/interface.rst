@@ -260,24 +260,6 @@ Registers
 
 Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any other address ends in ERROR.
 
-ID register
-~~~~~~~~~~~
-
-The ID register tells software which block and which revision it talks to. The block number is 0x5D11 in
-every release. The revision has three fields:
-
-======  ==============  ==========================================================================
-Bits    Field           Value
-======  ==============  ==========================================================================
-15:12   major           1
-11:8    minor           the all-layer release, 3 for release 1.3
-7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
-======  ==============  ==========================================================================
-
-Release 1.3 reads 0x5D111300, and a metal-only fix of it 0x5D111301. Releases 1.0, 1.1 and 1.2 all read
-0x5D110001, a revision whose major field of 0 no later release uses. Each revision bit comes from a tie cell,
-with a tie cell of the other value placed beside it, so a metal-only fix can rewrite any bit of the revision.
-
 .. list-table::
    :header-rows: 1
 
@@ -339,6 +321,24 @@ or credits. The other DLLP of its frame is still taken.
 
 A read of a counter in the same cycle as its event returns the count before the event and leaves the counter
 at 1, so no event is lost. A counter stays at 0xFFFF once it gets there until it is read.
+
+ID register
+~~~~~~~~~~~
+
+The ID register tells software which block and which revision it talks to. The block number is 0x5D11 in
+every release. The revision has three fields:
+
+======  ==============  ==========================================================================
+Bits    Field           Value
+======  ==============  ==========================================================================
+15:12   major           1
+11:8    minor           the all-layer release, 3 for release 1.3
+7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
+======  ==============  ==========================================================================
+
+Release 1.3 reads 0x5D111300, and a metal-only fix of it 0x5D111301. Releases 1.0, 1.1 and 1.2 all read
+0x5D110001, a revision whose major field of 0 no later release uses. Each revision bit comes from a tie cell,
+with a tie cell of the other value placed beside it, so a metal-only fix can rewrite any bit of the revision.
 
 Skip-word counters
 ~~~~~~~~~~~~~~~~~~
