@@ -1008,8 +1008,8 @@ Layout changes
   The stitch by location after the first placement had left links that the later placement pulled apart,
   so the new order also takes about 270,000 um off the placed wire length.
 - The clock tree's leaves take 30 sinks, not 20.
-- A last hold ECO times the routed layout on sign-off's parasitics of each corner, in functional and shift
-  mode, and inserts buffers only where an end misses +3 ps.
+- A last hold ECO times the routed layout on sign-off's constraints and parasitics of each corner, in
+  functional and shift mode, and inserts buffers only where an end misses +3 ps.
 - Power recovery by sizing on paths with slack was tried and left out: it saved 0.08 mW for 12.7 ps of
   setup slack (runs/power-02.rst).
 

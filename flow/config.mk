@@ -65,10 +65,8 @@ export SETUP_SLACK_MARGIN = 20
 # 1.2 keeps for a later ECO, and buffers only the ends that miss that: padding ends that already meet it
 # took about 1,400 buffers in release 1.1.
 export HOLD_SLACK_MARGIN = 3
-# The hold ECO times the routed layout on sign-off's parasitics, but its port budgets are the ones that
-# the flow's SDC froze after the tree, which sign-off reads up to 3 ps differently at the stream inputs.
-# A trial at 6 ps still left 2.8 ps at sign-off on tl_tx_data inputs, so it aims 6 ps further, at 9 ps.
-export HOLD_ECO_MARGIN = 9
+# The hold ECO times each corner on sign-off's own constraints and parasitics, so it aims at 3 ps as well.
+export HOLD_ECO_MARGIN = 3
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_layers.tcl

@@ -1,28 +1,73 @@
-# Run as the flow's run step on 6_1_fill.odb, which it writes back in place. HOLD_SPEF names the folder of
-# sign-off's extraction of the same layout. The first pass runs on the layout's own SDC, and HOLD_SDC names
-# the shift-mode constraints, copied beside the layout, for a second pass.
+# Run as the flow's run step on 6_1_fill.odb, which it writes back in place. HOLD_SIGNOFF names sign-off's
+# slack run of the same layout, and HOLD_MODE the mode of that run whose constraints a pass repairs: func
+# first, then scan for a second pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-# The port budgets of the shift-mode constraints count from the clock tree's mean arrival, which they
-# take only once the tree is marked as built. Without it they time the ports against ideal clocks, and
-# hold repair pads every input.
-set ::clock_tree_built 1
-set mode_sdc 6_1_fill.sdc
-if {[info exists ::env(HOLD_SDC)]} {
-  set mode_sdc $::env(HOLD_SDC)
+source_env_var_if_exists PLATFORM_TCL
+
+# LIBRARIES AND LAYOUT
+# Each library is read once, without a corner, and the slow ones first, so that the cells link to them.
+# The fast library's XOR and XNOR cells have other arcs than the slow one's: linked to those, the slow corner
+# read hold through them up to 56 ps off, while linked as here the fast corner reads it up to 6 ps off, on
+# paths with over 60 ps of hold slack.
+set read_files {}
+foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  if {$file ni $read_files} {
+    read_liberty $file
+    lappend read_files $file
+  }
 }
-load_design 6_1_fill.odb $mode_sdc
-set_propagated_clock [all_clocks]
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] region_groups.tcl]
 
 set block [ord::get_db_block]
+set mode $::env(HOLD_MODE)
 
-# SIGN-OFF PARASITICS
-# The flow's own extraction puts the gated branches of the clock tree up to 9 ps early at the fast
-# corner against sign-off's, so hold that the routed repair met can still miss there. This stage times
-# the routed layout on sign-off's parasitics of each corner and mends hold alone.
-read_spef -corner slow $::env(HOLD_SPEF)/SS.spef
-read_spef -corner fast $::env(HOLD_SPEF)/FF.spef
-puts "Hold ECO start, sign-off parasitics:"
+# SIGN-OFF CONSTRAINTS AND PARASITICS
+# The flow's own extraction puts the gated branches of the clock tree up to 9 ps early at the fast corner
+# against sign-off's, so hold that the routed repair met can still miss there. This stage times the layout
+# as sign-off does and mends hold alone.
+#
+# Sign-off times each corner in a session of its own, where the port budgets take the register nearest that
+# corner's mean clock arrival as their reference pin, so the pin differs by corner. Each corner is therefore
+# a scene with a mode of its own, on the constraints and parasitics of sign-off's run. The SDC frozen after
+# the tree names one pin for both corners, picked then on the flow's estimates. On sign-off's parasitics of
+# release 1.2 it arrived 2.3 ps (FF) and 0.9 ps (SS) after sign-off's own, so the stream inputs' hold read
+# that much better.
+foreach {scene corner files} [list slow SS $::env(SLOW_LIB_FILES) fast FF $::env(FAST_LIB_FILES)] {
+  read_spef -name $scene $::env(HOLD_SIGNOFF)/parasitics/$corner.spef
+  set_mode $scene
+  define_scene $scene -mode $scene -liberty $files -spef $scene
+
+  # Sign-off writes its constraints in ns, and the libraries count in ps.
+  set_cmd_units -time ns
+  read_sdc -mode $scene $::env(HOLD_SIGNOFF)/timing/$mode/$corner/effective.sdc
+  set_cmd_units -time ps
+
+  # The shift pass repairs only the scan ports and chain links, and each mode takes the exceptions while it
+  # is the mode of commands. Padded for shift-mode hold, the functional outputs lost 25 ps of functional
+  # setup (tx1_ctrl[3]), while sign-off met their shift-mode hold without it.
+  if {$mode == "scan"} {
+    set functional_inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {![string match scan_in* [get_full_name $port]]} {
+        lappend functional_inputs $port
+      }
+    }
+    set functional_outputs {}
+    foreach port [all_outputs] {
+      if {![string match scan_out* [get_full_name $port]]} {
+        lappend functional_outputs $port
+      }
+    }
+    set_false_path -hold -from $functional_inputs
+    set_false_path -hold -to $functional_outputs
+  }
+}
+if {$mode == "scan"} {
+  utl::info FLW 971 "Shift pass: hold from [llength $functional_inputs] functional inputs and to [llength $functional_outputs] outputs left to sign-off."
+}
+puts "Hold ECO start, sign-off constraints and parasitics:"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -48,26 +93,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # HOLD
-# Only the shift constraints give the scan ports their budgets, so the second pass runs on them, on the
-# scan ports and chain links alone. Padded there for shift-mode hold, the functional outputs lost 25 ps
-# of functional setup (tx1_ctrl[3]), while sign-off met their shift-mode hold without it.
-if {$mode_sdc != "6_1_fill.sdc"} {
-  set functional_inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![string match scan_in* [get_full_name $port]]} {
-      lappend functional_inputs $port
-    }
-  }
-  set functional_outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend functional_outputs $port
-    }
-  }
-  set_false_path -hold -from $functional_inputs
-  set_false_path -hold -to $functional_outputs
-  utl::info FLW 971 "Shift pass: hold from [llength $functional_inputs] functional inputs and to [llength $functional_outputs] outputs left to sign-off."
-}
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 set added {}
@@ -101,7 +126,7 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 970 "Hold ECO on $mode_sdc: [llength $added] buffers added, [dict size $touched] nets routed again."
+utl::info FLW 970 "Hold ECO in $mode mode: [llength $added] buffers added, [dict size $touched] nets routed again."
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
