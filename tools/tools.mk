@@ -171,7 +171,8 @@ FLOW_STAGE_ARGS = CTS_ARGS="-keep_tree -apply_ndr none" CTS_TOOL_ARGS="$(CTS_TOO
   HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 SIGNOFF_OUT ?= build/signoff/silistra_dll
 
-.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco hold-eco-scan signoff clock-report
+.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco hold-eco-scan hold-signoff-files signoff \
+  clock-report
 
 layout: flow-place
 	$(MAKE) --no-print-directory flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco
@@ -198,16 +199,27 @@ flow-final:
 	$(ORFS) $(FLOW_STAGE_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) $(FLOW_STAGE_ARGS) do-gds
 
-# Hold ECO on the final layout, timed on sign-off's parasitics of each corner. The sign-off run here only
-# extracts and times the layout for the ECO: its verdict is not read, and its SPEF files must exist.
+# The SPEF of each corner and the constraints of one mode as sign-off read them at that corner.
+HOLD_CORNERS = SS FF
+
+hold-signoff-files:
+	for corner in $(HOLD_CORNERS); do \
+	  test -s $(HOLD_SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "missing $(HOLD_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; }; \
+	  test -s $(HOLD_SIGNOFF_OUT)/timing/$(HOLD_MODE)/$$corner/effective.sdc || \
+	    { echo "missing $(HOLD_SIGNOFF_OUT)/timing/$(HOLD_MODE)/$$corner/effective.sdc"; exit 1; }; \
+	done
+
+# Hold ECO on the final layout, timed on sign-off's constraints and parasitics of each corner. The sign-off
+# run here only extracts and times the layout for the ECO: its verdict is not read, and its SPEF files and
+# the constraints as it read them must exist.
 HOLD_SIGNOFF_OUT ?= build/signoff/hold-eco
 
 flow-hold-eco:
 	rm -rf $(HOLD_SIGNOFF_OUT)
 	signoff run $(CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_timing.log 2>&1 || true
 	tail -4 $(FLOW_WORK)/hold_eco_timing.log
-	test -s $(HOLD_SIGNOFF_OUT)/parasitics/SS.spef && test -s $(HOLD_SIGNOFF_OUT)/parasitics/FF.spef
-	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics run \
+	$(MAKE) --no-print-directory hold-signoff-files HOLD_MODE=func
+	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF_OUT)) HOLD_MODE=func run \
 	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco
 	$(MAKE) --no-print-directory hold-eco-scan
 
@@ -220,9 +232,8 @@ hold-eco-scan:
 	rm -rf $(HOLD_SIGNOFF_OUT)
 	signoff run $(CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_scan_timing.log 2>&1 || true
 	tail -4 $(FLOW_WORK)/hold_eco_scan_timing.log
-	test -s $(HOLD_SIGNOFF_OUT)/parasitics/SS.spef && test -s $(HOLD_SIGNOFF_OUT)/parasitics/FF.spef
-	cp constraints/silistra_dll_scan.sdc $(FLOW_RESULTS)/6_0_scan.sdc
-	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SPEF=$(abspath $(HOLD_SIGNOFF_OUT))/parasitics HOLD_SDC=6_0_scan.sdc run \
+	$(MAKE) --no-print-directory hold-signoff-files HOLD_MODE=scan
+	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF_OUT)) HOLD_MODE=scan run \
 	  RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco_scan
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds
