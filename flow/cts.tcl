@@ -41,7 +41,7 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $clashes] > 0} {
-  utl::error FLW 946 "[llength $clashes] nets carry the name of a cell or of another port: [lrange $clashes 0 4]"
+  error "[llength $clashes] nets carry the name of a cell or of another port: [lrange $clashes 0 4]"
 }
 
 set core [$block getCoreArea]
@@ -154,7 +154,7 @@ detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
-utl::info FLW 941 "core_clk trunk: [llength $trunk_cells] buffers on y = $trunk_y um, [llength $register_pins] sinks on [llength $tap_nets] taps."
+puts "core_clk trunk: [llength $trunk_cells] buffers on y = $trunk_y um, [llength $register_pins] sinks on [llength $tap_nets] taps."
 
 # LEAVES
 # The trees behind the clock gates come first. The tree builder then builds below each tap and from
@@ -235,13 +235,13 @@ foreach iterm $sram_pins {
     }
   }
   if {$nearest == ""} {
-    utl::error FLW 942 "No free-running leaf buffer of core_clk found for [$sram getName]."
+    error "No free-running leaf buffer of core_clk found for [$sram getName]."
   }
   set net [odb::dbNet_create $block clock_sram_$count]
   $net setSigType CLOCK
   new_buffer [$db findMaster BUFx8_ASAP7_75t_L] sram_clock_$count $pin_x $pin_y [[$nearest findITerm A] getNet] $net
   $iterm connect $net
-  utl::info FLW 943 "[$sram getName] clocked beside [$nearest getName], [format %.1f $best] um from its pin."
+  puts "[$sram getName] clocked beside [$nearest getName], [format %.1f $best] um from its pin."
   incr count
 }
 
@@ -287,7 +287,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set means [lmap net $tap_nets {mean_arrival $net}]
 set latest [tcl::mathfunc::max {*}[lrange $means 0 7]]
-utl::info FLW 944 "Tap mean arrivals before padding (ps): [lmap mean $means {format %.0f $mean}]."
+puts "Tap mean arrivals before padding (ps): [lmap mean $means {format %.0f $mean}]."
 
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set padded 0
@@ -326,7 +326,7 @@ foreach net $tap_nets {
   }
 }
 set means [lmap net $tap_nets {mean_arrival $net}]
-utl::info FLW 945 "$padded buffers ahead of the taps; tap mean arrivals now (ps): [lmap mean $means {format %.0f $mean}]."
+puts "$padded buffers ahead of the taps; tap mean arrivals now (ps): [lmap mean $means {format %.0f $mean}]."
 
 join_region_groups
 detailed_placement

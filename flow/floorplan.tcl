@@ -196,7 +196,7 @@ foreach {name anchor paths ports} $regions {
       $group addInst $object
     }
   }
-  utl::info FLW 910 [format "Region %s holds %d instances, %.1f um2 as scan flops and %.1f um2 of spares, in %.2f x %.2f um at (%.2f, %.2f)." \
+  puts [format "Region %s holds %d instances, %.1f um2 as scan flops and %.1f um2 of spares, in %.2f x %.2f um at (%.2f, %.2f)." \
     $name $count $cell_area $spare_area [expr {$xh - $xl}] [expr {$yh - $yl}] $xl $yl]
 }
 
@@ -221,7 +221,7 @@ proc macros_under {path} {
 set receive_macros [macros_under u_rx_buffer]
 set replay_macros [macros_under u_tx_dll]
 if {[llength $receive_macros] != 2 || [llength $replay_macros] != 4} {
-  utl::error FLW 911 "Expected 2 receive-buffer and 4 replay-buffer macros,\
+  error "Expected 2 receive-buffer and 4 replay-buffer macros,\
     found [llength $receive_macros] and [llength $replay_macros]."
 }
 set macro_width [expr {[[[lindex $receive_macros 0] getMaster] getWidth] / double($dbu)}]
@@ -250,7 +250,7 @@ place_pair $receive_macros $receive_x
 set replay_room [expr {$core_xh - $east_end - $centre - $centre_gap / 2.0 - 4 * $macro_width - 2 * $channel}]
 set middle_channel [expr {min(2 * $channel, $replay_room)}]
 if {$middle_channel < $channel} {
-  utl::error FLW 912 "The replay pairs need [expr {$channel - $middle_channel}] um more between the centre and the east end."
+  error "The replay pairs need [expr {$channel - $middle_channel}] um more between the centre and the east end."
 }
 set replay_x [expr {$centre + $centre_gap / 2.0 + $channel}]
 place_pair [lrange $replay_macros 0 1] $replay_x

@@ -65,7 +65,7 @@ foreach {scene corner files} [list slow SS $::env(SLOW_LIB_FILES) fast FF $::env
   }
 }
 if {$mode == "scan"} {
-  utl::info FLW 971 "Shift pass: hold from [llength $functional_inputs] functional inputs and to [llength $functional_outputs] outputs left to sign-off."
+  puts "Shift pass: hold from [llength $functional_inputs] functional inputs and to [llength $functional_outputs] outputs left to sign-off."
 }
 puts "Hold ECO start, sign-off constraints and parasitics:"
 report_worst_slack -max
@@ -126,7 +126,7 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 970 "Hold ECO in $mode mode: [llength $added] buffers added, [dict size $touched] nets routed again."
+puts "Hold ECO in $mode mode: [llength $added] buffers added, [dict size $touched] nets routed again."
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

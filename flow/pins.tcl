@@ -56,7 +56,7 @@ proc fit_pitch {span count preferred} {
   set tracks [expr {int(floor($span / ($count - 1) / $track_pitch))}]
   set pitch [expr {min($preferred, $tracks * $track_pitch)}]
   if {$pitch < 2 * $track_pitch} {
-    utl::error FLW 901 "$count pins do not fit into $span um."
+    error "$count pins do not fit into $span um."
   }
   return $pitch
 }
@@ -130,6 +130,6 @@ place_row $test_pins west $west_start $west_pitch
 # Every port must have been placed above.
 foreach bterm [$block getBTerms] {
   if {![[$bterm getNet] isSpecial] && [$bterm getFirstPinPlacementStatus] == "NONE"} {
-    utl::error FLW 902 "Port [$bterm getName] has no place in the pin plan."
+    error "Port [$bterm getName] has no place in the pin plan."
   }
 }

@@ -10,4 +10,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_placement_padding -instances [get_cells $padded] -left 3 -right 3
-utl::info FLW 950 "[llength $padded] router FIFO flops padded by three sites on each side."
+puts "[llength $padded] router FIFO flops padded by three sites on each side."

@@ -21,5 +21,5 @@ proc join_region_groups {} {
       }
     }
   }
-  utl::info FLW 940 "$joined new cells joined the group of their lane end."
+  puts "$joined new cells joined the group of their lane end."
 }

@@ -4,7 +4,7 @@
 # at their loads, so they and their nets are held from here on.
 set revision_ties [get_cells -quiet {u_csr.g_revision*.u_tie}]
 if {[llength $revision_ties] != 16} {
-  utl::error FLW 960 "Expected 16 revision tie cells, found [llength $revision_ties]."
+  error "Expected 16 revision tie cells, found [llength $revision_ties]."
 }
 set_dont_touch $revision_ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]

@@ -65,7 +65,7 @@ proc trace_chain {chain} {
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   lassign [loads_behind $port_net] loads
   if {[llength $loads] != 1} {
-    utl::error FLW 960 "scan_in\[$chain\] reaches [llength $loads] pins."
+    error "scan_in\[$chain\] reaches [llength $loads] pins."
   }
   set head_net [[lindex $loads 0] getNet]
   set flops {}
@@ -76,7 +76,7 @@ proc trace_chain {chain} {
       break
     }
     if {[llength $inputs] > 1} {
-      utl::error FLW 961 "Chain $chain: [$net getName] reaches [llength $inputs] scan inputs."
+      error "Chain $chain: [$net getName] reaches [llength $inputs] scan inputs."
     }
     set inst [[lindex $inputs 0] getInst]
     lappend flops $inst
@@ -85,7 +85,7 @@ proc trace_chain {chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_driver [driver_on $out_net]
   if {$out_driver == "" || ![is_plain_buffer [$out_driver getInst]]} {
-    utl::error FLW 962 "scan_out\[$chain\] has no port buffer."
+    error "scan_out\[$chain\] has no port buffer."
   }
   set tail_pin [[$out_driver getInst] findITerm A]
   set tail_flop [lindex $flops end]
@@ -94,7 +94,7 @@ proc trace_chain {chain} {
     set driver [driver_on [[[$driver getInst] findITerm A] getNet]]
   }
   if {$driver == "" || [[$driver getInst] getName] != [$tail_flop getName]} {
-    utl::error FLW 963 "Chain $chain: the last flop [$tail_flop getName] does not reach scan_out\[$chain\]."
+    error "Chain $chain: the last flop [$tail_flop getName] does not reach scan_out\[$chain\]."
   }
   return [list $head_net $flops $tail_pin]
 }
@@ -208,4 +208,4 @@ foreach inst [lsort -unique $unused_buffers] {
     incr removed
   }
 }
-utl::info FLW 964 "Scan chains ordered by clock leaf, lengths $lengths, $joins joins between leaves, $removed unused buffers removed."
+puts "Scan chains ordered by clock leaf, lengths $lengths, $joins joins between leaves, $removed unused buffers removed."

@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 foreach clock [dict keys $flops] {
   if {$clock ni {core_clk rx_clk0 rx_clk1 hclk}} {
-    utl::error FLW 930 "[llength [dict get $flops $clock]] scan flops have no known clock (traced to '$clock')."
+    error "[llength [dict get $flops $clock]] scan flops have no known clock (traced to '$clock')."
   }
 }
 
@@ -125,7 +125,7 @@ proc port_net {name} {
     }
   }
   if {[llength $loads] > 0} {
-    utl::error FLW 935 "$name already drives [llength $loads] pins."
+    error "$name already drives [llength $loads] pins."
   }
   return [port_buffer $bterm $net A Y]
 }
@@ -158,7 +158,7 @@ proc take_output {name chain_net} {
   while {true} {
     set driver [driver_of $net]
     if {$driver == "NULL" || [string match *dbBTerm* $driver]} {
-      utl::error FLW 931 "$name has no tie cell behind it."
+      error "$name has no tie cell behind it."
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
@@ -166,7 +166,7 @@ proc take_output {name chain_net} {
       break
     }
     if {![is_buffer $master]} {
-      utl::error FLW 932 "$name is driven by [$inst getName], not by a tie cell."
+      error "$name is driven by [$inst getName], not by a tie cell."
     }
     set load [$inst findITerm [signal_pins $master INPUT]]
     set net [$load getNet]
@@ -200,7 +200,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   take_output "scan_out\[$chain\]" $previous
   lappend lengths [llength $order]
 }
-utl::info FLW 933 "Scan chains stitched, lengths: $lengths."
+puts "Scan chains stitched, lengths: $lengths."
 
 # SCAN ENABLE TREE
 # The buffers and inverters that placement may already have put behind scan_en go, and every SE and
@@ -260,7 +260,7 @@ set pins {}
 foreach sink [sinks_behind $source 0] {
   lassign $sink pin inversions
   if {$inversions % 2} {
-    utl::error FLW 935 "[[[$pin getInst] getMaster] getName] [[$pin getInst] getName]/[[$pin getMTerm] getName] takes scan_en inverted."
+    error "[[[$pin getInst] getMaster] getName] [[$pin getInst] getName]/[[$pin getMTerm] getName] takes scan_en inverted."
   }
   lappend pins $pin
 }
@@ -283,6 +283,7 @@ foreach inst $old_repeaters {
 # at SS.
 set level 0
 set count 0
+set tree_buffers {}
 while {[llength $pins] > $fanout} {
   set inputs {}
   foreach cluster [split_cluster $pins] {
@@ -301,7 +302,7 @@ while {[llength $pins] > $fanout} {
     }
     $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend tree_buffers $buffer
     lappend inputs [$buffer findITerm A]
     incr count
   }
@@ -311,6 +312,9 @@ while {[llength $pins] > $fanout} {
 foreach pin $pins {
   $pin connect $source
 }
-utl::info FLW 934 "scan_en drives $count buffers in $level levels."
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "scan_en drives $count buffers in $level levels."
 
 global_connect

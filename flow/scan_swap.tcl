@@ -213,4 +213,4 @@ foreach inst $plain {
   incr swapped
 }
 
-utl::info FLW 920 "Scan flops: $swapped swapped, [dict size $keep] synchronizer and reset_sync flops kept plain."
+puts "Scan flops: $swapped swapped, [dict size $keep] synchronizer and reset_sync flops kept plain."

@@ -128,7 +128,7 @@ foreach {region boxes} $spare_regions {
       add_spare_group spare_${region}_[incr index] {*}$centre $fence
     }
   }
-  utl::info FLW 961 "Region $region: $index spare groups."
+  puts "Region $region: $index spare groups."
 }
 
 # REVISION FIELD
@@ -193,4 +193,4 @@ foreach inst [$block getInsts] {
 
 join_region_groups
 global_connect
-utl::info FLW 962 "$::spare_count spare cells added."
+puts "$::spare_count spare cells added."
