@@ -65,8 +65,10 @@ export SETUP_SLACK_MARGIN = 20
 # 1.2 keeps for a later ECO, and buffers only the ends that miss that: padding ends that already meet it
 # took about 1,400 buffers in release 1.1.
 export HOLD_SLACK_MARGIN = 3
-# The hold ECO times each corner on sign-off's own constraints and parasitics, so it aims at 3 ps as well.
-export HOLD_ECO_MARGIN = 3
+# The hold ECO times each corner on sign-off's own constraints and parasitics, but the nets of its new
+# buffers only on estimates until the router wires them. On release 1.3's first layout an SRAM input that
+# it repaired to 3.2 ps read 2.3 ps at sign-off, so it aims 1 ps above the goal's 3 ps.
+export HOLD_ECO_MARGIN = 4
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_layers.tcl

@@ -8,6 +8,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every port and the logic. Setup repair at a 20 ps margin took out the
+# one on hresetn, so the buffers on port nets are held from here on.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # The north and east port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

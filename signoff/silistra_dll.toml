@@ -137,9 +137,9 @@ says = "FAIL  u_rx_buffer.u_mem_high.u_macro is flush with the south edge"
 
 [[fault]]
 name = "region_without_spares"
-build = "python3 tests/faults/drop_spares.py build/flow/results/asap7/silistra_dll/base/3_3_place_gp.odb.def lane1"
-needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/flow/results/asap7/silistra_dll/base/3_3_place_gp.odb.def"]
-command = "make ci-floorplan"
+build = "python3 tests/faults/drop_spares.py build/flow/results/asap7/silistra_dll/base/3_place.odb.def lane1"
+needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/flow/results/asap7/silistra_dll/base/3_place.odb.def"]
+command = "make ci-floorplan PLACED_DEF=build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
 says = "FAIL  spares: 0 groups in region lane1"
 
 # FAULTS IN THE BENCH
