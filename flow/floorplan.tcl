@@ -282,13 +282,3 @@ foreach span $merged {
     [to_dbu $xh] [to_dbu [expr {$macro_top + $halo}]]]
   $blockage setSoft
 }
-
-# The top rows of each channel end at the macros' halos, and their rails reach the grid only at their
-# ends. Release 1.3's first layouts put eight clock leaf buffers into such a row at one channel's east
-# end and read 24 mV of VSS drop there (3.5%), so the top three rows of each channel stay empty.
-set weak_rows 0.8
-foreach span $merged {
-  lassign $span xl xh
-  odb::dbBlockage_create $block [to_dbu $xl] [to_dbu [expr {$macro_top + $halo - $weak_rows}]] \
-    [to_dbu $xh] [to_dbu [expr {$macro_top + $halo}]]
-}
