@@ -8,21 +8,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# PORT BUFFERS
-# Sign-off wants a buffer between every port and the logic. Setup repair at a 20 ps margin took out the
-# one on hresetn, so the buffers on port nets are held from here on.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net == "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-}
-
 # CONSTRAINTS BEHIND THE TREE
 # The north and east port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -30,6 +15,18 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# RESET PORT BUFFERS
+# Sign-off wants a buffer between every port and the logic. Setup repair at a 20 ps margin took out the
+# one on hresetn, so the buffers on the reset ports are held from here on. The other ports' buffers stay
+# free for hold repair, which inserts at the port.
+foreach port {core_rst_n rx_rst0_n rx_rst1_n hresetn} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 
 # FUNCTIONAL REPAIR
 # Hold repair buffers only the ends that miss the margin, without padding those that meet it.
