@@ -1115,6 +1115,22 @@ The floorplan and scan check holds the placed spares to this plan: the groups pe
 the ties, every register within 34.5 um of a group (36 um before legalization, where a register can stand
 over a macro's edge), and a tie of the other value beside each revision tie.
 
+Layout changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The lane-end fences are sized at 49% instead of 50%, spares counted. The tree, repair and hold buffers
+  add about 6% to a fence's cells, and at 50% the fences ended at 53.0 and 53.5% placed density.
+- The lane-end clock taps stand 35 ps ahead of the latest tap instead of 25 ps, which kept the lane ends'
+  insertion under the planned 280 ps.
+- The top three rows of each SRAM channel stay empty. They end at the macros' halos and their rails reach
+  the grid only at their ends, and clock leaf buffers there read 3.5% of VSS drop.
+- Setup repair aims at +20 ps, the setup goal. Without a margin the first layout read +20.9 ps at sign-off.
+- The buffers of the scan-enable tree and of the reset ports are held once placed, since setup repair
+  removed two thirds of the first and hresetn's buffer.
+- The hold ECO times each corner in a session of its own on the constraints and parasitics of sign-off's
+  slack check (runs/hold-eco-timer.rst), and aims at +4 ps: the goal's 3 ps and 1 ps for the new buffers'
+  wires, which it times on estimates.
+
 Metal-only trial
 ~~~~~~~~~~~~~~~~
 
