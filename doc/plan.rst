@@ -1120,8 +1120,10 @@ Layout changes in release 1.3
 
 - The lane-end fences are sized at 49% instead of 50%, spares counted. The tree, repair and hold buffers
   add about 6% to a fence's cells, and at 50% the fences ended at 53.0 and 53.5% placed density.
-- The lane-end clock taps stand 35 ps ahead of the latest tap instead of 25 ps, which kept the lane ends'
-  insertion under the planned 280 ps.
+- A lane-end clock tap passes its target, 25 ps ahead of the latest tap, by at most 5 ps instead of 15
+  (9 ps over gave 280.3 ps of lane-end insertion at SS, against the 280 ps planned). A lane tap that the
+  40 ps pad steps leave more than 10 ps under its target gets a smaller tap buffer, since a tap 48 ps
+  under the latest put its tx registers 41.4 ps early of the port registers' mean.
 - The top three rows of each SRAM channel stay empty. They end at the macros' halos and their rails reach
   the grid only at their ends, and clock leaf buffers there read 3.5% of VSS drop.
 - Setup repair aims at +20 ps, the setup goal. Without a margin the first layout read +20.9 ps at sign-off.

@@ -53,9 +53,7 @@ export MAX_ROUTING_LAYER = M7
 # call must keep that tree. Timing repair follows in the second hook, once the constraints have been
 # read again behind the tree.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
-# The lane-end taps stand 35 ps ahead of the latest tap: at 25 ps, release 1.3's first layouts had 277 and
-# 280 ps of insertion at the lane ends at SS, against the 280 ps planned.
-export LANE_EARLY_PS = 35
+export LANE_EARLY_PS = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export FLOW_SDC_FILE := $(SDC_FILE)

@@ -308,11 +308,10 @@ foreach net $tap_nets {
     estimate_parasitics -placement
     set padded_mean [mean_arrival $net]
     set lane_tap [expr {$net in $lane_tap_nets}]
-    if {$padded_mean - $target > $target - $mean || ($lane_tap && $padded_mean > $target + 15.0)} {
-      # One buffer too many: take it back. A lane-end tap passes its target by at most 15 ps, since
-      # the tx outputs need the early clock. A pad buffer adds 40 to 45 ps, so a lane tap held
-      # strictly under its target stayed 38 ps early of it, and its tx registers 41 ps early of the
-      # port registers' mean, beyond the 40 ps port skew limit.
+    if {$padded_mean - $target > $target - $mean || ($lane_tap && $padded_mean > $target + 5.0)} {
+      # One buffer too many: take it back. A lane-end tap passes its target by at most 5 ps, since
+      # the tx outputs need the early clock: 9 ps over gave 280.3 ps of lane-end insertion at SS,
+      # against the 280 ps planned.
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $input
       odb::dbInst_destroy $pad
@@ -325,6 +324,28 @@ foreach net $tap_nets {
     incr padded
   }
 }
+# A pad buffer adds 40 to 45 ps, so a lane tap can end far under its target, and its tx registers
+# then too early of the port registers' mean for the 40 ps port skew limit (41.4 ps at a tap 48 ps
+# under the latest). Such a tap gets a smaller buffer, a size at a time, for the finer step.
+foreach net $lane_tap_nets {
+  set tap [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set target [expr {$latest - $::env(LANE_EARLY_PS)}]
+  foreach size {BUFx10 BUFx8 BUFx6f BUFx5 BUFx4} {
+    if {[mean_arrival $net] >= $target - 10.0} {
+      break
+    }
+    set previous [$tap getMaster]
+    $tap swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    if {[mean_arrival $net] > $target + 5.0} {
+      $tap swapMaster $previous
+      estimate_parasitics -placement
+      break
+    }
+  }
+  puts "[$tap getName]: [[$tap getMaster] getName], mean arrival [format %.0f [mean_arrival $net]] ps for a target of [format %.0f $target] ps."
+}
+
 set means [lmap net $tap_nets {mean_arrival $net}]
 puts "$padded buffers ahead of the taps; tap mean arrivals now (ps): [lmap mean $means {format %.0f $mean}]."
 
