@@ -17,6 +17,7 @@ IDLE_OUTPUT_TOGGLES = 0.05  # output toggles per clock cycle
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
+SPARE = re.compile(r"^spare_")
 BIT = re.compile(r"\[\d+\]")
 TOP_LEVEL = "(top level)"
 
@@ -178,6 +179,8 @@ def clock_network(design):
     """Buffers, inverters and gates between the clock ports and every clock pin, and each sink's root."""
     network, roots = set(), {}
     for sink, pin in design.clock_pins.items():
+        if SPARE.match(sink):
+            continue
         net = design.inputs[sink].get(pin)
         while net in design.driver:
             name, _ = design.driver[net]
@@ -279,8 +282,11 @@ def main():
     if missing:
         return fail(f"{len(missing)} instances of the netlist have no power, such as {missing[0]}")
     network, roots = clock_network(design)
-    flops = {name for name in design.clock_pins if FLOP.match(base_cell(design.cells[name]))}
-    srams = {name for name in design.clock_pins if name not in flops and not GATE.match(base_cell(design.cells[name]))}
+    # Spare cells have their inputs tied, so they draw leakage alone and form a group of their own.
+    spares = {name for name in design.cells if SPARE.match(name)}
+    flops = {name for name in design.clock_pins if FLOP.match(base_cell(design.cells[name])) and name not in spares}
+    srams = {name for name in design.clock_pins
+             if name not in flops and name not in spares and not GATE.match(base_cell(design.cells[name]))}
     absent = sorted(name for name in flops | srams if name not in clock_power)
     if absent:
         return fail(f"{len(absent)} registers or SRAMs have no clock-pin power, such as {absent[0]}")
@@ -306,7 +312,9 @@ def main():
         entry, kind = power[name], base_cell(cell)
         dynamic = entry["dynamic"]
         unit = unit_of(name)
-        if name.startswith("hold"):
+        if name in spares:
+            parts = [("spares", dynamic)]
+        elif name.startswith("hold"):
             parts = [("hold buffers", dynamic)]
         elif name in network and GATE.match(kind):
             parts = [("clock gates", dynamic)]
@@ -380,10 +388,12 @@ def main():
 
     # WRITE
     order = ["clock buffers and inverters", "clock gates", "flop clock pins", "SRAM clock pins", "registers",
-             "combinational logic", "hold buffers", "SRAMs, Liberty", "SRAMs, fixed addition", "leakage"]
+             "combinational logic", "hold buffers", "spares", "SRAMs, Liberty", "SRAMs, fixed addition", "leakage"]
     clock_groups = order[:4]
     out = []
     out.append(f"Power breakdown of {os.path.abspath(run)}")
+    spare_leakage = sum(power[name]["leakage"] for name in spares) * 1000
+    out.append(f"{len(spares)} spare cells, {spare_leakage:.4f} mW of leakage (in the leakage row).")
     out.append(f"Sign-off power check, typical corner, power_mw {total_mw:.3f} mW. Each group holds the dynamic "
                f"power (internal and switching) of its cells, and every cell's leakage is in the leakage row.")
     out.append("Clock-pin power of flops and SRAMs comes from a second session of the power check's own settings "
