@@ -1130,8 +1130,9 @@ Layout changes in release 1.3
 - The buffers of the scan-enable tree and of the reset ports are held once placed, since setup repair
   removed two thirds of the first and hresetn's buffer.
 - The hold ECO times each corner in a session of its own on the constraints and parasitics of sign-off's
-  slack check (runs/hold-eco-timer.rst), and aims at +4 ps: the goal's 3 ps and 1 ps for the new buffers'
-  wires, which it times on estimates.
+  slack check (runs/hold-eco-timer.rst), and aims at +6 ps: the goal's 3 ps, and 3 ps for the new
+  buffers' wires, which it times on estimates, and for sign-off's new pick of the stream inputs' reference
+  pin on the changed layout (tl_tx_data inputs repaired to 4.1 ps read 2.1 ps).
 
 Metal-only trial
 ~~~~~~~~~~~~~~~~

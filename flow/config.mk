@@ -66,9 +66,10 @@ export SETUP_SLACK_MARGIN = 20
 # took about 1,400 buffers in release 1.1.
 export HOLD_SLACK_MARGIN = 3
 # The hold ECO times each corner on sign-off's own constraints and parasitics, but the nets of its new
-# buffers only on estimates until the router wires them. On release 1.3's first layout an SRAM input that
-# it repaired to 3.2 ps read 2.3 ps at sign-off, so it aims 1 ps above the goal's 3 ps.
-export HOLD_ECO_MARGIN = 4
+# buffers only on estimates until the router wires them, and sign-off picks the stream inputs' reference
+# pin again on the changed layout. On release 1.3's layouts an SRAM input repaired to 3.2 ps read 2.3 ps,
+# and tl_tx_data inputs repaired to 4.1 ps read 2.1 ps, so it aims 3 ps above the goal's 3 ps.
+export HOLD_ECO_MARGIN = 6
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_layers.tcl
