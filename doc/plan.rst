@@ -1118,8 +1118,9 @@ over a macro's edge), and a tie of the other value beside each revision tie.
 Layout changes in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The lane-end fences are sized at 49% instead of 50%, spares counted. The tree, repair and hold buffers
-  add about 6% to a fence's cells, and at 50% the fences ended at 53.0 and 53.5% placed density.
+- The lane-end fences are sized at 48% instead of 50%, spares counted. The tree, repair and hold buffers
+  add about 6% to a fence's cells. Sized at 50% the fences ended at 53.0 and 53.5% placed density, and at
+  49% lane 0's ended at 53.1%.
 - A lane-end clock tap passes its target, 25 ps ahead of the latest tap, by at most 5 ps instead of 15
   (9 ps over gave 280.3 ps of lane-end insertion at SS, against the 280 ps planned). A lane tap that the
   40 ps pad steps leave more than 10 ps under its target gets a smaller tap buffer, since a tap 48 ps

@@ -139,10 +139,10 @@ while {[llength $frontier] > 0} {
 # the SRAM row and is as wide as its cells need.
 source [file join [file dirname [info script]] spare_plan.tcl]
 set fence_density 0.50
-# The lane-end fences are sized at 49%. The tree, repair and hold buffers add about 6% to a fence's cells,
-# and at 50% release 1.3's fences ended at 53.0 and 53.5% placed density, over the 53% that keeps room
-# for a later ECO.
-set lane_fence_density 0.49
+# The lane-end fences are sized at 48%. The tree, repair and hold buffers add about 6% to a fence's cells,
+# and release 1.3's fences ended at 53.0 and 53.5% placed density when sized at 50%, and lane 0's at 53.1%
+# at 49%, over the 53% that keeps room for a later ECO.
+set lane_fence_density 0.48
 set row_height 0.27
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set scan_flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu) / $dbu}]
