@@ -660,6 +660,48 @@ hand-off's comparison at commit 2ee193f (the full list follows):
 - The minimum period of rx_clk1 rose from 593.2 to 659.0 ps at SS and that of rx_clk0 fell from 587.2 to
   538.2 ps; both stay under the lanes' period.
 
+Release 1.3 (spare cells and revision field)
+--------------------------------------------
+
+Release 1.3 holds release 1.2's function apart from the ID register, and its pins and outline. It is built
+from synthesis, so its cells and wires are new again. For the chip team:
+
+- The outline and every pin's shape, layer and order are release 1.2's. The hand-off compares the abstract
+  with release 1.2's pin table (readback/lef_against_release_1.2.txt).
+- The timing models are compared arc by arc with release 1.2's at each corner, and every arc that moved by
+  more than 2 ps is listed in readback/liberty_against_release_1.2_CORNER.txt and in the section "Liberty
+  arcs against release 1.2" below.
+- The ID register reads 0x5D111300. Releases 1.0 to 1.2 read 0x5D110001, so software tells them apart by
+  the ID alone. The fields are in the interface notes, section "ID register".
+- 654 spare cells stand across the die: 29 groups of 22 cells in every region (the plan's section "Spare
+  cells and the revision field" lists them) and a tie cell beside each of the 16 revision ties. They have
+  every input tied low and no output connected, so they draw leakage only.
+- The scan chains keep their ports and counts, and the spare flops are on no chain. The chain order follows
+  the new clock tree, so pattern sets written for release 1.2 do not fit release 1.3.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix after tape-out changes metal and vias only: every cell, its place and the fill stay. The recipe is
+flow/metal_eco.tcl, whose trial on release 1.3 is runs/metal-trial.rst (``make metal-trial``).
+
+- Pick the group nearest to the logic that the fix changes, in the same fence for a lane or the register
+  interface. Every register lies within 34.5 um (x plus y) of a group. A spare's input is taken off the
+  group's tie net (``spare_REGION_N_low``) and joined to the fix's net. Constants come from the group's
+  spare TIEHI and TIELO.
+- A spare flop's clock pin is joined to the nearest leaf net of its domain's tree. SE and SI stay on the tie,
+  so the flop stays off the chains. The flops have no reset pin: a reset comes through a spare gate on D
+  from the domain's synchronized reset.
+- Every metal fix writes its number into bits 7:0 of the ID register, 0x01 for the first fix of release 1.3
+  (0x5D111301). A bit's net moves from its tie (``u_csr.g_revision[i].u_bit.g_*.u_tie``) to the tie of the
+  other value beside it (``spare_revision_i``), on M1 and M2.
+- The touched nets alone are routed again. Sign-off's frozen check then compares the changed layout with
+  the released one, keeping base layers, pins and outline, and the whole sign-off and hand-off run on the
+  changed layout. The chip team gets new metal masks, a new netlist and new timing views, with the abstract
+  unchanged.
+- A fix that touches a clock-domain crossing adds its crossing entry and bound, as ECO 1 did, and is judged
+  by sign-off's crossings check and the Gray report.
+
 Liberty arcs against release 1.1
 --------------------------------
 
