@@ -95,11 +95,25 @@ set clock_pins [all_registers -clock_pins]
 if {[llength $clock_pins] == 0} {
   give_up "no register clock pins"
 }
+# Spare flops keep their clock pin on their group's tie cell, so they are counted apart and must get no
+# edge.
 set no_edge {}
+set spare_pins {}
+set clocked_spares {}
 foreach pin $clock_pins {
-  if {[get_property $pin arrival_max_rise] eq "-INF"} {
+  set spare [string match spare_* [get_full_name $pin]]
+  set edge [expr {[get_property $pin arrival_max_rise] ne "-INF"}]
+  if {$spare} {
+    lappend spare_pins $pin
+    if {$edge} {
+      lappend clocked_spares [get_full_name $pin]
+    }
+  } elseif {!$edge} {
     lappend no_edge $pin
   }
+}
+if {[llength $clocked_spares] > 0} {
+  give_up "[llength $clocked_spares] spare flops get a clock edge, such as [lindex $clocked_spares 0]"
 }
 set ungated {}
 foreach pin $no_edge {
@@ -121,8 +135,9 @@ set out [open $report w]
 puts $out "Flat read-back of mode $mode at $corner: $cell_count cells, $net_count nets, $unannotated drivers\
   without parasitics, $clock_count clocks"
 puts $out "netlist $::env(NETLIST)\nparasitics $::env(SPEF)\nconstraints $::env(SDC)"
-puts $out "[llength $clock_pins] register clock pins, [llength $no_edge] of them without a rising clock edge in\
-  this session, each behind a clock gate whose test enable the SDC holds at 1\n"
+puts $out "[llength $clock_pins] register clock pins, [llength $spare_pins] of them on spare flops, tied and\
+  without a clock, and [llength $no_edge] without a rising clock edge in this session, each behind a clock gate\
+  whose test enable the SDC holds at 1\n"
 close $out
 report_checks -from [all_inputs] -path_delay max -format end -group_path_count 10 >> $report
 report_checks -from [all_inputs] -path_delay min -format end -group_path_count 10 >> $report
