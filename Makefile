@@ -13,7 +13,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 
 .PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift grt-check \
-  picture clean
+  picture spares-picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
 CI_STEPS := ci-signoff place-ci ci-equiv ci-early ci-floorplan
@@ -78,6 +78,11 @@ picture:
 	DEF=$(FINAL_DIR)/6_final.def OUT=$(CURDIR)/build/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	convert build/routed.png -resize 900x doc/images/routed.png
+
+# Picture of the final layout with the spare cells in red
+spares-picture:
+	$(PYTHON) scripts/layout_maps.py spares $(FINAL_DIR)/6_final.def build/spares.png
+	convert build/spares.png -resize 900x doc/images/spares.png
 
 # Protocol models, outside CI
 model:

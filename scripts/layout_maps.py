@@ -120,13 +120,30 @@ def eco(block, changes_path, out):
                 added.add(fields[1].replace("\\", ""))
     if not added:
         sys.exit(f"layout_maps: no added cells in {changes_path}")
+    marked = marked_picture(block, lambda name: name in added, out)
+    # Repair may take out some of the copied cone's buffers again, so not every listed cell remains.
+    print(f"eco picture: {len(marked)} of the {len(added)} cells listed as added are in the layout and marked")
+    if not marked:
+        sys.exit("layout_maps: no added cell is in the layout")
+
+
+# SPARE CELLS
+# The same picture with the spare cells in red: the groups and the ties beside the revision field.
+def spares(block, out):
+    marked = marked_picture(block, lambda name: name.startswith("spare_"), out)
+    print(f"spares picture: {len(marked)} spare cells marked")
+    if not marked:
+        sys.exit("layout_maps: no spare cell in the layout")
+
+
+def marked_picture(block, wanted, out):
     image, scale = canvas(block)
     marked = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             fill(image, scale, inst.getBBox(), MACRO_COLOUR)
-        elif inst.getName().replace("\\", "") in added:
+        elif wanted(inst.getName().replace("\\", "")):
             marked.append(inst.getBBox())
         elif master.getType() == "CORE" and inst.getPlacementStatus() not in ("NONE", "UNPLACED"):
             fill(image, scale, inst.getBBox(), (205, 205, 205))
@@ -138,10 +155,7 @@ def eco(block, changes_path, out):
         for region_box in region.getBoundaries():
             outline(image, scale, region_box, REGION_COLOUR)
     write_png(out, image)
-    # Repair may take out some of the copied cone's buffers again, so not every listed cell remains.
-    print(f"eco picture: {len(marked)} of the {len(added)} cells listed as added are in the layout and marked")
-    if not marked:
-        sys.exit("layout_maps: no added cell is in the layout")
+    return marked
 
 
 # CONGESTION
@@ -201,8 +215,8 @@ def congestion(block, guide_path, reserve, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Placement, congestion and ECO pictures of a layout.")
-    parser.add_argument("kind", choices=["placement", "congestion", "eco"])
+    parser = argparse.ArgumentParser(description="Placement, congestion, ECO and spare-cell pictures of a layout.")
+    parser.add_argument("kind", choices=["placement", "congestion", "eco", "spares"])
     parser.add_argument("def_file")
     parser.add_argument("out")
     parser.add_argument("--guide", help="route guides of global routing, for the congestion map")
@@ -213,6 +227,8 @@ def main():
     block = load(args.def_file)
     if args.kind == "placement":
         placement(block, args.out)
+    elif args.kind == "spares":
+        spares(block, args.out)
     elif args.kind == "eco":
         if not args.changes:
             sys.exit("layout_maps: eco needs --changes")
