@@ -77,7 +77,7 @@ def main():
     if not re.match(r"^commit [0-9a-f]{40}", first):
         fail(f"{arguments.manifest}: no commit line")
     source = f"make handoff at commit {first.split()[1][:7]}{first[47:]}"
-    data = {corner: read(f"{arguments.readback}/liberty_against_release_{arguments.old.replace('.', '_')}_{corner}.txt") for corner in CORNERS}
+    data = {corner: read(f"{arguments.readback}/liberty_against_release_{arguments.old}_{corner}.txt") for corner in CORNERS}
     limits = {limit for _, limit, _ in data.values()}
     if len(limits) != 1:
         fail(f"the corners were compared with different limits: {sorted(limits)}")
