@@ -678,6 +678,22 @@ from synthesis, so its cells and wires are new again. For the chip team:
   every input tied low and no output connected, so they draw leakage only.
 - The scan chains keep their ports and counts, and the spare flops are on no chain. The chain order follows
   the new clock tree, so pattern sets written for release 1.2 do not fit release 1.3.
+- Power on the workload at the typical corner is 75.0 mW against 75.1 mW, an estimate because of the SRAM
+  model. The static drop is 2.36% of VDD and 2.22% of VSS at that power.
+
+The models' arcs moved against release 1.2's because the layout is new. The largest moves, from the
+hand-off's comparison (the full list follows):
+
+- The transaction layer's receive outputs come out earlier, by up to 80 ps at SS and 42 ps at FF
+  (tl_rx_data, tl_rx_sop, tl_rx_valid), and scan_out by up to 172 ps at SS.
+- The setup times of tl_tx_data moved by -72 to +103 ps at SS and their hold times by -44 to +30 ps at
+  SS and -15 to +16 ps at FF. The lane inputs hold up to 50 ps longer at SS and 17 ps at FF (rx1_data).
+- rx_rst1_n's recovery time rose by 230 ps at SS (222 ps) and its removal time fell by 199 ps: its
+  path to the reset synchronizer now runs through a delay cell that hold repair put after the port buffer.
+  The reset is asynchronous and its synchronizer takes it, and sign-off bounds the port by its
+  set_max_delay.
+- The minimum period of rx_clk1 fell from 659.0 to 568.9 ps at SS and that of rx_clk0 rose from 538.2 to
+  614.0 ps; both stay under the lanes' period.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -706,3 +722,8 @@ Liberty arcs against release 1.1
 --------------------------------
 
 .. include:: liberty-changes-1.2.rst
+
+Liberty arcs against release 1.2
+--------------------------------
+
+.. include:: liberty-changes-1.3.rst

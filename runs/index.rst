@@ -225,14 +225,76 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,510
      - 37,298
-   * - metal-trial
-     - 64fe16b
-     - metal-only ECO on a copy of release 1.3's first routed layout (9ba1ad1): revision 0x1301 and an AND
-       on u_csr.ack_error from spares, 6 nets routed again; frozen check (base layers, pins, outline)
-       PASS; record runs/metal-trial.rst
-     - n/a (changed nets +140.1)
+   * - spares-01 layout 1
+     - d6da8aa
+     - make signoff: SIGNOFF FAIL (electrical: SE slew 0.349 ns on 74 pins; faults: spare flops unchained,
+       fenced tie cells out of their fences); lane fences 53.9 and 53.6%; record runs/spares-01.rst
+     - +20.9
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 9,612
+     - 37,304
+   * - spares-01 layout 2
+     - 0872375
+     - make signoff: SIGNOFF FAIL (ir 3.49% VSS, hresetn without port buffer, hold goal +2.3 ps); lane end
+       280.3 ps, fences 53.0 and 53.5%
+     - +51.1
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 9,573
+     - 37,304
+   * - spares-01 layout 3
+     - 6ac085a
+     - make signoff: SIGNOFF FAIL (clocks: port skew 41.4 ps); every other check passed
+     - +46.6
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 9,554
+     - 37,304
+   * - spares-01 layout 4
+     - 3efef11
+     - make signoff: goal hold +2.1 ps at tl_tx_data inputs, lane 0 fence 53.1%
+     - +43.2
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 9,572
+     - 37,304
+   * - spares-01 layout 5
+     - 7f30045, 9cf01d7
+     - signoff run --record: SIGNOFF PASS, every own check passes; record runs/spares-01.rst
+     - +54.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 9,580
+     - 37,304
+   * - hold-eco-timer
+     - 3d198ee
+     - the hold ECO's timer against sign-off on release 1.2's layout; record runs/hold-eco-timer.rst
      - n/a
-     - n/a (changed nets +93.3, FF)
+     - n/a
+     - tl_tx_data 2.32 (FF) and 0.95 (SS) better, then equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - metal-trial
+     - 9cf01d7
+     - metal-only ECO on a copy of release 1.3's routed layout: revision 0x1301 and an AND on
+       u_csr.ack_error from spares, 6 nets routed again; frozen check (base layers, pins, outline) PASS;
+       record runs/metal-trial.rst
+     - n/a (changed nets +247.8)
+     - n/a
+     - n/a (changed nets +70.9, FF)
      - n/a
      - 0
      - n/a
