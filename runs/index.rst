@@ -277,6 +277,17 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,580
      - 37,304
+   * - release-1.3
+     - 9cf01d7, 255a9e2
+     - fresh clone: make signoff at 9cf01d7, SIGNOFF PASS; release run and make handoff at 255a9e2, SIGNOFF
+       PASS with 9 fault rows, abstract identical to release 1.2's; record runs/release-1.3.rst
+     - +54.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 9,580
+     - 37,304
    * - hold-eco-timer
      - 3d198ee
      - the hold ECO's timer against sign-off on release 1.2's layout; record runs/hold-eco-timer.rst
