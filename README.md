@@ -21,7 +21,8 @@ Release 1.3 keeps release 1.2's function apart from the ID register, and its ben
 outline. It adds 654 spare cells across the floorplan and a revision field written by tie cells, so that
 the next fix and the next revision number need metal and vias alone (runs/spares-01.rst). Its figures come
 from the sign-off run with `--record` of the working build at commit 7f30045, its own checks and power
-report, which the fresh-clone release runs at commit 9cf01d7 found again (runs/release-1.3.rst). Release
+report, which the fresh-clone release runs at commits 9cf01d7 and 255a9e2 found again
+(runs/release-1.3.rst). Release
 1.2's come from its release runs at commit 37580eb (runs/release-1.2.rst).
 
 | Target | Limit or goal | Release 1.3 | Release 1.2 | From |
@@ -117,9 +118,9 @@ inputs as sign-off does.
 
 Open:
 
-- Four mutants survive the sign-off draw (27 of 30 caught, 19 of 20 in control logic, bars 85% and 70%): 9, 10, 21 and 93, which show no specified
-  behaviour at the ports (runs/eco1.rst). The specification does not say what a DLLP of a known type with
-  non-zero reserved body bits does, so the bench does not send one.
+- Four mutants survive the sign-off draw (27 of 30 caught, 19 of 20 in control logic, bars 85% and 70%):
+  9, 10, 21 and 93, which show no specified behaviour at the ports (runs/eco1.rst). The specification does
+  not say what a DLLP of a known type with non-zero reserved body bits does, so the bench does not send one.
 - The SRAMs' clock pins take 20.2 of the 75.0 mW in the model, which charges every clock edge whatever the
   chip enable does. They are not gated, since a real memory gates its clock on its chip enable
   (runs/power-01.rst). Power-recovery sizing was left out in release 1.2 (runs/power-02.rst).
