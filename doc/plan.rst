@@ -1112,8 +1112,8 @@ the design outside the reset synchronizers is reset synchronously, so a spare fl
 it through a spare gate on D from its domain's synchronized reset.
 
 The floorplan and scan check holds the placed spares to this plan: the groups per region, each group's mix,
-the ties, every register within 34.5 um of a group (36 um before legalization, where a register can stand
-over a macro's edge), and a tie of the other value beside each revision tie.
+the ties, every register within 34.5 um of a group (before legalization, registers that stand over a
+macro are left out), and a tie of the other value beside each revision tie.
 
 Layout changes in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,8 +29,8 @@ SPARE_MIX = {"nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2), "nand3": ("NAND3x1"
              "oai22": ("OAI22x1", 1), "xor2": ("XOR2x1", 1), "ao22": ("AO22x1", 1), "buf": ("BUFx2", 2),
              "flop": ("SDFHx1", 3), "tiehi": ("TIEHIx1", 1), "tielo": ("TIELOx1", 1), "tie": ("TIELOx1", 1)}
 # The groups' grid puts every free point within 34.5 um (x plus y) of a group. Before legalization a
-# register can still stand over a macro's edge, so the check allows 1.5 um more.
-SPARE_REACH = 36.0
+# register can stand over a macro, where no spare can be, so such registers are left out there.
+SPARE_REACH = 34.5
 REVISION_BITS = 16
 REVISION_GAP = 1.0  # um between a revision tie and its spare of the other value
 
@@ -496,15 +496,23 @@ def check_spares(block, boxes):
     check(not bad_ties, f"spares: every input on its group's tie, no output connected ({len(bad_ties)} pins not, {', '.join(bad_ties[:3])})")
     check(not misplaced, f"spares: every group inside its region, fenced groups wholly ({', '.join(misplaced[:4]) or 'all are'})")
     far = []
+    worst = 0.0
+    over_macros = 0
+    blocked = placed_boxes(block)[1]
     for inst in block.getInsts():
         if is_spare(inst) or inst.findITerm("CLK") is None or inst.getMaster().getName().startswith("ICG"):
             continue
         x, y = centre(block, inst)
+        if any(inside((x, y), box) for box in blocked):
+            over_macros += 1
+            continue
         reach = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        worst = max(worst, reach)
         if reach > SPARE_REACH:
             far.append((reach, inst.getName()))
     check(not far, f"spares: every register within {SPARE_REACH} um of a group ({len(far)} not"
-          + (f", worst {max(far)[1]} at {max(far)[0]:.1f} um)" if far else ")"))
+          + (f", worst {max(far)[1]} at {max(far)[0]:.1f} um)" if far else f", worst {worst:.1f} um)")
+          + (f"; {over_macros} registers over a macro before legalization are left out" if over_macros else ""))
     total = sum(len(m) for m in groups.values())
     area_spares = sum(area(inst) for m in groups.values() for _, inst in m)
     print(f"spares: {len(groups)} groups, {total} cells, {area_spares:.1f} um2")
