@@ -89,6 +89,16 @@ All nine fault rows were caught, the two release-only rows (the Gray detour and 
 among them, and the new row that takes lane 1's spares out of the detailed placement, which the floorplan
 check fails with "FAIL  spares: 0 groups in region lane1, 2 planned".
 
+After the release runs
+----------------------
+
+The clean-checkout CI run at commit 9065bfe failed its floorplan check on the global placement: one
+register that global placement left over a replay macro stood 38.3 um from the nearest spare group, over
+the 36 um that the check then allowed before legalization. The check now holds the plan's 34.5 um and
+leaves out registers that stand over a macro before legalization. Run again on this release's final DEF
+(the clone's and the working build's are byte for byte the same), it passes with the worst register
+32.6 um from a group.
+
 Not checked
 -----------
 
