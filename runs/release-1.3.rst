@@ -97,7 +97,8 @@ register that global placement left over a replay macro stood 38.3 um from the n
 the 36 um that the check then allowed before legalization. The check now holds the plan's 34.5 um and
 leaves out registers that stand over a macro before legalization. Run again on this release's final DEF
 (the clone's and the working build's are byte for byte the same), it passes with the worst register
-32.6 um from a group.
+32.6 um from a group. The clean-checkout CI run at commit 55a250a, with only PATH and an empty HOME,
+then passed 5 of 5 steps in 6 minutes 0 seconds.
 
 Not checked
 -----------

@@ -152,7 +152,7 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow through global
 placement, the equivalence of the placed netlist with the RTL, the sign-off command's early constraint
-checks on the placed design, and the floorplan and scan check, in about 9 minutes. `make model` runs the
+checks on the placed design, and the floorplan and scan check, in about 6 minutes. `make model` runs the
 protocol models (installs rumur).
 
 | Target | What it does | Time on eight threads |
