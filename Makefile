@@ -325,3 +325,28 @@ signoff-release:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT) POWER_MAX_HOLD=1000 || status=1; \
 	exit $$status
+
+# ECO 2: RELEASE 1.3.1
+# Release 1.3's rtl/, model/, tb/ and constraints/ stay as they are. eco/ holds the change as patches, which
+# are applied to a copy in ECO_SRC together with a design file that names the copy. The layout is a
+# metal-only change of release 1.3's routed layout (tools/tools.mk, section ECO 2 LAYOUT).
+ECO_DIR := build/eco2
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/silistra_dll_eco2.toml
+
+.PHONY: eco-src ci-eco-signoff
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json scripts/eco_design.py \
+    $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.sv constraints/*.sdc)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb constraints design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
+
+ci-eco-signoff: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function

@@ -295,7 +295,7 @@ Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any oth
      - out-of-order TLP
    * - 9
      - 0x064
-     - DLLP with a bad CRC or unknown type
+     - DLLP with a bad CRC (release 1.3.1); DLLP with a bad CRC or unknown type (releases 1.0 to 1.3)
    * - 10
      - 0x068
      - malformed TLP
@@ -315,9 +315,17 @@ Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any oth
      - 0x07C
      - replay rollover (four replays without progress)
 
-Counter 9 counts each DLLP whose CRC fails and each DLLP whose type is not in the table of the specification's
-DLLP section (a reserved type such as 04, 30 or 84). Such a DLLP is dropped and has no effect on ACK/NAK, replay
-or credits. The other DLLP of its frame is still taken.
+Counter 9 counts each DLLP whose CRC fails. A DLLP with a good CRC whose type is not in the table of the
+specification's DLLP section (a reserved type such as 02, 04, 30 or 84; 02 is the Data Link Feature DLLP that
+partners send at each link up) is discarded with no effect on ACK/NAK, replay or credits, and is not counted.
+A DLLP whose CRC fails is dropped and counted once, whatever its type, a reserved type included. A frame holds
+two DLLPs, and each is judged alone: where a reserved DLLP with a good CRC is first or second in a frame beside
+an ACK, NAK or UpdateFC, the other DLLP is taken as usual and counter 9 does not change. This is the rule of
+release 1.3.1 (ID 0x5D111301).
+
+Releases 1.0 to 1.3 count reserved types too: there counter 9 counts each DLLP whose CRC fails and each DLLP of
+a reserved type with a good CRC, once each. In every release such a DLLP is dropped and has no effect on
+ACK/NAK, replay or credits, and the other DLLP of its frame is still taken.
 
 A read of a counter in the same cycle as its event returns the count before the event and leaves the counter
 at 1, so no event is lost. A counter stays at 0xFFFF once it gets there until it is read.

@@ -1,15 +1,8 @@
 # Run as the flow's run step. METAL_START names the routed database to change, METAL_RESULT the folder that
 # gets the changed database, its DEF and netlist, and the lists of spares used and nets routed again.
+# The change is ECO 2's (release 1.3.1), in the section CHANGE below. METAL_CHANGES, where set, names files
+# that make another change in its place, such as the metal-only trial's; they use the procedures of EDITS.
 source $::env(SCRIPTS_DIR)/util.tcl
-
-# CHANGE
-# The revision field after the fix, and the fix: the register's next state passes through an AND with an
-# enable held on, built from spares of the region's group nearest to the register. The section NEXT STATE
-# THROUGH A SPARE AND makes the connections, and the next fix replaces that section.
-set revision 0x1301
-set register_pattern {u_csr.ack_error*}
-set spare_region lane1
-set eco_name metal_eco_1
 
 set thread_count 4
 set route_thread_count 8
@@ -22,6 +15,7 @@ read_db $::env(METAL_START)
 set block [ord::get_db_block]
 set out_dir $::env(METAL_RESULT)
 file mkdir $out_dir
+
 
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -81,18 +75,20 @@ proc distance_um {inst other} {
   return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
 }
 
-global_route -start_incremental
-
 # REVISION FIELD
 # Each bit's net is driven either by the bit's own tie or by the spare tie of the other value beside it.
-set revision_bits [dict create]
-foreach cell [get_cells -quiet {u_csr.g_revision*.u_tie}] {
-  set tie [sta::sta_to_db_inst $cell]
-  regexp {g_revision\\?\[([0-9]+)\\?\]} [$tie getName] -> bit
-  dict set revision_bits $bit [list $tie [db_inst spare_revision_$bit]]
-}
-if {[dict size $revision_bits] != 16} {
-  error "Expected 16 revision tie cells, found [dict size $revision_bits]."
+# set_revision moves each bit that differs to the other tie.
+proc revision_bits {} {
+  set bits [dict create]
+  foreach cell [get_cells -quiet {u_csr.g_revision*.u_tie}] {
+    set tie [sta::sta_to_db_inst $cell]
+    regexp {g_revision\\?\[([0-9]+)\\?\]} [$tie getName] -> bit
+    dict set bits $bit [list $tie [db_inst spare_revision_$bit]]
+  }
+  if {[dict size $bits] != 16} {
+    error "Expected 16 revision tie cells, found [dict size $bits]."
+  }
+  return $bits
 }
 
 proc bit_driver {ties} {
@@ -104,9 +100,9 @@ proc bit_driver {ties} {
   error "Neither [[lindex $ties 0] getName] nor [[lindex $ties 1] getName] drives a net."
 }
 
-proc revision_field {revision_bits} {
+proc revision_field {bits} {
   set value 0
-  dict for {bit ties} $revision_bits {
+  dict for {bit ties} $bits {
     if {[string match TIEHI* [[[bit_driver $ties] getMaster] getName]]} {
       set value [expr {$value | (1 << $bit)}]
     }
@@ -114,75 +110,156 @@ proc revision_field {revision_bits} {
   return [format 0x%04X $value]
 }
 
-set start_revision [revision_field $revision_bits]
-dict for {bit ties} $revision_bits {
-  set driver [bit_driver $ties]
-  set high [string match TIEHI* [[$driver getMaster] getName]]
-  if {$high == (($revision >> $bit) & 1)} {
-    continue
+proc set_revision {revision} {
+  set bits [revision_bits]
+  set start_revision [revision_field $bits]
+  dict for {bit ties} $bits {
+    set driver [bit_driver $ties]
+    set high [string match TIEHI* [[$driver getMaster] getName]]
+    if {$high == (($revision >> $bit) & 1)} {
+      continue
+    }
+    set other [lindex $ties [expr {1 - [lsearch $ties $driver]}]]
+    set net [[output_iterm $driver] getNet]
+    rewire [output_iterm $driver] NULL
+    rewire [output_iterm $other] $net
+    lappend ::used_spares [$other getName]
   }
-  set other [lindex $ties [expr {1 - [lsearch $ties $driver]}]]
-  set net [[output_iterm $driver] getNet]
-  rewire [output_iterm $driver] NULL
-  rewire [output_iterm $other] $net
-  lappend used_spares [$other getName]
+  set new_revision [revision_field $bits]
+  if {$new_revision != [format 0x%04X $revision]} {
+    error "Revision field reads $new_revision after the edit."
+  }
+  puts "Revision field $start_revision changed to $new_revision."
 }
-set new_revision [revision_field $revision_bits]
-if {$new_revision != [format 0x%04X $revision]} {
-  error "Revision field reads $new_revision after the edit."
-}
-puts "Revision field $start_revision changed to $new_revision."
 
-# NEXT STATE THROUGH A SPARE AND
-# A NAND2 of the group nearest to the register takes the next state and the group's TIEHI, and an
-# inverter after it drives the register's D pin. Spares whose outputs drive a net are in use already.
-set register [db_inst -filter is_sequential==1 $register_pattern]
-set d_pin [$register findITerm D]
-set next_state [$d_pin getNet]
+# NETS AND CONES
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
 
-set nand ""
-foreach cell [get_cells -quiet spare_${spare_region}_*_nand2_*] {
-  set spare [sta::sta_to_db_inst $cell]
-  if {[[output_iterm $spare] getNet] != "NULL"} {
-    continue
-  }
-  if {$nand == "" || [distance_um $register $spare] < [distance_um $register $nand]} {
-    set nand $spare
-  }
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ASYNC|ICG)} [[$inst getMaster] getName]]
 }
-if {$nand == ""} {
-  error "No free NAND2 spare in region $spare_region."
-}
-regexp {^(.*)_nand2_[0-9]+$} [$nand getName] -> group
-set inverter ""
-foreach cell [get_cells -quiet ${group}_inv_*] {
-  set spare [sta::sta_to_db_inst $cell]
-  if {$inverter == "" && [[output_iterm $spare] getNet] == "NULL"} {
-    set inverter $spare
-  }
-}
-if {$inverter == ""} {
-  error "No free inverter spare in group $group."
-}
-set tie_high [db_inst ${group}_tiehi_*]
 
-# The group's TIEHI may already hold the enable of an earlier fix, and this fix then uses it too.
-set enable [[output_iterm $tie_high] getNet]
-if {$enable == "NULL"} {
-  set enable [odb::dbNet_create $block ${eco_name}_enable]
-  rewire [output_iterm $tie_high] $enable
+# The registers and ports that a net's value is computed from, through gates only
+proc cone_sources {net {seen {}}} {
+  set sources {}
+  set driver [net_driver $net]
+  if {$driver == "NULL"} {
+    return [list port:[$net getName]]
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    return [list [$inst getName]]
+  }
+  if {[lsearch -exact $seen [$inst getName]] >= 0} {
+    return {}
+  }
+  lappend seen [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] == "INPUT" && [$iterm getNet] != "NULL"} {
+      lappend sources {*}[cone_sources [$iterm getNet] $seen]
+    }
+  }
+  return [lsort -unique $sources]
 }
-set nand_out [odb::dbNet_create $block ${eco_name}_nand]
-set and_out [odb::dbNet_create $block ${eco_name}_next]
-rewire [$nand findITerm A] $next_state
-rewire [$nand findITerm B] $enable
-rewire [$nand findITerm Y] $nand_out
-rewire [$inverter findITerm A] $nand_out
-rewire [$inverter findITerm Y] $and_out
-rewire $d_pin $and_out
-lappend used_spares [$nand getName] [$inverter getName] [$tie_high getName]
-puts "[$register getName] D: [$next_state getName] through [$nand getName] and\
-  [$inverter getName] ([format %.1f [distance_um $register $nand]] um away), enable from [$tie_high getName]."
+
+# The free spare of a kind (nand2, inv, tielo and so on) nearest to a cell; a spare whose output drives a
+# net is in use already.
+proc nearest_free_spare {kind near} {
+  set best ""
+  foreach cell [get_cells -quiet spare_*_${kind}_*] {
+    set spare [sta::sta_to_db_inst $cell]
+    if {![regexp "^spare_\[a-z0-9\]+_\[0-9\]+_${kind}_\[0-9\]+\$" [$spare getName]]} {
+      continue
+    }
+    if {[[output_iterm $spare] getNet] != "NULL"} {
+      continue
+    }
+    if {$best == "" || [distance_um $near $spare] < [distance_um $near $best]} {
+      set best $spare
+    }
+  }
+  if {$best == ""} {
+    error "No free $kind spare left."
+  }
+  return $best
+}
+
+global_route -start_incremental
+
+# CHANGE
+# METAL_CHANGES replaces this section with the files it names.
+if {[info exists ::env(METAL_CHANGES)] && $::env(METAL_CHANGES) != ""} {
+  foreach change_file $::env(METAL_CHANGES) {
+    puts "Change from [file tail $change_file]."
+    source $change_file
+  }
+} else {
+  # ECO 2, release 1.3.1: revision 0x1301, and counter 9 counts only DLLPs whose CRC failed. The next state
+  # of u_rx_dll.dllp_error becomes "valid and CRC failed" in place of "valid and not (CRC good and a known
+  # type)". In release 1.3's netlist the register's D pin is driven by an AO32, Y = A1.A2.A3 + B1.B2, with
+  # A1 = B1 = the DLLP is valid (and the block out of reset), A2 and A3 = not flow control and not ACK/NAK
+  # (the inverted outputs of their type registers), and B2 = the CRC syndrome is not zero. Holding one input
+  # of the first term at 0 leaves Y = valid and CRC failed, so the change needs no new gate: a spare TIELO
+  # of the group nearest to the gate drives the flow-control input. The section checks that structure by
+  # query and stops if the netlist differs.
+  set eco_name eco2
+  set_revision 0x1301
+
+  set register [db_inst -filter is_sequential==1 {u_rx_dll.dllp_error*}]
+  set next_state [[$register findITerm D] getNet]
+  set gate [[net_driver $next_state] getInst]
+  if {![string match AO32x* [[$gate getMaster] getName]]} {
+    error "[$register getName] D is driven by [[$gate getMaster] getName], not an AO32."
+  }
+  set pins [dict create]
+  foreach pin {A1 A2 A3 B1 B2} {
+    dict set pins $pin [[$gate findITerm $pin] getNet]
+  }
+  proc type_pin {gate pins pattern} {
+    foreach pin {A2 A3} {
+      set driver [net_driver [dict get $pins $pin]]
+      if {$driver != "NULL" && [string match $pattern [[$driver getInst] getName]] && [$driver getMTerm] != "NULL"
+          && [[$driver getMTerm] getName] == "QN"} {
+        return $pin
+      }
+    }
+    error "No input of the first term of [$gate getName] comes from the inverted output of $pattern."
+  }
+  set fc_pin [type_pin $gate $pins {u_rx_dll.dllp_fc_q*}]
+  set acknak_pin [type_pin $gate $pins {u_rx_dll.dllp_acknak_q*}]
+  if {[dict get $pins A1] != [dict get $pins B1]} {
+    error "A1 and B1 of [$gate getName] are on different nets."
+  }
+  set valid_sources [cone_sources [dict get $pins A1]]
+  set crc_sources [cone_sources [dict get $pins B2]]
+  if {[lsearch -glob $valid_sources {u_rx_dll.dllp_valid_q*}] < 0} {
+    error "A1 of [$gate getName] is not computed from u_rx_dll.dllp_valid_q: $valid_sources"
+  }
+  if {[llength $crc_sources] != 16 || [llength [lsearch -all -glob $crc_sources {u_rx_dll.dllp_syndrome_q*}]] != 16} {
+    error "B2 of [$gate getName] is not computed from the 16 syndrome registers alone: $crc_sources"
+  }
+  puts "Cone of [$register getName] D ([$next_state getName]): [$gate getName] ([[$gate getMaster] getName]);\
+    A1 = B1 [[dict get $pins A1] getName] from [join $valid_sources {, }];\
+    $fc_pin [[dict get $pins $fc_pin] getName] from u_rx_dll.dllp_fc_q QN;\
+    $acknak_pin [[dict get $pins $acknak_pin] getName] from u_rx_dll.dllp_acknak_q QN;\
+    B2 [[dict get $pins B2] getName] from the 16 registers u_rx_dll.dllp_syndrome_q."
+
+  set tie_low [nearest_free_spare tielo $gate]
+  set off_net [odb::dbNet_create $block ${eco_name}_reserved_off]
+  rewire [output_iterm $tie_low] $off_net
+  rewire [$gate findITerm $fc_pin] $off_net
+  lappend used_spares [$tie_low getName]
+  puts "[$gate getName] $fc_pin: [[dict get $pins $fc_pin] getName] replaced by 0 from [$tie_low getName]\
+    ([format %.1f [distance_um $gate $tie_low]] um from the gate, [format %.1f [distance_um $register $tie_low]] um\
+    from the register)."
+}
 
 # ROUTING
 # Only the touched nets lose their wires. An ECO route can stop on a pin without an access point on a net
