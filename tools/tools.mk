@@ -92,9 +92,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 # A new netlist, new constraints or a changed flow script starts the flow afresh, since the
 # flow's own rules do not see them.
+# The metal-only change's scripts (flow/metal_*.tcl) work on a copy of the routed layout and are no input.
+FLOW_SCRIPTS = $(filter-out flow/metal_%,$(sort $(wildcard flow/*.tcl)))
 flow-inputs: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_WORK)
-	cat $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/*.tcl | md5sum > $(FLOW_WORK)/inputs.new
+	cat $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_SCRIPTS) | md5sum > $(FLOW_WORK)/inputs.new
 	if ! cmp -s $(FLOW_WORK)/inputs.new $(FLOW_WORK)/inputs.md5; then \
 	  rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
 	  mkdir -p $(FLOW_RESULTS); \
@@ -294,8 +296,9 @@ $(HANDOFF_DIR)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl 
 # session. Both run in the router through the flow's run step, since openroad can't read the router's
 # database, with their logs in METAL_DIR/flow. METAL_LAYOUT names the folder of the routed layout
 # (6_final.odb, .def and .v, and 6_final.sdc or 6_1_fill.sdc), which is copied to METAL_DIR/start. The
-# changed layout goes to METAL_DIR/trial.
+# changed layout goes to METAL_DIR/trial. The trial's change is in the files of METAL_TRIAL_CHANGES.
 METAL_LAYOUT ?= $(CURDIR)/build/flow/results/asap7/silistra_dll/base
+METAL_TRIAL_CHANGES ?= $(CURDIR)/flow/metal_trial.tcl
 METAL_DIR ?= build/metal-trial
 METAL_CORNERS := SS FF
 METAL_ORFS = $(ORFS) WORK_HOME=$(abspath $(METAL_DIR))/flow NUM_CORES=4
@@ -309,6 +312,7 @@ metal-eco:
 	cp $(METAL_LAYOUT)/6_final.odb $(METAL_LAYOUT)/6_final.def $(METAL_LAYOUT)/6_final.v $(METAL_DIR)/start/
 	cp $(firstword $(wildcard $(METAL_LAYOUT)/6_final.sdc $(METAL_LAYOUT)/6_1_fill.sdc)) $(METAL_DIR)/start/6_final.sdc
 	$(METAL_ORFS) METAL_START=$(abspath $(METAL_DIR))/start/6_final.odb METAL_RESULT=$(abspath $(METAL_DIR))/trial \
+	  METAL_CHANGES="$(METAL_TRIAL_CHANGES)" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco > /dev/null \
 	  || (tail -20 $(METAL_LOGS)/metal_eco.log; exit 1)
 	grep -E '^(Revision field|.* D: |[0-9]+ spares used)' $(METAL_LOGS)/metal_eco.log
@@ -324,3 +328,47 @@ metal-eco-timing:
 	    echo "$$layout $$corner: $$(grep '^worst' $(METAL_DIR)/timing/$${layout}_$$corner.txt)"; \
 	  done; \
 	done
+
+# ECO 2 LAYOUT (RELEASE 1.3.1)
+# The metal-only change of flow/metal_eco.tcl on a copy of release 1.3's routed database in ECO_FLOW_WORK,
+# then the flow's final report (the routed DEF, netlist and SPEF) and GDS merge there. The patched copy is
+# synthesized as release 1.3 was, for the equivalence check and sign-off's netlist runs; the layout does not
+# use that netlist.
+ECO_FLOW_WORK = $(CURDIR)/$(ECO_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW_WORK)/results/asap7/silistra_dll/base
+ECO_LOGS = $(ECO_FLOW_WORK)/logs/asap7/silistra_dll/base
+RELEASE_RESULTS := $(CURDIR)/build/flow/results/asap7/silistra_dll/base
+ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
+  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_FLOW_WORK) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/silistra_dll.v) \
+  SDC_FILE=$(abspath $(ECO_SRC)/constraints/silistra_dll_func.sdc) \
+  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-synth eco-layout eco-equiv
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth $(ECO_SYNTH_ARGS)
+
+eco-layout: eco-synth
+	test -s $(RELEASE_RESULTS)/6_final.odb && test -s $(RELEASE_RESULTS)/6_final.sdc
+	rm -rf $(ECO_FLOW_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_DIR)/metal
+	cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
+	cp $(ECO_DIR)/synth/silistra_dll.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(ECO_SRC)/constraints/silistra_dll_func.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+	$(ECO_ORFS) METAL_START=$(ECO_RESULTS)/6_0_release.odb METAL_RESULT=$(abspath $(ECO_DIR))/metal METAL_CHANGES= \
+	  run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco > /dev/null \
+	  || (tail -20 $(ECO_LOGS)/6_0_metal_eco.log; exit 1)
+	grep -E '^(Revision field|Cone of|.* replaced by |[0-9]+ spares used)' $(ECO_LOGS)/6_0_metal_eco.log
+	cp $(ECO_DIR)/metal/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+eco-equiv:
+	$(MAKE) --no-print-directory equiv-check EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_NAME=eco2 $(ECO_SYNTH_ARGS)
