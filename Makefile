@@ -58,8 +58,10 @@ floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def
 
 # Global-route overflow of the routing stage, from its log
+GRT_LOG ?= $(FLOW_WORK)/logs/asap7/silistra_dll/base/5_1_grt.log
+
 grt-check:
-	$(PYTHON) scripts/check_grt.py $(FLOW_WORK)/logs/asap7/silistra_dll/base/5_1_grt.log
+	$(PYTHON) scripts/check_grt.py $(GRT_LOG)
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/6_final.def
@@ -165,29 +167,44 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
 
 .PHONY: handoff handoff-one handoff-views
 
-# The abstract is compared with release 1.2's pin table, since the chip team keeps its floorplan only if
-# outline and pins are unchanged, and each corner's timing model with release 1.2's arc table, whose
-# differences over 2 ps are listed for the chip team.
-LEF_REFERENCE ?= handoff/release-1.2-pins.txt
+# The abstract is compared with the previous release's pin table (HANDOFF_REFERENCE), since the chip team
+# keeps its floorplan only if outline and pins are unchanged, and each corner's timing model with that
+# release's arc table, whose differences over 2 ps are listed for the chip team. Release 1.3's views are
+# compared with release 1.2's tables, and release 1.3.1's (ECO 2) with release 1.3's.
+HANDOFF_REFERENCE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
+ECO_HANDOFF_DIR ?= build/handoff-eco2
+ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=build/handoff-eco2-work \
+  FLOW_WORK=$(ECO_FLOW_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
+  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc PPM_DESIGN=$(ECO_SRC)/design.json \
+  HANDOFF_REFERENCE=1.3 HANDOFF_RELEASE=1.3.1
+
+.PHONY: handoff-eco mask-list
 
 handoff:
 	$(MAKE) --no-print-directory handoff-one
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-eco: eco-src
+	$(MAKE) --no-print-directory handoff-one $(ECO_HANDOFF_ARGS)
 
 # The ppm runs on the RTL and the shipped netlist come from their own target.
 handoff-one:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
-	$(if $(LEF_REFERENCE),$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/lef/silistra_dll.lef \
-	  > $(HANDOFF_DIR)/readback/lef_against_release_1.2.txt || (cat $(HANDOFF_DIR)/readback/lef_against_release_1.2.txt; exit 1))
+	$(PYTHON) scripts/compare_lef.py handoff/release-$(HANDOFF_REFERENCE)-pins.txt $(HANDOFF_DIR)/lef/silistra_dll.lef \
+	  > $(HANDOFF_DIR)/readback/lef_against_release_$(HANDOFF_REFERENCE).txt \
+	  || (cat $(HANDOFF_DIR)/readback/lef_against_release_$(HANDOFF_REFERENCE).txt; exit 1)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) scripts/compare_liberty.py handoff/release-1.2-arcs-$$corner.txt $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib \
-	    > $(HANDOFF_DIR)/readback/liberty_against_release_1.2_$$corner.txt || \
-	    { cat $(HANDOFF_DIR)/readback/liberty_against_release_1.2_$$corner.txt; exit 1; }; \
-	  head -2 $(HANDOFF_DIR)/readback/liberty_against_release_1.2_$$corner.txt | tail -1; \
+	  result=$(HANDOFF_DIR)/readback/liberty_against_release_$(HANDOFF_REFERENCE)_$$corner.txt; \
+	  $(PYTHON) scripts/compare_liberty.py handoff/release-$(HANDOFF_REFERENCE)-arcs-$$corner.txt \
+	    $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib > $$result || { cat $$result; exit 1; }; \
+	  head -2 $$result | tail -1; \
 	done
 	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
 	ls $(HANDOFF_DIR)/ppm/*.log
 	{ \
+	  echo "release $(HANDOFF_RELEASE), compared with release $(HANDOFF_REFERENCE)"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 	  echo "layout $(HANDOFF_DEF)"; \
 	  echo "sign-off run $(SIGNOFF_OUT)"; \
@@ -200,11 +217,20 @@ handoff-one:
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
-# The integration notes' list of Liberty arcs that moved against release 1.2, from the last make handoff
+# The integration notes' lists of Liberty arcs that moved against the previous release, from the last make
+# handoff
 .PHONY: liberty-changes
 liberty-changes:
 	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt --old 1.2 --new 1.3 \
 	  -o doc/liberty-changes-1.3.rst
+	$(PYTHON) scripts/liberty_changes.py $(ECO_HANDOFF_DIR)/readback --manifest $(ECO_HANDOFF_DIR)/MANIFEST.txt \
+	  --old 1.3 --new 1.3.1 -o doc/liberty-changes-1.3.1.rst
+
+# The masks of release 1.3.1: the GDS layers whose shapes differ from release 1.3's, from the two hand-offs
+mask-list:
+	$(PYTHON_EXE) scripts/mask_layers.py $(HANDOFF_DIR)/gds/silistra_dll.gds $(ECO_HANDOFF_DIR)/gds/silistra_dll.gds \
+	  --top silistra_dll -o build/mask_layers.txt
+	cat build/mask_layers.txt
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
@@ -350,3 +376,31 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json scripts/eco_design.py \
 
 ci-eco-signoff: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function
+
+# SIGN-OFF OF RELEASE 1.3.1
+# The metal-only layout, its equivalence with the patched RTL, the sign-off command, the clock report, the
+# own checks on the ECO's layout and netlist, and the power report. The floorplan check compares the spares
+# with the ECO's list of used spares, and the global-route check reads the ECO's incremental route, whose
+# table counts the rerouted nets alone.
+ECO_SIGNOFF_OUT ?= build/signoff/silistra_dll_eco2
+ECO_CHECK_ARGS = FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=build/checks/eco2 CHECK_DESIGN=$(ECO_SRC)/design.json \
+  CHECK_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc GRT_LOG=$(ECO_LOGS)/6_0_metal_eco.log \
+  SPARES_USED=$(ECO_DIR)/metal/spares_used.txt
+
+.PHONY: signoff-eco eco-own-checks
+
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory eco-layout || exit 1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_OUT) POWER_OUT=build/power/eco2/power_report.txt \
+	  POWER_MAX_HOLD=1000 || status=1; \
+	exit $$status
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
+	exit $$status

@@ -269,7 +269,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -verbose
 
 for {set attempt 1} {1} {incr attempt} {
   set_thread_count $route_thread_count
