@@ -260,9 +260,14 @@ maps:
 clock-report:
 	DESIGN=$(FINAL_DIR)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
 
-# The sign-off command, the clock report and the own checks (the Makefile's section on sign-off)
+# Release 1.3 and then release 1.3.1 (ECO 2) on a copy of its layout, each with the sign-off command, the
+# clock report, the own checks and the power report (the Makefile's section on sign-off). Every step runs,
+# and any failure fails the target.
 signoff: layout
-	$(MAKE) --no-print-directory signoff-release
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # The router writes the block's abstract, the LVS netlist and the timing model of each corner, from the
