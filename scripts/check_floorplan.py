@@ -447,13 +447,18 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-def check_spares(block, boxes):
-    regions = spare_regions(block, boxes)
+def spare_groups(block):
     groups = {}
     for inst in block.getInsts():
         match = re.match(r"spare_([a-z0-9]+)_(\d+)_([a-z0-9]+?)(?:_\d+)?$", inst.getName())
         if match:
             groups.setdefault((match.group(1), int(match.group(2))), []).append((match.group(3), inst))
+    return groups
+
+
+def check_spares(block, boxes, listed):
+    regions = spare_regions(block, boxes)
+    groups = spare_groups(block)
     counts = {}
     bad_mix, bad_ties, misplaced = [], [], []
     centres = []
@@ -469,6 +474,8 @@ def check_spares(block, boxes):
         tie = [inst for kind, inst in members if kind == "tie"]
         tie_net = tie[0].findITerm("L").getNet() if tie else None
         for kind, inst in members:
+            if inst.getName() in listed:
+                continue
             for iterm in inst.getITerms():
                 if iterm.getSigType() != "SIGNAL":
                     continue
@@ -493,7 +500,8 @@ def check_spares(block, boxes):
     extra = sorted(set(counts) - set(SPARE_GROUPS))
     check(not extra, f"spares: no group outside the planned regions ({', '.join(extra) or 'none'})")
     check(not bad_mix, f"spares: every group holds the planned mix ({', '.join(bad_mix[:4]) or 'all do'})")
-    check(not bad_ties, f"spares: every input on its group's tie, no output connected ({len(bad_ties)} pins not, {', '.join(bad_ties[:3])})")
+    aside = f", the {len(listed)} listed as used aside" if listed else ""
+    check(not bad_ties, f"spares: every input on its group's tie, no output connected{aside} ({len(bad_ties)} pins not, {', '.join(bad_ties[:3])})")
     check(not misplaced, f"spares: every group inside its region, fenced groups wholly ({', '.join(misplaced[:4]) or 'all are'})")
     far = []
     worst = 0.0
@@ -516,6 +524,88 @@ def check_spares(block, boxes):
     total = sum(len(m) for m in groups.values())
     area_spares = sum(area(inst) for m in groups.values() for _, inst in m)
     print(f"spares: {len(groups)} groups, {total} cells, {area_spares:.1f} um2")
+
+
+# SPARES USED AND FREE
+def spare_use(inst, tie, group):
+    """'used' where a pin of the spare connects to anything but its group's tie net, 'free' where every input
+    is on that net and the output drives nothing, 'stray' otherwise (an open input, a gate output on the tie)."""
+    tie_net = tie.findITerm("L").getNet() if tie else None
+    used = stray = False
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        net = iterm.getNet()
+        on_tie = net is not None and tie_net is not None and net.getName() == tie_net.getName()
+        if net is None:
+            stray = stray or iterm.isInputSignal()
+        elif iterm.isInputSignal():
+            used = used or not on_tie
+        elif on_tie and inst.getName() != tie.getName():
+            stray = True
+        elif on_tie:
+            used = used or bool(net.getBTerms()) or any(i.getInst().getName() not in group for i in net.getITerms())
+        else:
+            used = used or len(net.getITerms()) > 1 or bool(net.getBTerms())
+    return "used" if used else "stray" if stray else "free"
+
+
+def check_spare_use(block, listed):
+    """Spares used and free per region, against the plan's mix and the list of used spares (None: no list)."""
+    states, planned, group_counts = {}, {}, {}
+    for (region, index), members in sorted(spare_groups(block).items()):
+        group_counts[region] = group_counts.get(region, 0) + 1
+        tie = [inst for kind, inst in members if kind == "tie"]
+        group = {inst.getName() for kind, inst in members}
+        for kind, inst in members:
+            states[inst.getName()] = (region, kind, spare_use(inst, tie[0] if tie else None, group))
+    for inst in block.getInsts():
+        if re.match(r"spare_revision_\d+$", inst.getName()):
+            states[inst.getName()] = ("revision", "tie", spare_use(inst, None, set()))
+    for region, count in SPARE_GROUPS.items():
+        planned[region] = {kind: count * number for kind, (cell, number) in SPARE_MIX.items()}
+    planned["revision"] = {"tie": REVISION_BITS}
+
+    # Table
+    regions = list(SPARE_GROUPS) + sorted({r for r, k, s in states.values()} - set(SPARE_GROUPS) - {"revision"})
+    regions.append("revision")
+    print("spares used and free per region:")
+    print(f"      {'region':10} {'groups':>6} {'spares':>6} {'used':>5} {'free':>5}  used spares")
+    totals = [0, 0, 0, 0]
+    for region in regions:
+        names = sorted(n for n, (r, k, s) in states.items() if r == region)
+        used = [n for n in names if states[n][2] == "used"]
+        free = [n for n in names if states[n][2] == "free"]
+        groups = group_counts.get(region, 0)
+        row = [groups, len(names), len(used), len(free)]
+        totals = [a + b for a, b in zip(totals, row)]
+        shown = "-" if region == "revision" else groups
+        print(f"      {region:10} {shown:>6} {len(names):>6} {len(used):>5} {len(free):>5}  {', '.join(used)}".rstrip())
+    print(f"      {'total':10} {totals[0]:>6} {totals[1]:>6} {totals[2]:>5} {totals[3]:>5}")
+
+    # Free spares against the plan
+    short = []
+    for region in regions:
+        for kind in sorted(set(planned.get(region, {})) | {k for r, k, s in states.values() if r == region}):
+            kinds = [s for r, k, s in states.values() if r == region and k == kind]
+            used, free = kinds.count("used"), kinds.count("free")
+            plan = planned.get(region, {}).get(kind, 0)
+            if free != plan - used:
+                short.append(f"{region} {kind} {free} free, {plan} planned less {used} used")
+    check(not short, f"spares: every region keeps the plan's mix free less its used spares ({'; '.join(short[:3]) or 'all do'})")
+    stray = sorted(n for n, (r, k, s) in states.items() if s == "stray")
+    check(not stray, f"spares: every spare either used or free with its inputs tied and output open ({len(stray)} not{': ' if stray else ''}{', '.join(stray[:3])})")
+
+    # List of used spares
+    used = sorted(n for n, (r, k, s) in states.items() if s == "used")
+    if listed is None:
+        check(not used, f"spares: none used, as no list of used spares is given ({len(used)} used{': ' if used else ''}{', '.join(used[:3])})")
+        return
+    unlisted = [n for n in used if n not in listed]
+    check(not unlisted, f"spares: every used spare is in the list of used spares ({len(unlisted)} not{': ' if unlisted else ''}{', '.join(unlisted[:3])})")
+    idle = [f"{n} is no spare" if n not in states else f"{n} is {states[n][2]}" for n in sorted(listed)
+            if states.get(n, (0, 0, ""))[2] != "used"]
+    check(not idle, f"spares: every spare in the list is used ({'; '.join(idle[:3]) or f'all {len(listed)} are'})")
 
 
 def check_revision(block):
@@ -546,8 +636,12 @@ def main():
     parser.add_argument("placed", help="DEF after global or detailed placement")
     parser.add_argument("--floorplan", help="DEF of the floorplan; default 2_floorplan.odb.def beside the placed one")
     parser.add_argument("--config", default=os.path.join(here, "..", "flow", "config.mk"))
+    parser.add_argument("--spares-used", help="list of the spares that a metal-only change used, one name a line")
     args = parser.parse_args()
     args.floorplan = args.floorplan or os.path.join(os.path.dirname(args.placed), "2_floorplan.odb.def")
+    listed = None
+    if args.spares_used:
+        listed = {line.strip() for line in open(args.spares_used) if line.strip()}
 
     check_settings(read_settings(args.config))
     floorplan = load(args.floorplan)
@@ -556,8 +650,9 @@ def main():
     check_macros(placed)
     boxes = region_boxes(placed)
     check_density(placed, boxes)
-    check_spares(placed, boxes)
+    check_spares(placed, boxes, listed or set())
     check_revision(placed)
+    check_spare_use(placed, listed)
     check_pins(placed)
     check_chains(placed)
 
