@@ -1115,6 +1115,12 @@ The floorplan and scan check holds the placed spares to this plan: the groups pe
 the ties, every register within 34.5 um of a group (before legalization, registers that stand over a
 macro are left out), and a tie of the other value beside each revision tie.
 
+A spare is used once any of its pins connects to a net other than its group's tie, and free while every
+input stays on the tie and its output drives nothing. The check lists the used and free spares of each
+region and of the revision pairs, and holds the free ones to the plan's mix less the used ones. A
+metal-only fix gives the check its list of used spares, and every used spare must be in that list and
+every spare in the list used. Without a list no spare may be used.
+
 Layout changes in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
