@@ -54,8 +54,12 @@ gray-report:
 	DESIGN=$(FINAL_DIR)/6_final.def SPEF=$(FINAL_DIR)/6_final.spef DROP_COUNT=$(DROP_COUNT) SDC=$(CHECK_SDC) \
 	  openroad -exit -no_init scripts/gray_report.tcl
 
+# SPARES_USED names the list of spares that a metal-only change used, which the floorplan check holds it to
+SPARES_USED ?=
+
 floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def \
+	  $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # Global-route overflow of the routing stage, from its log
 GRT_LOG ?= $(FLOW_WORK)/logs/asap7/silistra_dll/base/5_1_grt.log
@@ -376,6 +380,13 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json scripts/eco_design.py \
 
 ci-eco-signoff: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function
+
+# The floorplan check of ECO 2's final layout against release 1.3's floorplan, with the change's used spares
+.PHONY: eco-floorplan
+
+eco-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def \
+	  --spares-used $(ECO_DIR)/metal/spares_used.txt
 
 # SIGN-OFF OF RELEASE 1.3.1
 # The metal-only layout, its equivalence with the patched RTL, the sign-off command, the clock report, the

@@ -95,6 +95,15 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 
+# FAULTS IN THE OWN CHECKS
+# A spare that takes part in logic without being in the change's list of used spares
+[[fault]]
+name = "unlisted_spare"
+build = "python3 tests/faults/use_spare.py build/eco2/flow/results/asap7/silistra_dll/base/6_final.def spare_bandwest_3_inv_1/Y _57901_/A3"
+needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/eco2/flow/results/asap7/silistra_dll/base/6_final.def", "build/eco2/metal/spares_used.txt"]
+command = "make eco-floorplan"
+says = "FAIL  spares: every used spare is in the list of used spares (1 not: spare_bandwest_3_inv_1)"
+
 # ECO 2 GOALS
 # Release 1.3's goals stay: +20 ps setup and +3 ps hold, so that a later fix has room, 75.5 mW on the
 # workload at the typical corner (an estimate, since it rests on the SRAM model) and 9,700 um2 of cells.
