@@ -398,13 +398,14 @@ ECO_CHECK_ARGS = FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=build/checks/eco2 CHECK_DES
   CHECK_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc GRT_LOG=$(ECO_LOGS)/6_0_metal_eco.log \
   SPARES_USED=$(ECO_DIR)/metal/spares_used.txt
 
-.PHONY: signoff-eco eco-own-checks
+.PHONY: signoff-eco eco-own-checks eco-paths
 
 signoff-eco:
 	status=0; \
 	$(MAKE) --no-print-directory eco-layout || exit 1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_OUT) POWER_OUT=build/power/eco2/power_report.txt \
 	  POWER_MAX_HOLD=1000 || status=1; \
@@ -415,3 +416,23 @@ eco-own-checks:
 	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
 	exit $$status
+
+# Setup and hold of the paths through the changed pins, on release 1.3's layout and on the ECO's, each on its
+# own sign-off extraction and functional constraints, one corner a session
+ECO_PATH_CORNERS := SS FF
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+
+eco-paths:
+	test -s $(ECO_DIR)/metal/path_pins.txt
+	mkdir -p $(ECO_PATHS_DIR)
+	for corner in $(ECO_PATH_CORNERS); do \
+	  for layout in release eco; do \
+	    if [ $$layout = release ]; then def=$(FLOW_RESULTS)/6_final.def; run=$(SIGNOFF_OUT); \
+	    else def=$(ECO_RESULTS)/6_final.def; run=$(ECO_SIGNOFF_OUT); fi; \
+	    DESIGN=$$def SPEF=$$run/parasitics/$$corner.spef SDC=$$run/timing/func/$$corner/effective.sdc CORNER=$$corner \
+	      PINS=$(ECO_DIR)/metal/path_pins.txt REPORT=$(ECO_PATHS_DIR)/$${layout}_$$corner.txt \
+	      openroad -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${layout}_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_PATHS_DIR)/$${layout}_$$corner.log; exit 1; }; \
+	    sed -n '1,/^$$/p' $(ECO_PATHS_DIR)/$${layout}_$$corner.txt | sed '/^$$/q' | head -8; \
+	  done; \
+	done

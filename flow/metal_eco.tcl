@@ -256,6 +256,8 @@ if {[info exists ::env(METAL_CHANGES)] && $::env(METAL_CHANGES) != ""} {
   rewire [output_iterm $tie_low] $off_net
   rewire [$gate findITerm $fc_pin] $off_net
   lappend used_spares [$tie_low getName]
+  set fc_register [[net_driver [dict get $pins $fc_pin]] getInst]
+  set path_pins [list [$gate getName]/B1 [$gate getName]/B2 [$gate getName]/Y [$fc_register getName]/QN]
   puts "[$gate getName] $fc_pin: [[dict get $pins $fc_pin] getName] replaced by 0 from [$tie_low getName]\
     ([format %.1f [distance_um $gate $tie_low]] um from the gate, [format %.1f [distance_um $register $tie_low]] um\
     from the register)."
@@ -330,6 +332,12 @@ write_verilog $out_dir/6_final.v -remove_cells [find_physical_only_masters]
 set file [open $out_dir/spares_used.txt w]
 puts $file [join $used_spares \n]
 close $file
+# The pins whose paths the change touched, for their timing before and after
+if {[info exists path_pins]} {
+  set file [open $out_dir/path_pins.txt w]
+  puts $file [join $path_pins \n]
+  close $file
+}
 set file [open $out_dir/nets_routed.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
