@@ -138,7 +138,7 @@ power-report:
 
 metal-trial:
 	$(MAKE) --no-print-directory metal-eco metal-eco-timing
-	signoff run signoff/silistra_dll_metal_trial.toml --only frozen -v -D trial=$(METAL_DIR) \
+	signoff run signoff/silistra_dll_metal_trial.toml --only frozen -v -j 4 -D trial=$(METAL_DIR) \
 	  --out build/signoff/metal-trial
 
 # HAND-OFF VIEWS

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set thread_count 4
-set route_thread_count 8
+set route_thread_count [expr {[info exists ::env(METAL_ROUTE_THREADS)] ? $::env(METAL_ROUTE_THREADS) : 8}]
 set_thread_count $thread_count
 
 foreach lib $::env(SLOW_LIB_FILES) {
