@@ -302,11 +302,14 @@ $(HANDOFF_DIR)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl 
 # database, with their logs in METAL_DIR/flow. METAL_LAYOUT names the folder of the routed layout
 # (6_final.odb, .def and .v, and 6_final.sdc or 6_1_fill.sdc), which is copied to METAL_DIR/start. The
 # changed layout goes to METAL_DIR/trial. The trial's change is in the files of METAL_TRIAL_CHANGES.
+# Where the change lists spare flops that it joined to a clock leaf (trial/spare_flops.txt),
+# scripts/metal_flop_timing.tcl reads the same extraction and reports the leaf's load and insertion, the
+# clock's skew and the flops' slack. The router runs on 4 threads here (METAL_ROUTE_THREADS).
 METAL_LAYOUT ?= $(CURDIR)/build/flow/results/asap7/silistra_dll/base
-METAL_TRIAL_CHANGES ?= $(CURDIR)/flow/metal_trial.tcl
+METAL_TRIAL_CHANGES ?= $(CURDIR)/flow/metal_trial.tcl $(CURDIR)/flow/metal_trial_flops.tcl
 METAL_DIR ?= build/metal-trial
 METAL_CORNERS := SS FF
-METAL_ORFS = $(ORFS) WORK_HOME=$(abspath $(METAL_DIR))/flow NUM_CORES=4
+METAL_ORFS = $(ORFS) WORK_HOME=$(abspath $(METAL_DIR))/flow NUM_CORES=4 METAL_ROUTE_THREADS=4
 METAL_LOGS = $(METAL_DIR)/flow/logs/asap7/silistra_dll/base
 
 .PHONY: metal-eco metal-eco-timing
@@ -320,7 +323,7 @@ metal-eco:
 	  METAL_CHANGES="$(METAL_TRIAL_CHANGES)" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco > /dev/null \
 	  || (tail -20 $(METAL_LOGS)/metal_eco.log; exit 1)
-	grep -E '^(Revision field|.* D: |[0-9]+ spares used)' $(METAL_LOGS)/metal_eco.log
+	grep -E '^(Revision field|.* D: |Nearest leaf|[0-9]+ spares used)' $(METAL_LOGS)/metal_eco.log
 
 metal-eco-timing:
 	mkdir -p $(METAL_DIR)/timing
@@ -331,6 +334,14 @@ metal-eco-timing:
 	      run RUN_SCRIPT=$(CURDIR)/scripts/metal_eco_timing.tcl RUN_LOG_NAME_STEM=timing_$${layout}_$$corner > /dev/null \
 	      || { tail -20 $(METAL_LOGS)/timing_$${layout}_$$corner.log; exit 1; }; \
 	    echo "$$layout $$corner: $$(grep '^worst' $(METAL_DIR)/timing/$${layout}_$$corner.txt)"; \
+	    if [ -s $(METAL_DIR)/trial/spare_flops.txt ]; then \
+	      $(METAL_ORFS) DESIGN=$(abspath $(METAL_DIR))/$$layout/6_final.odb CORNER=$$corner SDC=$(abspath $(FUNC_SDC)) \
+	        SPEF=$(abspath $(METAL_DIR))/timing/$${layout}_$$corner.spef FLOPS=$(abspath $(METAL_DIR))/trial/spare_flops.txt \
+	        REPORT=$(abspath $(METAL_DIR))/timing/flops_$${layout}_$$corner.txt \
+	        run RUN_SCRIPT=$(CURDIR)/scripts/metal_flop_timing.tcl RUN_LOG_NAME_STEM=flops_$${layout}_$$corner > /dev/null \
+	        || { tail -20 $(METAL_LOGS)/flops_$${layout}_$$corner.log; exit 1; }; \
+	      sed -n '2,/^$$/p' $(METAL_DIR)/timing/flops_$${layout}_$$corner.txt | sed '/^$$/d'; \
+	    fi; \
 	  done; \
 	done
 
