@@ -1106,10 +1106,11 @@ they lie on no timed path.
 A spare flop's clock pin is on the group's tie, not on a clock leaf. It is then no sink of the tree,
 adds no clock power or skew, and is left out of the scan chains, whose stitching and order start from the
 scan ports. The timer lists exactly these clock pins as unclocked, and the flow's early check expects that.
-A fix joins the pin to the nearest leaf net of its domain. The flops stay free until the tree is built and
-are held from then on, since a held flop stops the tree builder. SDFHx1 has no reset pin. Every register of
-the design outside the reset synchronizers is reset synchronously, so a spare flop that needs a reset takes
-it through a spare gate on D from its domain's synchronized reset.
+A fix joins the pin to an ungated leaf net of its domain near the flop, as a rule the leaf of the register
+whose output the flop takes. The flops stay free until the tree is built and are held from then on, since a
+held flop stops the tree builder. SDFHx1 has no reset pin. Every register of the design outside the reset
+synchronizers is reset synchronously, so a spare flop that needs a reset takes it through a spare gate on D
+from its domain's synchronized reset.
 
 The floorplan and scan check holds the placed spares to this plan: the groups per region, each group's mix,
 the ties, every register within 34.5 um of a group (before legalization, registers that stand over a
@@ -1150,3 +1151,20 @@ and a spare inverter of the nearest group in lane 1's fence, the NAND2's other i
 TIEHI. The change is an AND with an enable held on, so the function stays that of the RTL with the new
 revision. Only the touched nets are routed, and sign-off's frozen check compares the result with the
 routed database, keeping base layers, pins and outline.
+
+The trial also clocks two spare flops, one in lane 1's fence on rx_clk1 and one in the logic band west of
+the deskew fence on core_clk, each with D on the QN of a register of its domain. A flop takes that
+register's leaf rather than the leaf nearest to it, since the nearest can be a gated clock. In lane 1's
+fence the nearest rx_clk1 leaf, 0.8 um from the flop, clocks an elastic-buffer entry, and the register's
+leaf lies 5.4 um away. The band flop stands 0.65 um from its register's leaf. On release 1.3's layout
+(record "Metal-only trial on release 1.3's base layers", section "Spare flops on clock leaves") each leaf
+gained 0.45 fF of pin capacitance at SS, its insertion rose by at most 1.8 ps, and the skew of both clocks
+did not change. The flops kept at least +30.7 ps of hold at FF, since each shares a leaf with the register
+that feeds it. A joined leaf is routed again as a whole and can lose its upper-layer wire (lane 1's leaf
+left M7), so a fix is timed on the extracted layout.
+
+A spare flop that holds function keeps SE and SI on its group's tie. It captures D in shift as in functional
+mode, so it is never shifted and stays off the scan chains, whose order, length and ports do not change. Its
+stuck-at faults are therefore not covered by scan, and the logic behind its output loses coverage too, since
+a full-scan test can neither load nor observe the flop. A fix that needs that coverage must stitch the flop
+into a chain, which changes the chain and its patterns.

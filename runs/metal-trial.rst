@@ -66,6 +66,94 @@ cells added and 1 removed although the cell lists are the same: its netlists lea
 connected pin, which at the start were ``spare_revision_0`` and ``spare_lane1_2_tiehi_1`` and in the trial
 is bit 0's own TIELO. Its items compare the layout, and all three pass.
 
+Spare flops on clock leaves
+---------------------------
+
+The plan joins a spare flop's clock pin to a leaf net of its domain when a fix needs a register. No run had
+done it, so a second change (flow/metal_trial_flops.tcl, after the first in ``METAL_TRIAL_CHANGES``) clocks
+two spare SDFHx1 on the same copy: one in lane 1's fence on rx_clk1 and one in the logic band west of the
+deskew fence on core_clk. The run is ``make metal-trial`` at commit 0c52c23, with ``METAL_LAYOUT`` on
+release 1.3's routed layout in the main working build (DEF sha256 f5c606e5...), read only. It made the
+first change exactly as above, and took 1 minute 38 seconds on 4 threads.
+
+Each flop follows a register of its domain on an ungated leaf. Its D moves from the group's tie to the
+register's QN net, and its clock pin to the leaf net that clocks the register. SE and SI stay on the tie.
+The change stops if the register is clocked through a clock gate or from another port, if the nearest free
+spare flop lies outside the region, or if SE or SI is not on the group's tie.
+
+We took the register's leaf and not the leaf nearest to the flop. In lane 1's fence the nearest rx_clk1
+leaf, 0.81 um from the flop, is the gated clock of an elastic-buffer entry (``clknet_leaf_1__17150_``), so
+a flop there would capture only when that entry is written. On its register's leaf the hold check from the
+register to the flop also sees almost no skew. In the band the register's leaf is the nearest one.
+
+===============================  =============================  ===============================
+Item                             Lane 1 fence, rx_clk1          West logic band, core_clk
+===============================  =============================  ===============================
+Spare flop                       ``spare_lane1_2_flop_2``       ``spare_bandwest_2_flop_1``
+Register (D from its QN)         ``u_lane_rx1.in_word_q[9]``    ``u_rx_frame.hold_q[22]``
+Leaf net                         ``clknet_leaf_22_rx_clk1``     ``clknet_leaf_27_clock_tap_2``
+Flop to the leaf's nearest pin   5.35 um                        0.65 um
+Flop to the leaf's buffer        17.01 um                       8.05 um
+Leaf wire, start and trial       33.26 and 32.76 um             26.33 and 26.65 um
+QN net wire, start and trial     2.36 and 8.21 um               1.98 and 2.25 um
+===============================  =============================  ===============================
+
+Distances are from cell origin to cell origin (x plus y), as the change script measures them. Wire lengths
+were read from the two DEF files, vias left out. The trial routed 11 nets again: the 6 of the first change,
+both leaves, both QN nets and the band group's tie net (``spare_bandwest_2_low``).
+
+Timing is on the router's extraction of each layout, one corner a session, with the functional constraints
+and the tree marked as built (scripts/metal_flop_timing.tcl). Each cell gives start, then trial. Insertion
+is the rising clock's late arrival at the leaf's register clock pins other than the spare flop's, and skew
+is the spread of the clock's arrivals over all its register clock pins, as in the clock report.
+
+==============================  ==================  ==================  ==================  ==================
+Item                            rx_clk1 leaf, SS    rx_clk1 leaf, FF    core_clk leaf, SS   core_clk leaf, FF
+==============================  ==================  ==================  ==================  ==================
+Pin capacitance (fF)            5.83, 6.28          6.75, 7.27          11.65, 12.10        13.51, 14.03
+Wire capacitance (fF)           4.57, 4.27          4.57, 4.27          4.14, 4.29          4.14, 4.29
+Earliest insertion (ps)         151.62, 152.62      85.99, 87.16        256.83, 257.22      149.46, 149.64
+Latest insertion (ps)           152.16, 153.64      86.51, 88.30        257.66, 258.37      150.38, 150.91
+Spare flop's clock (ps)         -, 151.48           -, 85.96            -, 258.40           -, 150.94
+Clock skew (ps)                 13.89, 13.89        9.77, 9.77          59.31, 59.31        35.16, 35.16
+Spare flop setup slack (ps)     -, +605.2           -, +694.5           -, +640.2           -, +711.7
+Spare flop hold slack (ps)      -, +95.9            -, +40.4            -, +73.8            -, +30.7
+==============================  ==================  ==================  ==================  ==================
+
+Each leaf gained the flop's clock pin, 0.45 fF at SS and 0.52 fF at FF. The band leaf gained 0.15 fF of wire,
+and its latest insertion rose by 0.71 ps at SS and 0.53 ps at FF. The lane 1 leaf lost 0.30 fF of wire but
+its insertion rose by 1.48 ps at SS and 1.79 ps at FF. Its route changed as a whole: 25.7 um of it ran on
+M7 at the start and none in the trial, where it runs on M2 to M5, because the ECO drops every wire of a
+touched net and routes the net again. Neither leaf holds the earliest or latest register of its clock, so
+the skew of rx_clk1 and core_clk did not change (to 0.01 ps).
+
+The flops' hold rests on the register's clock-to-output delay (49.7 ps at FF for ``in_word_q[9]``), since
+both pins hang on one leaf. The lane 1 flop is clocked 1.2 ps before its register at FF, which is on the
+safe side for hold. Over the 11 rerouted nets the worst setup was +244.4 ps at SS (start +301.9) and the
+worst hold +23.0 ps at FF (start +19.6), by scripts/metal_eco_timing.tcl.
+
+The frozen check passed, with the two clocked flops counted among neither added nor moved cells:
+
+::
+
+    PASS  frozen       3 of 3 items passed, 65 s
+            pass base_layers: 0 changes
+            pass pins: 0 changes
+            pass outline: 0 changes
+    figures: cells_added=2 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=11
+    SIGNOFF PARTIAL silistra_dll_metal_trial (not signed off): 1 passed; not run: lock, design, ...
+
+The detailed route ended with no violations and the antenna check found none. The checks were each seen
+failing once on a bad input. The change stopped on a gated register (``u_lane_rx1.g_entry[4].word_q[9]``
+in place of ``in_word_q[9]``) and on a band flop asked for in the wrong region (``bandeast``, where the
+nearest free flop was ``spare_bandwest_2_flop_1``). The report script stopped with no report on a leaf net
+that does not exist (``clknet_leaf_99_rx_clk9``) and on a flop whose clock pin is on another leaf.
+
+Not checked for the flops: the whole sign-off of the changed layout (routing DRC, LVS, clock checks and
+all-path slack), scan-mode timing, the equivalence of the changed netlist, a simulation with the flops
+clocked, and power. The hand-off read-back and CI's early check expect every spare flop to be unclocked, so
+both would count these two, and they were not run on the trial.
+
 Earlier trials
 --------------
 
