@@ -169,8 +169,25 @@ proc cone_sources {net {seen {}}} {
   return [lsort -unique $sources]
 }
 
-# The free spare of a kind (nand2, inv, tielo and so on) nearest to a cell; a spare whose output drives a
-# net is in use already.
+# The free spare of a kind (nand2, inv, tielo and so on) nearest to a cell. A spare is in use once its
+# output drives a net or an input has left its group's tie net (a spare flop's clock, for one).
+proc spare_is_free {spare} {
+  regexp {^(spare_[a-z0-9]+_[0-9]+)_} [$spare getName] -> group
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getIoType] == "INPUT"} {
+      if {[$iterm getNet] == "NULL" || [[$iterm getNet] getName] != "${group}_low"} {
+        return 0
+      }
+    } elseif {[$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc nearest_free_spare {kind near} {
   set best ""
   foreach cell [get_cells -quiet spare_*_${kind}_*] {
@@ -178,7 +195,7 @@ proc nearest_free_spare {kind near} {
     if {![regexp "^spare_\[a-z0-9\]+_\[0-9\]+_${kind}_\[0-9\]+\$" [$spare getName]]} {
       continue
     }
-    if {[[output_iterm $spare] getNet] != "NULL"} {
+    if {![spare_is_free $spare]} {
       continue
     }
     if {$best == "" || [distance_um $near $spare] < [distance_um $near $best]} {
