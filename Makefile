@@ -16,7 +16,7 @@ include tools/tools.mk
   picture spares-picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
-CI_STEPS := ci-signoff place-ci ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-eco-signoff place-ci ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -436,3 +436,12 @@ eco-paths:
 	    sed -n '1,/^$$/p' $(ECO_PATHS_DIR)/$${layout}_$$corner.txt | sed '/^$$/q' | head -8; \
 	  done; \
 	done
+
+# Picture of the changed region for the ECO's record: used spares framed red, rewired cells blue, the
+# rerouted nets' wires by layer
+.PHONY: eco-picture
+
+eco-picture:
+	$(PYTHON) scripts/layout_maps.py metal $(ECO_RESULTS)/6_final.def build/eco2.png --spares-used $(ECO_DIR)/metal/spares_used.txt \
+	  --nets $(ECO_DIR)/metal/nets_routed.txt --cells "$$(sed -n 's|/.*||p' $(ECO_DIR)/metal/path_pins.txt | sort -u | paste -sd, -),u_rx_dll.dllp_error\$$_DFF_P_"
+	cp build/eco2.png doc/images/eco2.png

@@ -136,6 +136,153 @@ def spares(block, out):
         sys.exit("layout_maps: no spare cell in the layout")
 
 
+# METAL-ONLY CHANGE
+# The changed region of a metal-only ECO at a finer scale: cells outlined in grey, spares in light red, the
+# spares that the change used filled red, the cells that the change rewired filled blue, and the wires of
+# the nets routed again drawn from the DEF by layer (M2 blue, M3 cyan, M4 orange, M5 purple). The panels
+# cover the used spares, the rewired cells and the wires of nets within 60 um, with a margin.
+METAL_PIXELS_PER_UM = 32
+LAYER_COLOURS = {"M1": (0, 160, 0), "M2": (0, 90, 255), "M3": (0, 190, 190), "M4": (200, 120, 0),
+                 "M5": (170, 0, 170), "M6": (120, 120, 0), "M7": (90, 50, 0)}
+
+
+def def_routes(def_path, names):
+    """Wire segments (layer, x1, y1, x2, y2) in DEF units of the named nets, read from the DEF's NETS section."""
+    routes = {name: [] for name in names}
+    with open(def_path) as handle:
+        text = handle.read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for statement in section.split(";"):
+        fields = statement.split()
+        if len(fields) < 2 or fields[0] != "-":
+            continue
+        name = fields[1].replace("\\", "")
+        if name not in routes:
+            continue
+        layer, point = None, None
+        index = 2
+        while index < len(fields):
+            field = fields[index]
+            if field in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer, point = fields[index + 1], None
+                index += 2
+                continue
+            if field == "+":
+                layer, point = None, None
+            elif field in ("RECT", "VIRTUAL") or (field == "(" and layer is None):
+                while index < len(fields) and fields[index] != ")":
+                    index += 1
+            elif field == "(":
+                x, y = fields[index + 1], fields[index + 2]
+                x = point[0] if x == "*" and point else int(x)
+                y = point[1] if y == "*" and point else int(y)
+                if point is not None:
+                    routes[name].append((layer, point[0], point[1], x, y))
+                else:
+                    routes[name].append((layer, x, y, x, y))
+                point = (x, y)
+                index += 3
+                while index < len(fields) and fields[index] != ")":
+                    index += 1
+            index += 1
+    missing = [name for name, segments in routes.items() if not segments]
+    if missing:
+        sys.exit(f"layout_maps: no wires in the DEF for {', '.join(missing)}")
+    return routes
+
+
+def metal(block, def_path, spares_path, nets_path, cells, out):
+    used = {line.strip() for line in open(spares_path) if line.strip()}
+    nets = [line.strip() for line in open(nets_path) if line.strip()]
+    if not used or not nets:
+        sys.exit("layout_maps: no used spares or no rerouted nets listed")
+    routes = def_routes(def_path, nets)
+    dbu = block.getDbUnitsPerMicron()
+    boxes = []
+    for name in sorted(used) + cells:
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"layout_maps: {name} is not in the layout")
+        box = inst.getBBox()
+        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for name, segments in routes.items():
+        xs = [x for segment in segments for x in (segment[1], segment[3])]
+        ys = [y for segment in segments for y in (segment[2], segment[4])]
+        if max(xs) - min(xs) + max(ys) - min(ys) <= 60 * dbu:
+            boxes.append((min(xs), min(ys), max(xs), max(ys)))
+    # Boxes within 30 um of each other share a panel, and the panels stand side by side.
+    clusters = []
+    for box in boxes:
+        near = [c for c in clusters if box[0] - 30 * dbu <= c[2] and c[0] - 30 * dbu <= box[2]
+                and box[1] - 30 * dbu <= c[3] and c[1] - 30 * dbu <= box[3]]
+        merged = box
+        for cluster in near:
+            clusters.remove(cluster)
+            merged = (min(merged[0], cluster[0]), min(merged[1], cluster[1]),
+                      max(merged[2], cluster[2]), max(merged[3], cluster[3]))
+        clusters.append(merged)
+    panels = [metal_panel(block, routes, used, cells, cluster) for cluster in sorted(clusters)]
+    height = max(panel.shape[0] for panel in panels)
+    gap = np.full((height, 12, 3), 0, dtype=np.uint8)
+    strips = []
+    for panel in panels:
+        padded = np.full((height, panel.shape[1], 3), 255, dtype=np.uint8)
+        padded[:panel.shape[0]] = panel
+        strips += [padded, gap]
+    write_png(out, np.hstack(strips[:-1]))
+    views = ", ".join(f"({c[0] / dbu:.1f}, {c[1] / dbu:.1f}) to ({c[2] / dbu:.1f}, {c[3] / dbu:.1f}) um" for c in sorted(clusters))
+    print(f"metal picture: {len(used)} used spares, {len(cells)} rewired cells and {len(nets)} nets in "
+          f"{len(clusters)} panels: {views}")
+
+
+def metal_panel(block, routes, used, cells, view):
+    dbu = block.getDbUnitsPerMicron()
+    margin = 3 * dbu
+    x0, y0, x1, y1 = view[0] - margin, view[1] - margin, view[2] + margin, view[3] + margin
+    scale = METAL_PIXELS_PER_UM / dbu
+    image = np.full((int((y1 - y0) * scale) + 1, int((x1 - x0) * scale) + 1, 3), 255, dtype=np.uint8)
+
+    def pixel_box(xa, ya, xb, yb):
+        return (max(0, int((xa - x0) * scale)), max(0, int((ya - y0) * scale)),
+                min(image.shape[1], int((xb - x0) * scale) + 1), min(image.shape[0], int((yb - y0) * scale) + 1))
+
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if box.xMax() < x0 or box.xMin() > x1 or box.yMax() < y0 or box.yMin() > y1:
+            continue
+        if inst.getMaster().getType() != "CORE" and not inst.getMaster().isBlock():
+            continue
+        name = inst.getName().replace("\\", "")
+        xa, ya, xb, yb = pixel_box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if name in used:
+            image[ya:yb, xa:xb] = (230, 0, 0)
+        elif name in cells:
+            image[ya:yb, xa:xb] = (40, 80, 230)
+        elif name.startswith("spare_"):
+            image[ya:yb, xa:xb] = (250, 190, 190)
+        image[ya:yb, xa:xa + 1] = image[ya:yb, xb - 1:xb] = (150, 150, 150)
+        image[ya:ya + 1, xa:xb] = image[yb - 1:yb, xa:xb] = (150, 150, 150)
+    for name, segments in routes.items():
+        for layer, xa, ya, xb, yb in segments:
+            if max(xa, xb) < x0 or min(xa, xb) > x1 or max(ya, yb) < y0 or min(ya, yb) > y1:
+                continue
+            colour = LAYER_COLOURS.get(layer, (0, 0, 0))
+            left, bottom, right, top = pixel_box(min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb))
+            image[max(0, bottom - 1):top + 1, max(0, left - 1):right + 1] = colour
+    # A frame around each used spare and rewired cell, since a tie cell is only a few pixels wide
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        if name not in used and name not in cells:
+            continue
+        box = inst.getBBox()
+        xa, ya, xb, yb = pixel_box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        xa, ya, xb, yb = max(0, xa - 6), max(0, ya - 6), min(image.shape[1], xb + 6), min(image.shape[0], yb + 6)
+        colour = (230, 0, 0) if name in used else (40, 80, 230)
+        image[ya:yb, xa:xa + 3] = image[ya:yb, xb - 3:xb] = colour
+        image[ya:ya + 3, xa:xb] = image[yb - 3:yb, xa:xb] = colour
+    return image
+
+
 def marked_picture(block, wanted, out):
     image, scale = canvas(block)
     marked = []
@@ -216,11 +363,14 @@ def congestion(block, guide_path, reserve, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Placement, congestion, ECO and spare-cell pictures of a layout.")
-    parser.add_argument("kind", choices=["placement", "congestion", "eco", "spares"])
+    parser.add_argument("kind", choices=["placement", "congestion", "eco", "spares", "metal"])
     parser.add_argument("def_file")
     parser.add_argument("out")
     parser.add_argument("--guide", help="route guides of global routing, for the congestion map")
     parser.add_argument("--changes", help="an ECO's change list, for the eco picture")
+    parser.add_argument("--spares-used", help="a metal-only change's used spares, for the metal picture")
+    parser.add_argument("--nets", help="a metal-only change's rerouted nets, for the metal picture")
+    parser.add_argument("--cells", default="", help="rewired cells to mark in the metal picture, comma-separated")
     parser.add_argument("--reserve", default="M2=0,M3=0,M4=0,M5=0,M6=0,M7=0",
                         help="routing reserve per layer, such as M3=0.15")
     args = parser.parse_args()
@@ -229,6 +379,10 @@ def main():
         placement(block, args.out)
     elif args.kind == "spares":
         spares(block, args.out)
+    elif args.kind == "metal":
+        if not args.spares_used or not args.nets:
+            sys.exit("layout_maps: metal needs --spares-used and --nets")
+        metal(block, args.def_file, args.spares_used, args.nets, [c for c in args.cells.split(",") if c], args.out)
     elif args.kind == "eco":
         if not args.changes:
             sys.exit("layout_maps: eco needs --changes")

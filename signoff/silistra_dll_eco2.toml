@@ -104,6 +104,14 @@ needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "buil
 command = "make eco-floorplan"
 says = "FAIL  spares: every used spare is in the list of used spares (1 not: spare_bandwest_3_inv_1)"
 
+# FAULTS IN THE BENCH
+# Release 1.3's counting of reserved DLLP types in release 1.3.1's RTL
+[[fault]]
+name = "reserved_type_counted"
+build = "python3 tests/faults/count_reserved.py build/eco2/src/rtl/rx_dll.sv"
+needs = ["build/eco2/src/rtl/rx_dll.sv"]
+fails = "bench"
+
 # ECO 2 GOALS
 # Release 1.3's goals stay: +20 ps setup and +3 ps hold, so that a later fix has room, 75.5 mW on the
 # workload at the typical corner (an estimate, since it rests on the SRAM model) and 9,700 um2 of cells.
