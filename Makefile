@@ -232,7 +232,7 @@ liberty-changes:
 
 # The masks of release 1.3.1: the GDS layers whose shapes differ from release 1.3's, from the two hand-offs
 mask-list:
-	$(PYTHON_EXE) scripts/mask_layers.py $(HANDOFF_DIR)/gds/silistra_dll.gds $(ECO_HANDOFF_DIR)/gds/silistra_dll.gds \
+	$(PYTHON) scripts/mask_layers.py $(HANDOFF_DIR)/gds/silistra_dll.gds $(ECO_HANDOFF_DIR)/gds/silistra_dll.gds \
 	  --top silistra_dll -o build/mask_layers.txt
 	cat build/mask_layers.txt
 
