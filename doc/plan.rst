@@ -127,8 +127,9 @@ Type (31:24)  DLLP                 Fields
 80, 90, A0    UpdateFC P, NP, Cpl  header credits in 23:16, data credits in 11:0
 ============  ===================  =============================================
 
-The other body bits are 0. A DLLP with another type is counted as a DLLP error and dropped, as is one
-whose CRC fails.
+The other body bits are 0. A DLLP with another type is dropped, as is one whose CRC fails. Releases 1.0 to
+1.3 count both as DLLP errors. From release 1.3.1 only a failed CRC is counted, since partners send the
+reserved Data Link Feature DLLP at every link up (interface notes, section "Registers").
 
 Receive path
 ------------
