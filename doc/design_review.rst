@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before the RTL, by readers who had no part in it and worked
 concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15, and the review of ECO 1 (the
 skip-word counters) added cases 21 to 27. The review of release 1.2's clock gates added cases 28 to 45, and the review of release 1.3's revision
-field and spare cells cases 46 to 51. For
+field and spare cells cases 46 to 51, and the review of ECO 2 (release 1.3.1, reserved DLLP types) cases 52 to 57. For
 it, the bench's port traces of the RTL before and after the gates were compared in all twelve runs
 (identical from reset on), and each gate's loads were counted in each run. No fault was found. The
 table keeps each fault with its failing case, its severity, what the plan now does, and the test or run that
@@ -341,3 +341,55 @@ covers it. Test names are the bench's runs (``+test=NAME``), with the check insi
      - Spares are added after the stitch, and the chain order after the tree starts from the scan ports.
        Every spare input, SE and SI included, is on the group's tie.
      - floorplan check (chains, spare ties), scan shift check on the final netlist
+   * - 52
+     - Reserved DLLP beside a valid one: a DLLP of a reserved type with a good CRC is first or second in a
+       frame beside an UpdateFC. If the frame were judged as a whole, the UpdateFC would be lost or counter
+       9 would move.
+     - high
+     - Each DLLP of a frame is judged alone. The reserved one is discarded uncounted, and the other is taken
+       (interface notes, section "Registers"). Release 1.3.1's bench expects counter 9 to stay at 0 over
+       the 24 reserved types. No frame pairs a reserved type with an ACK or NAK; the UpdateFC cases and the
+       replay count stand for them.
+     - framing (round N, UpdateFC first / second; reserved DLLP types with good CRCs; credits returned by
+       UpdateFC), rx_link (DLLP errors and a malformed TLP), on the patched RTL and the ECO's netlist
+   * - 53
+     - Reserved type with a failed CRC: a DLLP whose type is reserved and whose CRC fails is counted twice,
+       or not at all, once reserved types are no longer counted.
+     - medium
+     - A DLLP whose CRC fails is counted once whatever its type. The AO32's CRC term is kept whole, and only
+       its reserved-type term is held off.
+     - framing (reserved DLLP types and type bit errors: 12 of 12 bit-flipped valid types, types 04, 14 and
+       84 with failed CRCs)
+   * - 54
+     - Counter 9 at saturation: DLLPs with failed CRCs beyond 0xFFFF wrap the counter, or a read at the
+       limit loses the count.
+     - medium
+     - The counter is one of the 16 error counters of one generate loop and is not changed by the ECO.
+       Release 1.3.1's bench saturates it and reads it.
+     - ahb (65,536 DLLPs with failed CRCs: register 064 reads 0000FFFF, then 0); the bench list then takes
+       about 40 s, at the sign-off guideline
+   * - 55
+     - Hold of the changed path: the new tie net or the rerouted flow-control net shortens the earliest path
+       into u_rx_dll.dllp_error at FF, and a metal-only change can add no hold buffer.
+     - medium
+     - The change removes a term rather than adding a stage, and the rerouted nets are timed before and after
+       on each layout's sign-off extraction. The register's hold at FF rose from +29.9 to +33.4 ps.
+     - make eco-paths (runs/eco2.rst), sign-off slack of the ECO configuration at every corner
+   * - 56
+     - Spare flop's clock hookup: the leaf nearest to a spare flop is a gated clock or another domain's, or
+       the new sink moves the leaf's insertion, so the flop captures on the wrong edge or breaks hold from
+       its register.
+     - medium
+     - A spare flop takes the ungated leaf of the register that feeds it, not the nearest leaf (the plan's
+       section "Metal-only trial"). The trial's flops added 0.45 fF to their leaves, insertion rose by at
+       most 1.8 ps and skew did not change; hold at FF +40.4 and +30.7 ps.
+     - make metal-trial (runs/metal-trial.rst, section "Spare flops on clock leaves"); not in ECO 2, which
+       uses no flop
+   * - 57
+     - Replayed recipe: the metal-only script is run on another layout, whose AO32 and nets have other
+       names or another structure, and rewires the wrong gate.
+     - medium
+     - The change finds the register, its driver and the driver's inputs by query, checks the cell, the shared
+       A1/B1 net, the type registers on A2 and A3 and the 16 syndrome registers behind B2, and stops on any
+       difference. Sign-off's equiv and rtl checks and the bench then judge the netlist.
+     - the recipe's cone check in make signoff; sign-off equiv, rtl and gatesim of the ECO configuration

@@ -718,6 +718,29 @@ flow/metal_eco.tcl, whose trial on release 1.3 is runs/metal-trial.rst (``make m
 - A fix that touches a clock-domain crossing adds its crossing entry and bound, as ECO 1 did, and is judged
   by sign-off's crossings check and the Gray report.
 
+Release 1.3.1 (ECO 2, reserved DLLP types)
+------------------------------------------
+
+Release 1.3.1 is release 1.3 changed in metal alone: every cell, its place and the fill, the outline and the
+pins are release 1.3's. For the chip team:
+
+- Software sees two changes. Error counter 9 (0x064) counts only DLLPs whose CRC fails; a DLLP of a
+  reserved type with a good CRC, such as the Data Link Feature DLLP that partners send at each link up, is
+  discarded uncounted. The ID register reads 0x5D111301 (metal revision 1 of release 1.3). Releases 1.0 to
+  1.3 count reserved types in counter 9 too, so software that reads counter 9 as a Bad DLLP count checks the
+  ID first.
+- Masks: release 1.3.1 needs new M2, V1, V2, M3, V3 and M4 masks. Every other layer of the GDS, M1, M5 to
+  M9 and the base layers included, is release 1.3's (``make mask-list``, which compares the two hand-offs'
+  GDS layer by layer on the flattened layout; runs/eco2.rst).
+- The abstract is identical to release 1.3's (outline and all 488 pins), and the timing models have the same
+  arcs, none of which moved by more than 2 ps at any corner (section "Liberty arcs against release 1.3"
+  below). The chip's floorplan and timing need no change.
+- The netlist changes in three nets: revision bit 0 on the spare TIEHI ``spare_revision_0``, and input A2
+  of ``_57901_`` (the AO32 before ``u_rx_dll.dllp_error``) on the spare TIELO ``spare_bandwest_3_tielo_1``.
+  The LVS netlist, SPEF and GDS of the hand-off are new; the scan chains, their order and the patterns of
+  release 1.3 are unchanged.
+- Power, IR drop and the clock figures are release 1.3's (75.0 mW on the workload, an estimate).
+
 Liberty arcs against release 1.1
 --------------------------------
 
@@ -727,3 +750,8 @@ Liberty arcs against release 1.2
 --------------------------------
 
 .. include:: liberty-changes-1.3.rst
+
+Liberty arcs against release 1.3
+--------------------------------
+
+.. include:: liberty-changes-1.3.1.rst

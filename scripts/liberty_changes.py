@@ -71,11 +71,13 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        first = open(arguments.manifest).readline().strip()
+        head = [line.strip() for line in open(arguments.manifest).readlines()[:5]]
     except OSError as error:
         fail(f"can't read {arguments.manifest}: {error}")
-    if not re.match(r"^commit [0-9a-f]{40}", first):
+    commits = [line for line in head if re.match(r"^commit [0-9a-f]{40}", line)]
+    if len(commits) != 1:
         fail(f"{arguments.manifest}: no commit line")
+    first = commits[0]
     source = f"make handoff at commit {first.split()[1][:7]}{first[47:]}"
     data = {corner: read(f"{arguments.readback}/liberty_against_release_{arguments.old}_{corner}.txt") for corner in CORNERS}
     limits = {limit for _, limit, _ in data.values()}
@@ -112,6 +114,18 @@ def main():
             changes = groups[key][corner]
             cells.append(f"{len(changes)}, {min(changes):+.1f} to {max(changes):+.1f}" if changes else "0")
         table_rows.append([bus, " ".join(sorted(clocks[key])), kind, measure] + cells)
+    if not table_rows:
+        totals = ", ".join(f"{data[corner][0]} at {corner}" for corner in CORNERS)
+        out[-7:] = [
+            "Moved arcs",
+            "^^^^^^^^^^",
+            "",
+            f"No arc moved by more than {limit} ps at any corner. Arcs compared: {totals}.",
+        ]
+        with open(arguments.output, "w") as handle:
+            handle.write("\n".join(out) + "\n")
+        print(f"liberty_changes: wrote {arguments.output}: no arc moved by more than {limit} ps")
+        return
     out += simple_table(header, table_rows)
     for corner in CORNERS:
         total, _, rows = data[corner]
