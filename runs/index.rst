@@ -310,3 +310,26 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - n/a
      - n/a
+   * - metal-trial-flops
+     - 0c52c23
+     - the metal-only trial with two spare flops clocked on their registers' leaves (lane 1 on rx_clk1, west
+       band on core_clk), 11 nets routed again; frozen check PASS; record runs/metal-trial.rst
+     - n/a (changed nets +244.4)
+     - n/a
+     - n/a (changed nets +23.0, FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - eco2
+     - a527cce
+     - ECO 2 (release 1.3.1) on a copy of release 1.3's routed layout: counter 9 counts only failed CRCs,
+       revision 0x1301, 2 spares used, 3 nets routed again; sign-off with --record SIGNOFF PASS (frozen
+       3 of 3, goals 11 of 11); record runs/eco2.rst
+     - +54.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 9,580
+     - 37,313 (patched synthesis)
