@@ -333,3 +333,15 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,580
      - 37,313 (patched synthesis)
+   * - release-1.3.1
+     - a527cce
+     - fresh clone: make signoff, SIGNOFF PASS for release 1.3 and for release 1.3.1; make handoff with
+       1.3.1's abstract identical to 1.3's; release run SIGNOFF PASS; masks M2, V1, V2, M3, V3, M4; record
+       runs/release-1.3.1.rst
+     - +54.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 9,580
+     - 37,304 (release 1.3's synthesis)
