@@ -699,14 +699,16 @@ Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
 A fix after tape-out changes metal and vias only: every cell, its place and the fill stay. The recipe is
-flow/metal_eco.tcl, whose trial on release 1.3 is runs/metal-trial.rst (``make metal-trial``).
+flow/metal_eco.tcl, whose trial on release 1.3 is runs/metal-trial.rst (``make metal-trial``) and whose
+first real use is release 1.3.1 (runs/eco2.rst).
 
 - Pick the group nearest to the logic that the fix changes, in the same fence for a lane or the register
   interface. Every register lies within 34.5 um (x plus y) of a group. A spare's input is taken off the
   group's tie net (``spare_REGION_N_low``) and joined to the fix's net. Constants come from the group's
   spare TIEHI and TIELO.
-- A spare flop's clock pin is joined to the nearest leaf net of its domain's tree. SE and SI stay on the tie,
-  so the flop stays off the chains. The flops have no reset pin: a reset comes through a spare gate on D
+- A spare flop's clock pin is joined to the ungated leaf net of the register that feeds it, which need not
+  be the nearest leaf (the nearest can be a gated clock). SE and SI stay on the tie, so the flop stays off
+  the chains and its faults are not covered by scan. The flops have no reset pin: a reset comes through a spare gate on D
   from the domain's synchronized reset.
 - Every metal fix writes its number into bits 7:0 of the ID register, 0x01 for the first fix of release 1.3
   (0x5D111301). A bit's net moves from its tie (``u_csr.g_revision[i].u_bit.g_*.u_tie``) to the tie of the
