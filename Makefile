@@ -5,6 +5,12 @@ PYTHON ?= python3
 # One thread count for synthesis, every flow stage and the sign-off run, since their results repeat
 # exactly only at a fixed count. The recorded run was built with it.
 THREADS := 8
+# The layout is closed at the fast grade (1.375 GHz) and signed off at both grades: CONFIG is the standard
+# grade's configuration and FAST_CONFIG the fast grade's. Synthesis and the flow read the constraints at
+# LAYOUT_GRADE.
+LAYOUT_GRADE := fast
+FAST_CONFIG := signoff/silistra_dll_fast.toml
+FAST_SIGNOFF_OUT ?= build/signoff/silistra_dll_fast
 # The machine's flow and kit, where the environment does not name them
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -12,11 +18,11 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 
-.PHONY: ci ci-signoff ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift grt-check \
+.PHONY: ci ci-signoff ci-signoff-fast ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift grt-check \
   picture spares-picture clean
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
-CI_STEPS := ci-signoff ci-eco-signoff place-ci ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-signoff-fast place-ci ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -31,11 +37,14 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+ci-signoff-fast:
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/ci-function-fast
+
 ci-equiv:
 	$(MAKE) equiv-check EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
 ci-early:
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
+	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
 
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
@@ -169,31 +178,19 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
   $(HANDOFF_DIR)/timing/port_arcs.txt
 
-.PHONY: handoff handoff-one handoff-views
+
 
 # The abstract is compared with the previous release's pin table (HANDOFF_REFERENCE), since the chip team
 # keeps its floorplan only if outline and pins are unchanged, and each corner's timing model with that
-# release's arc table, whose differences over 2 ps are listed for the chip team. Release 1.3's views are
-# compared with release 1.2's tables, and release 1.3.1's (ECO 2) with release 1.3's.
-HANDOFF_REFERENCE ?= 1.2
-HANDOFF_RELEASE ?= 1.3
-ECO_HANDOFF_DIR ?= build/handoff-eco2
-ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=build/handoff-eco2-work \
-  FLOW_WORK=$(ECO_FLOW_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
-  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc PPM_DESIGN=$(ECO_SRC)/design.json \
-  HANDOFF_REFERENCE=1.3 HANDOFF_RELEASE=1.3.1
+# release's arc table, whose differences over 2 ps are listed for the chip team. Release 1.4's views are
+# compared with release 1.3's tables, whose abstract release 1.3.1 kept.
+HANDOFF_REFERENCE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 
-.PHONY: handoff-eco mask-list
-
-handoff:
-	$(MAKE) --no-print-directory handoff-one
-	$(MAKE) --no-print-directory handoff-eco
-
-handoff-eco: eco-src
-	$(MAKE) --no-print-directory handoff-one $(ECO_HANDOFF_ARGS)
+.PHONY: handoff handoff-views
 
 # The ppm runs on the RTL and the shipped netlist come from their own target.
-handoff-one:
+handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	$(PYTHON) scripts/compare_lef.py handoff/release-$(HANDOFF_REFERENCE)-pins.txt $(HANDOFF_DIR)/lef/silistra_dll.lef \
@@ -220,21 +217,6 @@ handoff-one:
 	} > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
-
-# The integration notes' lists of Liberty arcs that moved against the previous release, from the last make
-# handoff
-.PHONY: liberty-changes
-liberty-changes:
-	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt --old 1.2 --new 1.3 \
-	  -o doc/liberty-changes-1.3.rst
-	$(PYTHON) scripts/liberty_changes.py $(ECO_HANDOFF_DIR)/readback --manifest $(ECO_HANDOFF_DIR)/MANIFEST.txt \
-	  --old 1.3 --new 1.3.1 -o doc/liberty-changes-1.3.1.rst
-
-# The masks of release 1.3.1: the GDS layers whose shapes differ from release 1.3's, from the two hand-offs
-mask-list:
-	$(PYTHON) scripts/mask_layers.py $(HANDOFF_DIR)/gds/silistra_dll.gds $(ECO_HANDOFF_DIR)/gds/silistra_dll.gds \
-	  --top silistra_dll -o build/mask_layers.txt
-	cat build/mask_layers.txt
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
@@ -344,9 +326,10 @@ bench-long:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The sign-off command, the clock report, the own checks and the power report with its hold-buffer limit.
-# Every step runs, and any failure fails the target.
-.PHONY: signoff-release
+# The sign-off command, the clock report, the own checks and the power report with its hold-buffer limit,
+# for the standard grade. The fast grade's sign-off runs on the same layout with its own configuration and
+# power report. Every step runs, and any failure fails the target.
+.PHONY: signoff-release signoff-fast
 
 signoff-release:
 	status=0; \
@@ -356,92 +339,9 @@ signoff-release:
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT) POWER_MAX_HOLD=1000 || status=1; \
 	exit $$status
 
-# ECO 2: RELEASE 1.3.1
-# Release 1.3's rtl/, model/, tb/ and constraints/ stay as they are. eco/ holds the change as patches, which
-# are applied to a copy in ECO_SRC together with a design file that names the copy. The layout is a
-# metal-only change of release 1.3's routed layout (tools/tools.mk, section ECO 2 LAYOUT).
-ECO_DIR := build/eco2
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG := signoff/silistra_dll_eco2.toml
-
-.PHONY: eco-src ci-eco-signoff
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json scripts/eco_design.py \
-    $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.sv constraints/*.sdc)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb constraints design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
-	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
-
-ci-eco-signoff: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function
-
-# The floorplan check of ECO 2's final layout against release 1.3's floorplan, with the change's used spares
-.PHONY: eco-floorplan
-
-eco-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def \
-	  --spares-used $(ECO_DIR)/metal/spares_used.txt
-
-# SIGN-OFF OF RELEASE 1.3.1
-# The metal-only layout, its equivalence with the patched RTL, the sign-off command, the clock report, the
-# own checks on the ECO's layout and netlist, and the power report. The floorplan check compares the spares
-# with the ECO's list of used spares, and the global-route check reads the ECO's incremental route, whose
-# table counts the rerouted nets alone.
-ECO_SIGNOFF_OUT ?= build/signoff/silistra_dll_eco2
-ECO_CHECK_ARGS = FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=build/checks/eco2 CHECK_DESIGN=$(ECO_SRC)/design.json \
-  CHECK_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc GRT_LOG=$(ECO_LOGS)/6_0_metal_eco.log \
-  SPARES_USED=$(ECO_DIR)/metal/spares_used.txt
-
-.PHONY: signoff-eco eco-own-checks eco-paths
-
-signoff-eco:
+signoff-fast:
 	status=0; \
-	$(MAKE) --no-print-directory eco-layout || exit 1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_OUT) POWER_OUT=build/power/eco2/power_report.txt \
+	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(FAST_SIGNOFF_OUT) POWER_OUT=build/power/fast/power_report.txt \
 	  POWER_MAX_HOLD=1000 || status=1; \
 	exit $$status
-
-eco-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
-	exit $$status
-
-# Setup and hold of the paths through the changed pins, on release 1.3's layout and on the ECO's, each on its
-# own sign-off extraction and functional constraints, one corner a session
-ECO_PATH_CORNERS := SS FF
-ECO_PATHS_DIR := $(ECO_DIR)/paths
-
-eco-paths:
-	test -s $(ECO_DIR)/metal/path_pins.txt
-	mkdir -p $(ECO_PATHS_DIR)
-	for corner in $(ECO_PATH_CORNERS); do \
-	  for layout in release eco; do \
-	    if [ $$layout = release ]; then def=$(FLOW_RESULTS)/6_final.def; run=$(SIGNOFF_OUT); \
-	    else def=$(ECO_RESULTS)/6_final.def; run=$(ECO_SIGNOFF_OUT); fi; \
-	    DESIGN=$$def SPEF=$$run/parasitics/$$corner.spef SDC=$$run/timing/func/$$corner/effective.sdc CORNER=$$corner \
-	      PINS=$(ECO_DIR)/metal/path_pins.txt REPORT=$(ECO_PATHS_DIR)/$${layout}_$$corner.txt \
-	      openroad -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${layout}_$$corner.log 2>&1 \
-	      || { tail -5 $(ECO_PATHS_DIR)/$${layout}_$$corner.log; exit 1; }; \
-	    sed -n '1,/^$$/p' $(ECO_PATHS_DIR)/$${layout}_$$corner.txt | sed '/^$$/q' | head -8; \
-	  done; \
-	done
-
-# Picture of the changed region for the ECO's record: used spares framed red, rewired cells blue, the
-# rerouted nets' wires by layer
-.PHONY: eco-picture
-
-eco-picture:
-	$(PYTHON) scripts/layout_maps.py metal $(ECO_RESULTS)/6_final.def build/eco2.png --spares-used $(ECO_DIR)/metal/spares_used.txt \
-	  --nets $(ECO_DIR)/metal/nets_routed.txt --cells "$$(sed -n 's|/.*||p' $(ECO_DIR)/metal/path_pins.txt | sort -u | paste -sd, -),u_rx_dll.dllp_error\$$_DFF_P_"
-	cp build/eco2.png doc/images/eco2.png

@@ -1,12 +1,26 @@
+# SPEED GRADE
+# One layout is sold at two core clocks. SPEED_GRADE names the grade (standard where it is not set), and the
+# table gives each grade's periods: core_clk, then the recovered clocks at their fast end, +300 ppm.
+set grade_periods {
+  standard {800    799.76}
+  fast     {727.27 727.05}
+}
+set grade standard
+if {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+}
+if {![dict exists $grade_periods $grade]} {
+  error "SPEED_GRADE $grade is neither standard nor fast"
+}
+lassign [dict get $grade_periods $grade] core_period rx_period
+
 # CORE_CLK
-set core_period 800
+# Setup uncertainty stays 24 ps in the fast grade too (3.3% of its period), the specification's least.
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 24 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # RX_CLK0 AND RX_CLK1
-# The recovered clocks are timed at their fast end, +300 ppm.
-set rx_period 799.76
 create_clock -name rx_clk0 -period $rx_period [get_ports rx_clk0]
 create_clock -name rx_clk1 -period $rx_period [get_ports rx_clk1]
 set_clock_uncertainty -setup 24 [get_clocks {rx_clk0 rx_clk1}]

@@ -1,5 +1,9 @@
 # CLOCKS
-# In scan shift every clock runs at 100 MHz from its own port.
+# In scan shift every clock runs at 100 MHz from its own port, in either speed grade (SPEED_GRADE, as in
+# the functional constraints).
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ni {standard fast}} {
+  error "SPEED_GRADE $::env(SPEED_GRADE) is neither standard nor fast"
+}
 set period 10000
 set budget [expr {0.25 * $period}]
 foreach clock {core_clk rx_clk0 rx_clk1 hclk} {

@@ -1,7 +1,7 @@
 # Run as the flow's run step. METAL_START names the routed database to change, METAL_RESULT the folder that
 # gets the changed database, its DEF and netlist, and the lists of spares used and nets routed again.
-# The change is ECO 2's (release 1.3.1), in the section CHANGE below. METAL_CHANGES, where set, names files
-# that make another change in its place, such as the metal-only trial's; they use the procedures of EDITS.
+# METAL_CHANGES names the files that make the change, such as the metal-only trial's; they use the
+# procedures of EDITS. Release 1.3.1's change (ECO 2) stands at that release's commit.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set thread_count 4
@@ -211,73 +211,13 @@ proc nearest_free_spare {kind near} {
 global_route -start_incremental
 
 # CHANGE
-# METAL_CHANGES replaces this section with the files it names.
 if {[info exists ::env(METAL_CHANGES)] && $::env(METAL_CHANGES) != ""} {
   foreach change_file $::env(METAL_CHANGES) {
     puts "Change from [file tail $change_file]."
     source $change_file
   }
 } else {
-  # ECO 2, release 1.3.1: revision 0x1301, and counter 9 counts only DLLPs whose CRC failed. The next state
-  # of u_rx_dll.dllp_error becomes "valid and CRC failed" in place of "valid and not (CRC good and a known
-  # type)". In release 1.3's netlist the register's D pin is driven by an AO32, Y = A1.A2.A3 + B1.B2, with
-  # A1 = B1 = the DLLP is valid (and the block out of reset), A2 and A3 = not flow control and not ACK/NAK
-  # (the inverted outputs of their type registers), and B2 = the CRC syndrome is not zero. Holding one input
-  # of the first term at 0 leaves Y = valid and CRC failed, so the change needs no new gate: a spare TIELO
-  # of the group nearest to the gate drives the flow-control input. The section checks that structure by
-  # query and stops if the netlist differs.
-  set eco_name eco2
-  set_revision 0x1301
-
-  set register [db_inst -filter is_sequential==1 {u_rx_dll.dllp_error*}]
-  set next_state [[$register findITerm D] getNet]
-  set gate [[net_driver $next_state] getInst]
-  if {![string match AO32x* [[$gate getMaster] getName]]} {
-    error "[$register getName] D is driven by [[$gate getMaster] getName], not an AO32."
-  }
-  set pins [dict create]
-  foreach pin {A1 A2 A3 B1 B2} {
-    dict set pins $pin [[$gate findITerm $pin] getNet]
-  }
-  proc type_pin {gate pins pattern} {
-    foreach pin {A2 A3} {
-      set driver [net_driver [dict get $pins $pin]]
-      if {$driver != "NULL" && [string match $pattern [[$driver getInst] getName]] && [$driver getMTerm] != "NULL"
-          && [[$driver getMTerm] getName] == "QN"} {
-        return $pin
-      }
-    }
-    error "No input of the first term of [$gate getName] comes from the inverted output of $pattern."
-  }
-  set fc_pin [type_pin $gate $pins {u_rx_dll.dllp_fc_q*}]
-  set acknak_pin [type_pin $gate $pins {u_rx_dll.dllp_acknak_q*}]
-  if {[dict get $pins A1] != [dict get $pins B1]} {
-    error "A1 and B1 of [$gate getName] are on different nets."
-  }
-  set valid_sources [cone_sources [dict get $pins A1]]
-  set crc_sources [cone_sources [dict get $pins B2]]
-  if {[lsearch -glob $valid_sources {u_rx_dll.dllp_valid_q*}] < 0} {
-    error "A1 of [$gate getName] is not computed from u_rx_dll.dllp_valid_q: $valid_sources"
-  }
-  if {[llength $crc_sources] != 16 || [llength [lsearch -all -glob $crc_sources {u_rx_dll.dllp_syndrome_q*}]] != 16} {
-    error "B2 of [$gate getName] is not computed from the 16 syndrome registers alone: $crc_sources"
-  }
-  puts "Cone of [$register getName] D ([$next_state getName]): [$gate getName] ([[$gate getMaster] getName]);\
-    A1 = B1 [[dict get $pins A1] getName] from [join $valid_sources {, }];\
-    $fc_pin [[dict get $pins $fc_pin] getName] from u_rx_dll.dllp_fc_q QN;\
-    $acknak_pin [[dict get $pins $acknak_pin] getName] from u_rx_dll.dllp_acknak_q QN;\
-    B2 [[dict get $pins B2] getName] from the 16 registers u_rx_dll.dllp_syndrome_q."
-
-  set tie_low [nearest_free_spare tielo $gate]
-  set off_net [odb::dbNet_create $block ${eco_name}_reserved_off]
-  rewire [output_iterm $tie_low] $off_net
-  rewire [$gate findITerm $fc_pin] $off_net
-  lappend used_spares [$tie_low getName]
-  set fc_register [[net_driver [dict get $pins $fc_pin]] getInst]
-  set path_pins [list [$gate getName]/B1 [$gate getName]/B2 [$gate getName]/Y [$fc_register getName]/QN]
-  puts "[$gate getName] $fc_pin: [[dict get $pins $fc_pin] getName] replaced by 0 from [$tie_low getName]\
-    ([format %.1f [distance_um $gate $tie_low]] um from the gate, [format %.1f [distance_um $register $tie_low]] um\
-    from the register)."
+  error "METAL_CHANGES names no change."
 }
 
 # ROUTING

@@ -1,7 +1,7 @@
 # The metal-only trial's change, sourced by flow/metal_eco.tcl through METAL_CHANGES. The revision field
 # after the fix, and the fix: the register's next state passes through an AND with an enable held on,
 # built from spares of the region's group nearest to the register.
-set revision 0x1301
+set revision 0x1401
 set register_pattern {u_csr.ack_error*}
 set spare_region lane1
 set eco_name metal_eco_1

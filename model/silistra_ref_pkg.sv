@@ -27,7 +27,7 @@ package silistra_ref_pkg;
   localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h008;
   localparam logic [11:0] REG_ACKNAK_LATENCY = 12'h00C;
   localparam logic [11:0] REG_ERROR_COUNT = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h5D11_1300;
+  localparam logic [31:0] ID_VALUE = 32'h5D11_1400;
   localparam logic [31:0] REPLAY_TIMEOUT_DEFAULT = 32'd2048;
   localparam logic [31:0] ACKNAK_LATENCY_DEFAULT = 32'd256;
 

@@ -458,7 +458,8 @@ module rx_dll
     end else begin
       rx_ack_valid <= dllp_valid_q && dllp_good && dllp_acknak_q;
       fc_valid <= dllp_valid_q && dllp_good && dllp_fc_q;
-      dllp_error <= dllp_valid_q && !(dllp_good && (dllp_acknak_q || dllp_fc_q));
+      // A DLLP of a reserved type with a good CRC is discarded uncounted (counted up to release 1.3).
+      dllp_error <= dllp_valid_q && !dllp_good;
     end
   end
 

@@ -56,7 +56,7 @@ package silistra_pkg;
   localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd2048;
   localparam logic [15:0] ACKNAK_LATENCY_RESET = 16'd256;
   localparam logic [15:0] BLOCK_NUMBER = 16'h5D11;
-  localparam logic [15:0] REVISION = 16'h1300;  // release 1.3, no metal revision
+  localparam logic [15:0] REVISION = 16'h1400;  // release 1.4, no metal revision
 
   // HEADER CHECK, CRC-8 x^8+x^2+x+1 OVER BITS 23:0, MSB FIRST
   function automatic logic [7:0] frame_hec(input logic [23:0] fields);

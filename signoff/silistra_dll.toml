@@ -1,88 +1,17 @@
-include = "signoff/silistra_dll.limits.toml"
+include = ["signoff/silistra_dll.limits.toml", "signoff/silistra_dll_layout.toml"]
+name = "silistra_dll"
 design = "design.json"
 
-[files]
-synth = "build/synth/silistra_dll.v"
-def = "build/flow/results/asap7/silistra_dll/base/6_final.def"
-gds = "build/flow/results/asap7/silistra_dll/base/6_final.gds"
-
+# STANDARD GRADE, 1.25 GHZ
 [[mode]]
 name = "func"
 sdc = ["constraints/silistra_dll_func.sdc"]
+vars = { SPEED_GRADE = "standard" }
 
 [[mode]]
 name = "scan"
 sdc = ["constraints/silistra_dll_scan.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["model/fakeram_256x64.sv"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "hresetn"]
-modes = ["func"]
-reason = "asynchronous reset ports, each into reset_sync chains beside its pin"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "hresetn"]
-modes = ["scan"]
-reason = "in scan shift test_mode holds every reset_sync output inactive, so the reset ports reach no logic"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_rx*.write_gray_q", "u_lane_rx*.read_gray_q"]
-reason = "elastic buffer pointers in Gray code, one bit changing at a time, into two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_rx*.drop_gray_q"]
-reason = "each lane's 2-bit Gray count of dropped skip words, one bit changing at a time and at most one step a recovered-clock period, into a two-flop synchronizer on core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_rx*.in_reset_q", "u_rst_core.stage4_q"]
-reason = "lane in-reset flags into core_clk and the core-in-reset flag into hclk, levels held for many cycles"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.req_toggle", "u_csr.ack_toggle"]
-reason = "request and acknowledge toggles of the register handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane_rx*.g_entry*word_q"]
-reason = "elastic buffer words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.addr_word", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_csr.ack_rdata", "u_csr.ack_error"]
-reason = "request and acknowledge held still while their toggle is in flight, loaded on the synchronized toggle"
-
-# INPUTS THAT NOTHING READS
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is read"
-
-[[allow]]
-what = "unread_input"
-names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "no register is wider than 16 bits, so the upper half of the write data is not stored"
-
-[[allow]]
-what = "unread_input"
-names = ["tl_tx_dwen[0]"]
-reason = "every transmit beat carries its low dword (dwen 01 or 11), so only dwen[1] is read"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+vars = { SPEED_GRADE = "standard" }
 
 # FAULTS IN THE PROJECT'S OWN CHECKS
 [[fault]]
@@ -150,24 +79,34 @@ name = "fill_low_tied"
 build = "python3 tests/faults/tie_fill_low.py rtl/lane_rx.sv"
 fails = "bench"
 
-# RELEASE 1.3 GOALS
-# Release 1.2 drew 75.1 mW on the workload at the typical corner (an estimate, since it rests on the SRAM
-# model); the goal leaves 0.4 mW for the spares' leakage and a new placement. Its cells covered 9,509.6 um2,
-# and the spares and revision ties need about 2% more. Its slack goals of +20 ps setup and +3 ps hold stay,
-# so that a later ECO has room. The hold-buffer count, overflow and region densities are goals of the own
-# checks that make signoff runs.
+# FAULTS IN THE BENCH, COUNTER 9
+# Release 1.3's rule, under which counter 9 also counted reserved DLLP types with good CRCs
+[[fault]]
+name = "reserved_type_counted"
+build = "python3 tests/faults/count_reserved.py rtl/rx_dll.sv"
+fails = "bench"
+
+# RELEASE 1.4 GOALS, STANDARD GRADE
+# Each goal's reason is on the line above it. The hold-buffer count (at most 1,000) and the SLVT share (at
+# most 25%) are goals of the own checks that make signoff runs.
+
+# Release 1.3 drew 75.0 mW (an estimate on the SRAM model); a layout closed at 1.375 GHz costs leakage
+# and larger cells. 76.5 mW agrees with the fast grade's 84.5 mW, since 1.1 x 76.5 is 84.2.
 [[goal]]
 figure = "power_mw"
-max = 75.5
+max = 76.5
 
+# Release 1.3 covered 9,580 um2; sizing and SLVT for the fast grade need about 3% more.
 [[goal]]
 figure = "cell_area_um2"
-max = 9700
+max = 9900
 
+# 20 ps of setup slack at 800 ps, as in release 1.3, leaves room for a later metal fix.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
 
+# 3 ps of hold slack, as in release 1.3, for the same reason.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.003
