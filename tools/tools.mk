@@ -17,9 +17,20 @@ SYNTH_NETLIST := $(SYNTH_DIR)/silistra_dll.v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+# The grade is a file whose date changes only with its content, so that a new grade synthesizes again.
+LAYOUT_GRADE ?= standard
+GRADE_STAMP = $(SYNTH_DIR)/grade.txt
+
+.PHONY: grade-stamp
+grade-stamp:
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	echo $(LAYOUT_GRADE) | cmp -s - $(GRADE_STAMP) || echo $(LAYOUT_GRADE) > $(GRADE_STAMP)
+
+$(GRADE_STAMP): grade-stamp
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(GRADE_STAMP)
+	mkdir -p $(SYNTH_DIR)
+	SPEED_GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/cell_counts.txt
 	grep -h 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 
@@ -83,7 +94,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_3_place_gp.odb.v
 
 # make -o takes the copied netlist as up to date, so the synthesis steps of the flow never run.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = SPEED_GRADE=$(LAYOUT_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -96,7 +107,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOW_SCRIPTS = $(filter-out flow/metal_%,$(sort $(wildcard flow/*.tcl)))
 flow-inputs: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_WORK)
-	cat $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_SCRIPTS) | md5sum > $(FLOW_WORK)/inputs.new
+	{ cat $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_SCRIPTS); echo $(LAYOUT_GRADE); } | md5sum > $(FLOW_WORK)/inputs.new
 	if ! cmp -s $(FLOW_WORK)/inputs.new $(FLOW_WORK)/inputs.md5; then \
 	  rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
 	  mkdir -p $(FLOW_RESULTS); \
@@ -218,7 +229,7 @@ HOLD_SIGNOFF_OUT ?= build/signoff/hold-eco
 
 flow-hold-eco:
 	rm -rf $(HOLD_SIGNOFF_OUT)
-	signoff run $(CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_timing.log 2>&1 || true
+	signoff run $(FAST_CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_timing.log 2>&1 || true
 	tail -4 $(FLOW_WORK)/hold_eco_timing.log
 	$(MAKE) --no-print-directory hold-signoff-files HOLD_MODE=func
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF_OUT)) HOLD_MODE=func run \
@@ -232,7 +243,7 @@ hold-eco-scan:
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
 	$(ORFS) $(FLOW_STAGE_ARGS) do-6_report
 	rm -rf $(HOLD_SIGNOFF_OUT)
-	signoff run $(CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_scan_timing.log 2>&1 || true
+	signoff run $(FAST_CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_scan_timing.log 2>&1 || true
 	tail -4 $(FLOW_WORK)/hold_eco_scan_timing.log
 	$(MAKE) --no-print-directory hold-signoff-files HOLD_MODE=scan
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF_OUT)) HOLD_MODE=scan run \
@@ -260,13 +271,13 @@ maps:
 clock-report:
 	DESIGN=$(FINAL_DIR)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
 
-# Release 1.3 and then release 1.3.1 (ECO 2) on a copy of its layout, each with the sign-off command, the
-# clock report, the own checks and the power report (the Makefile's section on sign-off). Every step runs,
-# and any failure fails the target.
+# Both grades of release 1.4 on one layout: the sign-off command with each grade's configuration, and once
+# the clock report, the own checks and the power report (the Makefile's section on sign-off). Every step
+# runs, and any failure fails the target.
 signoff: layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -344,47 +355,3 @@ metal-eco-timing:
 	    fi; \
 	  done; \
 	done
-
-# ECO 2 LAYOUT (RELEASE 1.3.1)
-# The metal-only change of flow/metal_eco.tcl on a copy of release 1.3's routed database in ECO_FLOW_WORK,
-# then the flow's final report (the routed DEF, netlist and SPEF) and GDS merge there. The patched copy is
-# synthesized as release 1.3 was, for the equivalence check and sign-off's netlist runs; the layout does not
-# use that netlist.
-ECO_FLOW_WORK = $(CURDIR)/$(ECO_DIR)/flow
-ECO_RESULTS = $(ECO_FLOW_WORK)/results/asap7/silistra_dll/base
-ECO_LOGS = $(ECO_FLOW_WORK)/logs/asap7/silistra_dll/base
-RELEASE_RESULTS := $(CURDIR)/build/flow/results/asap7/silistra_dll/base
-ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
-  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ECO_FLOW_WORK) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/silistra_dll.v) \
-  SDC_FILE=$(abspath $(ECO_SRC)/constraints/silistra_dll_func.sdc) \
-  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
-
-.PHONY: eco-synth eco-layout eco-equiv
-
-eco-synth: eco-src
-	$(MAKE) --no-print-directory synth $(ECO_SYNTH_ARGS)
-
-eco-layout: eco-synth
-	test -s $(RELEASE_RESULTS)/6_final.odb && test -s $(RELEASE_RESULTS)/6_final.sdc
-	rm -rf $(ECO_FLOW_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_DIR)/metal
-	cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
-	cp $(ECO_DIR)/synth/silistra_dll.v $(ECO_RESULTS)/1_2_yosys.v
-	cp $(ECO_SRC)/constraints/silistra_dll_func.sdc $(ECO_RESULTS)/1_2_yosys.sdc
-	$(ECO_ORFS) METAL_START=$(ECO_RESULTS)/6_0_release.odb METAL_RESULT=$(abspath $(ECO_DIR))/metal METAL_CHANGES= \
-	  run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco > /dev/null \
-	  || (tail -20 $(ECO_LOGS)/6_0_metal_eco.log; exit 1)
-	grep -E '^(Revision field|Cone of|.* replaced by |[0-9]+ spares used)' $(ECO_LOGS)/6_0_metal_eco.log
-	cp $(ECO_DIR)/metal/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
-	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
-
-# Equivalence of the ECO's routed netlist with the patched RTL
-eco-equiv:
-	$(MAKE) --no-print-directory equiv-check EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_NAME=eco2 $(ECO_SYNTH_ARGS)
