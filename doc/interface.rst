@@ -224,7 +224,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5D111300
+     - 0x5D111400
      - [31:16] block number, [15:0] revision (see below)
    * - 0x004
      - STATUS
@@ -295,7 +295,7 @@ Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any oth
      - out-of-order TLP
    * - 9
      - 0x064
-     - DLLP with a bad CRC (release 1.3.1); DLLP with a bad CRC or unknown type (releases 1.0 to 1.3)
+     - DLLP with a bad CRC (release 1.3.1 on); DLLP with a bad CRC or unknown type (releases 1.0 to 1.3)
    * - 10
      - 0x068
      - malformed TLP
@@ -320,8 +320,9 @@ specification's DLLP section (a reserved type such as 02, 04, 30 or 84; 02 is th
 partners send at each link up) is discarded with no effect on ACK/NAK, replay or credits, and is not counted.
 A DLLP whose CRC fails is dropped and counted once, whatever its type, a reserved type included. A frame holds
 two DLLPs, and each is judged alone: where a reserved DLLP with a good CRC is first or second in a frame beside
-an ACK, NAK or UpdateFC, the other DLLP is taken as usual and counter 9 does not change. This is the rule of
-release 1.3.1 (ID 0x5D111301).
+an ACK, NAK or UpdateFC, the other DLLP is taken as usual and counter 9 does not change. A DLLP of a known
+type whose reserved body bits are not 0 is taken as that type with a good CRC, and is not counted (plan,
+section "DLLPs"). This is the rule from release 1.3.1 on (IDs 0x5D111301 and 0x5D111400).
 
 Releases 1.0 to 1.3 count reserved types too: there counter 9 counts each DLLP whose CRC fails and each DLLP of
 a reserved type with a good CRC, once each. In every release such a DLLP is dropped and has no effect on
@@ -344,8 +345,9 @@ Bits    Field           Value
 7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
 ======  ==============  ==========================================================================
 
-Release 1.3 reads 0x5D111300, and a metal-only fix of it 0x5D111301. Releases 1.0, 1.1 and 1.2 all read
-0x5D110001, a revision whose major field of 0 no later release uses. Each revision bit comes from a tie cell,
+Release 1.4 reads 0x5D111400 in both speed grades. Release 1.3 reads 0x5D111300, and its metal-only fix
+(release 1.3.1) 0x5D111301. Releases 1.0, 1.1 and 1.2 all read 0x5D110001, a revision whose major field of 0
+no later release uses. Each revision bit comes from a tie cell,
 with a tie cell of the other value placed beside it, so a metal-only fix can rewrite any bit of the revision.
 
 Skip-word counters

@@ -127,9 +127,12 @@ Type (31:24)  DLLP                 Fields
 80, 90, A0    UpdateFC P, NP, Cpl  header credits in 23:16, data credits in 11:0
 ============  ===================  =============================================
 
-The other body bits are 0. A DLLP with another type is dropped, as is one whose CRC fails. Releases 1.0 to
-1.3 count both as DLLP errors. From release 1.3.1 only a failed CRC is counted, since partners send the
-reserved Data Link Feature DLLP at every link up (interface notes, section "Registers").
+The other body bits are reserved. The block sends them as 0, and takes a DLLP of a type in the table by its
+type and fields alone, whatever its reserved bits hold (23:12 of an ACK or NAK, 15:12 of an InitFC or
+UpdateFC): with a good CRC it acts exactly as the same DLLP with those bits at 0, and it is not counted. A
+DLLP with another type is dropped, as is one whose CRC fails. Releases 1.0 to 1.3 count both as DLLP errors.
+From release 1.3.1 only a failed CRC is counted, since partners send the reserved Data Link Feature DLLP at
+every link up (interface notes, section "Registers").
 
 Receive path
 ------------
