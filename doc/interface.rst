@@ -341,14 +341,14 @@ every release. The revision has three fields:
 Bits    Field           Value
 ======  ==============  ==========================================================================
 15:12   major           1
-11:8    minor           the all-layer release, 3 for release 1.3
+11:8    minor           the all-layer release, 4 for release 1.4
 7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
 ======  ==============  ==========================================================================
 
 Release 1.4 reads 0x5D111400 in both speed grades. Release 1.3 reads 0x5D111300, and its metal-only fix
 (release 1.3.1) 0x5D111301. Releases 1.0, 1.1 and 1.2 all read 0x5D110001, a revision whose major field of 0
-no later release uses. Each revision bit comes from a tie cell,
-with a tie cell of the other value placed beside it, so a metal-only fix can rewrite any bit of the revision.
+no later release uses. Each revision bit comes from a tie cell, with a tie cell of the other value placed
+beside it, so a metal-only fix can rewrite any bit of the revision.
 
 Skip-word counters
 ~~~~~~~~~~~~~~~~~~
