@@ -732,10 +732,12 @@ flops are replaced by scan flops after the floorplan and stitched by location in
 clocks: 13 on core_clk and one each on rx_clk0, rx_clk1 and hclk. Synchronizer and reset_sync flops stay
 out of the chains. In the RTL each ``scan_out`` is held low.
 
-The plan's 600 to 700 flops a chain assumed 11,400 flops. With about 16,500 the core_clk chains are
-balanced at about 1,170 flops each, each lane's chain holds about 630 and hclk's about 64. The number of
-chains is fixed by the 16 scan ports, so the longer core chains cost shift time only: about 12 us a pattern
-at 100 MHz.
+The chain length follows from the flop count, since the 16 scan ports fix the number of chains. Release
+1.4's synthesized netlist has 16,668 registers. The lanes' chains take their own clocks' flops (621 each)
+and hclk's chain 64, and 109 synchronizer and reset_sync flops stay out, which leaves 15,253 core_clk scan
+flops for 13 chains: 1,173 or 1,174 flops each. The floorplan check holds every core_clk chain to 1,100
+to 1,250 flops, room for about 6% more flops, and the 13 to within one flop of each other. A pattern
+shifts in about 11.7 us at 100 MHz. The first plan's 600 to 700 flops a chain assumed 11,400 flops.
 
 Floorplan
 ---------

@@ -19,7 +19,7 @@ LANE_FENCE_MAX = 53.0  # the lane-end fences keep room for the cells of a later 
 CHANNEL = 10.0
 CHANNEL_MIN = 8.0
 CORE_CHAINS = 13
-CHAIN_LENGTH = (600, 700)
+CHAIN_LENGTH = (1100, 1250)  # flops on each core_clk chain: the core_clk scan flops over the 13 chains left to them
 SCAN_EN_FANOUT_MAX = 64
 CHAIN_CLOCKS = ["core_clk"] * CORE_CHAINS + ["rx_clk0", "rx_clk1", "hclk"]
 SPARE_GROUPS = {"lane0": 1, "lane1": 2, "westend": 2, "eastend": 4, "deskew": 2, "bandwest": 3, "bandeast": 3,
@@ -390,8 +390,8 @@ def check_chains(block):
     check(not missing, f"every scan flop is on a chain ({len(missing)} not)")
     core = lengths[:CORE_CHAINS]
     check(max(core) - min(core) <= 1, f"core chains balanced, {min(core)} to {max(core)} flops")
-    if CHAIN_LENGTH[0] * CORE_CHAINS <= sum(core) <= CHAIN_LENGTH[1] * CORE_CHAINS:
-        check(all(CHAIN_LENGTH[0] <= n <= CHAIN_LENGTH[1] for n in core), "core chains of 600 to 700 flops")
+    check(all(CHAIN_LENGTH[0] <= n <= CHAIN_LENGTH[1] for n in core),
+          f"core chains of {CHAIN_LENGTH[0]} to {CHAIN_LENGTH[1]} flops")
     # Every SE pin behind scan_en, through a tree of buffers with a bounded fanout
     fanouts = []
     reached = 0

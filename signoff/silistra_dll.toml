@@ -71,6 +71,13 @@ needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "buil
 command = "make ci-floorplan PLACED_DEF=build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
 says = "FAIL  spares: 0 groups in region lane1"
 
+[[fault]]
+name = "unbalanced_chains"
+build = "python3 tests/faults/move_chain_segment.py build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
+needs = ["build/flow/results/asap7/silistra_dll/base/2_floorplan.odb.def", "build/flow/results/asap7/silistra_dll/base/3_place.odb.def"]
+command = "make ci-floorplan PLACED_DEF=build/flow/results/asap7/silistra_dll/base/3_place.odb.def"
+says = "FAIL  core chains balanced"
+
 # FAULTS IN THE BENCH
 # A lane that never repeats a skip word passed release 1.0's ppm runs. ppm_minus reads the repeat counters
 # and must fail.
