@@ -345,3 +345,26 @@ signoff-fast:
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(FAST_SIGNOFF_OUT) POWER_OUT=build/power/fast/power_report.txt \
 	  POWER_MAX_HOLD=1000 || status=1; \
 	exit $$status
+
+# SPEED PROFILE
+# Setup slack by class of path at SS in both grades, after placement (ideal clocks), after the clock tree and
+# on the routed layout with sign-off's extraction, with the clocks' mean arrivals and the port registers'
+# arrivals against them once the tree is built. One report a stage and grade in SPEED_DIR.
+SPEED_DIR ?= build/speed
+SPEED_GRADES := standard fast
+SPEED_STAGES ?= place cts route
+speed_def = $(if $(filter place,$1),$(FLOW_RESULTS)/3_place.odb.def,$(if $(filter cts,$1),$(FLOW_RESULTS)/4_cts.odb.def,$(FLOW_RESULTS)/6_final.def))
+speed_spef = $(if $(filter route,$1),SPEF=$(FAST_SIGNOFF_OUT)/parasitics/SS.spef)
+speed_clocks = $(if $(filter place,$1),,CLOCKS=propagated)
+
+.PHONY: speed-profile
+
+speed-profile: stage-defs
+	mkdir -p $(SPEED_DIR)
+	status=0; \
+	$(foreach stage,$(SPEED_STAGES),$(foreach grade,$(SPEED_GRADES),\
+	  DESIGN=$(call speed_def,$(stage)) GRADE=$(grade) $(call speed_spef,$(stage)) $(call speed_clocks,$(stage)) \
+	    REPORT=$(SPEED_DIR)/$(stage)_$(grade).txt openroad -exit -no_init -threads 4 scripts/speed_profile.tcl \
+	    > $(SPEED_DIR)/$(stage)_$(grade).log 2>&1 || { tail -5 $(SPEED_DIR)/$(stage)_$(grade).log; status=1; }; )) \
+	exit $$status
+	head -40 $(SPEED_DIR)/*.txt
