@@ -267,6 +267,14 @@ maps:
 	$(PYTHON) scripts/layout_maps.py congestion $(FLOW_RESULTS)/5_1_grt.odb.def $(MAPS_DIR)/congestion.png \
 	  --guide $(FLOW_RESULTS)/route.guide
 
+# The DEF of the placed and clock-built databases, for the speed profile in openroad
+.PHONY: stage-defs
+
+stage-defs:
+	rm -f $(FLOW_RESULTS)/4_cts.odb.def
+	$(ORFS) 4_cts.odb.def
+	test -s $(FLOW_RESULTS)/3_place.odb.def && test -s $(FLOW_RESULTS)/4_cts.odb.def
+
 # The clock report reads the DEF in openroad, which can't read laypnr's .odb.
 clock-report:
 	DESIGN=$(FINAL_DIR)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
