@@ -6,10 +6,11 @@ transaction layer. It takes two lanes of 32-bit descrambled words, each on its o
 and bonds them into one 64-bit stream on core_clk, and runs a tunneled PCIe data-link layer on that stream.
 In the other direction it takes TLPs from the transaction layer, numbers and protects them, keeps them for
 replay, and stripes the framed stream onto two 32-bit lane outputs. It moves one 64-bit word per core cycle
-each way, which is 80 Gb/s at 1.25 GHz.
+each way, which is 80 Gb/s at 1.25 GHz and 88 Gb/s at 1.375 GHz.
 
 The block is one level, ``silistra_dll``, laid out flat on ASAP7 with six fakeram_256x64 SRAMs. The ports
-and registers are specified in the interface notes.
+and registers are specified in the interface notes. From release 1.4 the same layout is sold in two speed
+grades, a standard grade at 1.25 GHz and a fast grade at 1.375 GHz (section "Speed grades").
 
 Planned size
 ------------
@@ -405,6 +406,9 @@ is described in the run record of the ECO.
 Sizes and margins
 -----------------
 
+The figures of this section are at the standard grade's 0.8 ns unless they say otherwise. Those that change
+with the grade are derived for the fast grade under "Fast grade" at the end of the section.
+
 Figures that the testbench measures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -584,6 +588,117 @@ total, against 28                                                        23
 
 The five cycles of margin also cover the top of the elastic buffer's band and any unit that needs more.
 
+Fast grade
+~~~~~~~~~~
+
+The fast grade keeps every count in cycles and words: 36 cycles per 256-byte TLP, at most 28 cycles of
+acknowledge latency, a deskew depth of 32, the credits and the replay buffer. A figure in cycles therefore
+stays, and one in nanoseconds shrinks by 0.72727 / 0.8 = 0.909. The acknowledge round trip of 800 ns and the
+credit loop are the host's figures in nanoseconds and do not shrink, so they take more cycles. 800 ns is
+1,100 cycles at the fast grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+     - Derivation at the fast grade
+   * - link rate each way
+     - 80 Gb/s
+     - 88 Gb/s
+     - 64 bits / 0.72727 ns
+   * - tolerated lane skew at a deskew depth of 32
+     - 19.2 ns
+     - 17.5 ns
+     - (32 - 8) x 0.72727 = 17.45 ns. The allowed depths of 16 to 32 give 5.8 to 17.5 ns.
+   * - one word beyond the tolerated skew
+     - 20.0 ns
+     - 18.2 ns
+     - 25 x 0.72727 = 18.18 ns
+   * - acknowledge latency limit
+     - 22.4 ns
+     - 20.4 ns
+     - 28 x 0.72727 = 20.36 ns
+   * - traffic lost after a header error, up to the next marker set at our own spacing
+     - 845 ns
+     - 768 ns
+     - 1,056 x 0.72727 = 768.0 ns
+   * - credit loop that keeps the receive side at one 256-byte TLP every 36 cycles
+     - 345.6 ns
+     - 314.2 ns
+     - 12 x 36 = 432 cycles, and 432 x 0.72727 = 314.2 ns
+   * - TLP payload received at that rate
+     - 71.1 Gb/s
+     - 78.2 Gb/s
+     - 2,048 bits / (36 x 0.72727 ns) = 2,048 / 26.18 ns
+   * - receive rate over an 800 ns credit loop
+     - 83.3 cycles per TLP
+     - 91.7 cycles per TLP
+     - 1,100 / 12. Both grades take 12 TLPs per loop, 30.7 Gb/s of payload and 34.6 Gb/s of link words.
+   * - acknowledge round trip up to which a 256-byte TLP is sent every 36 cycles
+     - 848 ns
+     - 771 ns
+     - 30 x 36 - 20 = 1,060 cycles, and 1,060 x 0.72727 = 770.9 ns (below)
+   * - mean spacing of 256-byte TLPs sent back to back at an 800 ns round trip, transmit only
+     - 36 cycles, 28.8 ns
+     - 37.3 to 38 cycles, 27.2 to 27.6 ns
+     - (1,100 + 20) / 30 = 37.3 to (1,100 + 40) / 30 = 38.0 cycles (below)
+   * - shortest TLP on the link that the replay index does not hold back at 800 ns
+     - 8 words
+     - 9 words
+     - 128 entries per 1,120 cycles, one TLP every 8.75 cycles
+   * - drop-count steps between two core samples (ECO 1)
+     - at most 2
+     - at most 2
+     - a recovered-clock period of at least 727.05 ps against a core period of 727.27 ps, the same ratio as
+       799.76 ps to 800 ps
+
+Our own share of the credit loop is core cycles, so it falls from 70 to 100 ns to about 64 to 91 ns. That
+leaves the far end about 223 to 251 ns of the 314.2 ns loop, against 246 to 276 ns of 345.6 ns at the
+standard grade.
+
+The replay buffer accepts a TLP only while it has room for a maximum TLP. It therefore holds at most 30
+TLPs of 34 words (1,020 of its 1,024 words), and the 31st waits until the first is purged. A TLP keeps its
+space from its acceptance to the ACK that purges it, which is the round trip (from its first word at the
+lane outputs to the ACK at the lane inputs) plus our own share. The share is about 20 cycles at zero skew:
+16 on the receive side (the first six rows of the acknowledge budget) and about 4 from ``tl_tx_*`` to the
+lane outputs. Lane skew, the elastic buffers' fill and a DLLP frame or marker set ahead of the TLP can raise
+it to about 40.
+
+At one TLP every 36 cycles, 30 TLPs span 1,080 cycles, so the rate holds for a round trip of up to 1,060
+cycles. That is 848 ns at the standard grade, above the 800 ns asked for, but only 771 ns at the fast grade.
+At 800 ns the fast grade can send at most 30 TLPs in every 1,120 to 1,140 cycles, one every 37.3 to 38
+cycles on average, or 27.2 to 27.6 ns. That is still faster than the standard grade's 28.8 ns. Under
+full-duplex load a DLLP frame follows every third TLP, so the starts are 36.7 cycles apart on average at
+either grade (110 words for three TLPs, under "Frame cost and transmit spacing"), and the buffer costs the
+workload 0.7 to 1.3 cycles per TLP. The median spacing can still read 36, because ACKs that free three or
+four TLPs at once gather the waits into one long gap. The testbench therefore prints the mean spacing
+beside the median (Design review, case 60).
+
+Other sizes are held back in the same way. A TLP of s stored words can have the integer part of 990 / s,
+plus one, in flight, and at 800 ns the fast grade sends at most that many per 1,120 cycles. With 4-dword
+headers the largest loss is at payloads of 57 dwords, one TLP every 35.0 cycles against 32 on the link. At
+every size the fast grade still sends at least as many TLPs per microsecond as the standard grade.
+
+The index holds 128 TLPs per round trip, one every 8.75 cycles over 1,120 cycles. It therefore holds back
+only TLPs shorter than 9 words (18 dwords) on the link, against 8 at the standard grade. These are payloads
+of at most 40 bytes after a 4-dword header or 44 bytes after a 3-dword header, and they are limited to 128
+per round trip, 160 million per second at 800 ns in both grades.
+
+The specification's drop limit counts 5 mW for each SRAM, which is the standard grade's figure. An SRAM's
+power rises with its clock like the logic's, so at the fast grade we count 5.5 mW. A static drop follows the
+current that the analysis draws, so on the same grid, with the current spread in the same way, it scales with
+the power. Release 1.3 read 2.36% of VDD and 2.22% of VSS at 75.0 mW with 5 mW for each SRAM (record "Spares
+and revision field, release 1.3"). Scaling the whole power by 1.1, which counts its 0.86 mW of leakage
+slightly high, we estimate the fast grade's drop at 2.36 x 1.1 = 2.60% of VDD and 2.22 x 1.1 = 2.44% of VSS.
+At the fast grade's power goal of 84.5 mW the estimate is 2.36 x 84.5 / 75.0 = 2.66% of VDD and 2.50% of VSS.
+Both are under the 3% limit. They are estimates, because they rest on release 1.3's layout, on linear scaling
+and on the abstract SRAM model.
+
+The testbench's figures at both grades, set against these, are in the run record of the testbench at both
+grades (runs/bench-grades.rst).
+
 Protocol models
 ---------------
 
@@ -650,13 +765,16 @@ replay timer (under "Transmit link layer"). Each counterexample is a directed ca
 Clocks and resets
 -----------------
 
-================  ==============================================  =================
-Clock             Functional period                               Scan shift period
-================  ==============================================  =================
-core_clk          0.8 ns                                          10 ns
-rx_clk0, rx_clk1  0.79976 ns (+300 ppm) to 0.80024 ns (-300 ppm)  10 ns
-hclk              2.5 ns                                          10 ns
-================  ==============================================  =================
+================  ==============================================  ==============================================  ==========
+Clock             Standard grade                                  Fast grade                                      Scan shift
+================  ==============================================  ==============================================  ==========
+core_clk          0.8 ns (1.25 GHz)                               0.72727 ns (1.375 GHz)                          10 ns
+rx_clk0, rx_clk1  0.79976 ns (+300 ppm) to 0.80024 ns (-300 ppm)  0.72705 ns (+300 ppm) to 0.72749 ns (-300 ppm)  10 ns
+hclk              2.5 ns                                          2.5 ns                                          10 ns
+================  ==============================================  ==============================================  ==========
+
+Scan shift runs at 10 ns in both grades. The constraints time the recovered clocks at their fast end and
+take the grade from one variable (section "Speed grades").
 
 The four clocks are asynchronous to each other, and every signal between them crosses by one of these
 schemes:
@@ -894,6 +1012,54 @@ keeps each step's bit from arriving after the next step's, and every sample show
 
 Our own scripts measure the SLVT share (at most 25% of cells), the Gray spread, the clock skew and
 insertion, and the utilization, where the sign-off checks do not judge them as stated here.
+
+Budgets at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is closed at the fast grade, so these budgets bind it. The port budgets are the neighbours'
+figures in picoseconds and do not scale with the period. The setup uncertainty stays 24 ps on core_clk and
+the recovered clocks, which is 3.3% of 727 ps, because the specification's limits set 24 ps as the least.
+The hold uncertainty stays 8 ps. The Gray bounds of 640 ps and 200 ps stay below the capturing clock's
+727 ps period, and the skew and insertion caps stay at 80 ps and 350 ps. hclk runs at 2.5 ns in both grades,
+so the AHB-Lite budget does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, fast grade at SS
+     - Budget
+     - Plan
+   * - tx outputs
+     - 727 - 320 - 24 = 383 ps must cover 1.05 x (insertion + clock-to-Q + port buffer + wire)
+     - at most 240 ps of insertion at the lane ends, down from release 1.3's 251.8 ps, so 1.05 x (240 + 62
+       + 43) = 362 ps and about 20 ps are left for the wire
+   * - north inputs
+     - 727 - 280 - 24 = 423 ps from the mean arrival, less the time by which the capturing register's clock
+       runs ahead of the mean
+     - first register within 30 um of its pin and clocked between the mean arrival and 36 ps after it, with
+       at most about 300 ps of logic ahead of it
+   * - north outputs
+     - 423 ps to the pin, less the time by which the launching register's clock runs behind the mean
+     - last register within 30 um of its pin and clocked between 36 ps before the mean arrival and the mean
+   * - rx input setup
+     - 727 - 24 - 360 = 343 ps plus the rx insertion
+     - as at the standard grade, input registers at the pins
+   * - SRAM read (estimate)
+     - 240 ps with the derate, then 727 - 24 - 240 = 463 ps for wire, skew and the output register's setup
+     - as at the standard grade, output register beside the macro
+   * - core_clk internal paths
+     - 727 - 24 = 703 ps less setup and skew
+     - release 1.3 met +54.1 ps at 800 ps (record "Spares and revision field, release 1.3"), so its worst
+       path would miss by about 73 - 54 = 19 ps at 727 ps before any work
+
+Sign-off holds every register on a port path within the larger of 5% of the period and 30 ps of its
+clock's mean arrival, at every corner. That is 36.4 ps at the fast grade (5% of 727.27 ps) and 40 ps at the
+standard grade, so the fast grade's window binds the one layout. With release 1.3's mean arrival of about
+284 ps at SS, lane ends at 240 ps would put the tx registers 44 ps ahead of the mean and fail both grades.
+We therefore lower the lane-end insertion by speeding up the trunk, which lowers the mean with it. Where tx
+output registers must still run more than 36 ps ahead of the mean, the sign-off configuration lists them as
+registers clocked apart for pin timing, with the PHY's pin timing as the reason. No other register is
+listed (Design review, case 59).
 
 Power grid
 ----------
@@ -1174,3 +1340,66 @@ mode, so it is never shifted and stays off the scan chains, whose order, length 
 stuck-at faults are therefore not covered by scan, and the logic behind its output loses coverage too, since
 a full-scan test can neither load nor observe the flop. A fix that needs that coverage must stitch the flop
 into a chain, which changes the chain and its patterns.
+
+Speed grades
+------------
+
+Release 1.4 is a new layout of release 1.3.1's function (counter 9 counts only DLLPs whose CRC fails) with
+the ID 0x5D111400. It is sold in two speed grades, a standard grade at 1.25 GHz under the specification's
+limits and a fast grade at 1.375 GHz for PHYs whose lanes run at 44 Gb/s. Both are one netlist, one layout
+and one GDS, tested at one clock or the other. The layout is closed at the fast grade and signed off at
+both. The outline, the pin positions and the SRAM row are release 1.3's, so the abstract does not change,
+and the spare groups and revision ties keep the mix and reach planned under "Spare cells and the revision
+field".
+
+The clocks of both grades are under "Clocks and resets", the fast grade's budgets under "Budgets at the fast
+grade" and its figures under "Sizes and margins". The constraints take the grade from the variable
+SPEED_GRADE, and each grade has its own sign-off configuration on the same layout.
+
+Testbench at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the testbench at the first clock's period, which is core_clk's. The bench takes the core period
+from that and derives each recovered clock from it at +300 ppm and -300 ppm. It counts lane skew in words of
+the core period. The acknowledge round trip of 800 ns and the credit loop stay in nanoseconds, since they are
+the host's figures. At 0.8 ns every run gives release 1.3.1's results and figures. The bench prints the mean
+spacing of 256-byte TLPs beside the median, and it is locked for the speed work only once it runs both grades
+(Design review, case 58).
+
+Closing the fast grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+We close the fast grade in this order:
+
+#. clock insertion at the lane ends and the arrival of the port registers,
+#. placement of the port registers,
+#. sizing, with SLVT cells on the paths that need them,
+#. RTL, only where a report shows that a path can't close by placement and sizing.
+
+An RTL change keeps every cycle figure that the testbench measures.
+
+Goals
+~~~~~
+
+The goals of release 1.4 follow from release 1.3's figures of 75.0 mW (an estimate) and 9,580.3 um2, in the
+record "Spares and revision field, release 1.3". The faster closure costs leakage and larger cells.
+
+=====================================  ==============  ==========
+Goal                                   Standard grade  Fast grade
+=====================================  ==============  ==========
+setup slack at sign-off, at least      +20 ps          +10 ps
+hold slack at sign-off, at least       +3 ps           +3 ps
+power on the workload at TT, at most   76.5 mW         84.5 mW
+cell area, at most                     9,900 um2       9,900 um2
+hold buffers, at most                  1,000           1,000
+SLVT share of cells, at most           25%             25%
+=====================================  ==============  ==========
+
+The power figures are estimates on the SRAM model. The area is one goal, since both grades are one layout,
+about 3% over release 1.3 for sizing and SLVT. A setup slack of 10 ps at 727 ps leaves room for a later
+metal fix, as 20 ps does at 800 ps.
+
+Dynamic power scales with the clock and leakage does not. A layout that draws P at the standard grade, with
+leakage L, draws 1.1 x (P - L) + L = 1.1 P - 0.1 L at the fast grade. At the standard grade's goal of 76.5 mW
+the fast grade therefore draws at most 1.1 x 76.5 = 84.2 mW at any leakage, under its goal of 84.5 mW, and
+the two goals can't contradict each other (Design review, case 61).
