@@ -17,10 +17,10 @@ Clocks and resets
      - Meaning
    * - core_clk
      - in
-     - 1.25 GHz core clock from the bridge PLL
+     - core clock from the bridge PLL, 1.25 GHz in the standard grade and 1.375 GHz in the fast grade
    * - rx_clk0, rx_clk1
      - in
-     - each lane's recovered clock, 1.25 GHz within ±300 ppm, asynchronous to every other clock
+     - each lane's recovered clock, at core_clk's frequency within ±300 ppm, asynchronous to every other clock
    * - hclk
      - in
      - 400 MHz fabric clock, asynchronous
@@ -38,6 +38,49 @@ A reset takes effect on the third edge of its domain's clock after the pin falls
 after the pin rises. What each reset clears is listed in the specification under "Clocks and resets". No port
 accepts a transfer while the logic behind it is in reset: while the core domain is in reset ``tl_tx_ready``,
 ``tl_rx_valid`` and ``rtr_valid`` are 0, the lanes send idle words, and every bus access ends in ERROR.
+
+Speed grades
+------------
+
+Release 1.4 is one layout sold in two speed grades, and both read the ID 0x5D111400. Every count in cycles
+and words is the same in both, and the port budgets are the same in picoseconds. What differs is the
+period, and with it every figure in nanoseconds. The figures are derived in the specification, section
+"Sizes and margins", under "Fast grade".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - core_clk period
+     - 0.8 ns
+     - 0.72727 ns
+   * - rx_clk0 and rx_clk1 period, +300 ppm to -300 ppm
+     - 0.79976 to 0.80024 ns
+     - 0.72705 to 0.72749 ns
+   * - hclk period
+     - 2.5 ns
+     - 2.5 ns
+   * - tolerated lane skew, 24 words at a deskew depth of 32
+     - 19.2 ns
+     - 17.5 ns
+   * - acknowledge latency, at most 28 core cycles from a TLP's last word at the lane inputs to the first
+       word of its ACK at the lane outputs, at zero skew with nothing else to send
+     - 22.4 ns
+     - 20.4 ns
+   * - credit loop up to which 256-byte writes are received at full rate, 432 core cycles
+     - 345.6 ns
+     - 314.2 ns
+   * - acknowledge round trip up to which 256-byte writes are sent every 36 cycles
+     - 848 ns
+     - 771 ns
+   * - mean spacing of 256-byte writes sent back to back at an 800 ns round trip
+     - 36 cycles, 28.8 ns
+     - 37.3 to 38 cycles, 27.2 to 27.6 ns
+   * - REPLAY_TIMEOUT and ACKNAK_LATENCY at their reset values (2048 and 256 core cycles)
+     - 1.64 us and 204.8 ns
+     - 1.49 us and 186.2 ns
 
 Lanes
 -----
@@ -76,11 +119,11 @@ an open frame waits for data. A marker set goes only between frames, 1,024 to 1,
 one while the transaction layer offers each TLP's beats without pauses. Dword 2k of the framed stream goes on
 lane 0 and dword 2k+1 on lane 1.
 
-The receive lanes may be skewed by up to (DESKEW_DEPTH - 8) words, which is 24 words or 19.2 ns at the
-depth of 32. Each may run at up to ±300 ppm from core_clk. The far end must send a skip word on each
-lane at least once in every 1,056 words, which is the spacing that our own transmitter keeps. Skip words may
-sit anywhere and differ between lanes. The far end must send marker sets only between frames and at least
-64 words apart.
+The receive lanes may be skewed by up to (DESKEW_DEPTH - 8) words, which is 24 words at the depth of 32 (in
+nanoseconds under "Speed grades"). Each may run at up to ±300 ppm from core_clk. The far end must send a skip
+word on each lane at least once in every 1,056 words, which is the spacing that our own transmitter keeps.
+Skip words may sit anywhere and differ between lanes. The far end must send marker sets only between frames
+and at least 64 words apart.
 
 Transaction-layer streams
 -------------------------
@@ -117,28 +160,30 @@ headers. The data is the PCIe TLP, header first, with byte 0 in bits 31:24 of th
 Receive. A TLP appears only after its LCRC and sequence number have passed, and every TLP appears once and in
 order. ``tl_rx_valid`` and the beat stay unchanged until taken. ``tl_rx_ready`` may be low for any time; the
 block then stops returning credit, and the far end stops when its credit is used up. The far end may have at
-most the advertised credits in flight: posted 12 headers and 192 data credits, non-posted 4 and 4,
-completions 4 and 40. 256-byte writes arrive at full rate, one every 36 cycles, when the credit loop is at
-most 345.6 ns. The loop runs from the far end sending a TLP to its receiving the UpdateFC that returns that
-TLP's credits, our own part included. Over an 800 ns loop the posted credits allow 12 such TLPs per loop,
-which is 30.7 Gb/s of TLP payload or 34.6 Gb/s of link words.
+most the advertised credits in flight: posted 12 headers and 192 data credits, non-posted 4 and 4, completions
+4 and 40. 256-byte writes arrive at full rate, one every 36 cycles, when the credit loop is at most 432 core
+cycles (in nanoseconds under "Speed grades"). The loop runs from the far end sending a TLP to its receiving
+the UpdateFC that returns that TLP's credits, our own part included. Over an 800 ns loop the posted credits
+allow 12 such TLPs per loop, which is 30.7 Gb/s of TLP payload or 34.6 Gb/s of link words in either grade.
 
 Transmit. The transaction layer holds a beat until it is taken and may not withdraw a TLP once its sop beat is
 offered. The block takes a TLP only when the far end has credit for it, so an offered TLP without credit
 waits. Because of that, the transaction layer must offer a TLP only when ``tl_tx_credit_*`` of its type is 1
 in the cycle it offers the sop beat, or when it knows that the TLP fits. A flag counts a TLP from the cycle
 after its sop beat is taken, which is before the next sop beat can be offered, so a TLP offered on its flag
-never waits for credit. Nothing is taken before the far end's InitFC DLLPs have arrived.
-The transaction layer must not offer a TLP whose header gives more than 64 payload dwords, and a length
-field of 0 (1,024 dwords) counts as more. The block's framing of such a TLP is not specified.
-``tl_tx_ready`` is also low during a replay and until its last word has left the replay buffer, while the
-replay index is full, and while the replay buffer has no room for a maximum TLP (34 words). The transaction
-layer must hold ``tl_tx_valid`` from a TLP's sop beat to its eop beat. A pause inside a TLP is sent as idle
-dwords inside its frame and delays the next marker set by as much, and a far end that receives no skip word
-for about 3,300 words loses data. Back-to-back 256-byte writes are
-taken at one TLP every 36 cycles. TLPs shorter than 8 words on the link (payloads of at most 32 bytes after a
-4-dword header, 36 bytes after a 3-dword header) are limited by the 128-entry replay index to 128 per
-acknowledge round trip.
+never waits for credit. Nothing is taken before the far end's InitFC DLLPs have arrived. The transaction layer
+must not offer a TLP whose header gives more than 64 payload dwords, and a length field of 0 (1,024 dwords)
+counts as more. The block's framing of such a TLP is not specified. ``tl_tx_ready`` is also low during a
+replay and until its last word has left the replay buffer, while the replay index is full, and while the
+replay buffer has no room for a maximum TLP (34 words). The transaction layer must hold ``tl_tx_valid`` from a
+TLP's sop beat to its eop beat. A pause inside a TLP is sent as idle dwords inside its frame and delays the
+next marker set by as much, and a far end that receives no skip word for about 3,300 words loses data.
+Back-to-back 256-byte writes are taken at one TLP every 36 cycles while the acknowledge round trip stays
+within the bound under "Speed grades". Over a longer round trip the replay buffer's 1,024 words lower the
+rate, for 256-byte writes and for most other sizes. The 128-entry replay index limits TLPs to 128 per
+acknowledge round trip. At 800 ns that holds back TLPs shorter than 8 words on the link in the standard grade
+(payloads of at most 32 bytes after a 4-dword header, 36 bytes after a 3-dword header) and shorter than 9
+words in the fast grade (40 and 44 bytes).
 
 An UpdateFC that arrives in the same cycle as the credit check of a TLP's first beat is used from the next
 cycle, so such a TLP may wait one cycle more.
