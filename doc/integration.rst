@@ -112,7 +112,7 @@ The sign-off state of the views:
 Slack on paths through the SRAMs rests on the typical-only view and is an estimate.
 
 Timing model
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The models cover func mode only. Scan shift is timed flat, from the netlist, the SPEF and the scan SDC.
 The top must take four points into account when it times the block through a model.
@@ -134,7 +134,7 @@ model as the top will apply its own, except the setup time of ``tl_tx_data[0]``,
 model, the output arrivals came out about 24 ps off at SS on the route-02 layout.
 
 Constraints
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The project's SDC files set the stream and bus budgets against the mean clock arrival of the built tree,
 through a procedure of the sign-off tools. The hand-off SDC files were written after that procedure ran,
@@ -696,7 +696,7 @@ hand-off's comparison (the full list follows):
   614.0 ps; both stay under the lanes' period.
 
 Metal-only fixes
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 A fix after tape-out changes metal and vias only: every cell, its place and the fill stay. The recipe is
 flow/metal_eco.tcl, whose trial on release 1.3 is runs/metal-trial.rst (``make metal-trial``) and whose
