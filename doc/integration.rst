@@ -548,8 +548,9 @@ end's delay set so that the loop is 800 ns:
      - 30.7 Gb/s
 
 The run fails below 85% of the credit bound. The rate rests on the SRAM's behavioural model and is an
-estimate. Where the receive direction needs the full rate, the chip team must keep the credit loop at
-345.6 ns or less.
+estimate. Where the receive direction needs the full rate, the chip team must keep the credit loop at 345.6 ns
+or less, and at 314.2 ns or less for a part of release 1.4's fast grade (section "Release 1.4 (two speed
+grades)").
 
 Far end and transaction layer
 -----------------------------
@@ -559,8 +560,8 @@ interface notes.
 
 The far end of the tunnel must:
 
-- keep the two lanes within 24 words (19.2 ns) of each other at the block's pins, each within 300 ppm of
-  core_clk,
+- keep the two lanes within 24 words (19.2 ns, or 17.5 ns in release 1.4's fast grade) of each other at the
+  block's pins, each within 300 ppm of core_clk,
 - send a skip word on each lane at least once in every 1,056 words, anywhere and independently on each
   lane, since a lane that goes about 3,300 words without one loses data,
 - send marker sets only between frames and at least 64 words apart,
@@ -742,6 +743,84 @@ pins are release 1.3's. For the chip team:
   The LVS netlist, SPEF and GDS of the hand-off are new; the scan chains, their order and the patterns of
   release 1.3 are unchanged.
 - Power, IR drop and the clock figures are release 1.3's (75.0 mW on the workload, an estimate).
+
+Release 1.4 (two speed grades)
+------------------------------
+
+Release 1.4 is a new layout of release 1.3.1's function, sold in two speed grades: a standard grade at
+1.25 GHz and a fast grade at 1.375 GHz for PHYs whose lanes run at 44 Gb/s. Both grades are one netlist, one
+layout and one GDS, and a part is tested at one clock or the other. The layout is closed at the fast grade
+and signed off at both. For the chip team:
+
+- The outline, every pin's shape, layer and order, and the SRAM row are release 1.3's, so the abstract is
+  the same and the chip's floorplan does not change. The layout is built from synthesis, so the netlist,
+  the parasitics and the timing models are new.
+- Software sees release 1.3.1's function (error counter 9 counts only DLLPs whose CRC fails) and reads the
+  ID 0x5D111400 in both grades, so the ID does not tell the grades apart.
+- The functional and scan SDC files take the grade from the variable SPEED_GRADE, ``standard`` or
+  ``fast``, and time the standard grade where it is not set. A tool that reads them gets the fast grade
+  with ``SPEED_GRADE=fast`` in its environment. The sign-off configuration ``silistra_dll`` signs off the
+  standard grade and ``silistra_dll_fast`` the fast grade, on the same layout.
+- Only the periods change. The port budgets stay in picoseconds (lane inputs valid 60 ps to 360 ps after
+  their clock, lane outputs 320 ps, north streams 280 ps from the mean arrival, AHB-Lite 1.25 ns), and so
+  do the 24 ps of setup and 8 ps of hold uncertainty on core_clk and the recovered clocks. The top's side
+  of each budget is therefore the same in both grades.
+
+.. list-table:: Clocks of release 1.4
+   :header-rows: 1
+
+   * - Clock
+     - Standard grade
+     - Fast grade
+     - Scan shift
+   * - core_clk
+     - 0.8 ns (1.25 GHz)
+     - 0.72727 ns (1.375 GHz)
+     - 10 ns
+   * - rx_clk0, rx_clk1
+     - 0.79976 ns (+300 ppm) to 0.80024 ns (-300 ppm)
+     - 0.72705 ns (+300 ppm) to 0.72749 ns (-300 ppm)
+     - 10 ns
+   * - hclk
+     - 2.5 ns
+     - 2.5 ns
+     - 10 ns
+
+The counts in words and cycles are the same in both grades, so the far end's rules under "Far end and
+transaction layer" stand as written in words. The figures in nanoseconds follow the period. They are
+derived in the specification, section "Sizes and margins", under "Fast grade".
+
+.. list-table:: Figures that differ by grade
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - lane-to-lane skew tolerated at the block's pins (24 words)
+     - 19.2 ns
+     - 17.5 ns
+   * - credit loop that keeps the receive side at full rate (432 core cycles)
+     - 345.6 ns
+     - 314.2 ns
+   * - mean spacing of back-to-back 256-byte writes sent at an 800 ns acknowledge round trip
+     - 36 cycles, 28.8 ns
+     - 37.3 to 38 cycles, 27.2 to 27.6 ns
+   * - acknowledge round trip up to which 256-byte writes are sent every 36 cycles
+     - 848 ns
+     - 771 ns
+   * - static IR drop of VDD, the block's share (estimate)
+     - 2.36% in release 1.3, with 5 mW for each SRAM
+     - 2.60% to 2.66%, with 5.5 mW for each SRAM
+   * - power goal on the sustained workload at TT (estimate)
+     - 76.5 mW
+     - 84.5 mW
+
+In the fast grade the replay buffer no longer covers the full transmit rate at the 800 ns round trip that
+it was sized for. 256-byte writes still leave faster than in the standard grade, and the host must keep the
+round trip within 771 ns for them to leave every 36 cycles. The receive side needs the shorter credit loop
+above for its full rate, and over an 800 ns loop it takes 30.7 Gb/s of payload in either grade. The IR drop
+at the fast grade is an estimate scaled from release 1.3's measurement by the power, and the drop in the
+chip grid above the block grows with the fast grade's power too.
 
 Liberty arcs against release 1.1
 --------------------------------
