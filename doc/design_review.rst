@@ -2,13 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL, by readers who had no part in it and worked
-concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15, and the review of ECO 1 (the
-skip-word counters) added cases 21 to 27. The review of release 1.2's clock gates added cases 28 to 45, and the review of release 1.3's revision
-field and spare cells cases 46 to 51, and the review of ECO 2 (release 1.3.1, reserved DLLP types) cases 52 to 57. For
-it, the bench's port traces of the RTL before and after the gates were compared in all twelve runs
-(identical from reset on), and each gate's loads were counted in each run. No fault was found. The
-table keeps each fault with its failing case, its severity, what the plan now does, and the test or run that
-covers it. Test names are the bench's runs (``+test=NAME``), with the check inside the run in parentheses.
+concrete cases through it. A second reading of the plan against the requirements added cases 11 to 15, and the
+review of ECO 1 (the skip-word counters) added cases 21 to 27. The review of release 1.2's clock gates added
+cases 28 to 45. For it, the bench's port traces of the RTL before and after the gates were compared in all
+twelve runs (identical from reset on), and each gate's loads were counted in each run. No fault was found. The
+review of release 1.3's revision field and spare cells added cases 46 to 51, the review of ECO 2 (release
+1.3.1, reserved DLLP types) cases 52 to 57, and the review of release 1.4's two speed grades cases 58 to 61.
+The table keeps each fault with its failing case, its severity, what the plan now does, and the test or run
+that covers it. Test names are the bench's runs (``+test=NAME``), with the check inside the run in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +394,47 @@ covers it. Test names are the bench's runs (``+test=NAME``), with the check insi
        A1/B1 net, the type registers on A2 and A3 and the 16 syndrome registers behind B2, and stops on any
        difference. Sign-off's equiv and rtl checks and the bench then judge the netlist.
      - the recipe's cone check in make signoff; sign-off equiv, rtl and gatesim of the ECO configuration
+   * - 58
+     - Testbench at the fast grade: sign-off runs the bench at the first clock's period, 0.72727 ns, but the
+       bench keeps rx_clk0 and rx_clk1 at 0.79976 and 0.80024 ns and counts lane skew in words of 0.8 ns. A
+       36-word TLP at the lanes then takes 36 x 0.8 / 0.72727 = 39.6 core cycles, the workload fails
+       ``rx_tlp_cycles``, and the elastic buffers see the lanes 9% slow. Stating the recovered clocks at
+       0.72705 ns in the configuration instead fails sign-off's rule that some run applies each clock's
+       period within 1%.
+     - high
+     - The bench derives each recovered clock from the core period at +300 and -300 ppm, counts skew in words
+       of the core period, and keeps the acknowledge round trip and the credit loop in nanoseconds (the
+       plan's section "Speed grades"). At 0.8 ns every run gives release 1.3.1's results, and the bench is
+       locked only once it runs both grades.
+     - the bench list at 0.8 ns and at 0.72727 ns in both sign-off configurations, with the standard
+       grade's figures unchanged; ppm_plus, ppm_minus and skew_beyond at both grades
+   * - 59
+     - Port registers at 240 ps lane ends: sign-off holds every register on a port path within the larger of
+       5% of the period and 30 ps of its clock's mean arrival, 36.4 ps at the fast grade and 40 ps at the
+       standard grade. With release 1.3's mean of about 284 ps at SS, tx registers at the planned 240 ps
+       stand 44 ps ahead of it and fail both grades.
+     - high
+     - The trunk is sped up so that the mean falls with the lane ends. tx output registers that must still
+       run more than 36 ps ahead are listed in the sign-off configuration as clocked apart for pin timing,
+       with the PHY's pin timing as the reason, and no other register is. North input registers are clocked
+       between the mean and 36 ps after it, north output registers between 36 ps before it and the mean.
+     - sign-off's port-register arrival items at every corner in both configurations; the clock report's
+       lane-end insertion (at most 240 ps at SS)
+   * - 60
+     - Replay buffer at 800 ns in the fast grade: 30 TLPs of 34 words each hold their space for the round
+       trip plus about 20 cycles. 800 ns is 1,100 fast cycles, so each holds about 1,120 cycles against
+       30 x 36 = 1,080, and the mean spacing is at least 37.3 cycles. The median can still read 36, because
+       coalesced ACKs gather the waits into one long gap. The replay index keeps the link full only for TLPs
+       of 9 words or more, against 8.
+     - medium
+     - None in the design, since the SRAM row and the abstract are fixed. The plan derives the spacing at
+       800 ns (37.3 to 38 cycles, 27.2 to 27.6 ns) and the round trip that keeps 36 cycles (771 ns), and
+       the interface and integration notes state them. The bench prints the mean spacing beside the median.
+     - workload at the fast grade with the 800 ns round trip (mean and median spacing)
+   * - 61
+     - Power goals of the two grades: with 0.86 mW of leakage, a standard grade at a goal of 77.0 mW draws
+       1.1 x (77.0 - 0.86) + 0.86 = 84.6 mW at the fast grade, over a fast goal of 84.0 mW.
+     - low (estimate)
+     - Goals of 76.5 mW at the standard grade and 84.5 mW at the fast grade, which agree at any leakage,
+       since 1.1 x 76.5 mW is 84.2 mW (the plan's section "Speed grades").
+     - sign-off's power figure in both configurations on the one layout
