@@ -345,3 +345,16 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,580
      - 37,304 (release 1.3's synthesis)
+   * - speed-01
+     - 297a2a5
+     - release 1.4's first layout, closed at the fast grade (727 ps) with release 1.3's floorplan and
+       settings; fast grade setup +35.1 ps, standard +107.8 ps; both configurations in full with release
+       1.3.1's bench: the fast grade's bench fails (recovered clocks fixed at 0.8 ns), electrical fails on
+       the hresetn port buffer in both; record runs/speed-01.rst
+     - +35.1 (fast), +107.8 (standard)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 9,594
+     - 37,441 (synthesis at 727 ps)
