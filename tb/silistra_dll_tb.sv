@@ -859,6 +859,8 @@ module silistra_dll_tb;
     end
   end
 
+  // Requests wait on a change of the done count. A wait on an expression with the caller's ticket would add
+  // a trigger at every call site, and the simulator evaluates each trigger at every time step.
   task automatic ahb_burst(input bit writes[$], input logic [11:0] addrs[$], input logic [31:0] wdatas[$],
                            input logic [2:0] sizes[$], output logic [31:0] rdatas[$], output int resps[$]);
     longint ticket;
@@ -876,7 +878,7 @@ module silistra_dll_tb;
     end
     ahb_bursts_posted++;
     ticket = ahb_bursts_posted;
-    wait (ahb_bursts_done >= ticket);
+    while (ahb_bursts_done < ticket) @(ahb_bursts_done);
     rdatas = ahb_r_data;
     resps = ahb_r_resp;
     while (resps.size() < writes.size()) begin
@@ -901,7 +903,7 @@ module silistra_dll_tb;
     ahb_q_last.push_back(1);
     ahb_bursts_posted++;
     ticket = ahb_bursts_posted;
-    wait (ahb_bursts_done >= ticket);
+    while (ahb_bursts_done < ticket) @(ahb_bursts_done);
     rdata = (ahb_r_data.size() > 0) ? ahb_r_data[0] : 32'd0;
     resp = (ahb_r_resp.size() > 0) ? ahb_r_resp[0] : RESP_ABORT;
     ahb_busy = 1'b0;
@@ -1033,7 +1035,7 @@ module silistra_dll_tb;
     svc_limit = limit_ns;
     svc_posted++;
     ticket = svc_posted;
-    wait (svc_done >= ticket);
+    while (svc_done < ticket) @(svc_done);
     svc_busy = 1'b0;
   endtask
 
@@ -1159,7 +1161,7 @@ module silistra_dll_tb;
     rst_length = length_ns;
     rst_posted++;
     ticket = rst_posted;
-    wait (rst_done >= ticket);
+    while (rst_done < ticket) @(rst_done);
   endtask
 
   initial begin
