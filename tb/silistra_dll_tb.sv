@@ -4,8 +4,7 @@ module silistra_dll_tb;
 
   localparam int DESKEW_DEPTH = 32;                      // the block's default
   localparam int MAX_SKEW_WORDS = DESKEW_DEPTH - 8;
-  localparam real RX_FAST_NS = 0.79976;                  // +300 ppm
-  localparam real RX_SLOW_NS = 0.80024;                  // -300 ppm
+  localparam real LANE_PPM = 300.0;
   localparam real HCLK_NS = 2.5;
   localparam logic [11:0] REG_SKIP_DROP = 12'h080;       // lane 1 at +4
   localparam logic [11:0] REG_SKIP_REPEAT = 12'h088;     // lane 1 at +4
@@ -15,7 +14,9 @@ module silistra_dll_tb;
   logic rx_clk0 = 1'b0;
   logic rx_clk1 = 1'b0;
   logic hclk = 1'b0;
-  real core_period = 0.8;
+  real core_period = 0.8;                                // from +period_ns
+  real rx_fast_ns;                                       // core_period at +300 ppm
+  real rx_slow_ns;                                       // core_period at -300 ppm
   real rx_period [2];
   real rx_phase [2];
   bit rx_stopped [2] = '{1'b0, 1'b0};                   // held low from the next falling edge
@@ -217,6 +218,10 @@ module silistra_dll_tb;
 
   function automatic void figure(string name, longint value);
     figures.push_back($sformatf("FIGURE %s %0d", name, value));
+  endfunction
+
+  function automatic void figure_real(string name, real value);
+    figures.push_back($sformatf("FIGURE %s %0.2f", name, value));
   endfunction
 
   task automatic finish_run();
@@ -1181,10 +1186,11 @@ module silistra_dll_tb;
   // SKIP-WORD EVENTS ON DEMAND
   // A lane at twice its rate with a skip word between the far end's words keeps the far end's stream at
   // its rate, and its buffer drops nearly one skip word in every core cycle. The far end never sends two
-  // skip words in a row here, so drops stay at least two edges, 799.76 ps, apart, as at the nominal rate.
+  // skip words in a row here, so drops stay at least two edges, one +300 ppm period, apart, as at the nominal
+  // rate.
   task automatic lane_boost(int lane, bit on);
     lane_mode[lane] = on ? LANE_SKIP_BETWEEN : LANE_FAR_END;
-    rx_period[lane] = on ? RX_FAST_NS / 2.0 : RX_FAST_NS;
+    rx_period[lane] = on ? rx_fast_ns / 2.0 : rx_fast_ns;
   endtask
 
   // Both lanes send skip words only and then their clocks stop, so each read side holds a skip word in
@@ -1271,6 +1277,23 @@ module silistra_dll_tb;
     if (limit > 0 && value > limit) ref_fail($sformatf("%s is %0d, at most %0d allowed", name, value, limit));
   endfunction
 
+  // ACKs that free several TLPs at once gather a stall into one long gap, which the median does not show.
+  function automatic void print_mean(string name, int values[$], int skip);
+    longint sum;
+    int count;
+    sum = 0;
+    count = 0;
+    for (int i = skip; i < values.size(); i++) begin
+      sum += values[i];
+      count++;
+    end
+    if (count < 10) begin
+      ref_fail($sformatf("%s: only %0d samples", name, count));
+      return;
+    end
+    figure_real(name, real'(sum) / real'(count));
+  endfunction
+
   // TESTS
   // SELF-CHECK OF THE REFERENCE CRC
   function automatic void lcrc_self_check();
@@ -1340,6 +1363,8 @@ module silistra_dll_tb;
     drain(10000.0);
     print_median("tx_tlp_cycles", peer.tx_start_cycles, 30, 36);
     print_median("rx_tlp_cycles", rx_intervals, 30, 36);
+    print_mean("tx_tlp_mean_cycles", peer.tx_start_cycles, 30);
+    print_mean("rx_tlp_mean_cycles", rx_intervals, 30);
     $display("%0.3f ns DLLP frames %0d, TLP starts %0d, DLLP frames sent while a TLP waited %0d",
              $realtime, peer.dut_dllp_frames, peer.dut_tlp_starts, peer.coalesce_violations);
     if (peer.coalesce_violations * 50 > peer.dut_dllp_frames)
@@ -1413,7 +1438,7 @@ module silistra_dll_tb;
   endtask
 
   // PPM AND SKEW
-  // Both lanes at the same offset, the lagging lane skew_words words of 0.8 ns behind at the pins, with
+  // Both lanes at the same offset, the lagging lane skew_words nominal periods behind at the pins, with
   // extra skip words on each lane at different words. +ppm_cycles=N sets the core cycles of traffic, and
   // the short default suits the regular bench list. At 300 ppm a lane gains or loses one word every 3,333
   // cycles, so a 16-entry buffer resting at 4 words is forced to drop skip words only after some 40,000.
@@ -1442,11 +1467,11 @@ module silistra_dll_tb;
     watchdog_ns = 42400.0 + core_period * real'(traffic_cycles);   // bring-up and drain limits, margin
     lag = faster ? 1 : 0;
     early = 1 - lag;
-    rx_period[0] = faster ? RX_FAST_NS : RX_SLOW_NS;
+    rx_period[0] = faster ? rx_fast_ns : rx_slow_ns;
     rx_period[1] = rx_period[0];
     // The lagging lane's phase absorbs the lane delays and the clock offset, so the skew at the pins is
-    // exactly skew_words times 0.8 ns.
-    skew_ns = 0.8 * real'(skew_words);
+    // exactly skew_words times the nominal period.
+    skew_ns = core_period * real'(skew_words);
     rx_phase[early] = 0.35;
     rx_phase[lag] = 0.35 + skew_ns - real'(skew_words) * rx_period[0] - (lane_delay[lag] - lane_delay[early]);
     peer.lag_lane = lag;
@@ -1556,7 +1581,7 @@ module silistra_dll_tb;
     excess[1] = lane1_edges - core_cycles;
     $display("%0.3f ns far end sent %0d skip words on lane 0 and %0d on lane 1; %0d core cycles, %0d and %0d recovered-clock edges",
              $realtime, skips_sent[0], skips_sent[1], core_cycles, lane0_edges, lane1_edges);
-    $display("PPM SUMMARY test=%s skew_ns=%s%0.2f cycles=%0d tl_rx_words=%0d tl_rx_tlps=%0d rtr_words=%0d rtr_frames=%0d lane0_skip_inserted=%0d lane0_skip_dropped=%0d lane1_skip_inserted=%0d lane1_skip_dropped=%0d lane0_drop_count=%0d lane0_repeat_count=%0d lane1_drop_count=%0d lane1_repeat_count=%0d",
+    $display("PPM SUMMARY test=%s skew_ns=%s%0.3f cycles=%0d tl_rx_words=%0d tl_rx_tlps=%0d rtr_words=%0d rtr_frames=%0d lane0_skip_inserted=%0d lane0_skip_dropped=%0d lane1_skip_inserted=%0d lane1_skip_dropped=%0d lane0_drop_count=%0d lane0_repeat_count=%0d lane1_drop_count=%0d lane1_repeat_count=%0d",
              test_name, skew < 0.0 ? "-" : "+", skew < 0.0 ? -skew : skew, core_cycles, tl_rx_words, peer.tl_rx_delivered, rtr_words, peer.rtr_delivered,
              excess[0] < 0 ? -excess[0] : 0, excess[0] > 0 ? excess[0] : 0,
              excess[1] < 0 ? -excess[1] : 0, excess[1] > 0 ? excess[1] : 0, drops[0], repeats[0], drops[1], repeats[1]);
@@ -3287,8 +3312,11 @@ module silistra_dll_tb;
   // START
   initial begin
     real period;
-    rx_period[0] = RX_FAST_NS;
-    rx_period[1] = RX_FAST_NS;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    rx_fast_ns = core_period * (1.0 - LANE_PPM * 1.0e-6);
+    rx_slow_ns = core_period * (1.0 + LANE_PPM * 1.0e-6);
+    rx_period[0] = rx_fast_ns;
+    rx_period[1] = rx_fast_ns;
     rx_phase[0] = 0.11;
     rx_phase[1] = 0.11;
     lane_delay[0] = 0.2;
@@ -3296,7 +3324,6 @@ module silistra_dll_tb;
     watchdog_ns = 100000.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if ($value$plusargs("period_ns=%f", period)) core_period = period;
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     peer = new(64'(seed));
     peer.core_period_ns = core_period;
