@@ -252,6 +252,15 @@ module silistra_dll_tb;
   real marker_ns0[$];
   real marker_ns1[$];
 
+  // A drop is counted up to seven core cycles after the edge that loads its skip word, so a count cleared
+  // by a read can still take skip words sent up to eight cycles before the read began.
+  localparam int SKIP_COUNT_LAG = 8;
+  longint skips_by_cycle [2][16];
+
+  function automatic longint skips_sent_before(int lane, int cycles);
+    return skips_by_cycle[lane][(cycle - longint'(cycles)) % 16];
+  endfunction
+
   function automatic void lane_note(int lane, lane_word_t word);
     rx_edges[lane]++;
     if (word == {4'hF, LINK_SKIP}) begin
@@ -706,6 +715,8 @@ module silistra_dll_tb;
     real edge_ns;
     edge_ns = $realtime;
     cycle++;
+    skips_by_cycle[0][cycle % 16] = skips_sent[0];
+    skips_by_cycle[1][cycle % 16] = skips_sent[1];
     #(core_period / 4.0);
     core_reset_step();
     if (peer_rx_on) peer.rx_slot({tx0_ctrl, tx0_data}, {tx1_ctrl, tx1_data}, cycle, edge_ns);
@@ -2707,8 +2718,8 @@ module silistra_dll_tb;
     int drops;
     int repeats;
     for (int lane = 0; lane < 2; lane++) begin
+      skip_clear_sent[lane] = skips_sent_before(lane, SKIP_COUNT_LAG);
       skip_read(lane, drops, repeats);
-      skip_clear_sent[lane] = skips_sent[lane];
     end
     skip_clear_cycle = cycle;
     lanes_stop();
@@ -2823,7 +2834,8 @@ module silistra_dll_tb;
 
   // A read of SKIP_DROP0 at every fifth step of the reset, with lane 0 boosted since the clear before it,
   // and SKIP_DROP0 read once more as the first access after the reset. The two reads hold every drop since
-  // the clear, and no more than the skip words sent since, except where the reset clears or loses them:
+  // the clear, and no more than the skip words sent from SKIP_COUNT_LAG cycles before it, except where the
+  // reset clears or loses them:
   // a core reset leaves 0 for the first access, since lane 0 runs at its rate again before it, and a read
   // that hresetn aborts may have cleared the counter without returning the count.
   localparam int SKIP_BOOST_CYCLES = 60;
@@ -2846,10 +2858,10 @@ module silistra_dll_tb;
     steps = int'(30.0 / step_ns);
     for (int i = 0; i < steps; i += 5) begin
       lane_boost(0, 1'b1);
+      clear_sent = skips_sent_before(0, SKIP_COUNT_LAG);
       reg_read(REG_SKIP_DROP, after);
       clear_edges = rx_edges[0];
       clear_cycle = cycle;
-      clear_sent = skips_sent[0];
       wait_cycles(SKIP_BOOST_CYCLES);
       if (which & RST_CORE) lane_boost(0, 1'b0);
       fork
