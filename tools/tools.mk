@@ -151,10 +151,11 @@ check-sim:
 	test -n "$(SIM_DIR)" && test -n "$(SIM_TOP)" && test -f "$(SIM_DIR)/files.f"
 	cd $(SIM_DIR) && $(POPPY) sim -f files.f --top $(SIM_TOP) -nospecify --threads 4 --build-threads 4 --seed 1 > sim.log 2>&1
 
-# One run of the testbench on the RTL, named by BENCH_TEST, into BENCH_DIR/BENCH_TEST.log. The caller
-# judges the log, and a failed build leaves none.
+# One run of the testbench on the RTL, named by BENCH_TEST, into BENCH_DIR/BENCH_TEST.log, with the
+# plusargs in BENCH_ARGS. The caller judges the log, and a failed build leaves none.
 BENCH_DIR ?= build/bench-long
 BENCH_TEST ?=
+BENCH_ARGS ?=
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 
 .PHONY: bench-sim
@@ -163,7 +164,7 @@ bench-sim:
 	test -n "$(BENCH_TEST)"
 	mkdir -p $(BENCH_DIR)
 	rm -f $(BENCH_DIR)/$(BENCH_TEST).log
-	$(POPPY) sim $(RTL_FILES) model/fakeram_256x64.sv tb/cells/icg_model.sv tb/cells/tie_model.sv $(BENCH_FILES) +test=$(BENCH_TEST) \
+	$(POPPY) sim $(RTL_FILES) model/fakeram_256x64.sv tb/cells/icg_model.sv tb/cells/tie_model.sv $(BENCH_FILES) +test=$(BENCH_TEST) $(BENCH_ARGS) \
 	  --top silistra_dll_tb --threads 4 --build-threads 4 --seed 1 > $(BENCH_DIR)/$(BENCH_TEST).log 2>&1
 
 # ROUTING AND SIGN-OFF
