@@ -307,8 +307,10 @@ $(HANDOFF_DIR)/timing/port_arcs.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDO
 
 # BENCH RUNS OUTSIDE CI
 # Runs of the testbench that the sign-off bench list can't take, since it holds at most twelve. A run
-# passes only when its log holds BENCH PASS and no failure line.
+# passes only when its log holds BENCH PASS and no failure line. They run at the first clock's period of
+# DESIGN_JSON, as sign-off runs the bench (DESIGN_JSON=design_fast.json for the fast grade).
 BENCH_LONG_TESTS ?= skew_beyond
+BENCH_PERIOD = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 
 .PHONY: bench-long
 
@@ -316,7 +318,7 @@ bench-long:
 	@failed=0; \
 	for test in $(BENCH_LONG_TESTS); do \
 	  log=$(BENCH_DIR)/$$test.log; \
-	  $(MAKE) --no-print-directory bench-sim BENCH_TEST=$$test; \
+	  $(MAKE) --no-print-directory bench-sim BENCH_TEST=$$test BENCH_ARGS=+period_ns=$(BENCH_PERIOD); \
 	  if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q -e 'BENCH FAIL' -e ' ERROR ' $$log; then \
 	    echo "bench-long: $$test passed, log $$log"; \
 	  else \
