@@ -463,6 +463,7 @@ package silistra_ref_pkg;
     int cut_dwords;            // dwords of a cut TLP sent ahead of the marker set
     bit cut_idle;              // an idle dword follows the marker set of a cut
     real initfc_delay_ns;      // the first InitFC set waits this long after a restart
+    logic [3:0] initfc_reserved;  // reserved bits 15:12 of every InitFC sent
     logic [31:0] early_body[$];  // DLLPs sent once after the next restart, ahead of the InitFCs
     bit rtr_auto;
     int rtr_len_min;
@@ -650,6 +651,7 @@ package silistra_ref_pkg;
       cut_dwords = 2;
       cut_idle = 1'b0;
       initfc_delay_ns = 0.0;
+      initfc_reserved = 4'd0;
       rtr_auto = 1'b0;
       rtr_len_min = 1;
       rtr_len_max = 64;
@@ -1151,7 +1153,7 @@ package silistra_ref_pkg;
         void'(release_data.pop_front());
       end
       if (!initfc_done && now >= initfc_next_ns && initfc_q.size() == 0) begin
-        for (int c = 0; c < 3; c++) initfc_q.push_back(dllp_flow(1'b1, c, adv_hdr[c], adv_data[c]));
+        for (int c = 0; c < 3; c++) initfc_q.push_back(dllp_flow(1'b1, c, adv_hdr[c], adv_data[c]) | {16'd0, initfc_reserved, 12'd0});
         initfc_next_ns = now + initfc_repeat_ns;
         if (dut_init_seen[0] && dut_init_seen[1] && dut_init_seen[2]) begin
           initfc_sets_left--;
