@@ -2168,6 +2168,140 @@ module silistra_dll_tb;
       ref_fail($sformatf("%s: %0d posted TLPs sent, %0d granted", label, peer.dut_new_by_class[FC_P], target));
   endtask
 
+  // ACK AND NAK BESIDE RESERVED TYPES, RESERVED BODY BITS
+  // Each round holds four TLPs and sends one ACK or NAK naming the second, first or second in a frame
+  // beside a reserved type with a good CRC, or alone with reserved bits 23:12 set. The reserved types are
+  // those of an ACK, UpdateFC P, NAK and InitFC P with type bit 2 set, and each names the newest TLP, so it
+  // would purge all four if it were taken as an ACK. A taken ACK leaves the last two
+  // held, and a NAK older than every held TLP then replays exactly those. A taken NAK replays them itself.
+  task automatic acknak_beside_reserved();
+    logic [31:0] body;
+    logic [31:0] reserved;
+    logic [47:0] acknak;
+    logic [47:0] other;
+    logic [7:0] kind;
+    string label;
+    int first;
+    int s0;
+    bit nak;
+    real start;
+    reg_write(REG_REPLAY_TIMEOUT, 32'd60000);
+    peer.start_log_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      nak = round % 2 == 1;
+      peer.withhold_acks = 1'b1;
+      first = peer.start_seq.size();
+      src_mode = SRC_MWR64;
+      src_limit = src_accepted + 4;
+      wait_starts(first + 4, 3000.0);
+      wait_cycles(50);
+      s0 = peer.start_seq[first];
+      body = dllp_acknak(nak, 12'(s0 + 1));
+      if (round >= 4) body[23:12] = 12'(rng.range(1, 4095));
+      acknak = {dllp_crc(body), body};
+      kind = RESERVED_TYPES[round];
+      reserved = {kind, 12'(rng.next32()), 12'(s0 + 3)};
+      other = {dllp_crc(reserved), reserved};
+      case (round)
+        0, 3: send_dllps(other, acknak, 2);
+        1, 2: send_dllps(acknak, other, 2);
+        default: send_dllps(acknak, 48'd0, 1);
+      endcase
+      label = $sformatf("%s naming seq %0d", nak ? "NAK" : "ACK", (s0 + 1) % 4096);
+      if (round >= 4) label = {label, $sformatf(" with reserved bits %03h", body[23:12])};
+      else if (round == 0 || round == 3) label = {label, $sformatf(" after reserved type %02h", kind)};
+      else label = {label, $sformatf(" before reserved type %02h", kind)};
+      wait_cycles(150);
+      if (!nak) begin
+        peer.nak_ready = 1'b1;
+        peer.nak_ready_seq = 12'(s0 - 1);
+      end
+      start = $realtime;
+      while (count_starts(first + 4, (s0 + 3) % 4096) == 0 && $realtime - start < 2000.0) wait_cycles(2);
+      wait_cycles(100);
+      if (peer.start_seq.size() != first + 6 || peer.start_seq[first + 4] != (s0 + 2) % 4096 ||
+          peer.start_seq[first + 5] != (s0 + 3) % 4096)
+        ref_fail($sformatf("%s: starts%s, the last two of seq %0d to %0d replayed once expected", label,
+                           start_list(first), s0, (s0 + 3) % 4096));
+      peer.withhold_acks = 1'b0;
+      drain(10000.0);
+    end
+    peer.start_log_on = 1'b0;
+    bounds_zero();
+    bound(EV_NAK_RECEIVED, 6, 6);
+    bound(EV_REPLAY, 6, 6);
+    check_counters("ACK and NAK beside reserved types and with reserved bits");
+  endtask
+
+  // UpdateFCs with reserved bits 15:12 set, alone and on either side of a reserved type, each granting one
+  // more posted header.
+  task automatic updatefc_reserved_bits();
+    logic [47:0] grant;
+    logic [47:0] other;
+    logic [31:0] body;
+    longint granted;
+    peer.hold_release[FC_P] = 1'b1;
+    granted = peer.dut_new_by_class[FC_P] + peer.peer_alloc_hdr[FC_P] - peer.dut_cons_hdr[FC_P];
+    for (longint i = peer.dut_new_by_class[FC_P]; i < granted + 8; i++) begin
+      src_list.push_back(make_tlp(rng, TLP_MWR, 1, src_next_id, 3));
+      src_next_id++;
+    end
+    src_mode = SRC_LIST;
+    wait_posted(granted, "posted headers left before the UpdateFCs with reserved bits");
+    for (int k = 0; k < 4; k++) begin
+      grant = posted_grant();
+      body = grant[31:0];
+      body[15:12] = 4'(rng.range(1, 15));
+      grant = {dllp_crc(body), body};
+      body = {RESERVED_TYPES[rng.range(0, 23)], 8'((peer.peer_alloc_hdr[FC_P] + 4) & 255), 16'd0};
+      other = {dllp_crc(body), body};
+      case (k)
+        1: send_dllps(grant, other, 2);
+        2: send_dllps(other, grant, 2);
+        default: send_dllps(grant, 48'd0, 1);
+      endcase
+      granted++;
+      wait_posted(granted, $sformatf("UpdateFC with reserved bits %0h", grant[15:12]));
+    end
+    peer.hold_release[FC_P] = 1'b0;
+    drain(10000.0);
+    src_list.delete();
+    expect_counters_zero("UpdateFC with reserved bits");
+  endtask
+
+  // InitFCs with reserved bits 15:12 set bring the link up with their credits: two non-posted headers,
+  // which are never returned, and infinite credit of the other types.
+  task automatic initfc_reserved_bits();
+    longint reads;
+    for (int c = 0; c < 3; c++) begin
+      peer.adv_hdr[c] = 0;
+      peer.adv_data[c] = 0;
+    end
+    peer.adv_hdr[FC_NP] = 2;
+    peer.hold_release[FC_NP] = 1'b1;
+    peer.initfc_reserved = 4'(rng.range(1, 15));
+    pulse_reset(RST_CORE, reset_min_ns(RST_CORE));
+    wait_link(20000.0);
+    src_typed_percent = '{0, 100, 0};
+    src_mode = SRC_TYPED;
+    src_follow_flags = 1'b1;
+    reads = peer.dut_new_by_class[FC_NP];
+    wait_cycles(40);
+    src_typed_percent = '{40, 20, 40};
+    wait_cycles(1000);
+    if (peer.dut_new_by_class[FC_NP] - reads != 2)
+      ref_fail($sformatf("%0d reads sent on 2 credits of InitFCs with reserved bits %0h", peer.dut_new_by_class[FC_NP] - reads,
+                         peer.initfc_reserved));
+    if (tl_tx_credit_np !== 1'b0 || tl_tx_credit_p !== 1'b1 || tl_tx_credit_cpl !== 1'b1)
+      ref_fail($sformatf("credit flags p %b np %b cpl %b after InitFCs with reserved bits, 1 0 1 expected", tl_tx_credit_p,
+                         tl_tx_credit_np, tl_tx_credit_cpl));
+    peer.hold_release[FC_NP] = 1'b0;
+    peer.initfc_reserved = 4'd0;
+    drain(10000.0);
+    src_follow_flags = 1'b0;
+    expect_counters_zero("InitFC with reserved bits");
+  endtask
+
   // FRAMING, LANES, ROUTER PORT AND CREDIT FLAGS
   task automatic test_framing();
     logic [31:0] status;
@@ -2565,6 +2699,9 @@ module silistra_dll_tb;
     bound(EV_NAK_RECEIVED, 1, 1);
     bound(EV_REPLAY, 1, 1);
     check_counters("reserved DLLP types and type bit errors");
+    acknak_beside_reserved();
+    updatefc_reserved_bits();
+    initfc_reserved_bits();
   endtask
 
   // SEQUENCE WRAP
