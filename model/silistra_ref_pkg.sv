@@ -11,6 +11,10 @@ package silistra_ref_pkg;
   localparam logic [1:0] DW_MARKER = 2'd2;
   localparam logic [1:0] DW_SKIP = 2'd3;
 
+  // Tags of link dwords: -1 for none, a far-end TLP's sequence number on its last dword, and ACKNAK_TAG
+  // less the sequence number on the CRC dword of a far-end ACK or NAK.
+  localparam int ACKNAK_TAG = -2;
+
   typedef logic [33:0] link_dword_t;  // {kind, data}
   typedef logic [35:0] lane_word_t;   // {ctrl, data}
 
@@ -660,6 +664,10 @@ package silistra_ref_pkg;
       clean_link = 1'b0;
       core_period_ns = 0.8;
       measure_ack = 1'b0;
+      round_trip_on = 1'b0;
+      trip_sum_ns = 0.0;
+      trip_max_ns = 0.0;
+      trip_samples = 0;
       coalesce_check_on = 1'b0;
       tx_measure_payload = 64;
       start_log_on = 1'b0;
@@ -1182,6 +1190,8 @@ package silistra_ref_pkg;
       logic [15:0] crc0;
       logic [15:0] crc1;
       int c;
+      int tag;
+      tag = -1;
       if (exact_count.size() > 0) begin
         push_dllp_frame(exact_dllp[0], exact_count[0] == 2 ? exact_dllp[1] : 48'd0, exact_count[0]);
         repeat (exact_count.pop_front()) void'(exact_dllp.pop_front());
@@ -1202,6 +1212,7 @@ package silistra_ref_pkg;
         any_ack_sent = 1'b1;
         bodies.push_back(dllp_acknak(1'b1, nak_ready_seq));
         bad.push_back(1'b0);
+        tag = ACKNAK_TAG - int'(nak_ready_seq);
         nak_ready = 1'b0;
         ack_ready = 1'b0;
         peer_naks_sent++;
@@ -1211,6 +1222,7 @@ package silistra_ref_pkg;
         any_ack_sent = 1'b1;
         bodies.push_back(dllp_acknak(1'b0, ack_ready_seq));
         bad.push_back(1'b0);
+        tag = ACKNAK_TAG - int'(ack_ready_seq);
         ack_ready = 1'b0;
       end
       for (int k = 0; k < 3 && bodies.size() < 2; k++) begin
@@ -1230,21 +1242,21 @@ package silistra_ref_pkg;
       end
       crc0 = dllp_crc(bodies[0]) ^ (bad[0] ? 16'h0100 : 16'h0000);
       crc1 = (bodies.size() == 2) ? dllp_crc(bodies[1]) ^ (bad[1] ? 16'h0020 : 16'h0000) : 16'h0000;
-      push_dllp_frame({crc0, bodies[0]}, (bodies.size() == 2) ? {crc1, bodies[1]} : 48'd0, bodies.size());
+      push_dllp_frame({crc0, bodies[0]}, (bodies.size() == 2) ? {crc1, bodies[1]} : 48'd0, bodies.size(), tag);
       tlps_since_dllp = 0;
     endfunction
 
-    // One or two DLLPs, each given as its CRC and body.
-    function void push_dllp_frame(logic [47:0] first, logic [47:0] second, int count);
+    // One or two DLLPs, each given as its CRC and body. The CRC dword carries the tag.
+    function void push_dllp_frame(logic [47:0] first, logic [47:0] second, int count, int tag = -1);
       if (count == 1) begin
         push_dword(DW_DATA, maybe_corrupt_header(frame_header(4'd0, 2'd1, 1'b0, 1'b0, 2), 1'b0), -1);
         push_dword(DW_DATA, first[31:0], -1);
-        push_dword(DW_DATA, {16'd0, first[47:32]}, -1);
+        push_dword(DW_DATA, {16'd0, first[47:32]}, tag);
       end else begin
         push_dword(DW_DATA, maybe_corrupt_header(frame_header(4'd0, 2'd1, 1'b0, 1'b0, 3), 1'b0), -1);
         push_dword(DW_DATA, first[31:0], -1);
         push_dword(DW_DATA, second[31:0], -1);
-        push_dword(DW_DATA, {second[47:32], first[47:32]}, -1);
+        push_dword(DW_DATA, {second[47:32], first[47:32]}, tag);
       end
     endfunction
 
@@ -1555,6 +1567,10 @@ package silistra_ref_pkg;
         rcv_nak_scheduled = 1'b0;
         gap_allowed = 1'b0;
         dut_tlps_new++;
+        if (round_trip_on) begin
+          trip_seq.push_back(seq);
+          trip_sent_ns.push_back(rx_tlp_ns);
+        end
         if (!withhold_acks) begin
           ack_due_ns.push_back(rx_tlp_ns + ack_delay_ns);
           ack_due_seq.push_back(seq);
@@ -1659,6 +1675,28 @@ package silistra_ref_pkg;
       if (step > span) ref_fail($sformatf("UpdateFC type %0d data credits %0d, allocated %0d", c, data, model_alloc_data[c] & 4095));
       last_update_hdr[c] = hdr;
       last_update_data[c] = data;
+    endfunction
+
+    // ACKNOWLEDGE ROUND TRIP
+    // From the first word of each new TLP of the block at the lane outputs to the lane input edge that
+    // samples the CRC dword of the first ACK or NAK of the far end that covers it.
+    bit round_trip_on;
+    logic [11:0] trip_seq[$];
+    real trip_sent_ns[$];
+    real trip_sum_ns;
+    real trip_max_ns;
+    int trip_samples;
+
+    function void note_acknak_in(logic [11:0] seq, real sampled_ns);
+      real trip;
+      while (trip_seq.size() > 0 && seq_diff(seq, trip_seq[0]) < 2048) begin
+        trip = sampled_ns - trip_sent_ns[0];
+        trip_sum_ns += trip;
+        if (trip > trip_max_ns) trip_max_ns = trip;
+        trip_samples++;
+        void'(trip_seq.pop_front());
+        void'(trip_sent_ns.pop_front());
+      end
     endfunction
 
     // ACKNOWLEDGE LATENCY
