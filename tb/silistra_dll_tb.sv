@@ -332,6 +332,7 @@ module silistra_dll_tb;
     lane_sent_skip[0] = word == {4'hF, LINK_SKIP};
     {rx0_ctrl, rx0_data} = word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[0]);
+    else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[0]);
     lane_note(0, word);
   end
 
@@ -354,6 +355,7 @@ module silistra_dll_tb;
     lane_sent_skip[1] = word == {4'hF, LINK_SKIP};
     {rx1_ctrl, rx1_data} = word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[1]);
+    else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[1]);
     lane_note(1, word);
   end
 
@@ -1369,8 +1371,10 @@ module silistra_dll_tb;
     start_clocks();
     bring_up();
     peer.tlp_auto = 1'b1;
+    peer.round_trip_on = 1'b1;
     src_mode = SRC_MWR256;
     wait_delivered(300, 300, 30000.0);
+    peer.round_trip_on = 1'b0;
     drain(10000.0);
     print_median("tx_tlp_cycles", peer.tx_start_cycles, 30, 36);
     print_median("rx_tlp_cycles", rx_intervals, 30, 36);
@@ -1378,6 +1382,8 @@ module silistra_dll_tb;
     print_mean("rx_tlp_mean_cycles", rx_intervals, 30);
     $display("%0.3f ns DLLP frames %0d, TLP starts %0d, DLLP frames sent while a TLP waited %0d",
              $realtime, peer.dut_dllp_frames, peer.dut_tlp_starts, peer.coalesce_violations);
+    $display("%0.3f ns acknowledge round trip of %0d TLPs: mean %0.1f ns, largest %0.1f ns", $realtime, peer.trip_samples,
+             peer.trip_sum_ns / real'(peer.trip_samples), peer.trip_max_ns);
     if (peer.coalesce_violations * 50 > peer.dut_dllp_frames)
       ref_fail("DLLP frames go between back-to-back TLPs more often than once every three TLPs");
     expect_counters_zero("workload");
@@ -1599,6 +1605,9 @@ module silistra_dll_tb;
   endfunction
 
   // RATES
+  // The far end's ACK reaches the lane inputs about 2 ns after it falls due, with nothing else to send.
+  localparam real TRIP_LATENCY_NS = 2.0;
+
   task automatic test_rates();
     real loop_ns;
     real rate;
@@ -1647,6 +1656,21 @@ module silistra_dll_tb;
     peer.tx_start_cycles.delete();
     wait_cycles(4000);
     print_median("tx64_tlp_cycles", peer.tx_start_cycles, 0, 12);
+    drain(10000.0);
+
+    // Transmit spacing of 256-byte writes with every ACK at the lane inputs 800 ns after its TLP left.
+    peer.tx_measure_payload = 64;
+    peer.ack_delay_ns = 800.0 - TRIP_LATENCY_NS;
+    src_mode = SRC_MWR256;
+    wait_cycles(2500);
+    peer.tx_start_cycles.delete();
+    peer.round_trip_on = 1'b1;
+    wait_cycles(4000);
+    peer.round_trip_on = 1'b0;
+    $display("%0.3f ns acknowledge round trip of %0d TLPs: mean %0.1f ns, largest %0.1f ns", $realtime, peer.trip_samples,
+             peer.trip_sum_ns / real'(peer.trip_samples), peer.trip_max_ns);
+    print_median("tx_tlp_800ns_cycles", peer.tx_start_cycles, 0, 0);
+    print_mean("tx_tlp_mean_800ns_cycles", peer.tx_start_cycles, 0);
     drain(10000.0);
     expect_counters_zero("rates");
   endtask
