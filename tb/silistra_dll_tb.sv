@@ -261,15 +261,15 @@ module silistra_dll_tb;
     return skips_by_cycle[lane][(cycle - longint'(cycles)) % 16];
   endfunction
 
-  function automatic void lane_note(int lane, lane_word_t word);
+  function automatic void lane_note(int lane, lane_word_t word, real pin_ns);
     rx_edges[lane]++;
     if (word == {4'hF, LINK_SKIP}) begin
       skips_sent[lane]++;
       last_skip_cycle[lane] = cycle;
     end
     if (word != {4'hF, LINK_MARKER}) return;
-    if (lane == 0) marker_ns0.push_back($realtime);
-    else marker_ns1.push_back($realtime);
+    if (lane == 0) marker_ns0.push_back(pin_ns);
+    else marker_ns1.push_back(pin_ns);
   endfunction
 
   // Lane 1 against lane 0 at the pins, the largest over all marker sets seen by both lanes.
@@ -293,6 +293,9 @@ module silistra_dll_tb;
   localparam int LANE_SKIP_ONLY = 2;
 
   int lane_mode [2] = '{LANE_FAR_END, LANE_FAR_END};
+  // Words change at the edge itself, which saves the simulator two steps per edge. Only the ahb run sets
+  // it, for its 200,000 cycles of counter saturation, since it checks nothing that depends on lane timing.
+  bit lanes_at_edge = 1'b0;
   bit lane_sent_skip [2] = '{1'b0, 1'b0};
 
   // Each drop steps the lane's Gray count once, an edge after the block samples the skip word, and the
@@ -319,7 +322,7 @@ module silistra_dll_tb;
     real edge_ns;
     edge_ns = $realtime;
     skip_spacing(0, {rx0_ctrl, rx0_data}, edge_ns);
-    #(lane_delay[0]);
+    if (!lanes_at_edge) #(lane_delay[0]);
     if (garbage_inputs) begin
       word = {4'(rng.next32()), rng.next32()};
       tag = -1;
@@ -330,10 +333,10 @@ module silistra_dll_tb;
       word = peer.lane_pop(0, edge_ns, tag);
     end
     lane_sent_skip[0] = word == {4'hF, LINK_SKIP};
-    {rx0_ctrl, rx0_data} = word;
+    {rx0_ctrl, rx0_data} <= word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[0]);
     else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[0]);
-    lane_note(0, word);
+    lane_note(0, word, lanes_at_edge ? $realtime + lane_delay[0] : $realtime);
   end
 
   always @(posedge rx_clk1) begin
@@ -342,7 +345,7 @@ module silistra_dll_tb;
     real edge_ns;
     edge_ns = $realtime;
     skip_spacing(1, {rx1_ctrl, rx1_data}, edge_ns);
-    #(lane_delay[1]);
+    if (!lanes_at_edge) #(lane_delay[1]);
     if (garbage_inputs) begin
       word = {4'(rng.next32()), rng.next32()};
       tag = -1;
@@ -353,10 +356,10 @@ module silistra_dll_tb;
       word = peer.lane_pop(1, edge_ns, tag);
     end
     lane_sent_skip[1] = word == {4'hF, LINK_SKIP};
-    {rx1_ctrl, rx1_data} = word;
+    {rx1_ctrl, rx1_data} <= word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[1]);
     else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[1]);
-    lane_note(1, word);
+    lane_note(1, word, lanes_at_edge ? $realtime + lane_delay[1] : $realtime);
   end
 
   // RESET SYNCHRONIZER MODELS
@@ -3081,6 +3084,7 @@ module silistra_dll_tb;
     longint boost_cycle;
     watchdog_ns = 240000.0;
     peer.lag_words = 3;
+    lanes_at_edge = 1'b1;
     start_clocks();
     bring_up();
 
