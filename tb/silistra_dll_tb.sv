@@ -293,9 +293,10 @@ module silistra_dll_tb;
   localparam int LANE_SKIP_ONLY = 2;
 
   int lane_mode [2] = '{LANE_FAR_END, LANE_FAR_END};
-  // Words change at the edge itself, which saves the simulator two steps per edge. Only the ahb run sets
-  // it, for its 200,000 cycles of counter saturation, since it checks nothing that depends on lane timing.
-  bit lanes_at_edge = 1'b0;
+  // Lane words change at the recovered-clock edge itself, and the core_clk step runs at the falling edge,
+  // which saves the simulator three of its six steps per core cycle. Only the ahb run sets it, for its
+  // 200,000 cycles of counter saturation, since it checks nothing that depends on that timing.
+  bit coarse_steps = 1'b0;
   bit lane_sent_skip [2] = '{1'b0, 1'b0};
 
   // Each drop steps the lane's Gray count once, an edge after the block samples the skip word, and the
@@ -322,7 +323,7 @@ module silistra_dll_tb;
     real edge_ns;
     edge_ns = $realtime;
     skip_spacing(0, {rx0_ctrl, rx0_data}, edge_ns);
-    if (!lanes_at_edge) #(lane_delay[0]);
+    if (!coarse_steps) #(lane_delay[0]);
     if (garbage_inputs) begin
       word = {4'(rng.next32()), rng.next32()};
       tag = -1;
@@ -336,7 +337,7 @@ module silistra_dll_tb;
     {rx0_ctrl, rx0_data} <= word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[0]);
     else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[0]);
-    lane_note(0, word, lanes_at_edge ? $realtime + lane_delay[0] : $realtime);
+    lane_note(0, word, coarse_steps ? $realtime + lane_delay[0] : $realtime);
   end
 
   always @(posedge rx_clk1) begin
@@ -345,7 +346,7 @@ module silistra_dll_tb;
     real edge_ns;
     edge_ns = $realtime;
     skip_spacing(1, {rx1_ctrl, rx1_data}, edge_ns);
-    if (!lanes_at_edge) #(lane_delay[1]);
+    if (!coarse_steps) #(lane_delay[1]);
     if (garbage_inputs) begin
       word = {4'(rng.next32()), rng.next32()};
       tag = -1;
@@ -359,7 +360,7 @@ module silistra_dll_tb;
     {rx1_ctrl, rx1_data} <= word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[1]);
     else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[1]);
-    lane_note(1, word, lanes_at_edge ? $realtime + lane_delay[1] : $realtime);
+    lane_note(1, word, coarse_steps ? $realtime + lane_delay[1] : $realtime);
   end
 
   // RESET SYNCHRONIZER MODELS
@@ -722,7 +723,8 @@ module silistra_dll_tb;
     cycle++;
     skips_by_cycle[0][cycle % 16] = skips_sent[0];
     skips_by_cycle[1][cycle % 16] = skips_sent[1];
-    #(core_period / 4.0);
+    if (coarse_steps) @(negedge core_clk);
+    else #(core_period / 4.0);
     core_reset_step();
     if (peer_rx_on) peer.rx_slot({tx0_ctrl, tx0_data}, {tx1_ctrl, tx1_data}, cycle, edge_ns);
     tl_rx_step();
@@ -3084,7 +3086,7 @@ module silistra_dll_tb;
     longint boost_cycle;
     watchdog_ns = 240000.0;
     peer.lag_words = 3;
-    lanes_at_edge = 1'b1;
+    coarse_steps = 1'b1;
     start_clocks();
     bring_up();
 
