@@ -294,8 +294,8 @@ module silistra_dll_tb;
 
   int lane_mode [2] = '{LANE_FAR_END, LANE_FAR_END};
   // Lane words change at the recovered-clock edge itself, and the core_clk step runs at the falling edge,
-  // which saves the simulator three of its six steps per core cycle. Only the ahb run sets it, for its
-  // 200,000 cycles of counter saturation, since it checks nothing that depends on that timing.
+  // which saves the simulator three of its six steps per core cycle. Only the ahb run, for its 200,000
+  // cycles of counter saturation, and the workload set it, since both give the same log either way.
   bit coarse_steps = 1'b0;
   bit lane_sent_skip [2] = '{1'b0, 1'b0};
 
@@ -1361,6 +1361,7 @@ module silistra_dll_tb;
   // short delay, so the receive buffer covers the credit loop.
   task automatic test_workload();
     watchdog_ns = 40000.0;
+    coarse_steps = 1'b1;
     peer.lag_lane = 1;
     peer.lag_words = 3;
     rx_phase[1] = 0.3;
