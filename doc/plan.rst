@@ -696,8 +696,34 @@ At the fast grade's power goal of 84.5 mW the estimate is 2.36 x 84.5 / 75.0 = 2
 Both are under the 3% limit. They are estimates, because they rest on release 1.3's layout, on linear scaling
 and on the abstract SRAM model.
 
-The testbench's figures at both grades, set against these, are in the run record of the testbench at both
-grades (runs/bench-grades.rst).
+The testbench measures these figures at 0.72727 ns (record "Bench grades: the testbench at 0.8 ns and
+0.72727 ns"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derived above
+     - Testbench at 0.72727 ns
+   * - tolerated lane skew
+     - 17.45 ns
+     - ppm_plus and ppm_minus pass at +17.455 and -17.455 ns; skew_beyond, one word more (+18.182 ns), loses
+       the data that it must
+   * - acknowledge latency
+     - at most 28 cycles, 20.4 ns
+     - 21 cycles, 15.3 ns
+   * - receive side at full rate, under a credit loop that the buffer covers
+     - 36 cycles per 256-byte TLP
+     - median 36, mean 36.57
+   * - receive rate over an 800 ns credit loop
+     - 30.7 Gb/s of payload
+     - 29.57 Gb/s, counted over 7.3 loops (the window is a whole number of loops only at 0.8 ns)
+   * - 256-byte writes with every ACK 800 ns after its TLP
+     - mean 37.3 to 38 cycles, median 36
+     - mean 37.32, median 36
+   * - 256-byte writes in the sustained workload, ACKs at a mean round trip of 721 ns (largest 763 ns)
+     - 36 cycles up to a 771 ns round trip
+     - median 36, mean 36.74 (36.75 at 0.8 ns)
 
 Protocol models
 ---------------

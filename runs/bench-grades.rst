@@ -51,7 +51,7 @@ Figures of the bench list
 -------------------------
 
 Both configurations ran ``signoff run ... --only design,bench``. The run before the change was at 5a81673
-(build/signoff/bench-std-before), the runs after it at 7a89a2c (build/signoff/bench-std and bench-fast).
+(build/signoff/bench-std-before), the runs after it at fe70c0e (build/signoff/bench-std and bench-fast).
 Every run passed.
 
 ==============================  ==================  =================  =====================
@@ -85,7 +85,7 @@ PPM runs
 
 ``make ppm-runs`` ran on the RTL and on a synthesized netlist of release 1.4 (copied from the main
 build, SHA-256 beginning b681f751a06b), at 0.8 ns with ``design.json`` and at 0.72727 ns with
-``PPM_DESIGN=design_fast.json``, both at 7a89a2c. All twelve runs passed, and the RTL and the netlist gave
+``PPM_DESIGN=design_fast.json``, both at fe70c0e. All twelve runs passed, and the RTL and the netlist gave
 the same figures in every run. At 0.8 ns the counts are exactly those of the same target at 5a81673,
 before the change. The skip figures are the net corrections from clock edges, and the counts are those of
 the block's skip-word counters.
@@ -102,7 +102,7 @@ ppm_minus    0.72727     -17.455   81,156  38,856       1,961       24 added    
 skew_beyond  0.72727     +18.182   81,084  39,200       1,944       25 dropped  23 / 0         23 / 0
 ===========  ==========  ========  ======  ===========  ==========  ==========  =============  ===============
 
-``make bench-long`` ran skew_beyond on the RTL for 22,000 cycles at both periods at 7a89a2c, and both
+``make bench-long`` ran skew_beyond on the RTL for 22,000 cycles at both periods at fe70c0e, and both
 passed (+20.000 ns and +18.182 ns at the pins, six drops counted on each lane).
 
 DLLPs beside ACK and NAK, and reserved body bits
@@ -120,7 +120,7 @@ The framing run has three new parts, after the reserved types and type bit error
   headers, which the far end never returns, and infinite credit of the other types.
 
 Counter 9 must read 0 after each part. Each check was seen to fail on a copy of the RTL with a fault made
-by hand at dc5d73c:
+by hand at 010b3fb:
 
 - an ACK or NAK with reserved bits dropped ("ACK naming seq 247 with reserved bits 253: starts 246 247 248
   249 246 247 248 249"),
@@ -131,7 +131,7 @@ by hand at dc5d73c:
 Failures
 --------
 
-The first run of the bench list at 0.72727 ns, at 03126d7, failed in reset_ahb:
+The first run of the bench list at 0.72727 ns, at 67f78cf, failed in reset_ahb:
 
 ::
 
@@ -141,7 +141,7 @@ The check bounded the drops counted after a clearing read by the skip words sent
 ended. The interface notes (section "Registers") count a drop up to seven core cycles after the edge that
 loads its word, so words sent shortly before the clear may be counted after it. At 0.72727 ns the bus read
 spans more core cycles, and up to three such drops showed. The bound now starts eight core cycles before
-the read begins, in both places that clear the drop counters before a reset (833f6cd). The lower bounds are
+the read begins, in both places that clear the drop counters before a reset (1f87d4e). The lower bounds are
 unchanged. With the old bound the run fails at 0.72727 ns, and at 0.8 ns it passes either way.
 
 Run time of the bench list
@@ -149,31 +149,31 @@ Run time of the bench list
 
 Sign-off reports the simulation time of the twelve runs together (``rtl_simulation_s`` in report.json), run
 four at a time. The machine carried other jobs at a load of 2 to 18 on 15 cores, and its speed moved the
-figure by a quarter or more: the ahb run alone took 8.1 s to 12.8 s at 7a89a2c.
+figure by a quarter or more: the ahb run alone took 8.1 s to 12.8 s at fe70c0e.
 
 ================  ==========  ===================================================
 Commit            Period ns   Simulation of the twelve runs, in the order run
 ================  ==========  ===================================================
 5a81673           0.8         53.4 s (ahb 23.3 s)
-a417f6d           0.8         37.0 s
-2f78f79           0.8         29.1 s, 38.8 s
-2f78f79           0.72727     38.7 s, 34.4 s
-dc5d73c           0.8         31.7 s, 40.3 s
-dc5d73c           0.72727     39.2 s, 35.6 s
-7a89a2c           0.8         35.0 s, 34.8 s (ahb 10.5 s, framing 5.5 s)
-7a89a2c           0.72727     33.4 s, 36.4 s (ahb 10.2 s, framing 5.3 s)
+54257c9           0.8         37.0 s
+b082bda           0.8         29.1 s, 38.8 s
+b082bda           0.72727     38.7 s, 34.4 s
+010b3fb           0.8         31.7 s, 40.3 s
+010b3fb           0.72727     39.2 s, 35.6 s
+fe70c0e           0.8         35.0 s, 34.8 s (ahb 10.5 s, framing 5.5 s)
+fe70c0e           0.72727     33.4 s, 36.4 s (ahb 10.2 s, framing 5.3 s)
 ================  ==========  ===================================================
 
 Three changes gave the time back, and none drops a check:
 
 - A wait on an expression with the caller's ticket added a trigger at every call site of the bus, service
   and reset requests, 229 in all, and the simulator evaluates every trigger at every step. The requests now
-  wait on changes of their done counts (a417f6d). Every log stayed the same.
+  wait on changes of their done counts (54257c9). Every log stayed the same.
 - The ahb run changes lane words at the recovered-clock edge itself instead of 60 to 360 ps after it
-  (dc5d73c), and runs its core_clk step at the falling edge of core_clk instead of a quarter period after
-  the rising edge (e32af4f). That leaves three simulation steps per core cycle of its 200,000 cycles of
+  (010b3fb), and runs its core_clk step at the falling edge of core_clk instead of a quarter period after
+  the rising edge (09c6240). That leaves three simulation steps per core cycle of its 200,000 cycles of
   counter saturation instead of six. Run alone, best of three each, the ahb run went from 15.3 s to 8.6 s.
-- The workload runs the same way (7a89a2c).
+- The workload runs the same way (fe70c0e).
 
 We kept these two settings to the runs whose logs stayed the same at both periods. In the other runs the
 far end's words meet the core_clk step in another order, and the traffic changes.
@@ -185,9 +185,9 @@ at twice their rate for the symbol errors and drops, 66,000 with the lanes stopp
 Mutants and coverage
 --------------------
 
-The mutation run at 7a89a2c caught 27 of 30 mutants drawn over all modules and 19 of 20 in control logic,
+The mutation run at fe70c0e caught 27 of 30 mutants drawn over all modules and 19 of 20 in control logic,
 with the same four survivors as release 1.3.1. Coverage reached 99.35% of lines (1,693 of 1,704) and
-98.82% of branches (670 of 678), as in release 1.3. Runs at 2f78f79 and dc5d73c, before the last changes
+98.82% of branches (670 of 678), as in release 1.3. Runs at b082bda and 010b3fb, before the last changes
 to the bench's timing steps, gave the same counts and survivors.
 
 None of the survivors can be told from the design by a behaviour that the specification states at the
@@ -207,8 +207,6 @@ ports:
 Open
 ----
 
-- The specification and integration notes give the fast grade's figures nowhere yet: the tolerated skew
-  of 17.45 ns, the spacing at an 800 ns round trip and the credit loop.
 - The receive rate over the 800 ns loop is counted over 8,000 cycles, a whole number of loops only at
   0.8 ns.
 - The bench list measured 29.1 s to 40.3 s across the runs above, over 40 s once. The machine's speed
