@@ -272,7 +272,12 @@ rx_clk1    635     134.6-180.1   18.2       168.3      122.0-157.2, 13.4
 hclk       76      53.1-65.8     2.5        -          50.6-63.2, 2.6
 =========  ======  ============  =========  =========  ========
 
-core_clk's skew rose from 55.0 to 69.5 ps, under the 80 ps limit, and its latest sink from 292.1 to 305.8 ps.
+.. image:: ../doc/images/placement-speed01.png
+
+.. image:: ../doc/images/congestion-speed01.png
+
+The pictures are the placement by unit with the fences and the global route's congestion map (``make
+maps``). core_clk's skew rose from 55.0 to 69.5 ps, under the 80 ps limit, and its latest sink from 292.1 to 305.8 ps.
 On sign-off's SS extraction with the OCV derate, the latest sink is the receive buffer's low SRAM clock pin
 (316.5 ps), 10.6 ps after the latest registers (deskew 0's entry 17, 306.0 ps), and the earliest are lane 1's
 read-side registers and the status register (246 to 247 ps).
