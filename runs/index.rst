@@ -358,3 +358,15 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,594
      - 37,441 (synthesis at 727 ps)
+   * - speed-01-signoff
+     - da07d92
+     - the same layout with the bench for both grades (record runs/bench-grades.rst): both configurations
+       with --record, SIGNOFF OPEN, each open only on the hresetn port buffer; goals 8 of 8 standard and 11
+       of 11 fast; power 75.2 and 79.5 mW (estimates); record runs/speed-01.rst
+     - +35.1 (fast), +107.8 (standard)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 9,594
+     - 37,435 (sign-off's count of the same synthesis)

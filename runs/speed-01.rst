@@ -303,6 +303,42 @@ bench for both grades):
   through all 16 chains (core chains 1,173 and 1,174 flops), floorplan with 654 spares free, no global-route
   edge over capacity, 649 hold buffers (release 1.3: 848).
 
+Sign-off with the bench for both grades
+---------------------------------------
+
+Once the testbench ran both grades (record "Bench grades: the testbench at 0.8 ns and 0.72727 ns"), both
+configurations ran in full again on the same layout, with ``--record``, at commit da07d92 (34 min 36 s for
+the two, one after the other):
+
+::
+
+    SIGNOFF OPEN silistra_dll (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF OPEN silistra_dll_fast (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one item open in each is the hresetn port buffer, which stands in signoff/pending. Everything else
+passes, the bench, gate simulation on both netlists, coverage and mutants included:
+
+============================  ===============================  ===============================
+Figure                        Standard grade                   Fast grade
+============================  ===============================  ===============================
+setup, func SS / TT / FF      +107.8 / +190.6 / +237.0 ps      +35.1 / +117.8 / +164.2 ps
+setup, scan SS                +187.7 ps                        +187.7 ps
+hold, FF / SS / TT            +6.0 / +11.5 / +11.5 ps          +6.0 / +11.5 / +11.5 ps
+power on the workload, TT     75.2 mW (goal 76.5)              79.5 mW (goal 84.5)
+static IR drop                1.90%                            2.08%
+cell area                     9,593.6 um2 (goal 9,900)         9,593.6 um2
+goals                         8 of 8                           11 of 11
+faults                        9 of 9 (2 more at a release)     none listed
+bench list, simulation        37.0 s                           29.1 s
+mutants                       27 of 30, 19 of 20               27 of 30, 19 of 20
+coverage, lines / branches    99.35% / 98.82%                  99.35% / 98.82%
+============================  ===============================  ===============================
+
+Power and IR drop are estimates on the SRAM model. Sign-off charges 5 mW for each SRAM at both grades, as
+the locked limit says, so the fast grade's 2.08% is below the plan's estimate of 2.60% to 2.66% with 5.5 mW
+for each SRAM. The power goals of both grades are met, and the fast grade draws 1.057 times the standard
+grade's power, less than the clock ratio of 1.1, because the SRAMs' fixed 30 mW does not scale.
+
 Causes and the fixes planned for the closure
 --------------------------------------------
 
@@ -330,8 +366,6 @@ Causes and the fixes planned for the closure
 Open
 ----
 
-- The bench for both grades, and with it the fast grade's power, IR drop, gate simulation, coverage and
-  mutation checks, follow in the record of the testbench at both grades and in this layout's second sign-off
-  runs.
+- The hand-off views (make handoff) were not built for this layout.
 - The profile's estimates before routing are pessimistic for the clock tree (above); they rank the classes
   correctly but overstate the tx outputs' miss.
