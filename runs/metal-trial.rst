@@ -188,6 +188,28 @@ There the frozen check failed twice before its configuration was right:
 The first lacked the SRAM's macro entry. The second had the router's database as its start, which the
 sign-off command's OpenROAD can't read, so the start is the routed layout's DEF.
 
+Release 1.4's first layout
+--------------------------
+
+With ECO 2's change section gone from flow/metal_eco.tcl, ``make metal-trial`` ran on release 1.4's first
+layout (record "Speed 01") at commit ee05915, in 3 min 1 s. The trial now writes revision 0x1401 over
+0x1400. It used six spares and routed eleven nets again, as on release 1.3, and the frozen check passed
+with base layers, pins and outline unchanged:
+
+::
+
+    Revision field 0x1400 changed to 0x1401.
+    u_csr.ack_error$_DFFE_PP_ D: _37977_ through spare_lane1_2_nand2_2 and spare_lane1_2_inv_1 (12.8 um away), enable from spare_lane1_2_tiehi_1.
+    start SS: worst setup 247.4 ps, worst hold 69.1 ps
+    trial SS: worst setup 216.7 ps, worst hold 76.5 ps
+    start FF: worst setup 453.8 ps, worst hold 24.7 ps
+    trial FF: worst setup 435.8 ps, worst hold 28.7 ps
+    figures: cells_added=2 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=11
+
+The spare flops went to spare_lane1_2_flop_3 on rx_clk1's leaf clknet_leaf_20_rx_clk1 and
+spare_bandwest_2_flop_2 on core_clk's clknet_leaf_35_clock_tap_2, each their feeding register's leaf. The
+trial times the changed nets with the flow's constraints, which this layout reads at the fast grade.
+
 Not checked
 -----------
 
