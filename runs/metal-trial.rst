@@ -192,7 +192,7 @@ Release 1.4's first layout
 --------------------------
 
 With ECO 2's change section gone from flow/metal_eco.tcl, ``make metal-trial`` ran on release 1.4's first
-layout (record "Speed 01") at commit ee05915, in 3 min 1 s. The trial now writes revision 0x1401 over
+layout (record "Speed 01") at commit 297a2a5, in 3 min 1 s. The trial now writes revision 0x1401 over
 0x1400. It used six spares and routed eleven nets again, as on release 1.3, and the frozen check passed
 with base layers, pins and outline unchanged:
 
