@@ -366,7 +366,7 @@ speed-profile: stage-defs
 	status=0; \
 	$(foreach stage,$(SPEED_STAGES),$(foreach grade,$(SPEED_GRADES),\
 	  DESIGN=$(call speed_def,$(stage)) GRADE=$(grade) $(call speed_spef,$(stage)) $(call speed_clocks,$(stage)) \
-	    REPORT=$(SPEED_DIR)/$(stage)_$(grade).txt openroad -exit -no_init -threads 4 scripts/speed_profile.tcl \
+	    REPORT=$(SPEED_DIR)/$(stage)_$(grade).txt PORT_REPORT=$(SPEED_DIR)/$(stage)_$(grade)_ports.txt openroad -exit -no_init -threads 4 scripts/speed_profile.tcl \
 	    > $(SPEED_DIR)/$(stage)_$(grade).log 2>&1 || { tail -5 $(SPEED_DIR)/$(stage)_$(grade).log; status=1; }; )) \
 	exit $$status
 	head -40 $(SPEED_DIR)/*.txt

@@ -210,6 +210,7 @@ if {$propagated} {
     "AHB inputs" hclk [registers_after [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]] \
     "AHB outputs" hclk [registers_behind [get_ports {hrdata[*] hreadyout hresp}]]]
   set lane_end 0.0
+  set each {}
   foreach {group clock pins} $groups {
     set period [get_property [get_clocks $clock] period]
     set limit [expr {max(0.05 * $period, 30.0)}]
@@ -223,6 +224,7 @@ if {$propagated} {
       set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
       set offset [expr {$arrival - [dict get $means $clock]}]
       lappend offsets $offset
+      lappend each [list $group $clock $offset $arrival [get_full_name $pin]]
       if {abs($offset) > $limit} {
         incr outside
       }
@@ -241,6 +243,22 @@ if {$propagated} {
       [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $outside [lindex $earliest 1]]
   }
   puts $report [format "outside: registers more than max(5%% of the period, 30 ps) from the mean; lane end (latest tx register, late) %.1f ps" $lane_end]
+
+  # Every port register, earliest first within its group, into PORT_REPORT where given
+  if {[info exists ::env(PORT_REPORT)]} {
+    set file [open $::env(PORT_REPORT) w]
+    puts $file "Port registers of $::env(DESIGN), $::env(GRADE) grade, SS, against their clock's mean arrival (ps)"
+    puts $file "Arrival midway between early and late; written by scripts/speed_profile.tcl (make speed-profile)"
+    puts $file [format "%-14s %-9s %8s %8s  %s" group clock offset arrival "clock pin"]
+    foreach row [lsort -real -index 2 $each] {
+      lassign $row group clock offset arrival name
+      lappend by_group($group) [format "%-14s %-9s %8.1f %8.1f  %s" $group $clock $offset $arrival $name]
+    }
+    foreach {group clock pins} $groups {
+      puts $file [join $by_group($group) \n]
+    }
+    close $file
+  }
 }
 close $report
 
