@@ -341,6 +341,28 @@ the locked limit says, so the fast grade's 2.08% is below the plan's estimate of
 for each SRAM. The power goals of both grades are met, and the fast grade draws 1.057 times the standard
 grade's power, less than the clock ratio of 1.1, because the SRAMs' fixed 30 mW does not scale.
 
+Hand-off views of the first layout
+----------------------------------
+
+``make handoff`` built and read back every view of this layout at commit e988b89 in 9 min 23 s, with the
+standard grade's constraints (SPEED_GRADE unset) and the standard run's extraction:
+
+::
+
+    compare_lef: PASS: outline, pins, directions and pin shapes identical
+    Timing model build/handoff/lib/silistra_dll_SS.lib against handoff/release-1.3-arcs-SS.txt: 1864 arcs, first table entries, ps
+    1644 arcs differ by more than 2 ps
+    rx_rst1_n        rx_clk1    setup_rising     rise_constraint     222.24    -75.60  -297.84
+    rx_rst1_n        rx_clk1    hold_rising      rise_constraint    -144.47    108.17  +252.64
+    tl_tx_data[0]    core_clk   setup_rising     fall_constraint     160.21     -7.29  -167.50
+    ppm_runs: 6 passed, 0 failed
+
+The abstract is release 1.3's, as the plan requires. The timing models are new, since the layout is: 1,644,
+1,578 and 1,475 of the 1,864 arcs moved by more than 2 ps at SS, TT and FF. The largest moves are the
+rx_rst1_n recovery arcs, which in release 1.3 ran through a hold delay cell, and the transmit data inputs'
+setup, now up to 167.5 ps shorter. The ppm runs on the RTL and the shipped netlist at 0.8 ns gave the
+counts of the bench record at 0.8 ns. The hand-off gives no timing views of the fast grade.
+
 Causes and the fixes planned for the closure
 --------------------------------------------
 
@@ -368,6 +390,6 @@ Causes and the fixes planned for the closure
 Open
 ----
 
-- The hand-off views (make handoff) were not built for this layout.
+- The hand-off builds one grade's timing views, the standard grade's.
 - The profile's estimates before routing are pessimistic for the clock tree (above); they rank the classes
   correctly but overstate the tx outputs' miss.

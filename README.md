@@ -51,6 +51,7 @@ grades") and the own checks and power reports of the same layout, beside release
 | Static IR drop per rail, 5 mW a SRAM (estimate) | at most 3% | 1.90% | 2.08% | 2.36% | sign-off ir |
 | Global-routing overflow | 0, no edge over capacity | 0 | the same | 0 | scripts/check_grt.py |
 | Region density, spares counted | every region 35% to 55%, lane-end fences at most 53% | 48.3% to 53.2%, fences 52.3% and 51.3% | the same | 47.7% to 53.0% | scripts/check_floorplan.py |
+| Abstract against release 1.3 | outline and all 488 pins identical | identical | the same | identical | `make handoff` |
 | Scan chains | 16, core_clk chains 1,100 to 1,250 flops and balanced | 13 of 1,173 or 1,174, lanes 621, hclk 64; all 16 shift | the same | the same lengths | scripts/check_floorplan.py, scripts/scan_shift |
 | Coverage, lines and branches | 90% | 99.35%, 98.82% | the same | 99.35%, 98.82% | sign-off coverage |
 | Mutants caught | 85%, 70% in control | 90%, 95% | 90%, 95% | 90%, 95% | sign-off mutants |
@@ -139,8 +140,10 @@ Open:
   after the tree, the lane end towards 240 ps only if the tx outputs' margin calls for it, and core_clk's
   skew (69.5 ps, the receive buffer's low SRAM clock pin latest) back towards release 1.3's 55 ps. No report
   calls for an RTL change.
-- The hand-off views of release 1.4 (`make handoff`) have not been built, and they give one grade's timing
-  models; the integration notes give both grades' clocks and figures.
+- `make handoff` on the first layout found the abstract identical to release 1.3's (outline and all 488
+  pins) and the ppm runs passing, and 1,644 of 1,864 arcs moved by more than 2 ps at SS, since the layout is
+  new (runs/speed-01.rst). Its timing views are the standard grade's only; the integration notes give both
+  grades' clocks and figures.
 - The bench list measured 29.1 s to 40.3 s over the runs of its record and 37.0 s and 29.1 s in the recorded
   sign-off runs. The machine's load moves it by a quarter, so its margin under the 40 s guideline is not
   assured.
@@ -186,7 +189,7 @@ on a clean clone of a4c36c5 with only PATH and an empty HOME, 6 of 6 steps passe
 |---|---|---|
 | `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration and its power report | about 65 min: the layout took 9 min 31 s, the two sign-off runs 34 min 36 s, the own checks and power reports about 15 min |
 | `make speed-profile` | after `make signoff`: setup slack by class of path at SS in both grades after placement, after the tree and on the routed layout, with the clocks' mean arrivals and the port registers' offsets | 5 min |
-| `make handoff` | after `make signoff`: every view of the layout into build/handoff, read back, the abstract and timing models compared with release 1.3's tables, the ppm runs on the RTL and the shipped netlist, a manifest | not run for release 1.4 yet |
+| `make handoff` | after `make signoff`: every view of the layout into build/handoff with the standard grade's constraints, read back, the abstract and timing models compared with release 1.3's tables, the ppm runs on the RTL and the shipped netlist, a manifest | 9 min 23 s |
 | `make power-report` | power by group, unit and register group from a sign-off run's power check | 3 min |
 | `make ppm-runs`, `make bench-long` | the long ppm runs and skew_beyond on the RTL and the final netlist, a bench run outside CI | |
 | `make picture`, `make spares-picture`, `make maps` | the routed layout, the layout with its spare cells, the placement and congestion maps | |
