@@ -218,6 +218,13 @@ handoff:
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
+# The integration notes' list of Liberty arcs that moved against the previous release, from the last make
+# handoff. The lists of releases 1.2 to 1.3.1 were written at their releases' commits.
+.PHONY: liberty-changes
+liberty-changes:
+	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt \
+	  --old $(HANDOFF_REFERENCE) --new $(HANDOFF_RELEASE) -o doc/liberty-changes-$(HANDOFF_RELEASE).rst
+
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
 
