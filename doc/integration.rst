@@ -733,8 +733,8 @@ pins are release 1.3's. For the chip team:
   1.3 count reserved types in counter 9 too, so software that reads counter 9 as a Bad DLLP count checks the
   ID first.
 - Masks: release 1.3.1 needs new M2, V1, V2, M3, V3 and M4 masks. Every other layer of the GDS, M1, M5 to
-  M9 and the base layers included, is release 1.3's (``make mask-list`` at release 1.3.1's commit, which compares the two hand-offs'
-  GDS layer by layer on the flattened layout; runs/eco2.rst).
+  M9 and the base layers included, is release 1.3's (``make mask-list`` at release 1.3.1's commit, which
+  compares the two hand-offs' GDS layer by layer on the flattened layout; runs/eco2.rst).
 - The abstract is identical to release 1.3's (outline and all 488 pins), and the timing models have the same
   arcs, none of which moved by more than 2 ps at any corner (section "Liberty arcs against release 1.3"
   below). The chip's floorplan and timing need no change.
