@@ -351,6 +351,8 @@ signoff-release:
 signoff-fast:
 	status=0; \
 	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) || status=1; \
+	SPEED_GRADE=fast $(MAKE) --no-print-directory clock-report || status=1; \
+	SPEED_GRADE=fast $(MAKE) --no-print-directory gray-report || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(FAST_SIGNOFF_OUT) POWER_OUT=build/power/fast/power_report.txt \
 	  POWER_MAX_HOLD=1000 || status=1; \
 	exit $$status
@@ -365,6 +367,8 @@ SPEED_STAGES ?= place cts route
 speed_def = $(if $(filter place,$1),$(FLOW_RESULTS)/3_place.odb.def,$(if $(filter cts,$1),$(FLOW_RESULTS)/4_cts.odb.def,$(FLOW_RESULTS)/6_final.def))
 speed_spef = $(if $(filter route,$1),SPEF=$(FAST_SIGNOFF_OUT)/parasitics/SS.spef)
 speed_clocks = $(if $(filter place,$1),,CLOCKS=propagated)
+# Behind the tree the estimate charges clock wires as the flow's repairs did.
+speed_wires = $(if $(filter cts,$1),CLOCK_WIRES=flow/clock_wires.tcl)
 
 .PHONY: speed-profile
 
@@ -372,7 +376,7 @@ speed-profile: stage-defs
 	mkdir -p $(SPEED_DIR)
 	status=0; \
 	$(foreach stage,$(SPEED_STAGES),$(foreach grade,$(SPEED_GRADES),\
-	  DESIGN=$(call speed_def,$(stage)) GRADE=$(grade) $(call speed_spef,$(stage)) $(call speed_clocks,$(stage)) \
+	  DESIGN=$(call speed_def,$(stage)) GRADE=$(grade) $(call speed_spef,$(stage)) $(call speed_clocks,$(stage)) $(call speed_wires,$(stage)) \
 	    REPORT=$(SPEED_DIR)/$(stage)_$(grade).txt PORT_REPORT=$(SPEED_DIR)/$(stage)_$(grade)_ports.txt openroad -exit -no_init -threads 4 scripts/speed_profile.tcl \
 	    > $(SPEED_DIR)/$(stage)_$(grade).log 2>&1 || { tail -5 $(SPEED_DIR)/$(stage)_$(grade).log; status=1; }; )) \
 	exit $$status

@@ -40,6 +40,8 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # The fences are sized at 50%, and the cells need 46% of the free area, so the placer aims at the
 # fence density everywhere and spreads the centre's logic over all the room it has.
 export PLACE_DENSITY = 0.50
+# The hook before global placement also gives the reset ports their buffers, held from then on
+# (flow/port_buffers.tcl); the flow buffers the other ports after it.
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
 # Scan chains are stitched, and the spare groups added, once the logic has its place.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_done.tcl

@@ -2,6 +2,7 @@
 global block dbu
 
 source [file join [file dirname [info script]] region_groups.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,6 +17,15 @@ proc centre_of {inst} {
   global dbu
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc new_buffer {master name x y input output} {
@@ -219,6 +229,7 @@ foreach inst [$block getInsts] {
 }
 
 set count 0
+set sram_buffers {}
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
   set box [$sram getBBox]
@@ -239,7 +250,7 @@ foreach iterm $sram_pins {
   }
   set net [odb::dbNet_create $block clock_sram_$count]
   $net setSigType CLOCK
-  new_buffer [$db findMaster BUFx8_ASAP7_75t_L] sram_clock_$count $pin_x $pin_y [[$nearest findITerm A] getNet] $net
+  lappend sram_buffers [new_buffer [$db findMaster BUFx8_ASAP7_75t_L] sram_clock_$count $pin_x $pin_y [[$nearest findITerm A] getNet] $net]
   $iterm connect $net
   puts "[$sram getName] clocked beside [$nearest getName], [format %.1f $best] um from its pin."
   incr count
@@ -346,11 +357,132 @@ foreach net $lane_tap_nets {
   puts "[$tap getName]: [[$tap getMaster] getName], mean arrival [format %.0f [mean_arrival $net]] ps for a target of [format %.0f $target] ps."
 }
 
+# A pad buffer is a 25 to 45 ps step, so the core taps ended 17 ps apart on release 1.4's first layout. Each
+# pad of a core tap, and then the tap itself, takes the size that brings the tap's mean arrival nearest
+# the target.
+foreach net $tap_nets {
+  if {$net in $lane_tap_nets} {
+    continue
+  }
+  set tap [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set chain {}
+  set cell $tap
+  while {[string match core_clk_pad_* [$cell getName]] || $cell == $tap} {
+    lappend chain $cell
+    set cell [net_driver [[$cell findITerm A] getNet]]
+    if {$cell == ""} {
+      break
+    }
+  }
+  foreach cell [lreverse $chain] {
+    set sizes [expr {$cell == $tap ? {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} : {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8}}]
+    set best [list [$cell getMaster] [expr {abs([mean_arrival $net] - $latest)}]]
+    foreach size $sizes {
+      $cell swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+      estimate_parasitics -placement
+      set miss [expr {abs([mean_arrival $net] - $latest)}]
+      if {$miss < [lindex $best 1]} {
+        set best [list [$cell getMaster] $miss]
+      }
+    }
+    $cell swapMaster [lindex $best 0]
+    estimate_parasitics -placement
+  }
+}
+
 set means [lmap net $tap_nets {mean_arrival $net}]
 puts "$padded buffers ahead of the taps; tap mean arrivals now (ps): [lmap mean $means {format %.0f $mean}]."
 
 join_region_groups
 detailed_placement
+
+# REGISTER ARRIVALS
+proc branch_arrivals {net} {
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master findMTerm CLK] != "NULL" && ![string match ICG* [$master getName]]} {
+          lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $arrivals
+}
+
+set all_arrivals {}
+foreach net $tap_nets {
+  lappend all_arrivals {*}[branch_arrivals $net]
+}
+
+# SRAM CLOCK LEVEL
+# Each SRAM's clock pin is a large load at the end of a leaf, and on release 1.4's first layout the receive
+# buffer's low SRAM was the latest sink of core_clk, 10.6 ps after the latest register. Each SRAM buffer is
+# tried on its leaf and on every level above it up to the tap, and stays on the level that clocks the SRAM
+# nearest the registers' mean arrival, with the size of buffer that does that best.
+set total 0.0
+foreach arrival $all_arrivals {
+  set total [expr {$total + $arrival}]
+}
+set register_mean [expr {$total / [llength $all_arrivals]}]
+set tap_names [lmap net $tap_nets {$net getName}]
+foreach buffer $sram_buffers {
+  set sram_iterm [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set pin [get_pins "[[$sram_iterm getInst] getName]/clk"]
+  set input [$buffer findITerm A]
+  set first [$input getNet]
+  set levels [list $first]
+  set net $first
+  while {[$net getName] ni $tap_names} {
+    set driver [net_driver $net]
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend levels $net
+  }
+  set best ""
+  foreach net $levels {
+    $input disconnect
+    $input connect $net
+    foreach size {BUFx8 BUFx12f BUFx16f} {
+      $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      if {$net == $first && $size eq "BUFx8"} {
+        set first_arrival $arrival
+      }
+      if {$best eq "" || abs($arrival - $register_mean) < abs([lindex $best 1] - $register_mean)} {
+        set best [list $net $arrival $size]
+      }
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  $buffer swapMaster [$db findMaster [lindex $best 2]_ASAP7_75t_L]
+  estimate_parasitics -placement
+  puts [format "%s: clock pin at %.1f ps on its leaf, %.1f ps on %s through %s, %d levels up; register mean %.1f ps." \
+    [get_full_name $pin] $first_arrival [lindex $best 1] [[lindex $best 0] getName] [lindex $best 2] \
+    [lsearch $levels [lindex $best 0]] $register_mean]
+}
 
 # The repairs that follow leave the trunk, its taps and their delay buffers as they are.
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] region_groups.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # SPARE FLOPS
 # Held like the other spares now that the tree is built, since a held flop stops the tree builder.
@@ -15,18 +17,6 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
-
-# RESET PORT BUFFERS
-# Sign-off wants a buffer between every port and the logic. Setup repair at a 20 ps margin took out the
-# one on hresetn, so the buffers on the reset ports are held from here on. The other ports' buffers stay
-# free for hold repair, which inserts at the port.
-foreach port {core_rst_n rx_rst0_n rx_rst1_n hresetn} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-}
 
 # FUNCTIONAL REPAIR
 # Hold repair buffers only the ends that miss the margin, without padding those that meet it.
@@ -51,3 +41,4 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+report_port_buffers "After the repairs behind the tree"

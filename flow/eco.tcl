@@ -34,4 +34,6 @@ check_placement -verbose
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
+source [file join [file dirname [info script]] port_buffers.tcl]
+report_port_buffers "After the repair on extracted wires"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -18,3 +18,5 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+source [file join [file dirname [info script]] port_buffers.tcl]
+report_port_buffers "After the repairs on global routes"

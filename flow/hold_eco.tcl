@@ -133,4 +133,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+report_port_buffers "After the hold ECO in $mode mode"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

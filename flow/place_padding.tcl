@@ -54,3 +54,6 @@ foreach row [$block getRows] {
   incr blocked_rows
 }
 puts "$blocked_rows channel top rows kept empty."
+
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_reset_port_buffers

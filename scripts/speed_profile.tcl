@@ -22,6 +22,10 @@ if {[info exists ::env(SPEF)]} {
   set wires "extracted ([file tail $::env(SPEF)])"
 } else {
   source $platform/setRC.tcl
+  # CLOCK_WIRES names the flow's own estimate of clock wires, which the repairs behind the tree use.
+  if {[info exists ::env(CLOCK_WIRES)]} {
+    source $::env(CLOCK_WIRES)
+  }
   estimate_parasitics -placement
   set wires "estimated from the placement"
 }
