@@ -381,3 +381,18 @@ speed-profile: stage-defs
 	    > $(SPEED_DIR)/$(stage)_$(grade).log 2>&1 || { tail -5 $(SPEED_DIR)/$(stage)_$(grade).log; status=1; }; )) \
 	exit $$status
 	head -40 $(SPEED_DIR)/*.txt
+
+# The routed layout's slack by class and port-register arrivals at each corner, in both grades, on the fast
+# configuration's sign-off extraction.
+.PHONY: port-arrivals
+
+port-arrivals:
+	mkdir -p $(SPEED_DIR)
+	status=0; \
+	$(foreach corner,SS TT FF,$(foreach grade,$(SPEED_GRADES),\
+	  DESIGN=$(FLOW_RESULTS)/6_final.def GRADE=$(grade) CORNER=$(corner) SPEF=$(FAST_SIGNOFF_OUT)/parasitics/$(corner).spef \
+	    CLOCKS=propagated REPORT=$(SPEED_DIR)/route_$(grade)_$(corner).txt PORT_REPORT=$(SPEED_DIR)/route_$(grade)_$(corner)_ports.txt \
+	    openroad -exit -no_init -threads 4 scripts/speed_profile.tcl > $(SPEED_DIR)/route_$(grade)_$(corner).log 2>&1 \
+	    || { tail -5 $(SPEED_DIR)/route_$(grade)_$(corner).log; status=1; }; )) \
+	exit $$status
+	grep -h -A9 '^Port registers' $(foreach corner,SS TT FF,$(SPEED_DIR)/route_*_$(corner).txt)

@@ -1,5 +1,5 @@
-# Setup slack by class of path at the slow corner, for one speed grade, on a placed, clock-built or routed
-# layout. DESIGN is the DEF, GRADE standard or fast, REPORT the output. SPEF, where given, is read;
+# Setup slack by class of path at one corner (SS, or CORNER), for one speed grade, on a placed, clock-built or
+# routed layout. DESIGN is the DEF, GRADE standard or fast, REPORT the output. SPEF, where given, is read;
 # otherwise the wires are estimated from the placement. CLOCKS=propagated times the built tree (and
 # gives the clocks' mean arrivals and the port registers' arrivals against them); without it the clocks
 # are ideal, as before the tree.
@@ -15,7 +15,8 @@ set propagated [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagat
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 read_kit_lefs
-read_kit_liberty SS
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+read_kit_liberty $corner
 read_def $::env(DESIGN)
 if {[info exists ::env(SPEF)]} {
   read_cleanly $::env(SPEF) {read_spef $::env(SPEF)}
@@ -97,8 +98,8 @@ proc class_of {path} {
 set bins [dict create]
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 200 \
   -sort_by_slack]
-if {$paths == {}} {
-  give_up "no path within 200 ps of failing"
+if {$paths == {} && [find_timing_paths -path_delay max -group_path_count 1] == {}} {
+  give_up "no timed path"
 }
 foreach path $paths {
   set class [class_of $path]
@@ -143,7 +144,7 @@ foreach {class search} $searches {
 }
 
 set report [open $::env(REPORT) w]
-puts $report "$::env(DESIGN), $::env(GRADE) grade (core_clk [get_property [get_clocks core_clk] period] ps), SS,\
+puts $report "$::env(DESIGN), $::env(GRADE) grade (core_clk [get_property [get_clocks core_clk] period] ps), $corner,\
   wires $wires, clocks [expr {$propagated ? {propagated} : {ideal}}]; slack in ps"
 puts $report [format "%-26s %6s %9s %6s %6s %6s %9s  %s" class ends worst "<0" "<-25" "<-50" TNS "worst path"]
 set order {"tx outputs" "north inputs" "north outputs" "rx inputs" "SRAM reads"}
@@ -251,7 +252,7 @@ if {$propagated} {
   # Every port register, earliest first within its group, into PORT_REPORT where given
   if {[info exists ::env(PORT_REPORT)]} {
     set file [open $::env(PORT_REPORT) w]
-    puts $file "Port registers of $::env(DESIGN), $::env(GRADE) grade, SS, against their clock's mean arrival (ps)"
+    puts $file "Port registers of $::env(DESIGN), $::env(GRADE) grade, $corner, against their clock's mean arrival (ps)"
     puts $file "Arrival midway between early and late; written by scripts/speed_profile.tcl (make speed-profile)"
     puts $file [format "%-14s %-9s %8s %8s  %s" group clock offset arrival "clock pin"]
     foreach row [lsort -real -index 2 $each] {
