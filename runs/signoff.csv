@@ -10,19 +10,19 @@ silistra_dll,bench_tx_tlp_800ns_cycles,36
 silistra_dll,bench_tx_tlp_cycles,36
 silistra_dll,bench_tx_tlp_mean_800ns_cycles,36.07
 silistra_dll,bench_tx_tlp_mean_cycles,36.75
-silistra_dll,cell_area_um2,9593.58
+silistra_dll,cell_area_um2,9651.25
 silistra_dll,core_area_um2,24693
 silistra_dll,die_area_um2,26408.8
 silistra_dll,excepted_endpoints,686
 silistra_dll,exceptions,46
-silistra_dll,hold_slack_ns,0.006039
+silistra_dll,hold_slack_ns,0.005607
 silistra_dll,max_delays_ns,0.64
 silistra_dll,period_ns,0.8
-silistra_dll,power_mw,75.2352
-silistra_dll,setup_slack_ns,0.107797
+silistra_dll,power_mw,75.5708
+silistra_dll,setup_slack_ns,0.101024
 silistra_dll,synth_cells,37435
 silistra_dll,timed_endpoints,68683
-silistra_dll,wire_length_um,384591
+silistra_dll,wire_length_um,383626
 silistra_dll_fast,bench_ack_cycles,21
 silistra_dll_fast,bench_cycles,13396
 silistra_dll_fast,bench_rx_credit_loop_ns,800
@@ -34,16 +34,16 @@ silistra_dll_fast,bench_tx_tlp_800ns_cycles,36
 silistra_dll_fast,bench_tx_tlp_cycles,36
 silistra_dll_fast,bench_tx_tlp_mean_800ns_cycles,37.32
 silistra_dll_fast,bench_tx_tlp_mean_cycles,36.74
-silistra_dll_fast,cell_area_um2,9593.58
+silistra_dll_fast,cell_area_um2,9651.25
 silistra_dll_fast,core_area_um2,24693
 silistra_dll_fast,die_area_um2,26408.8
 silistra_dll_fast,excepted_endpoints,686
 silistra_dll_fast,exceptions,46
-silistra_dll_fast,hold_slack_ns,0.006039
+silistra_dll_fast,hold_slack_ns,0.005607
 silistra_dll_fast,max_delays_ns,0.64
 silistra_dll_fast,period_ns,0.72727
-silistra_dll_fast,power_mw,79.533
-silistra_dll_fast,setup_slack_ns,0.035067
+silistra_dll_fast,power_mw,79.8996
+silistra_dll_fast,setup_slack_ns,0.028294
 silistra_dll_fast,synth_cells,37435
 silistra_dll_fast,timed_endpoints,68683
-silistra_dll_fast,wire_length_um,384591
+silistra_dll_fast,wire_length_um,383626
