@@ -983,7 +983,26 @@ The trunk has eight taps on one line through the logic band, one at the centre o
 and a ninth and tenth at the centres of the lane-end fences, each driven by the quarter-point buffer of its
 half. Every register of a lane-end fence hangs on its fence's tap and every other register on the tap of
 its column. Delay buffers ahead of the early taps bring each tap's mean arrival to that of the latest
-column tap, and the lane-end taps to 25 ps ahead of it (LANE_EARLY_PS).
+column tap, and the lane-end taps to 25 ps ahead of it (LANE_EARLY_PS). A delay buffer is a step of 25 to
+45 ps, so each column tap's delay buffers and the tap itself then take the sizes that bring its mean
+nearest the target. On release 1.4's first layout the column taps ended 17 ps apart without that step, and
+the deskew fence's registers under the latest tap were the latest registers of core_clk.
+
+Each SRAM's clock pin has a buffer of its own beside the pin, fed from the leaf buffer nearest to it or a
+level above that, with the level and the buffer size that clock the SRAM nearest the registers' mean
+arrival. The pin is a large load, and on release 1.4's first layout a BUFx8 at the end of a leaf clocked
+the receive buffer's low SRAM 10.6 ps after the latest register, the latest sink of core_clk.
+
+The repairs behind the tree estimate wires from the placement. For clock wires we take M6's resistance and
+capacitance across (11.86 ohm and 0.176 fF a micron) and M5's up and down (19.30 ohm and 0.172 fF), the
+platform's layer figures, in place of its clock figure of 51.4 ohm and 0.145 fF. The routed clock wires of
+release 1.4's first layout ran 62.1 mm, 47% of it on M6 and M7 and 26% on M4 and M5, at 21.1 ohm a micron
+on average, and the trunk and taps at 13 to 15 ohm. On that layout the estimate at M6 and M5 gave core_clk a
+mean arrival of 267.1 ps at SS and clocked the tx register u_tx_stripe.lane0_q[16] at 272.0 ps, against
+260.9 ps and 270.5 ps routed. The platform's figure gave a mean of 316.7 ps. The router that the flow uses
+prices clock nets by their routing layers whatever the setting, and its own estimate clocked that register
+at 262.1 ps. The setting
+therefore matters to the speed profile behind the tree and to OpenROAD.
 
 Each recovered-clock tree stays inside its lane end and is shallow, planned at 150 ps of insertion, because
 hold on the lane inputs grows with it. Its skew limit is 80 ps and its insertion cap 350 ps, as for
