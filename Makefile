@@ -247,6 +247,24 @@ $(HANDOFF_DIR)/README.rst: handoff/README.rst
 	mkdir -p $(@D)
 	cp $< $@
 
+# CLOCK GATES IN SCAN MODE
+# The kit's clock gates pass CLK to GCLK through an arc whose condition reads scan_en, and OpenSTA leaves
+# that arc out where the scan SDC holds scan_en at 1, so every register behind a gate gets no clock. The
+# sessions that time scan mode read copies of the sequential libraries without that one condition: the
+# SDC writer, whose helper then takes the mean clock arrival over every register as sign-off does, and the
+# flat read-back.
+HANDOFF_SEQ_DIR = $(HANDOFF_WORK)/liberty
+HANDOFF_SEQ_LIBS = $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach vt,RVT LVT SLVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk 'previous ~ /timing_type : combinational_fall;/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { dropped++; next } \
+	  /^ *cell \(ICG/ { gates++ } { print; previous = $$0 } \
+	  END { if (gates == 0 || dropped != gates) { print "clock gates " gates ", conditions dropped " dropped > "/dev/stderr"; exit 1 } }' \
+	  $< > $@.new
+	mv $@.new $@
+
 # CONSTRAINTS
 # The timing models are written without the input drivers of the SDC. Each mode's SDC is written out
 # at each corner as sign-off reads it, with the helper's reference pins resolved.
@@ -256,10 +274,10 @@ $(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
 	! grep -q set_driving_cell $@
 
 $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc: handoff/constraints.tcl handoff/kit.tcl $(HANDOFF_SDC_DIR)/silistra_dll_func.sdc \
-    $(HANDOFF_SDC_DIR)/silistra_dll_scan.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS)
+    $(HANDOFF_SDC_DIR)/silistra_dll_scan.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	CORNER=$(call corner_of,$*) SDC=$(HANDOFF_SDC_DIR)/silistra_dll_$(call mode_of,$*).sdc DEF=$(HANDOFF_DEF) \
-	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef OUT=$@ \
+	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) OUT=$@ \
 	  $(HANDOFF_OPENROAD) handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
 
@@ -288,11 +306,11 @@ $(HANDOFF_DIR)/readback/lvs_netlist.txt: handoff/read_back_lvs.tcl handoff/kit.t
 
 # The flat netlist with its SPEF and SDC, in one session for each mode and corner
 $(HANDOFF_DIR)/readback/flat_%.txt: handoff/read_back_flat.tcl handoff/ports.tcl handoff/kit.tcl \
-    $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc
+    $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc $(HANDOFF_SEQ_LIBS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
 	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SDC=$(HANDOFF_DIR)/sdc/silistra_dll_$*.sdc \
-	  REPORT=$@ PORT_TIMES=$(HANDOFF_WORK)/flat_ports_$*.tcl \
+	  SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) REPORT=$@ PORT_TIMES=$(HANDOFF_WORK)/flat_ports_$*.tcl \
 	  $(HANDOFF_OPENROAD) handoff/read_back_flat.tcl > $(HANDOFF_WORK)/read_back_flat_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/read_back_flat_$*.log; exit 1)
 

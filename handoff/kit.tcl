@@ -10,6 +10,8 @@ proc read_kit_lefs {} {
 }
 
 # SS, TT or FF
+# Where SEQ_LIBERTY_DIR is set, the sequential cells are read from the copies there, whose clock gates pass
+# the clock with scan_en held at 1 (the Makefile's section HAND-OFF VIEWS).
 proc read_kit_liberty {corner} {
   global platform
   if {[llength [info commands suppress_message]]} {
@@ -17,12 +19,16 @@ proc read_kit_liberty {corner} {
     suppress_message STA 1140
   }
   set lib_dir $platform/lib/NLDM
+  set seq_dir $lib_dir
+  if {[info exists ::env(SEQ_LIBERTY_DIR)] && $::env(SEQ_LIBERTY_DIR) ne ""} {
+    set seq_dir $::env(SEQ_LIBERTY_DIR)
+  }
   foreach vt {RVT LVT SLVT} {
     foreach name [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-        AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
-        SEQ_${vt}_${corner}_nldm_220123.lib] {
+        AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz] {
       read_liberty $lib_dir/asap7sc7p5t_$name
     }
+    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   # The SRAM has one view, used at every corner.
   read_liberty $lib_dir/fakeram_256x64.lib

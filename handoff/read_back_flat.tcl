@@ -66,37 +66,13 @@ if {$clock_count == 0} {
 }
 
 # CLOCKED REGISTERS
-# OpenSTA passes no rising edge through an ICG cell whose test enable is held at 1, so in scan mode,
-# where the SDC holds scan_en at 1, every register behind a clock gate is left untimed in this session
-# (sign-off times them). In func mode every register must get a rising edge. In scan mode each register
-# without one must sit behind a clock gate, through buffers and inverters only.
-proc behind_clock_gate {pin} {
-  for {set level 0} {$level < 40} {incr level} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0} {
-      return 0
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      return 0
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      return 1
-    }
-    set pin [get_pins -quiet -of_objects $cell -filter "direction==input"]
-    if {[llength $pin] != 1} {
-      return 0
-    }
-  }
-  return 0
-}
+# The session reads the sequential cells from copies whose clock gates pass the clock in scan mode too
+# (SEQ_LIBERTY_DIR), so every register must get a rising edge in both modes. Spare flops keep their clock
+# pin on their group's tie cell, so they are counted apart and must get no edge.
 set clock_pins [all_registers -clock_pins]
 if {[llength $clock_pins] == 0} {
   give_up "no register clock pins"
 }
-# Spare flops keep their clock pin on their group's tie cell, so they are counted apart and must get no
-# edge.
 set no_edge {}
 set spare_pins {}
 set clocked_spares {}
@@ -109,25 +85,15 @@ foreach pin $clock_pins {
       lappend clocked_spares [get_full_name $pin]
     }
   } elseif {!$edge} {
-    lappend no_edge $pin
+    lappend no_edge [get_full_name $pin]
   }
 }
 if {[llength $clocked_spares] > 0} {
   give_up "[llength $clocked_spares] spare flops get a clock edge, such as [lindex $clocked_spares 0]"
 }
-set ungated {}
-foreach pin $no_edge {
-  if {![behind_clock_gate $pin]} {
-    lappend ungated [get_full_name $pin]
-  }
-}
-if {$mode eq "func" && [llength $no_edge] > 0} {
-  give_up "[llength $no_edge] register clock pins get no rising clock edge in func mode, such as\
-    [get_full_name [lindex $no_edge 0]]"
-}
-if {[llength $ungated] > 0} {
-  give_up "[llength $ungated] register clock pins get no rising clock edge and sit behind no clock gate,\
-    such as [lrange $ungated 0 4]"
+if {[llength $no_edge] > 0} {
+  give_up "[llength $no_edge] register clock pins get no rising clock edge in $mode mode, such as\
+    [lrange $no_edge 0 4]"
 }
 
 # PORT TIMING
@@ -136,8 +102,7 @@ puts $out "Flat read-back of mode $mode at $corner: $cell_count cells, $net_coun
   without parasitics, $clock_count clocks"
 puts $out "netlist $::env(NETLIST)\nparasitics $::env(SPEF)\nconstraints $::env(SDC)"
 puts $out "[llength $clock_pins] register clock pins, [llength $spare_pins] of them on spare flops, tied and\
-  without a clock, and [llength $no_edge] without a rising clock edge in this session, each behind a clock gate\
-  whose test enable the SDC holds at 1\n"
+  without a clock, and every other one with a rising clock edge\n"
 close $out
 report_checks -from [all_inputs] -path_delay max -format end -group_path_count 10 >> $report
 report_checks -from [all_inputs] -path_delay min -format end -group_path_count 10 >> $report
@@ -148,8 +113,7 @@ report_checks -to [all_outputs] -path_delay max -format full_clock_expanded >> $
 
 # FOR THE BLOCK'S READ-BACK
 # Port times for the comparison, and the clock's arrival at each reference pin of the SDC, on which
-# the wrapper's budgets stand. The block's read-back compares func mode alone, and in scan mode some
-# compared ports reach only gated registers, which this session leaves untimed (above).
+# the wrapper's budgets stand. The timing models cover func mode alone.
 if {$mode ne "func"} {
   exit 0
 }
