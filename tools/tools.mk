@@ -290,11 +290,12 @@ signoff: layout
 	exit $$status
 
 # HAND-OFF VIEWS
-# The router writes the block's abstract, the LVS netlist and the timing model of each corner, from the
-# routed DEF and sign-off's extraction. Each corner's model is written in a session of its own, from
+# The router writes the block's abstract, the LVS netlist and the timing model of each grade and corner,
+# from the routed DEF and sign-off's extraction. Each model is written in a session of its own, from
 # the func SDC without set_driving_cell, because a session with several corners mixes their clock
-# latencies and a driver in the SDC would be counted into every arc. The rest of the hand-off is built
-# and read back in the Makefile's section of the same name.
+# latencies and a driver in the SDC would be counted into every arc. The models go to HANDOFF_WORK, and the
+# Makefile's section of the same name compares the grades, ships the models and builds and reads back the
+# rest of the hand-off.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 HANDOFF_CORNERS := SS TT FF
@@ -308,10 +309,11 @@ $(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v &:
 	  $(HANDOFF_ROUTER) handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
 
-$(HANDOFF_DIR)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl $(HANDOFF_WORK)/func_model.sdc \
-    $(HANDOFF_DEF) $(HANDOFF_DIR)/spef/silistra_dll_%.spef
-	mkdir -p $(HANDOFF_DIR)/lib
-	CORNER=$* DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$*.spef SDC=$(HANDOFF_WORK)/func_model.sdc \
+$(HANDOFF_WORK)/lib/silistra_dll_%.lib: handoff/timing_model.tcl handoff/kit.tcl $(HANDOFF_WORK)/func_model.sdc \
+    $(HANDOFF_DEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/silistra_dll_$(corner).spef)
+	mkdir -p $(@D)
+	SPEED_GRADE=$(call grade_of,$*) CORNER=$(call corner_of,$*) DEF=$(HANDOFF_DEF) \
+	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SDC=$(HANDOFF_WORK)/func_model.sdc \
 	  LIBERTY=$@ $(HANDOFF_ROUTER) handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
 
