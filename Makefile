@@ -151,64 +151,81 @@ metal-trial:
 	  --out build/signoff/metal-trial
 
 # HAND-OFF VIEWS
-# Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK and
-# SIGNOFF_OUT name the layout and its sign-off run. Each view is read back once by the open tool that an
-# integrator would use, and a failed read, a missing file or an empty view fails the target. The
-# abstract, the LVS netlist and the timing models are the router's, in tools/.
+# Every view of the routed block for its integration, in HANDOFF_DIR with a manifest. FLOW_WORK names the
+# layout, and SIGNOFF_OUT and FAST_SIGNOFF_OUT its sign-off runs at the standard and the fast grade. The
+# constraints are written and read back for each grade, with the grade fixed in every file. Each view is
+# read back once by the open tool that an integrator would use, and a failed read, a missing file or an
+# empty view fails the target. The abstract, the LVS netlist and the timing models are the router's, in
+# tools/.
+HANDOFF_GRADES := standard fast
 HANDOFF_MODES := func scan
 HANDOFF_SDC_DIR ?= constraints
 HANDOFF_GRAY_CORNERS := SS FF
 HANDOFF_JOBS ?= 3
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
-mode_of = $(firstword $(subst _, ,$1))
+grade_of = $(firstword $(subst _, ,$1))
+mode_of = $(word 2,$(subst _, ,$1))
 corner_of = $(lastword $(subst _, ,$1))
+signoff_of = $(if $(filter fast,$1),$(FAST_SIGNOFF_OUT),$(SIGNOFF_OUT))
+design_of = $(if $(filter fast,$1),design_fast.json,design.json)
+grade_mode_corner = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$1,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner))))
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/silistra_dll_$(corner).spef)
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/silistra_dll_$(mode)_$(corner).sdc))
+HANDOFF_SDCS = $(foreach name,$(call grade_mode_corner,$(HANDOFF_MODES)),$(HANDOFF_DIR)/sdc/silistra_dll_$(name).sdc)
+HANDOFF_MODELS = $(foreach grade,$(HANDOFF_GRADES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/lib/silistra_dll_$(grade)_$(corner).lib))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/silistra_dll.gds $(HANDOFF_DIR)/lef/silistra_dll.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/silistra_dll_$(corner).lib) \
   $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_DIR)/netlist/silistra_dll_lvs.v \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
   $(foreach corner,$(HANDOFF_GRAY_CORNERS),$(HANDOFF_DIR)/timing/gray_buses_$(corner).txt) \
   $(HANDOFF_DIR)/README.rst
 HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_netlist.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/block_$(corner).txt) \
-  $(foreach mode,$(HANDOFF_MODES),\
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_$(mode)_$(corner).txt)) \
+  $(foreach name,$(call grade_mode_corner,$(HANDOFF_MODES)),$(HANDOFF_DIR)/readback/flat_$(name).txt) \
+  $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/readback/slack_against_signoff_$(grade).txt) \
+  $(HANDOFF_DIR)/readback/liberty_grades.txt \
+  $(foreach name,$(call grade_mode_corner,func),$(HANDOFF_DIR)/readback/block_$(name).txt) \
   $(HANDOFF_DIR)/timing/port_arcs.txt
-
-
 
 # The abstract is compared with the previous release's pin table (HANDOFF_REFERENCE), since the chip team
 # keeps its floorplan only if outline and pins are unchanged, and each corner's timing model with that
 # release's arc table, whose differences over 2 ps are listed for the chip team. Release 1.4's views are
-# compared with release 1.3's tables, whose abstract release 1.3.1 kept.
+# compared with release 1.3's tables: release 1.3.1 kept release 1.3's abstract, and its hand-off found no
+# arc of its models moved by more than 2 ps at SS, TT or FF.
 HANDOFF_REFERENCE ?= 1.3
 HANDOFF_RELEASE ?= 1.4
 
 .PHONY: handoff handoff-views
 
-# The ppm runs on the RTL and the shipped netlist come from their own target.
+# The ppm runs on the RTL and the shipped netlist come from their own target, once for each grade.
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	$(PYTHON) scripts/compare_lef.py handoff/release-$(HANDOFF_REFERENCE)-pins.txt $(HANDOFF_DIR)/lef/silistra_dll.lef \
 	  > $(HANDOFF_DIR)/readback/lef_against_release_$(HANDOFF_REFERENCE).txt \
 	  || (cat $(HANDOFF_DIR)/readback/lef_against_release_$(HANDOFF_REFERENCE).txt; exit 1)
-	for corner in $(HANDOFF_CORNERS); do \
-	  result=$(HANDOFF_DIR)/readback/liberty_against_release_$(HANDOFF_REFERENCE)_$$corner.txt; \
-	  $(PYTHON) scripts/compare_liberty.py handoff/release-$(HANDOFF_REFERENCE)-arcs-$$corner.txt \
-	    $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib > $$result || { cat $$result; exit 1; }; \
-	  head -2 $$result | tail -1; \
+	for lib in $(HANDOFF_DIR)/lib/*.lib; do \
+	  name=$$(basename $$lib .lib); name=$${name#silistra_dll_}; \
+	  result=$(HANDOFF_DIR)/readback/liberty_against_release_$(HANDOFF_REFERENCE)_$$name.txt; \
+	  $(PYTHON) scripts/compare_liberty.py handoff/release-$(HANDOFF_REFERENCE)-arcs-$${name##*_}.txt $$lib \
+	    > $$result || { cat $$result; exit 1; }; \
+	  echo "$$name: $$(head -2 $$result | tail -1)"; \
 	done
-	$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v PPM_OUT=$(HANDOFF_DIR)/ppm
-	ls $(HANDOFF_DIR)/ppm/*.log
+	cat $(HANDOFF_DIR)/readback/slack_against_signoff_*.txt
+	tail -1 $(HANDOFF_DIR)/readback/liberty_grades.txt
+	status=0; \
+	$(foreach grade,$(HANDOFF_GRADES),$(MAKE) --no-print-directory ppm-runs PPM_NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
+	  PPM_DESIGN=$(call design_of,$(grade)) PPM_OUT=$(HANDOFF_DIR)/ppm/$(grade) || status=1;) \
+	exit $$status
+	ls $(HANDOFF_DIR)/ppm/*/*.log
 	{ \
 	  echo "release $(HANDOFF_RELEASE), compared with release $(HANDOFF_REFERENCE)"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 	  echo "layout $(HANDOFF_DEF)"; \
 	  echo "sign-off run $(SIGNOFF_OUT)"; \
+	  echo "sign-off run of the fast grade $(FAST_SIGNOFF_OUT)"; \
+	  echo "grades $(HANDOFF_GRADES)"; \
+	  echo "$$(tail -1 $(HANDOFF_DIR)/readback/liberty_grades.txt)"; \
 	  echo; \
 	  echo "bytes sha256 file"; \
 	  cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.txt -printf '%P\n' | sort | while read file; do \
@@ -226,11 +243,12 @@ liberty-changes:
 	  --old $(HANDOFF_REFERENCE) --new $(HANDOFF_RELEASE) -o doc/liberty-changes-$(HANDOFF_RELEASE).rst
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
-	for file in $^; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
+	for file in $^ $(HANDOFF_DIR)/lib/*.lib; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
 
 # COPIED VIEWS
 # The GDS is the flow's merge of the routed block with the kit's cell layouts. The three SPEF files are
-# sign-off's extraction at each corner.
+# sign-off's extraction at each corner, which the kit's one set of extraction rules makes the same for
+# both grades. The slack comparison checks the fast grade's run against them.
 $(HANDOFF_DIR)/gds/silistra_dll.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -267,7 +285,8 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 
 # CONSTRAINTS
 # The timing models are written without the input drivers of the SDC. Each mode's SDC is written out
-# at each corner as sign-off reads it, with the helper's reference pins resolved.
+# at each corner for each grade as sign-off reads it, with the helper's reference pins resolved and the
+# grade's clock periods as numbers.
 $(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
@@ -276,12 +295,13 @@ $(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc: handoff/constraints.tcl handoff/kit.tcl $(HANDOFF_SDC_DIR)/silistra_dll_func.sdc \
     $(HANDOFF_SDC_DIR)/silistra_dll_scan.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	CORNER=$(call corner_of,$*) SDC=$(HANDOFF_SDC_DIR)/silistra_dll_$(call mode_of,$*).sdc DEF=$(HANDOFF_DEF) \
-	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) OUT=$@ \
-	  $(HANDOFF_OPENROAD) handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
+	SPEED_GRADE=$(call grade_of,$*) CORNER=$(call corner_of,$*) SDC=$(HANDOFF_SDC_DIR)/silistra_dll_$(call mode_of,$*).sdc \
+	  DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) \
+	  OUT=$@ $(HANDOFF_OPENROAD) handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
 
 # GRAY BUSES
+# Datapath delays alone, which the grade does not change
 $(HANDOFF_DIR)/timing/gray_buses_%.txt: scripts/gray_report.tcl $(HANDOFF_DEF) \
     $(HANDOFF_DIR)/spef/silistra_dll_%.spef
 	mkdir -p $(@D) $(HANDOFF_WORK)
@@ -290,6 +310,40 @@ $(HANDOFF_DIR)/timing/gray_buses_%.txt: scripts/gray_report.tcl $(HANDOFF_DEF) \
 	  SDC=$(HANDOFF_SDC_DIR)/silistra_dll_func.sdc $(HANDOFF_OPENROAD) scripts/gray_report.tcl > $(HANDOFF_WORK)/gray_buses_$*.log 2>&1 || status=1; \
 	sed -n '/^Gray pointer buses/,$$p' $(HANDOFF_WORK)/gray_buses_$*.log > $@; \
 	test $$status -eq 0 || (tail -20 $(HANDOFF_WORK)/gray_buses_$*.log; exit 1)
+
+# TIMING MODELS
+# Each grade's models are written (tools/) and compared entry by entry at each corner. A clock period
+# changes no arc, so where every arc agrees within 0.5 ps the standard grade's set ships for both grades.
+# Otherwise each grade's set ships under its own name, with the grade in its library's name.
+$(HANDOFF_DIR)/readback/liberty_grades.txt: scripts/compare_liberty.py $(HANDOFF_MODELS)
+	mkdir -p $(@D) $(HANDOFF_DIR)/lib
+	rm -f $(HANDOFF_DIR)/lib/*.lib
+	differ=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  result=$(HANDOFF_WORK)/liberty_grades_$$corner.txt; \
+	  if $(PYTHON) scripts/compare_liberty.py $(HANDOFF_WORK)/lib/silistra_dll_standard_$$corner.lib \
+	      $(HANDOFF_WORK)/lib/silistra_dll_fast_$$corner.lib --every-entry --limit 0.5 > $$result; then :; \
+	  elif tail -1 $$result | grep -q '^compare_liberty: FAIL: [0-9]* tables differ by more than'; then differ=1; \
+	  else cat $$result; exit 1; fi; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  if [ $$differ -eq 0 ]; then \
+	    cp $(HANDOFF_WORK)/lib/silistra_dll_standard_$$corner.lib $(HANDOFF_DIR)/lib/silistra_dll_$$corner.lib; \
+	  else \
+	    for grade in $(HANDOFF_GRADES); do \
+	      shipped=$(HANDOFF_DIR)/lib/silistra_dll_$${grade}_$$corner.lib; \
+	      sed "s/^library (silistra_dll_$$corner)/library (silistra_dll_$${grade}_$$corner)/" \
+	        $(HANDOFF_WORK)/lib/silistra_dll_$${grade}_$$corner.lib > $$shipped; \
+	      grep -q "^library (silistra_dll_$${grade}_$$corner)" $$shipped || { echo "no library name in $$shipped"; exit 1; }; \
+	    done; \
+	  fi; \
+	done; \
+	{ \
+	  for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF_WORK)/liberty_grades_$$corner.txt; echo; done; \
+	  if [ $$differ -eq 0 ]; then echo "timing models: one set for both grades, every arc within 0.5 ps"; \
+	  else echo "timing models: a set for each grade, since arcs differ by more than 0.5 ps"; fi; \
+	} > $(HANDOFF_WORK)/liberty_grades.txt
+	mv $(HANDOFF_WORK)/liberty_grades.txt $@
 
 # READ-BACK
 $(HANDOFF_DIR)/readback/gds.txt: handoff/read_gds.py $(HANDOFF_DIR)/gds/silistra_dll.gds
@@ -304,29 +358,43 @@ $(HANDOFF_DIR)/readback/lvs_netlist.txt: handoff/read_back_lvs.tcl handoff/kit.t
 	  $(HANDOFF_OPENROAD) handoff/read_back_lvs.tcl > $(HANDOFF_WORK)/read_back_lvs.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/read_back_lvs.log; exit 1)
 
-# The flat netlist with its SPEF and SDC, in one session for each mode and corner
+# The flat netlist with its SPEF and SDC, in one session for each grade, mode and corner. SPEED_GRADE is
+# unset, since each SDC must give its grade's periods alone.
 $(HANDOFF_DIR)/readback/flat_%.txt: handoff/read_back_flat.tcl handoff/ports.tcl handoff/kit.tcl \
     $(HANDOFF_DIR)/netlist/silistra_dll.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc $(HANDOFF_SEQ_LIBS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
+	env -u SPEED_GRADE CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) NETLIST=$(HANDOFF_DIR)/netlist/silistra_dll.v \
 	  SPEF=$(HANDOFF_DIR)/spef/silistra_dll_$(call corner_of,$*).spef SDC=$(HANDOFF_DIR)/sdc/silistra_dll_$*.sdc \
 	  SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) REPORT=$@ PORT_TIMES=$(HANDOFF_WORK)/flat_ports_$*.tcl \
 	  $(HANDOFF_OPENROAD) handoff/read_back_flat.tcl > $(HANDOFF_WORK)/read_back_flat_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/read_back_flat_$*.log; exit 1)
 
-# The abstract and the model of each corner in a wrapper, against the flat timing of func mode
-$(HANDOFF_DIR)/readback/block_%.txt $(HANDOFF_WORK)/port_arcs_%.txt: handoff/read_back_block.tcl \
-    handoff/ports.tcl handoff/kit.tcl $(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/lib/silistra_dll_%.lib \
-    $(HANDOFF_DIR)/sdc/silistra_dll_func_%.sdc $(HANDOFF_DIR)/readback/flat_func_%.txt
+# Worst setup and hold slack of every flat read-back of a grade against that grade's sign-off run, within
+# 2 ps, on the same layout and parasitics
+$(HANDOFF_DIR)/readback/slack_against_signoff_%.txt: scripts/compare_slack.py $(HANDOFF_DEF) $(HANDOFF_SPEFS) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/flat_%_$(mode)_$(corner).txt))
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	CORNER=$* LEF=$(HANDOFF_DIR)/lef/silistra_dll.lef LIBERTY=$(HANDOFF_DIR)/lib/silistra_dll_$*.lib \
-	  SDC=$(HANDOFF_DIR)/sdc/silistra_dll_func_$*.sdc FLAT_TIMES=$(HANDOFF_WORK)/flat_ports_func_$*.tcl \
+	$(PYTHON) scripts/compare_slack.py $(call signoff_of,$*) $(filter $(HANDOFF_DIR)/readback/flat_%,$^) --grade $* \
+	  --layout $(HANDOFF_DEF) --parasitics $(HANDOFF_DIR)/spef --limit 2 > $(HANDOFF_WORK)/slack_against_signoff_$*.txt \
+	  || (cat $(HANDOFF_WORK)/slack_against_signoff_$*.txt; exit 1)
+	mv $(HANDOFF_WORK)/slack_against_signoff_$*.txt $@
+
+# The abstract and the shipped model of each corner in a wrapper, against the flat timing of func mode of
+# each grade
+$(HANDOFF_DIR)/readback/block_%.txt $(HANDOFF_WORK)/port_arcs_%.txt: handoff/read_back_block.tcl \
+    handoff/ports.tcl handoff/kit.tcl $(HANDOFF_DIR)/lef/silistra_dll.lef $(HANDOFF_DIR)/readback/liberty_grades.txt \
+    $(HANDOFF_DIR)/sdc/silistra_dll_%.sdc $(HANDOFF_DIR)/readback/flat_%.txt
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	model=$(HANDOFF_DIR)/lib/silistra_dll_$(call corner_of,$*).lib; \
+	test -f $$model || model=$(HANDOFF_DIR)/lib/silistra_dll_$(call grade_of,$*)_$(call corner_of,$*).lib; \
+	GRADE=$(call grade_of,$*) CORNER=$(call corner_of,$*) LEF=$(HANDOFF_DIR)/lef/silistra_dll.lef LIBERTY=$$model \
+	  SDC=$(HANDOFF_DIR)/sdc/silistra_dll_$*.sdc FLAT_TIMES=$(HANDOFF_WORK)/flat_ports_$*.tcl \
 	  WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v REPORT=$(HANDOFF_DIR)/readback/block_$*.txt \
 	  COMPARISON=$(HANDOFF_WORK)/port_arcs_$*.txt \
 	  $(HANDOFF_OPENROAD) handoff/read_back_block.tcl > $(HANDOFF_WORK)/read_back_block_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/read_back_block_$*.log; exit 1)
 
-$(HANDOFF_DIR)/timing/port_arcs.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_arcs_$(corner).txt)
+$(HANDOFF_DIR)/timing/port_arcs.txt: $(foreach name,$(call grade_mode_corner,func),$(HANDOFF_WORK)/port_arcs_$(name).txt)
 	mkdir -p $(@D)
 	cat $^ > $@
 

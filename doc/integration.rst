@@ -52,7 +52,8 @@ and writes the manifest after everything else.
    * - Timing models
      - ``lib/silistra_dll_{SS,TT,FF}.lib``
      - func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), from the routed design and
-       its parasitics, in ps and fF
+       its parasitics, in ps and fF, one set for both grades where their arcs agree within 0.5 ps
+       (``lib/silistra_dll_{standard,fast}_{SS,TT,FF}.lib`` where they do not)
    * - Netlist
      - ``netlist/silistra_dll.v``
      - the final netlist, logic cells only
@@ -64,20 +65,22 @@ and writes the manifest after everything else.
      - sign-off's extraction at each corner. The kit has one set of extraction rules, so the three files
        hold the same parasitics.
    * - Constraints
-     - ``sdc/silistra_dll_{func,scan}_{SS,TT,FF}.sdc``
-     - each mode at each corner as sign-off reads it
+     - ``sdc/silistra_dll_{standard,fast}_{func,scan}_{SS,TT,FF}.sdc``
+     - each grade and mode at each corner as sign-off reads it, with the grade's periods fixed
    * - Gray buses
      - ``timing/gray_buses_{SS,FF}.txt``
      - datapath delay of every Gray pointer bit of both lanes, and each bus's spread
    * - Model check
      - ``timing/port_arcs.txt``
-     - a few port times of each timing model against flat timing of the routed netlist
+     - a few port times of each timing model against flat timing of the routed netlist, for each grade
    * - Read-back
      - ``readback/``
-     - what the open tools read from each view
+     - what the open tools read from each view, each grade's worst slack against its sign-off run and the
+       comparison of the grades' timing models
    * - ppm runs
-     - ``ppm/``
-     - logs and a summary of ppm_plus, ppm_minus and skew_beyond on the RTL and on the netlist
+     - ``ppm/{standard,fast}/``
+     - logs and a summary of ppm_plus, ppm_minus and skew_beyond on the RTL and on the netlist at each
+       grade's period
    * - Manifest
      - ``MANIFEST.txt``
      - the commit, the layout and the sign-off run, and each file's size and SHA-256

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/ports.tcl
 set corner $::env(CORNER)
+set grade $::env(GRADE)
 set report $::env(REPORT)
 
 # ABSTRACT
@@ -59,9 +60,9 @@ read_kit_liberty $corner
 read_cleanly $::env(LIBERTY) {
   read_liberty $::env(LIBERTY)
 }
-set lib_cell [get_lib_cells -quiet silistra_dll_$corner/silistra_dll]
-if {$lib_cell eq ""} {
-  give_up "$::env(LIBERTY) has no cell silistra_dll in library silistra_dll_$corner"
+set lib_cell [get_lib_cells -quiet */silistra_dll]
+if {[llength $lib_cell] != 1} {
+  give_up "$::env(LIBERTY) has no cell silistra_dll"
 }
 
 # WRAPPER
@@ -146,7 +147,7 @@ if {[llength [all_clocks]] == 0} {
 
 # PORT TIMING
 set out [open $report w]
-puts $out "Block read-back at $corner: silistra_dll of $width x $height um with $signal_count signal pins\
+puts $out "Block read-back of the $grade grade at $corner: silistra_dll of $width x $height um with $signal_count signal pins\
   from $::env(LEF), each linked to $::env(LIBERTY)\n"
 close $out
 report_checks -from [all_inputs] -path_delay max -format end -group_path_count 10 >> $report
@@ -158,7 +159,7 @@ report_checks -to [all_outputs] -path_delay max -format full_clock_expanded >> $
 
 # AGAINST FLAT TIMING
 set out [open $::env(COMPARISON) w]
-puts $out "$corner corner, func mode: the block's model in a wrapper, with the SDC's derates, against the flat\
+puts $out "$grade grade, $corner corner, func mode: the block's model in a wrapper, with the SDC's derates, against the flat\
   routed netlist with its SPEF"
 puts $out [format "%-14s %-9s %-28s %9s %9s %9s" port clock "time, ps from the clock edge" model flat model-flat]
 foreach {port clock} $compared_ports {

@@ -96,13 +96,30 @@ if {[llength $no_edge] > 0} {
     [lrange $no_edge 0 4]"
 }
 
+# WORST SLACK
+set worst {}
+foreach {side check} {max setup min hold} {
+  sta::redirect_string_begin
+  report_worst_slack -$side -digits 3
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack (?:max |min )?(-?[0-9.]+)} $text -> slack]} {
+    give_up "no worst $check slack: [string trim $text]"
+  }
+  lappend worst "worst $check slack $slack ps"
+}
+
 # PORT TIMING
 set out [open $report w]
 puts $out "Flat read-back of mode $mode at $corner: $cell_count cells, $net_count nets, $unannotated drivers\
   without parasitics, $clock_count clocks"
 puts $out "netlist $::env(NETLIST)\nparasitics $::env(SPEF)\nconstraints $::env(SDC)"
 puts $out "[llength $clock_pins] register clock pins, [llength $spare_pins] of them on spare flops, tied and\
-  without a clock, and every other one with a rising clock edge\n"
+  without a clock, and every other one with a rising clock edge"
+foreach name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $out [format "clock %s period %.3f ps" $name [get_property [get_clocks $name] period]]
+}
+puts $out [join $worst \n]
+puts $out ""
 close $out
 report_checks -from [all_inputs] -path_delay max -format end -group_path_count 10 >> $report
 report_checks -from [all_inputs] -path_delay min -format end -group_path_count 10 >> $report
