@@ -193,6 +193,7 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
 # compared with release 1.3's tables: release 1.3.1 kept release 1.3's abstract, and its hand-off found no
 # arc of its models moved by more than 2 ps at SS, TT or FF.
 HANDOFF_REFERENCE ?= 1.3
+HANDOFF_PREVIOUS ?= 1.3.1
 HANDOFF_RELEASE ?= 1.4
 
 .PHONY: handoff handoff-views
@@ -236,11 +237,16 @@ handoff:
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
 # The integration notes' list of Liberty arcs that moved against the previous release, from the last make
-# handoff. The lists of releases 1.2 to 1.3.1 were written at their releases' commits.
+# handoff. The lists of releases 1.2 to 1.3.1 were written at their releases' commits. Where the hand-off
+# ships a set of models for each grade, LIBERTY_GRADE names the set to list.
+LIBERTY_GRADE ?=
+LIBERTY_CHANGES ?= doc/liberty-changes-$(HANDOFF_RELEASE).rst
+
 .PHONY: liberty-changes
 liberty-changes:
 	$(PYTHON) scripts/liberty_changes.py $(HANDOFF_DIR)/readback --manifest $(HANDOFF_DIR)/MANIFEST.txt \
-	  --old $(HANDOFF_REFERENCE) --new $(HANDOFF_RELEASE) -o doc/liberty-changes-$(HANDOFF_RELEASE).rst
+	  --old $(HANDOFF_REFERENCE) --previous $(HANDOFF_PREVIOUS) --new $(HANDOFF_RELEASE) \
+	  $(if $(LIBERTY_GRADE),--grade $(LIBERTY_GRADE)) -o $(LIBERTY_CHANGES)
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	for file in $^ $(HANDOFF_DIR)/lib/*.lib; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done
