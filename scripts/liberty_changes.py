@@ -8,6 +8,7 @@ that it can't parse, a missing corner or a comparison that did not pass.
 import argparse
 import re
 import sys
+import textwrap
 from collections import defaultdict
 
 CORNERS = ("SS", "TT", "FF")
@@ -105,12 +106,10 @@ def main():
     if arguments.grade:
         out += [f"These are the arcs of the {arguments.grade} grade's models.", ""]
     if arguments.previous and arguments.previous != arguments.old:
-        out += [
-            f"Release {arguments.previous}'s timing models have release {arguments.old}'s arcs, since its hand-off found",
-            f"none that moved by more than 2 ps at SS, TT or FF. Release {arguments.new}'s models are therefore compared",
-            f"with release {arguments.old}'s arc tables.",
-            "",
-        ]
+        out += textwrap.wrap(
+            f"Release {arguments.previous}'s timing models have release {arguments.old}'s arcs, since its hand-off "
+            f"found none that moved by more than 2 ps at SS, TT or FF. Release {arguments.new}'s models are therefore "
+            f"compared with release {arguments.old}'s arc tables.", 108) + [""]
     out += [
         "Summary by port group",
         "^^^^^^^^^^^^^^^^^^^^^",
