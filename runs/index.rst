@@ -370,3 +370,16 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,594
      - 37,435 (sign-off's count of the same synthesis)
+   * - handoff-grades
+     - bd05b6d
+     - make handoff of both grades on the speed-01 layout: each grade's read-back equals its sign-off run's
+       worst setup and hold to 0.001 ps in both modes at SS, TT and FF; one set of timing models (grades
+       within 0.0001 ps); scan SDCs now reference the pins that sign-off reads; ppm runs 12 of 12; record
+       runs/handoff-grades.rst
+     - +35.1 (fast), +107.8 (standard)
+     - n/a
+     - +6.0 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
