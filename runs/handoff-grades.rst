@@ -5,7 +5,7 @@ Release 1.4 is one layout sold at two core clocks, so ``make handoff`` now build
 grade (core_clk 0.8 ns) and the fast grade (0.72727 ns) in one command. Each SDC is written with its grade
 fixed and read back with SPEED_GRADE unset, each grade's read-back is held to that grade's sign-off run,
 and the timing models of the two grades are compared before one set ships. We ran it on the speed-01
-layout and its two sign-off runs (record "Speed 01") at commit bd05b6d:
+layout and its two sign-off runs (record "Speed 01") at commit 0414fb0:
 
 ::
 

@@ -371,7 +371,7 @@ rest on the SRAM's typical-only model are estimates.
      - 9,594
      - 37,435 (sign-off's count of the same synthesis)
    * - handoff-grades
-     - bd05b6d
+     - 0414fb0
      - make handoff of both grades on the speed-01 layout: each grade's read-back equals its sign-off run's
        worst setup and hold to 0.001 ps in both modes at SS, TT and FF; one set of timing models (grades
        within 0.0001 ps); scan SDCs now reference the pins that sign-off reads; ppm runs 12 of 12; record
