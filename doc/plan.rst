@@ -985,7 +985,7 @@ half. Every register of a lane-end fence hangs on its fence's tap and every othe
 its column. Delay buffers ahead of the early taps bring each tap's mean arrival to that of the latest
 column tap, and the lane-end taps to 25 ps ahead of it (LANE_EARLY_PS). A delay buffer is a step of 25 to
 45 ps, so each column tap's delay buffers and the tap itself then take the sizes that bring its mean
-nearest the target. On release 1.4's first layout the column taps ended 17 ps apart without that step, and
+nearest the target. On release 1.4's first layout the column taps ended 22 ps apart without that step, and
 the deskew fence's registers under the latest tap were the latest registers of core_clk.
 
 Each SRAM's clock pin has a buffer of its own beside the pin, fed from the leaf buffer nearest to it or a

@@ -357,7 +357,7 @@ foreach net $lane_tap_nets {
   puts "[$tap getName]: [[$tap getMaster] getName], mean arrival [format %.0f [mean_arrival $net]] ps for a target of [format %.0f $target] ps."
 }
 
-# A pad buffer is a 25 to 45 ps step, so the core taps ended 17 ps apart on release 1.4's first layout. Each
+# A pad buffer is a 25 to 45 ps step, so the core taps ended 22 ps apart on release 1.4's first layout. Each
 # pad of a core tap, and then the tap itself, takes the size that brings the tap's mean arrival nearest
 # the target.
 foreach net $tap_nets {
