@@ -406,20 +406,25 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
        of the core period, and keeps the acknowledge round trip and the credit loop in nanoseconds (the
        plan's section "Speed grades"). At 0.8 ns every run gives release 1.3.1's results, and the bench is
        locked only once it runs both grades.
-     - the bench list at 0.8 ns and at 0.72727 ns in both sign-off configurations, with the standard
-       grade's figures unchanged; ppm_plus, ppm_minus and skew_beyond at both grades
+     - the bench list at 0.8 ns and at 0.72727 ns in both sign-off configurations of release 1.4 (runs
+       release-1.4-record and release-1.4), with the standard grade's figures unchanged; ppm_plus,
+       ppm_minus and skew_beyond at both grades on the RTL and the shipped netlist (run
+       release-1.4-handoff)
    * - 59
      - Port registers at 240 ps lane ends: sign-off holds every register on a port path within the larger of
        5% of the period and 30 ps of its clock's mean arrival, 36.4 ps at the fast grade and 40 ps at the
        standard grade. With release 1.3's mean of about 284 ps at SS, tx registers at the planned 240 ps
        stand 44 ps ahead of it and fail both grades.
      - high
-     - The trunk is sped up so that the mean falls with the lane ends. tx output registers that must still
-       run more than 36 ps ahead are listed in the sign-off configuration as clocked apart for pin timing,
-       with the PHY's pin timing as the reason, and no other register is. North input registers are clocked
-       between the mean and 36 ps after it, north output registers between 36 ps before it and the mean.
-     - sign-off's port-register arrival items at every corner in both configurations; the clock report's
-       lane-end insertion (at most 240 ps at SS)
+     - The criterion is the tx outputs' slack at the fast grade against its 10 ps goal, with the measured
+       lane end, and the trunk is shortened only if that slack falls short. Release 1.4's layout meets the
+       tx outputs by 28.3 ps at a lane end of 267.1 ps, with every port register within 20.2 ps of its
+       clock's mean at every corner, so the trunk stays and no register is listed as clocked apart. Had
+       tx registers needed to run more than 36 ps ahead, they would be listed in the sign-off configuration
+       with the PHY's pin timing as the reason, and no other register.
+     - sign-off's port-register arrival items at every corner in both configurations (run release-1.4);
+       ``make port-arrivals`` at SS, TT and FF; the clock report's lane end and the tx outputs' slack (record
+       "Release 1.4: closure at both grades")
    * - 60
      - Replay buffer at 800 ns in the fast grade: 30 TLPs of 34 words each hold their space for the round
        trip plus about 20 cycles. 800 ns is 1,100 fast cycles, so each holds about 1,120 cycles against
@@ -430,11 +435,13 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
      - None in the design, since the SRAM row and the abstract are fixed. The plan derives the spacing at
        800 ns (37.3 to 38 cycles, 27.2 to 27.6 ns) and the round trip that keeps 36 cycles (771 ns), and
        the interface and integration notes state them. The bench prints the mean spacing beside the median.
-     - workload at the fast grade with the 800 ns round trip (mean and median spacing)
+     - workload at the fast grade with the 800 ns round trip (mean and median spacing): 37.32 and 36
+       cycles in run release-1.4
    * - 61
      - Power goals of the two grades: with 0.86 mW of leakage, a standard grade at a goal of 77.0 mW draws
        1.1 x (77.0 - 0.86) + 0.86 = 84.6 mW at the fast grade, over a fast goal of 84.0 mW.
      - low (estimate)
      - Goals of 76.5 mW at the standard grade and 84.5 mW at the fast grade, which agree at any leakage,
        since 1.1 x 76.5 mW is 84.2 mW (the plan's section "Speed grades").
-     - sign-off's power figure in both configurations on the one layout
+     - sign-off's power figure in both configurations on the one layout: 75.57 mW and 79.90 mW in run
+       release-1.4

@@ -563,7 +563,7 @@ interface notes.
 
 The far end of the tunnel must:
 
-- keep the two lanes within 24 words (19.2 ns, or 17.5 ns in release 1.4's fast grade) of each other at the
+- keep the two lanes within 24 words (19.2 ns, or 17.45 ns in release 1.4's fast grade) of each other at the
   block's pins, each within 300 ppm of core_clk,
 - send a skip word on each lane at least once in every 1,056 words, anywhere and independently on each
   lane, since a lane that goes about 3,300 words without one loses data,
@@ -753,21 +753,34 @@ Release 1.4 (two speed grades)
 Release 1.4 is a new layout of release 1.3.1's function, sold in two speed grades: a standard grade at
 1.25 GHz and a fast grade at 1.375 GHz for PHYs whose lanes run at 44 Gb/s. Both grades are one netlist, one
 layout and one GDS, and a part is tested at one clock or the other. The layout is closed at the fast grade
-and signed off at both. For the chip team:
+and signed off at both (record "Release 1.4: closure at both grades"). For the chip team:
 
 - The outline, every pin's shape, layer and order, and the SRAM row are release 1.3's, so the abstract is
   the same and the chip's floorplan does not change. The layout is built from synthesis, so the netlist,
   the parasitics and the timing models are new.
 - Software sees release 1.3.1's function (error counter 9 counts only DLLPs whose CRC fails) and reads the
   ID 0x5D111400 in both grades, so the ID does not tell the grades apart.
-- The functional and scan SDC files take the grade from the variable SPEED_GRADE, ``standard`` or
-  ``fast``, and time the standard grade where it is not set. A tool that reads them gets the fast grade
-  with ``SPEED_GRADE=fast`` in its environment. The sign-off configuration ``silistra_dll`` signs off the
-  standard grade and ``silistra_dll_fast`` the fast grade, on the same layout.
 - Only the periods change. The port budgets stay in picoseconds (lane inputs valid 60 ps to 360 ps after
   their clock, lane outputs 320 ps, north streams 280 ps from the mean arrival, AHB-Lite 1.25 ns), and so
   do the 24 ps of setup and 8 ps of hold uncertainty on core_clk and the recovered clocks. The top's side
   of each budget is therefore the same in both grades.
+
+Picking a grade
+~~~~~~~~~~~~~~~
+
+The chip is timed at the grade of the part it is built for:
+
+- Constraints: the hand-off ships one SDC for each grade, mode and corner,
+  ``sdc/silistra_dll_GRADE_MODE_CORNER.sdc`` with GRADE ``standard`` or ``fast``. Each has its grade's
+  periods written in as numbers and needs no variable. The project's own SDC files, from which they are
+  written, take the grade from SPEED_GRADE and time the standard grade where it is not set.
+- Timing models: the hand-off writes the models of both grades at SS, TT and FF and compares every table
+  entry. A model's arcs do not depend on the clock period, and on the release layout the two grades' models
+  agreed within 0.0001 ps at every corner (948 arcs in 2,940 tables, readback/liberty_grades.txt), so one
+  set ships, ``lib/silistra_dll_{SS,TT,FF}.lib``, for both grades.
+- Netlist, SPEF, LEF and GDS are the same for both grades.
+- Sign-off: the configuration ``silistra_dll`` signs off the standard grade and ``silistra_dll_fast`` the
+  fast grade, on the same layout files.
 
 .. list-table:: Clocks of release 1.4
    :header-rows: 1
@@ -789,9 +802,13 @@ and signed off at both. For the chip team:
      - 2.5 ns
      - 10 ns
 
+What changes between the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The counts in words and cycles are the same in both grades, so the far end's rules under "Far end and
 transaction layer" stand as written in words. The figures in nanoseconds follow the period. They are
-derived in the specification, section "Sizes and margins", under "Fast grade".
+derived in the specification, section "Sizes and margins", under "Fast grade", and the bench measures them
+at each grade's period.
 
 .. list-table:: Figures that differ by grade
    :header-rows: 1
@@ -799,31 +816,46 @@ derived in the specification, section "Sizes and margins", under "Fast grade".
    * - Figure
      - Standard grade
      - Fast grade
-   * - lane-to-lane skew tolerated at the block's pins (24 words)
+   * - lane-to-lane skew tolerated at the block's pins (24 words); the ppm runs pass at this skew
      - 19.2 ns
-     - 17.5 ns
-   * - credit loop that keeps the receive side at full rate (432 core cycles)
-     - 345.6 ns
-     - 314.2 ns
-   * - mean spacing of back-to-back 256-byte writes sent at an 800 ns acknowledge round trip
-     - 36 cycles, 28.8 ns
-     - 37.3 to 38 cycles, 27.2 to 27.6 ns
+     - 17.45 ns
+   * - acknowledge latency, at most 28 cycles (measured 21 cycles)
+     - at most 22.4 ns (16.8 ns)
+     - at most 20.4 ns (15.3 ns)
+   * - mean spacing of back-to-back 256-byte writes sent at an 800 ns acknowledge round trip (planned;
+       measured on the bench)
+     - 36 cycles, 28.8 ns (36.07 cycles)
+     - 37.3 to 38 cycles, 27.1 to 27.6 ns (37.32 cycles, 27.1 ns)
    * - acknowledge round trip up to which 256-byte writes are sent every 36 cycles
      - 848 ns
      - 771 ns
-   * - static IR drop of VDD, the block's share (estimate)
-     - 2.36% in release 1.3, with 5 mW for each SRAM
-     - 2.60% to 2.66%, with 5.5 mW for each SRAM
-   * - power goal on the sustained workload at TT (estimate)
-     - 76.5 mW
-     - 84.5 mW
+   * - credit loop that keeps the receive side at full rate (432 core cycles)
+     - 345.6 ns
+     - 314.2 ns
+   * - setup slack at SS, func mode (sign-off)
+     - +101.0 ps
+     - +28.3 ps
+   * - power on the sustained workload at TT (estimate)
+     - 75.6 mW, goal 76.5 mW
+     - 79.9 mW, goal 84.5 mW
+   * - static IR drop of VDD, the block's share, with 5 mW for each SRAM (estimate)
+     - 1.84%
+     - 2.02%
 
 In the fast grade the replay buffer no longer covers the full transmit rate at the 800 ns round trip that
 it was sized for. 256-byte writes still leave faster than in the standard grade, and the host must keep the
 round trip within 771 ns for them to leave every 36 cycles. The receive side needs the shorter credit loop
-above for its full rate, and over an 800 ns loop it takes 30.7 Gb/s of payload in either grade. The IR drop
-at the fast grade is an estimate scaled from release 1.3's measurement by the power, and the drop in the
-chip grid above the block grows with the fast grade's power too.
+above for its full rate, and over an 800 ns loop it takes 30.7 Gb/s of payload in either grade.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs are the kit's abstract fakeram_256x64 with a typical-only timing view and a behavioural model.
+Every figure that rests on them is an estimate in both grades: the timing of paths into and out of the
+SRAMs, the power (with 5 mW charged for each SRAM, the limit's figure, at both grades), the IR drop, and
+the throughput, latency and credit-loop figures that the bench measures on the SRAM model. The fast
+grade's SRAMs would draw about 10% more than the 5 mW charged. The plan's estimate with 5.5 mW, scaled from
+release 1.3's drop, is 2.6% to 2.7%, under the 3% limit.
 
 Liberty arcs against release 1.1
 --------------------------------
@@ -839,3 +871,8 @@ Liberty arcs against release 1.3
 --------------------------------
 
 .. include:: liberty-changes-1.3.1.rst
+
+Liberty arcs against release 1.3.1
+----------------------------------
+
+.. include:: liberty-changes-1.4.rst

@@ -64,7 +64,7 @@ period, and with it every figure in nanoseconds. The figures are derived in the 
      - 2.5 ns
    * - tolerated lane skew, 24 words at a deskew depth of 32
      - 19.2 ns
-     - 17.5 ns
+     - 17.45 ns
    * - acknowledge latency, at most 28 core cycles from a TLP's last word at the lane inputs to the first
        word of its ACK at the lane outputs, at zero skew with nothing else to send
      - 22.4 ns

@@ -1076,8 +1076,9 @@ so the AHB-Lite budget does not change.
      - Plan
    * - tx outputs
      - 727 - 320 - 24 = 383 ps must cover 1.05 x (insertion + clock-to-Q + port buffer + wire)
-     - at most 240 ps of insertion at the lane ends, down from release 1.3's 251.8 ps, so 1.05 x (240 + 62
-       + 43) = 362 ps and about 20 ps are left for the wire
+     - the tx outputs' slack against the 10 ps goal, at the measured lane end. 240 ps of insertion was the
+       first estimate (1.05 x (240 + 62 + 43) = 362 ps). Release 1.4's layout meets them by 28.3 ps at
+       267.1 ps, so the trunk stays release 1.3's
    * - north inputs
      - 727 - 280 - 24 = 423 ps from the mean arrival, less the time by which the capturing register's clock
        runs ahead of the mean
@@ -1101,10 +1102,11 @@ Sign-off holds every register on a port path within the larger of 5% of the peri
 clock's mean arrival, at every corner. That is 36.4 ps at the fast grade (5% of 727.27 ps) and 40 ps at the
 standard grade, so the fast grade's window binds the one layout. With release 1.3's mean arrival of about
 284 ps at SS, lane ends at 240 ps would put the tx registers 44 ps ahead of the mean and fail both grades.
-We therefore lower the lane-end insertion by speeding up the trunk, which lowers the mean with it. Where tx
-output registers must still run more than 36 ps ahead of the mean, the sign-off configuration lists them as
-registers clocked apart for pin timing, with the PHY's pin timing as the reason. No other register is
-listed (Design review, case 59).
+The lane end is therefore shortened, by speeding up the trunk so that the mean falls with it, only if the
+tx outputs miss their goal. Where tx output registers must then run more than 36 ps ahead of the mean, the
+sign-off configuration lists them as registers clocked apart for pin timing, with the PHY's pin timing as
+the reason, and no other register (Design review, case 59). Release 1.4's layout needs neither: its tx
+registers sit 5.8 to 20.2 ps ahead of a 263.2 ps mean at SS.
 
 Power grid
 ----------
