@@ -875,4 +875,11 @@ Liberty arcs against release 1.3
 Liberty arcs against release 1.3.1
 ----------------------------------
 
+Release 1.4's layout is new, so most arcs moved: 1,606 of the 1,864 at SS by more than 2 ps, 1,539 at TT
+and 1,439 at FF. The largest moves at SS are rx_rst1_n's recovery against rx_clk1 (-165.3 ps), the scan_out
+clock-to-output times (-81.6 to +116.3 ps), the tl_tx_data setup times (-109.8 to +72.5 ps), tl_rx_ready's
+setup time (-82.0 ps) and core_clk's minimum period (-77.1 ps). They come from synthesis at the fast
+grade's period and from the new placement, tree and scan order, not from a change of function or budget.
+The pins and the port budgets are release 1.3's.
+
 .. include:: liberty-changes-1.4.rst
