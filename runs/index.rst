@@ -383,3 +383,42 @@ rest on the SRAM's typical-only model are estimates.
      - n/a
      - n/a
      - n/a
+   * - release-1.4-record
+     - 409f679
+     - the closed layout (reset port buffers held before placement, taps trimmed by size, SRAM clock
+       buffers at the level nearest the register mean), working build: both configurations with --record
+       (runs/signoff.csv at d1140b3), SIGNOFF PASS in both, goals 8 of 8 and 11 of 11, faults 9 of 9; skew
+       43.6 ps at SS; power 75.57 and 79.90 mW (estimates); record runs/release-1.4.rst
+     - +28.3 (fast), +101.0 (standard)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 9,651
+     - 37,435
+   * - release-1.4
+     - 785c682
+     - make signoff on a fresh clone (only PATH, empty HOME), 53 min 16 s: the same layout as
+       release-1.4-record (DEF and netlist checksums equal); SIGNOFF PASS for both configurations, goals 8
+       of 8 and 11 of 11, faults 9 of 9, record 26 of 26 in each; own checks and power reports pass; record
+       runs/release-1.4.rst
+     - +28.3 (fast), +101.0 (standard)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 9,651
+     - 37,435
+   * - release-1.4-handoff
+     - 8b0f7a2
+     - make handoff on the fresh clone of run release-1.4, 18 min 43 s: abstract identical to release 1.3's;
+       each grade's 12 read-backs equal its sign-off run to 0.000 ps; one set of timing models (grades within
+       0.0001 ps); 1,606 of 1,864 arcs moved over 2 ps at SS against release 1.3.1; ppm runs 12 of 12; and
+       the release runs of both configurations, SIGNOFF PASS; record runs/release-1.4.rst
+     - +28.3 (fast), +101.0 (standard)
+     - n/a
+     - +5.6 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -11,72 +11,76 @@ fakeram_256x64 SRAMs. From release 1.4 one layout is sold in two speed grades: t
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is release 1.4's first routed layout (runs/speed-01.rst), without supplies and fill: the SRAM
-row on the south edge (the receive buffer pair west of centre, the replay buffer's two pairs east of it),
-lane 0's fence in the south-west corner, lane 1's with the register interface in the south-east, and the
-deskew and bonding fence at the centre of the logic band. The die is 318.60 x 82.89 um and the core
-314.28 x 78.57 um, as in release 1.3.
+The picture is release 1.4's routed layout (runs/release-1.4.rst), without supplies and fill: the SRAM row
+on the south edge (the receive buffer pair west of centre, the replay buffer's two pairs east of it), lane
+0's fence in the south-west corner, lane 1's with the register interface in the south-east, and the deskew
+and bonding fence at the centre of the logic band. The die is 318.60 x 82.89 um and the core 314.28 x
+78.57 um, as in release 1.3.
 
 ## Targets and results
 
-Main is release 1.4 in progress: release 1.3.1's function in the sources (ID 0x5D111400) in a new layout
-closed at the fast grade. The table gives its first layout's figures in each grade, from the sign-off runs
-of both configurations at commit da07d92 (runs/speed-01.rst, section "Sign-off with the bench for both
-grades") and the own checks and power reports of the same layout, beside release 1.3.1's signed-off figures
-(runs/release-1.3.1.rst).
+Main is release 1.4: release 1.3.1's function (ID 0x5D111400) in one layout, closed at the fast grade and
+signed off at both grades. The figures come from `make signoff` on a fresh clone of commit 785c682
+(run release-1.4), whose layout is identical to the working build's, and from the record runs, own checks,
+power reports and profiles of that layout at the same sources (run release-1.4-record, runs/release-1.4.rst).
+Release 1.3.1's signed-off figures are beside them (runs/release-1.3.1.rst).
 
 | Target | Limit or goal | Release 1.4, standard grade | Release 1.4, fast grade | Release 1.3.1 | From |
 |---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, goals 8 of 8, faults 9 of 9 | PASS, 28 checks, goals 11 of 11 | PASS | sign-off, runs release-1.4 and release-1.4-record |
 | Clock periods (core_clk, rx_clk0 and rx_clk1 at +300 ppm) | standard 0.8 ns, fast 0.72727 ns | 0.8, 0.79976 ns | 0.72727, 0.72705 ns | 0.8, 0.79976 ns | sign-off period figures |
 | Throughput, 256-byte writes at the lane outputs and at tl_rx, median | at most 36 cycles | 36, 36 | 36, 36 | 36, 36 | bench run workload |
 | The same, mean | printed beside the median | 36.75, 36.57 | 36.74, 36.57 | not printed | bench run workload |
 | 256-byte writes with every ACK 800 ns after its TLP, median and mean | plan: 36, and a mean of 37.3 to 38 in the fast grade | 36, 36.07 | 36, 37.32 | not measured | bench run rates |
 | Acknowledge latency (ack_cycles) | at most 28 cycles | 21 (16.8 ns) | 21 (15.3 ns) | 21 | bench run ack_latency |
-| No lost or reordered data at +300 and -300 ppm at the tolerated skew | pass | pass at 19.2 ns, RTL and a synthesized netlist | pass at 17.45 ns, the same | pass, final netlist | `make ppm-runs` (runs/bench-grades.rst) |
+| No lost or reordered data at +300 and -300 ppm at the tolerated skew | pass | pass at 19.2 ns, RTL and shipped netlist | pass at 17.45 ns, the same | pass, final netlist | make handoff (run release-1.4-handoff) |
 | Counter 9 (0x064), ID register | specification | DLLPs whose CRC fails; 0x5D111400 | the same | the same; 0x5D111301 | bench runs framing, ahb |
-| Setup, func SS / TT / FF | met; goal +20 ps standard, +10 ps fast | +107.8 / +190.6 / +237.0 ps | +35.1 / +117.8 / +164.2 ps | +54.1 / +169.2 / +227.2 ps | sign-off slack |
-| Setup, scan SS / TT / FF | met | +187.7 / +341.5 / +425.5 ps | the same | +176.7 / +337.6 / +422.9 ps | sign-off slack |
-| Hold, both modes, FF / SS / TT | met; goal +3 ps | +6.0 / +11.5 / +11.5 ps | the same | +5.8 / +16.7 / +10.0 ps | sign-off slack |
-| Port registers from their clock's mean arrival | max(5% of the period, 30 ps): 40 ps standard, 36.4 ps fast | within 27.4 ps (tx registers 8.1 to 27.4 ps early) | the same | pass | sign-off clocks, `make speed-profile` |
-| Port buffers | a buffer at each port that switches | hresetn has none (pending) | the same | pass | sign-off electrical |
-| Power on the workload, TT (estimate) | goal 76.5 mW standard, 84.5 mW fast | 75.2 mW | 79.5 mW | 75.0 mW | sign-off power |
-| Cell area | goal at most 9,900 um2 (release 1.3.1: 9,700) | 9,593.6 um2 | the same | 9,580.3 um2 | sign-off placement |
-| Hold buffers | goal at most 1,000 | 649 | the same | 848 | `make power-report` |
-| core_clk skew and insertion, SS | 80 ps, 350 ps | 69.5 ps, 305.8 ps | the same | 55.0 ps, 292.1 ps | scripts/clock_report.tcl |
-| Lane-end insertion, SS | plan 280 ps standard, 240 ps fast | 260.9 ps | the same | 251.8 ps | scripts/clock_report.tcl |
-| rx_clk0 / rx_clk1 skew and insertion, SS | 80 ps, 350 ps | 7.8 / 18.2 ps, 137.1 / 180.1 ps | the same | 8.3 / 13.4 ps, 140.9 / 157.2 ps | scripts/clock_report.tcl |
-| hclk skew and insertion, SS | 80 ps, 350 ps | 2.5 ps, 65.8 ps | the same | 2.6 ps, 63.2 ps | scripts/clock_report.tcl |
-| Gray buses, worst datapath and spread, SS | 640 ps, 200 ps | 140.6 ps, 48.1 ps | the same | 137.6 ps, 35.6 ps | scripts/gray_report.tcl |
-| SLVT share of cells | at most 25% | 5.9% | the same | 4.9% | scripts/vt_share.py |
-| Static IR drop per rail, 5 mW a SRAM (estimate) | at most 3% | 1.90% | 2.08% | 2.36% | sign-off ir |
+| Setup, func SS / TT / FF | met; goal +20 ps standard, +10 ps fast | +101.0 / +185.6 / +233.3 ps | +28.3 / +112.8 / +160.6 ps | +54.1 / +169.2 / +227.2 ps | sign-off slack |
+| Setup, scan SS / TT / FF | met | +204.1 / +353.8 / +432.8 ps | the same | +176.7 / +337.6 / +422.9 ps | sign-off slack |
+| Hold, both modes, FF / SS / TT | met; goal +3 ps | +5.6 / +19.8 / +12.3 ps | the same | +5.8 / +16.7 / +10.0 ps | sign-off slack |
+| Port registers from their clock's mean arrival, every corner | max(5% of the period, 30 ps): 40 ps standard, 36.4 ps fast | within 20.2 ps (tx registers 5.8 to 20.2 ps early at SS) | the same | pass | sign-off clocks, make port-arrivals |
+| Port buffers | a buffer at each port that switches | pass | pass | pass | sign-off electrical |
+| Power on the workload, TT (estimate) | goal 76.5 mW standard, 84.5 mW fast | 75.57 mW | 79.90 mW | 75.0 mW | sign-off power |
+| Cell area | goal at most 9,900 um2 | 9,651.2 um2 | the same | 9,580.3 um2 | sign-off placement |
+| Hold buffers | goal at most 1,000 | 719 | the same | 848 | make power-report |
+| core_clk skew and insertion, SS | 80 ps, 350 ps | 43.6 ps, 212.9 to 293.4 ps | the same | 55.0 ps, 292.1 ps | scripts/clock_report.tcl |
+| Lane end and tx outputs' slack, SS | tx outputs at least the setup goal | 267.1 ps, +101.0 ps | 267.1 ps, +28.3 ps | 251.8 ps | scripts/clock_report.tcl, sign-off slack |
+| rx_clk0 / rx_clk1 skew and insertion, SS | 80 ps, 350 ps | 10.2 / 14.3 ps, 153.1 / 171.8 ps | the same | 8.3 / 13.4 ps, 140.9 / 157.2 ps | scripts/clock_report.tcl |
+| hclk skew and insertion, SS | 80 ps, 350 ps | 3.0 ps, 64.4 ps | the same | 2.6 ps, 63.2 ps | scripts/clock_report.tcl |
+| Gray buses, worst datapath and spread, SS | 640 ps, 200 ps | 150.1 ps, 42.9 ps | the same | 137.6 ps, 35.6 ps | scripts/gray_report.tcl |
+| SLVT share of cells | at most 25% | 8.1% | the same | 4.9% | scripts/vt_share.py |
+| Static IR drop per rail, 5 mW a SRAM (estimate) | at most 3% | 1.84% | 2.02% | 2.36% | sign-off ir |
 | Global-routing overflow | 0, no edge over capacity | 0 | the same | 0 | scripts/check_grt.py |
-| Region density, spares counted | every region 35% to 55%, lane-end fences at most 53% | 48.3% to 53.2%, fences 52.3% and 51.3% | the same | 47.7% to 53.0% | scripts/check_floorplan.py |
-| Abstract against release 1.3 | outline and all 488 pins identical | identical | the same | identical | `make handoff` |
+| Region density, spares counted | every region 35% to 55%, lane-end fences at most 53% | 48.3% to 53.4%, fences 52.8% and 51.8% | the same | 47.7% to 53.0% | scripts/check_floorplan.py |
+| Abstract against release 1.3 | outline and all 488 pins identical | identical | the same | identical | make handoff |
+| Timing models of the two grades | one set where every arc agrees within 0.5 ps | one set for both grades | the same | - | make handoff |
 | Scan chains | 16, core_clk chains 1,100 to 1,250 flops and balanced | 13 of 1,173 or 1,174, lanes 621, hclk 64; all 16 shift | the same | the same lengths | scripts/check_floorplan.py, scripts/scan_shift |
 | Coverage, lines and branches | 90% | 99.35%, 98.82% | the same | 99.35%, 98.82% | sign-off coverage |
 | Mutants caught | 85%, 70% in control | 90%, 95% | 90%, 95% | 90%, 95% | sign-off mutants |
-| Bench list, simulation time | guideline 40 s | 37.0 s | 29.1 s | 40 to 46 s | sign-off bench |
+| Bench list, simulation time | guideline 40 s | 32.8 s (37.3 s in the record run) | 33.1 s (30.8 s) | 40 to 46 s | sign-off bench |
 
 Throughput and latency rest on the project's behavioural model of the SRAM, and power, IR drop and the
 timing of paths through the SRAMs on its typical-only views; those figures are estimates.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
-Main holds release 1.4's sources and its first layout:
+Release 1.4 is commit 8b0f7a2 (runs/release-1.4.rst). `make signoff` on a fresh clone of commit 785c682 gave
+SIGNOFF PASS for both grades; the commits from there to 8b0f7a2 changed the hand-off, documents and one
+comment. On that clone, updated to 8b0f7a2, `make handoff` built and read back the views of both grades and
+the release runs (`signoff run CONFIG --release`) passed. Later commits add records and documents only. To
+rebuild it, check out 8b0f7a2 and run `make signoff` and then `make handoff`.
 
 - rtl/, model/ and tb/ hold release 1.3.1's function, so counter 9 counts only DLLPs whose CRC fails, and
   the revision ties give 0x1400 (ID 0x5D111400).
-- The constraints take the grade from SPEED_GRADE (standard unless set), with both grades' periods in one
-  table. signoff/silistra_dll.toml signs off the standard grade with design.json, and
-  signoff/silistra_dll_fast.toml the fast grade with design_fast.json, on the same layout files.
+- The constraints take the grade from SPEED_GRADE (standard unless set). signoff/silistra_dll.toml signs
+  off the standard grade with design.json, and signoff/silistra_dll_fast.toml the fast grade with
+  design_fast.json, on the same layout files.
 - Synthesis and the layout run at the fast grade (LAYOUT_GRADE in the Makefile), from release 1.3's
-  floorplan, fences, spare groups and revision pairs.
-- The testbench derives the recovered clocks and the skew word from the core period and runs both grades
-  (runs/bench-grades.rst).
-
-Closed at this landing: the sources, the bench for both grades, both configurations' validation and full
-runs on the first layout, and the slack profile by class with its diagnosis. Open: the closure itself
-(section "Status").
+  floorplan, fences, spare groups and revision pairs. The reset port buffers are held from before
+  global placement, the clock taps are trimmed by size and each SRAM clock buffer sits at the level and
+  size nearest the registers' mean arrival (runs/release-1.4.rst).
+- The hand-off ships one SDC for each grade, mode and corner, with the grade fixed, and one set of timing
+  models for both grades (doc/integration.rst, section "Release 1.4 (two speed grades)").
 
 ## Release 1.3.1
 
@@ -118,35 +122,25 @@ Release 1.0 is commit 38602b3 (runs/release-1.0.rst). Check out that commit and 
 
 ## Status
 
-Release 1.4 is not signed off yet. Its first layout, closed at the fast grade with release 1.3's floorplan
-and settings, meets setup and hold in both grades at every corner (fast grade +35.1 ps at SS, standard
-grade +107.8 ps, hold +6.0 ps at FF), and every port register lies within 27.4 ps of its clock's mean
-arrival. Both configurations ran in full on it at commit da07d92 with `--record`: the standard grade gave
-SIGNOFF OPEN (28 checks passed, goals 8 of 8, faults 9 of 9) and the fast grade SIGNOFF OPEN (27 checks
-passed, goals 11 of 11), each open on one item, and the own checks pass on the layout. What stands in
-signoff/pending, with its cause and planned fix:
-
-- electrical, port_buffers, in both configurations: hresetn reaches its two reset synchronizer flops with
-  no buffer between. Placement's timing repair rebuffered the port before the flow holds the reset ports'
-  buffers, which it does only after the tree. The closure holds them from the moment the ports are buffered.
-
-Release 1.3.1 is the latest signed-off release (section "Release 1.3.1"). Releases 1.3, 1.2, 1.1 and 1.0 stay
-signed off at their commits.
+Release 1.4 is signed off at both grades (section "Release 1.4"): SIGNOFF PASS for signoff/silistra_dll.toml
+and signoff/silistra_dll_fast.toml from one fresh-clone `make signoff`, the own checks passing, and the
+hand-off of both grades built and read back. signoff/pending is empty. Releases 1.3.1, 1.3, 1.2, 1.1 and 1.0
+stay signed off at their commits.
 
 Open:
 
-- The closure of the fast grade is the next work (runs/speed-01.rst, section "Causes and the fixes planned
-  for the closure"): the hresetn port buffer, a clock-wire estimate at the trunk's resistance in the repair
-  after the tree, the lane end towards 240 ps only if the tx outputs' margin calls for it, and core_clk's
-  skew (69.5 ps, the receive buffer's low SRAM clock pin latest) back towards release 1.3's 55 ps. No report
-  calls for an RTL change.
-- `make handoff` on the first layout found the abstract identical to release 1.3's (outline and all 488
-  pins) and the ppm runs passing, and 1,644 of 1,864 arcs moved by more than 2 ps at SS, since the layout is
-  new (runs/speed-01.rst). Its timing views are the standard grade's only; the integration notes give both
-  grades' clocks and figures.
-- The bench list measured 29.1 s to 40.3 s over the runs of its record and 37.0 s and 29.1 s in the recorded
-  sign-off runs. The machine's load moves it by a quarter, so its margin under the 40 s guideline is not
-  assured.
+- The flow estimates clock wires behind the tree at M6's and M5's figures, but the router used here prices
+  clock nets by their routing layers whatever the setting, so only the speed profile and OpenROAD take them.
+  The first layout's 70 ps gap between the estimate and the routed tx outputs was the profile's alone.
+- Hold buffers rose from 649 to 719 and the SLVT share from 5.9% to 8.1% between the first and the closed
+  layout, on the new placement. Both are inside their limits. north inputs' slack fell from +84.3 to +42.4 ps
+  at the fast grade with the same placement change.
+- The first layout's hand-off and earlier releases' scan SDCs were written while OpenSTA passed no edge
+  through a clock gate whose test enable is held at 1, so they name other reference pins than sign-off
+  (runs/handoff-grades.rst). Release 1.4's hand-off times scan mode through the gates; the earlier
+  releases' files were not checked again.
+- The bench list's time in the sign-off runs stays near the 40 s guideline and moves with the machine's load
+  by about a quarter, so its margin is not assured.
 - Four mutants survive the sign-off draw (27 of 30 caught, 19 of 20 in control logic, bars 85% and 70%):
   9, 10, 21 and 93. None shows a behaviour that the specification states at the ports (runs/bench-grades.rst,
   section "Mutants and coverage"); 10 would need the specification to fix the latency of a counted loss of
@@ -158,19 +152,17 @@ Open:
 - A spare flop that holds function stays off the scan chains, so its stuck-at faults and the logic behind
   it are not covered by scan. The CI early check and the hand-off read-back expect every spare flop to be
   unclocked, so a fix that clocks one must change them.
-- The SRAMs' clock pins take 20.2 of the 75.2 mW in the model, which charges every clock edge whatever the
-  chip enable does. They are not gated, since a real memory gates its clock on its chip enable
+- The SRAMs' clock pins take about 20 of the 75.6 mW in the model, which charges every clock edge whatever
+  the chip enable does. They are not gated, since a real memory gates its clock on its chip enable
   (runs/power-01.rst).
 - The scan chains follow this layout's clock tree, so pattern sets of earlier releases do not fit.
-- In scan mode, OpenSTA leaves the registers behind clock gates untimed, because it passes no edge through
-  a clock gate whose test enable is held at 1; sign-off times them. The integration notes say how to time
-  shift mode in OpenSTA.
+- The timing models cover func mode only; scan shift is timed flat.
 - The hold ECO inside `make signoff` runs the sign-off command's slack check (of the fast grade's
   configuration) on the routed layout and reads its constraints and parasitics, so the layout step needs the
   sign-off command (runs/hold-eco-timer.rst).
-- Sign-off's rtl check rests some 200 compare points on random cycles rather than a proof.
+- Sign-off's rtl check rests 183 compare points on random cycles rather than a proof.
 - The run one word beyond the tolerated skew (skew_beyond) and the long ppm runs run outside CI, since the
-  sign-off bench list holds at most 12 runs; they run in `make ppm-runs` and `make bench-long`.
+  sign-off bench list holds at most 12 runs; they run in `make handoff`, `make ppm-runs` and `make bench-long`.
 
 ## Building and testing
 
@@ -181,15 +173,15 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutation checks of the standard grade, the
 lock, design and bench checks of the fast grade, the flow through global placement at the fast grade, the
 equivalence of the placed netlist with the RTL, the sign-off command's early constraint checks on the placed
-design with the fast grade's configuration, and the floorplan and scan check, in about 9 minutes (8 min 41 s
-on a clean clone of a4c36c5 with only PATH and an empty HOME, 6 of 6 steps passed).
+design with the fast grade's configuration, and the floorplan and scan check, in about 9 minutes (9 min 25 s
+on a clean clone of 6965a4d with only PATH and an empty HOME, 6 of 6 steps passed).
 `make model` runs the protocol models (installs rumur).
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
-| `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration and its power report | about 65 min: the layout took 9 min 31 s, the two sign-off runs 34 min 36 s, the own checks and power reports about 15 min |
-| `make speed-profile` | after `make signoff`: setup slack by class of path at SS in both grades after placement, after the tree and on the routed layout, with the clocks' mean arrivals and the port registers' offsets | 5 min |
-| `make handoff` | after `make signoff`: every view of the layout into build/handoff with the standard grade's constraints, read back, the abstract and timing models compared with release 1.3's tables, the ppm runs on the RTL and the shipped netlist, a manifest | 9 min 23 s |
+| `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration, the clock and Gray reports at the fast grade and its power report | 53 min 16 s on a fresh clone of 785c682 (synthesis and the layout about 10 min, the standard grade's sign-off 18 min and its reports and own checks 7 min, the fast grade's sign-off 13 min and its reports 6 min) |
+| `make speed-profile`, `make port-arrivals` | after `make signoff`: setup slack by class of path at SS in both grades after placement, after the tree and on the routed layout, with the clocks' mean arrivals and the port registers' offsets; the routed layout's port-register arrivals at SS, TT and FF | 5 min each |
+| `make handoff` | after `make signoff`: every view of the layout into build/handoff, with the SDC of each grade, mode and corner, read back and held to each grade's sign-off run within 2 ps, the timing models of both grades compared, the abstract and models compared with release 1.3's tables, the ppm runs of both grades on the RTL and the shipped netlist, a manifest | 18 min 43 s on the fresh clone |
 | `make power-report` | power by group, unit and register group from a sign-off run's power check | 3 min |
 | `make ppm-runs`, `make bench-long` | the long ppm runs and skew_beyond on the RTL and the final netlist, a bench run outside CI | |
 | `make picture`, `make spares-picture`, `make maps` | the routed layout, the layout with its spare cells, the placement and congestion maps | |
@@ -213,7 +205,7 @@ OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and Python 3.
 | constraints/ | SDC for the functional and scan-shift modes, both grades |
 | flow/ | flow settings and hooks: floorplan, pins, power grid, scan, spares, clock tree, repair, hold ECO, the metal-only ECO recipe |
 | scripts/ | the project's own checks, the power report, the ppm runs, layout pictures and report excerpts |
-| handoff/ | scripts that build and read back the hand-off views, and the pin and arc tables of releases 1.1 to 1.3 |
+| handoff/ | scripts that build and read back the hand-off views, and the pin and arc tables of releases 1.1 to 1.4 |
 | tests/faults/ | deliberate faults that the project's own checks and the bench must catch |
 | signoff/ | the sign-off configurations of the standard and fast grades and the layout files and rules they share, the metal-only trial's, the locked limits, and the pending list |
 | doc/ | specification, interface notes, integration notes, design review |
