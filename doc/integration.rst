@@ -766,7 +766,7 @@ and signed off at both (record "Release 1.4: closure at both grades"). For the c
   of each budget is therefore the same in both grades.
 
 Picking a grade
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 The chip is timed at the grade of the part it is built for:
 
@@ -803,7 +803,7 @@ The chip is timed at the grade of the part it is built for:
      - 10 ns
 
 What changes between the grades
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The counts in words and cycles are the same in both grades, so the far end's rules under "Far end and
 transaction layer" stand as written in words. The figures in nanoseconds follow the period. They are
@@ -848,7 +848,7 @@ round trip within 771 ns for them to leave every 36 cycles. The receive side nee
 above for its full rate, and over an 800 ns loop it takes 30.7 Gb/s of payload in either grade.
 
 Estimates
-~~~~~~~~~
+^^^^^^^^^
 
 The SRAMs are the kit's abstract fakeram_256x64 with a typical-only timing view and a behavioural model.
 Every figure that rests on them is an estimate in both grades: the timing of paths into and out of the
