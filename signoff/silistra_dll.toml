@@ -2,6 +2,12 @@ include = ["signoff/silistra_dll.limits.toml", "signoff/silistra_dll_layout.toml
 name = "silistra_dll"
 design = "design.json"
 
+# RELEASE 1.4 LAYOUT
+[files]
+synth = "build/synth/silistra_dll.v"
+def = "build/flow/results/asap7/silistra_dll/base/6_final.def"
+gds = "build/flow/results/asap7/silistra_dll/base/6_final.gds"
+
 # STANDARD GRADE, 1.25 GHZ
 [[mode]]
 name = "func"

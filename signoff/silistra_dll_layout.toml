@@ -1,10 +1,6 @@
-# The layout and the rules that both speed grades share: signoff/silistra_dll.toml signs off the standard
-# grade and signoff/silistra_dll_fast.toml the fast grade, on the same files.
-[files]
-synth = "build/synth/silistra_dll.v"
-def = "build/flow/results/asap7/silistra_dll/base/6_final.def"
-gds = "build/flow/results/asap7/silistra_dll/base/6_final.gds"
-
+# The rules that every layout of the level shares: release 1.4's at both speed grades
+# (signoff/silistra_dll.toml and signoff/silistra_dll_fast.toml) and the deep-buffer derivative's
+# (signoff/silistra_dll_deep.toml). Each configuration names its own files.
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
