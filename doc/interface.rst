@@ -82,6 +82,117 @@ period, and with it every figure in nanoseconds. The figures are derived in the 
      - 1.64 us and 204.8 ns
      - 1.49 us and 186.2 ns
 
+Deep-buffer derivative
+----------------------
+
+The deep-buffer derivative serves a dock that sits behind another dock, where the host's ACKs and credit
+updates return up to 1.6 us after a TLP. It has the same ports, clocks, resets, modes, registers, link
+format and rules as release 1.4 at the standard grade. Every buffer that covers the acknowledge round trip or
+the credit loop is twice as large, so the figures below differ. Everything else in this note holds for it
+unchanged. It is built from the same sources with the top-level parameter ``DEEP_BUFFERS`` set to 1, and
+release 1.4 has it at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Derivative
+   * - ID register
+     - 0x5D111400
+     - 0x5D121500 (block number 0x5D12, revision 0x1500)
+   * - REPLAY_TIMEOUT at reset
+     - 2,048 core cycles (1.64 us)
+     - 4,096 core cycles (3.28 us)
+   * - replay buffer
+     - 1,024 words of 64 bits
+     - 2,048 words of 64 bits
+   * - replay index, TLPs held at most
+     - 128
+     - 256
+   * - receive buffer, entries of four dwords
+     - 256
+     - 512
+   * - InitFC posted, header and data credits
+     - 12 and 192
+     - 24 and 384
+   * - InitFC non-posted
+     - 4 and 4
+     - 8 and 8
+   * - InitFC completion
+     - 4 and 40
+     - 8 and 80
+   * - credit loop up to which 256-byte writes are received at full rate
+     - 432 core cycles (345.6 ns)
+     - 864 core cycles (691.2 ns)
+   * - acknowledge round trip up to which 256-byte writes are sent every 36 cycles
+     - 1,060 core cycles (848 ns)
+     - 2,140 core cycles (1.71 us)
+
+The REPLAY_TIMEOUT register stays 16 bits wide, and the replay timer counts up to any value that it holds, so
+it expires exactly at 4,096 cycles after reset. ACKNAK_LATENCY, the error counters, the skip-word counters
+and every other register keep release 1.4's reset values and behaviour. The InitFC DLLPs advertise the
+derivative's credits, and the receive buffer holds exactly the advertised credits: a header credit takes
+one entry and a data credit one entry, 40 + 472 = 512 entries in all.
+
+Rates at a round trip and credit loop of 1.6 us
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every ACK and UpdateFC returning 1.6 us (2,000 core cycles) after its TLP, at the standard grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Derivative
+   * - 256-byte writes sent back to back, median spacing
+     - 36 cycles
+     - 36 cycles
+   * - the same, mean spacing
+     - about 67 cycles (30 TLPs in each 2,020 cycles)
+     - 36 cycles, at most 36.5
+   * - 64-byte writes sent back to back, mean spacing
+     - about 20 cycles (100 TLPs in each 2,020 cycles)
+     - 11.5 cycles, at most 12
+   * - 256-byte writes received, payload rate over whole 1.6 us loops
+     - 15.4 Gb/s (12 TLPs a loop)
+     - 30.7 Gb/s (24 TLPs a loop), at least 30
+
+Each TLP keeps its space in the replay buffer and its index entry from its acceptance to the ACK that
+purges it, which is the round trip plus about 20 cycles of our own at zero skew. A TLP is still accepted
+only while the index has a free entry and the replay buffer has room for a maximum TLP (34 words), so the
+derivative holds at most 60 TLPs of 34 words and the 61st waits. The index keeps the link full at 1.6 us for
+TLPs of 8 words or more on the link, and holds shorter ones to 256 per round trip. The acknowledge latency
+(at most 28 cycles) and the spacing of TLPs at short round trips are release 1.4's.
+
+Outcomes at the derivative's sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - 256 TLPs held (index full)
+     - ``tl_tx_ready`` is 0 until an ACK or NAK purges at least one of them; the replay timer runs
+   * - one ACK that names the newest of 256 held TLPs
+     - all 256 are purged, the replay timer stops, and ``tl_tx_ready`` returns
+   * - one NAK while 256 TLPs are held
+     - all 256 are replayed once, in sequence order, each with its own sequence number and LCRC
+   * - replay buffer without room for a maximum TLP (34 words) while fewer than 256 TLPs are held
+     - ``tl_tx_ready`` is 0 until an ACK purges enough; a TLP already accepted is never cut
+   * - receive buffer from reset
+     - all 512 entries are free, and the far end may send exactly the advertised credits without an
+       UpdateFC; no TLP within them is refused
+   * - TLP that finds the receive buffer full (512 entries in use, a far end beyond its credits)
+     - as in release 1.4: not accepted, rolled back, counted in error counter 11 and NAKed, and the far end
+       replays it
+
+A replay reads the replay buffer at one word per cycle, as in release 1.4. The read latency, from a read
+request to its word leaving the SRAM wrapper, and the limit on reads in flight are given in the
+specification under "Deep-buffer derivative".
+
 Lanes
 -----
 
@@ -270,7 +381,7 @@ Registers
      - ID
      - RO
      - 0x5D111400
-     - [31:16] block number, [15:0] revision (see below)
+     - [31:16] block number, [15:0] revision (see below); the deep-buffer derivative reads 0x5D121500
    * - 0x004
      - STATUS
      - RO
@@ -281,7 +392,7 @@ Registers
      - REPLAY_TIMEOUT
      - RW
      - 2048
-     - [15:0] replay timer limit in core cycles
+     - [15:0] replay timer limit in core cycles; 4096 at reset in the deep-buffer derivative
    * - 0x00C
      - ACKNAK_LATENCY
      - RW
@@ -380,7 +491,7 @@ ID register
 ~~~~~~~~~~~
 
 The ID register tells software which block and which revision it talks to. The block number is 0x5D11 in
-every release. The revision has three fields:
+every release of the block and 0x5D12 in the deep-buffer derivative. The revision has three fields:
 
 ======  ==============  ==========================================================================
 Bits    Field           Value
@@ -390,7 +501,8 @@ Bits    Field           Value
 7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
 ======  ==============  ==========================================================================
 
-Release 1.4 reads 0x5D111400 in both speed grades. Release 1.3 reads 0x5D111300, and its metal-only fix
+Release 1.4 reads 0x5D111400 in both speed grades, and the deep-buffer derivative, an all-layer release of
+minor revision 5, reads 0x5D121500. Release 1.3 reads 0x5D111300, and its metal-only fix
 (release 1.3.1) 0x5D111301. Releases 1.0, 1.1 and 1.2 all read 0x5D110001, a revision whose major field of 0
 no later release uses. Each revision bit comes from a tie cell, with a tie cell of the other value placed
 beside it, so a metal-only fix can rewrite any bit of the revision.

@@ -1450,3 +1450,181 @@ Dynamic power scales with the clock and leakage does not. A layout that draws P 
 leakage L, draws 1.1 x (P - L) + L = 1.1 P - 0.1 L at the fast grade. At the standard grade's goal of 76.5 mW
 the fast grade therefore draws at most 1.1 x 76.5 = 84.2 mW at any leakage, under its goal of 84.5 mW, and
 the two goals can't contradict each other (Design review, case 61).
+
+Deep-buffer derivative
+----------------------
+
+A dock that sits behind another dock in a USB4 chain sees the host's ACKs and UpdateFCs up to 1.6 us after
+its TLPs, twice release 1.4's 800 ns. Release 1.4's 8 KB replay buffer then stalls the transmitter, and its
+4 KB receive buffer halves the receive rate again. The derivative doubles every buffer that covers the
+acknowledge round trip or the credit loop, at the standard grade, and keeps everything else: the function,
+clocks, modes, ports and their sides, port budgets, the deskew depth of 32 and every target.
+
+It is built from the same sources. The top-level parameter ``DEEP_BUFFERS`` selects it. Its default of 0
+comes from the define ``SILISTRA_DLL_DEEP_BUFFERS``, which only the derivative's design file sets, and
+elaborates exactly release 1.4's logic, so release 1.4's layout rebuilds unchanged beside the derivative. Its
+sign-off configuration is silistra_dll_deep, on the derivative's own locked limits.
+
+=====================================================  ============================  ============================
+Item                                                   Release 1.4                   Derivative
+=====================================================  ============================  ============================
+acknowledge round trip and credit loop covered         800 ns (1,000 cycles)         1,600 ns (2,000 cycles)
+replay buffer                                          1,024 x 64, 4 macros,         2,048 x 64, 8 macros,
+                                                       bank by address bits 9:8      bank by address bits 10:8
+replay index                                           128 entries                   256 entries
+receive buffer                                         256 x 128, one pair           512 x 128, two pairs, pair
+                                                                                     by entry address bit 8
+credits, header and data: P, NP, Cpl                   12/192, 4/4, 4/40             24/384, 8/8, 8/80
+REPLAY_TIMEOUT at reset                                2,048 cycles                  4,096 cycles
+ID                                                     0x5D111400                    0x5D121500
+SRAMs                                                  6                             12
+=====================================================  ============================  ============================
+
+Replay buffer and index at 1.6 us
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A TLP keeps its space from its acceptance to the ACK that purges it, the round trip plus about 20 cycles of
+our own at zero skew (under "Replay buffer and index"). At 1.6 us that is 2,020 cycles. The buffer accepts a
+TLP only while it has room for a maximum TLP of 34 words, so 2,048 words hold at most 60 stored 256-byte
+writes (2,040 words) and the 61st waits. At one TLP every 36 cycles, 60 TLPs span 2,160 cycles, so 256-byte
+writes leave every 36 cycles up to a round trip of 2,140 cycles, 1.71 us. Release 1.4's 1,024 words hold
+30 such TLPs, so at 1.6 us it sends bursts of 30 TLPs 36 cycles apart and then waits 2,020 - 29 x 36 = 976
+cycles. Its median spacing still reads 36, and its mean is 2,020 / 30 = 67 cycles. The testbench therefore
+bounds the mean as well as the median.
+
+A 64-byte write takes 10 words in the buffer and 11.5 words on the link. At full rate 2,020 / 11.5 = 176 of
+them are held at once, in 1,757 words and 176 index entries, which the derivative's 2,048 words and 256
+entries cover, so their mean spacing stays 11.5 cycles. Release 1.4 holds (1,024 - 34) / 10 + 1 = 100 of them
+in its buffer, which binds before its 128 index entries, and sends them 2,020 / 100 = 20 cycles apart on
+average. The 256-entry index keeps the link full at 1.6 us for TLPs of 8 words or more on the link, as the
+128-entry index does at 800 ns, and holds shorter ones to 256 per round trip.
+
+The index entry widens from 16 to 17 bits, since a start address in 2,048 words takes 11 bits beside the
+6-bit word count.
+
+Counts that span a buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every count, pointer and room figure that spans the replay buffer, the index or the receive buffer takes its
+width from that size, not from release 1.4's (Design review, case 64). With 256 TLPs held and one ACK that
+names the newest, the held count and the purge count reach 256 and the ACK distance spans 256 sequence
+numbers, so each needs 9 bits where release 1.4's 128 fit in 8. Release 1.4's widths would wrap 255 + 1 to
+0: the replay timer would stop, a NAK would find nothing held and replay nothing, and the ACK would purge
+nothing. The intake gate closes at the index size. The receive buffer's entry pointers take 9 bits and its
+room count 10 bits, since 512 free entries from reset would wrap a 9-bit count to 0 and refuse every TLP.
+
+Receive buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive buffer is 512 entries of 128 bits in two pairs of fakeram_256x64, the pair chosen by entry
+address bit 8. It keeps release 1.4's pair write and pair read in alternate cycles, so each macro still does
+at most one access per cycle. A header credit and a data credit each take one entry, so the advertised
+credits fill it exactly: 24 + 8 + 8 = 40 headers and 384 + 8 + 80 = 472 data credits, 512 entries.
+
+The posted credits cover 24 TLPs of 256 bytes in flight. Full rate needs a credit loop of at most
+24 x 36 = 864 cycles, 691.2 ns. Over a 1.6 us loop 24 TLPs arrive per loop, which is 24 x 2,048 bits /
+1.6 us = 30.7 Gb/s of TLP payload, release 1.4's figure at 800 ns. Release 1.4 receives 12 TLPs per 1.6 us
+loop, 15.4 Gb/s.
+
+Replay timer and ID
+~~~~~~~~~~~~~~~~~~~
+
+The replay timer keeps release 1.4's ratio to the round trip, 2,048 cycles to 1,000, so ``REPLAY_TIMEOUT``
+resets to 4,096 cycles (3.28 us). The register stays 16 bits, and the timer's counter must hold 4,096 and
+reach any value the register holds. The acknowledge latency, ACK coalescing and ``ACKNAK_LATENCY`` stay as
+they are. The ID is 0x5D121500: block number 0x5D12, since software must tell the derivative from the block,
+and revision 0x1500, an all-layer release. The revision still comes from tie cells that a metal-only fix can
+rewrite.
+
+Memories and pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The eight replay banks stand behind the same sram_256x64 wrapper. The replay pairs span about 175 um of the
+SRAM row, twice release 1.4's, so tx_dll stands over their middle and its farthest bank is about 90 um away.
+A replay sends one word per cycle. Release 1.4's replay read takes three cycles from request to the word
+leaving the wrapper, and reads are requested while fewer than four reads and output-queue entries are
+outstanding.
+
+The protocol models are not run again for the derivative. No ordering or replay rule changes, only sizes,
+and the models check the rules at the smallest sizes at which requests collide.
+
+Rates at 1.6 us
+~~~~~~~~~~~~~~~
+
+The testbench takes the round trip and the credit loop from a plusarg in nanoseconds, and the derivative's
+sizes, ID, credits and timer from its configuration. With every ACK and UpdateFC 1.6 us after its TLP, the
+rates run prints these figures, against the derivative's locked goals:
+
+==============================  ======================================  ============  =============
+Figure                          Meaning                                 Derivation    Goal
+==============================  ======================================  ============  =============
+tx_tlp_1600ns_cycles            median spacing of 256-byte writes       36            at most 36
+tx_tlp_mean_1600ns_cycles       mean spacing of 256-byte writes         36            at most 36.5
+tx64_tlp_mean_1600ns_cycles     mean spacing of 64-byte writes          11.5          at most 12
+rx_rate_1600ns_gbps             payload rate over whole 1.6 us loops    30.7          at least 30
+==============================  ======================================  ============  =============
+
+Release 1.4's configuration at 1.6 us would read 36, about 67, about 20 and 15.4.
+
+Outline
+~~~~~~~
+
+Before the first synthesis the outline was estimated from release 1.4's 8,612 um2 of synthesized cells,
+about 1,550 um2 more for the 256-entry index, the six new SRAM wrappers (about 830 flops) and the wider
+addresses, and 12 x 16.72 x 42.0 = 8,427 um2 of SRAM. At 52% utilization that is a core of about 35,700 um2,
+or about 378 x 95 um at 4:1. The first synthesis replaces these figures below, and the outline is fixed at
+the derivative's RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps release 1.4's order. Lane 0's end stands at the west and lane 1's, with ahb_slave and
+csr, at the east, each with its recovered-clock tree in its fence. Twelve macros in back-to-back pairs with
+their channels take about 270 um of the SRAM row. The replay pairs alone need about 175 um and lane 1's end
+45 um, so the row can't be centred on the split between the receive and transmit sides, as release 1.4's is
+(Design review, case 62). It runs east from lane 0's end: the two receive pairs under rx_dll, then the four
+replay pairs under tx_dll, ending about 30 um short of lane 1's end. The split between the receive and
+transmit sides then sits about 60 um west of the die centre, while the deskew and bonding fence stays at the
+centre of the logic band. tx_dll stands over the middle of the replay pairs. The pins keep release 1.4's
+order and sides, with the lane groups inside the lane ends. The floorplan scripts find the macros and the
+outline by query and choose the row's start from them: the centre split where the replay pairs fit east of
+the centre, as in release 1.4, and otherwise the row from lane 0's end.
+
+The half-length paths (elastic buffer output to deskew, tx_stripe to the lane output registers) grow from
+about 157 to about 188 um, still a register at each end with buffered wire between.
+
+Clock tree
+~~~~~~~~~~
+
+core_clk's trunk reaches both lane ends and all twelve SRAM clock pins, about 30 um further each way than
+in release 1.4. At SS we plan at most 300 ps of insertion at the lane ends, since the tx outputs need
+456 ps >= 1.05 x (300 + 62 + 43 + wire), at most 330 ps at any sink, against the 350 ps cap, and at most
+80 ps of skew over every sink, the twelve SRAM clock pins included. The recovered-clock trees stay inside
+their lane ends and keep release 1.4's depth.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each new SRAM adds the 5 mW that sign-off charges for it and about 3.4 mW at its clock pin in the model, and
+the index about 5 mW, so the derivative draws about 75.6 + 6 x 8.4 + 5 = 131 mW on the workload at TT
+(estimate), with 60 mW of it charged to the SRAMs (Design review, case 65). Release 1.4's grid carried
+75.6 mW over 318.6 x 82.9 um at 1.84% of drop. The drop of a mesh fed from its top pins follows the current
+per area, which rises from 75.6 mW / 26,400 um2 to about 130 mW / 37,800 um2, 1.2 times, so the same straps
+and the top mesh at release 1.4's stripe pitch give about 2.2% (estimate), under the 3% limit. The straps
+therefore keep release 1.4's widths and pitches, sized for about 130 mW, and the mesh keeps its pitch over
+the longer die.
+
+Scan
+~~~~
+
+Scan keeps 16 chains on the same ports. The index adds 256 x 17 - 128 x 16 = 2,304 flops and the six new
+SRAM wrappers about 830, all on core_clk, so the 13 core chains grow from 1,173 to about 1,415 flops. The
+derivative's window is 1,350 to 1,500 flops a chain (Design review, case 66), and the floorplan check takes
+its window from the configuration that it checks.
+
+Goals
+~~~~~
+
+The derivative's configuration sets its goals from its first layout: power, cell area, setup slack of at
+least +20 ps and hold slack of at least +3 ps. The own goals stay at most 1,000 hold buffers, unless the first
+layout gives a reason, and at most 25% SLVT cells.
