@@ -1,5 +1,20 @@
 `timescale 1ns/1ps
+`ifndef SILISTRA_DLL_DEEP_BUFFERS
+`define SILISTRA_DLL_DEEP_BUFFERS 0
+`endif
+
 package silistra_ref_pkg;
+
+  // CONFIGURATION
+  // The deep-buffer derivative doubles the replay buffer, the replay index, the receive buffer, the credits
+  // advertised and the replay timer's reset value.
+  localparam bit DEEP_BUFFERS = `SILISTRA_DLL_DEEP_BUFFERS;
+  localparam int REPLAY_BUFFER_WORDS = DEEP_BUFFERS ? 2048 : 1024;  // 64-bit words, 256 to a bank
+  localparam int REPLAY_BANKS = REPLAY_BUFFER_WORDS / 256;
+  localparam int REPLAY_INDEX_ENTRIES = DEEP_BUFFERS ? 256 : 128;   // TLPs held at most
+  localparam int REPLAY_TLP_WORDS_MAX = 34;                         // words of a 256-byte TLP in the buffer
+  localparam int RX_BUFFER_ENTRIES = DEEP_BUFFERS ? 512 : 256;      // 128-bit entries
+  localparam int CREDIT_SCALE = RX_BUFFER_ENTRIES / 256;
 
   // LANE WORDS
   localparam logic [31:0] LINK_IDLE = 32'h7C7C_7C7C;
@@ -22,8 +37,8 @@ package silistra_ref_pkg;
   localparam int FC_P = 0;
   localparam int FC_NP = 1;
   localparam int FC_CPL = 2;
-  localparam int DUT_ADV_HDR [3] = '{12, 4, 4};
-  localparam int DUT_ADV_DATA [3] = '{192, 4, 40};
+  localparam int DUT_ADV_HDR [3] = '{12 * CREDIT_SCALE, 4 * CREDIT_SCALE, 4 * CREDIT_SCALE};
+  localparam int DUT_ADV_DATA [3] = '{192 * CREDIT_SCALE, 4 * CREDIT_SCALE, 40 * CREDIT_SCALE};
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
@@ -31,8 +46,8 @@ package silistra_ref_pkg;
   localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h008;
   localparam logic [11:0] REG_ACKNAK_LATENCY = 12'h00C;
   localparam logic [11:0] REG_ERROR_COUNT = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h5D11_1400;
-  localparam logic [31:0] REPLAY_TIMEOUT_DEFAULT = 32'd2048;
+  localparam logic [31:0] ID_VALUE = DEEP_BUFFERS ? 32'h5D12_1500 : 32'h5D11_1400;
+  localparam logic [31:0] REPLAY_TIMEOUT_DEFAULT = DEEP_BUFFERS ? 32'd4096 : 32'd2048;
   localparam logic [31:0] ACKNAK_LATENCY_DEFAULT = 32'd256;
 
   // ERROR COUNTER INDEX

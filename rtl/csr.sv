@@ -1,5 +1,11 @@
 // Configuration, status and error-count registers on core_clk, reached through the bus handshake.
-module csr (
+module csr
+  import silistra_pkg::*;
+#(
+  parameter logic [15:0] ID_BLOCK_NUMBER = BLOCK_NUMBER,
+  parameter logic [15:0] ID_REVISION = REVISION,
+  parameter logic [15:0] TIMEOUT_RESET = REPLAY_TIMEOUT_RESET
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hs_rst_n,
@@ -26,8 +32,6 @@ module csr (
   output logic [15:0] replay_timeout,
   output logic [15:0] acknak_latency
 );
-
-  import silistra_pkg::*;
 
   logic        req_sync;
   logic        req_seen;
@@ -132,7 +136,7 @@ module csr (
 
   always_ff @(posedge timeout_gclk) begin
     if (!rst_n) begin
-      replay_timeout <= REPLAY_TIMEOUT_RESET;
+      replay_timeout <= TIMEOUT_RESET;
     end else begin
       replay_timeout <= access_wdata;
     end
@@ -240,7 +244,7 @@ module csr (
   // REVISION FIELD
   for (genvar i = 0; i < 16; i++) begin : g_revision
     revision_bit #(
-      .VALUE (REVISION[i])
+      .VALUE (ID_REVISION[i])
     ) u_bit (
       .value (revision[i])
     );
@@ -250,7 +254,7 @@ module csr (
   always_comb begin
     read_data = '0;
     if (hit_id) begin
-      read_data = {BLOCK_NUMBER, revision};
+      read_data = {ID_BLOCK_NUMBER, revision};
     end
     if (hit_status) begin
       read_data[4:0] = status;

@@ -1,7 +1,9 @@
 // Builds the DLLP frames of the transmit path: InitFC sets, then ACK or NAK with UpdateFC.
 module dllp_gen
   import silistra_pkg::*;
-(
+#(
+  parameter int BUFFER_ENTRIES = RX_CREDIT_ENTRIES  // receive buffer entries behind the advertised credits
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ack_pending,
@@ -29,9 +31,10 @@ module dllp_gen
   localparam logic [31:0] HEADER_TWO = {frame_hec(FIELDS_TWO), FIELDS_TWO};
 
   // INITFC BODIES
-  localparam logic [31:0] INIT_P = {DLLP_INITFC_P, 8'(RX_CREDIT_P_HDR), 4'd0, 12'(RX_CREDIT_P_DATA)};
-  localparam logic [31:0] INIT_NP = {DLLP_INITFC_NP, 8'(RX_CREDIT_NP_HDR), 4'd0, 12'(RX_CREDIT_NP_DATA)};
-  localparam logic [31:0] INIT_CPL = {DLLP_INITFC_CPL, 8'(RX_CREDIT_CPL_HDR), 4'd0, 12'(RX_CREDIT_CPL_DATA)};
+  localparam int SCALE = BUFFER_ENTRIES / RX_CREDIT_ENTRIES;
+  localparam logic [31:0] INIT_P = {DLLP_INITFC_P, 8'(SCALE * RX_CREDIT_P_HDR), 4'd0, 12'(SCALE * RX_CREDIT_P_DATA)};
+  localparam logic [31:0] INIT_NP = {DLLP_INITFC_NP, 8'(SCALE * RX_CREDIT_NP_HDR), 4'd0, 12'(SCALE * RX_CREDIT_NP_DATA)};
+  localparam logic [31:0] INIT_CPL = {DLLP_INITFC_CPL, 8'(SCALE * RX_CREDIT_CPL_HDR), 4'd0, 12'(SCALE * RX_CREDIT_CPL_DATA)};
 
   // The InitFC set goes out as two frames: P with NP, then Cpl alone.
   localparam logic [127:0] FRAME_INIT_FIRST = {dllp_crc16(INIT_NP), dllp_crc16(INIT_P), INIT_NP, INIT_P, HEADER_TWO};

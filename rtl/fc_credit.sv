@@ -1,7 +1,9 @@
 // Flow-control credits: gates transmitted TLPs on the far end's limits and tracks our own allocation.
 module fc_credit
   import silistra_pkg::*;
-(
+#(
+  parameter int BUFFER_ENTRIES = RX_CREDIT_ENTRIES  // receive buffer entries behind the advertised credits
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -492,8 +494,9 @@ module fc_credit
   logic [TYPES-1:0] update_cleared;
   logic [TYPES-1:0] update_next;
 
-  localparam logic [7:0] ALLOC_HDR_RESET [TYPES] = '{8'(RX_CREDIT_P_HDR), 8'(RX_CREDIT_NP_HDR), 8'(RX_CREDIT_CPL_HDR)};
-  localparam logic [11:0] ALLOC_DATA_RESET [TYPES] = '{12'(RX_CREDIT_P_DATA), 12'(RX_CREDIT_NP_DATA), 12'(RX_CREDIT_CPL_DATA)};
+  localparam int SCALE = BUFFER_ENTRIES / RX_CREDIT_ENTRIES;
+  localparam logic [7:0] ALLOC_HDR_RESET [TYPES] = '{8'(SCALE * RX_CREDIT_P_HDR), 8'(SCALE * RX_CREDIT_NP_HDR), 8'(SCALE * RX_CREDIT_CPL_HDR)};
+  localparam logic [11:0] ALLOC_DATA_RESET [TYPES] = '{12'(SCALE * RX_CREDIT_P_DATA), 12'(SCALE * RX_CREDIT_NP_DATA), 12'(SCALE * RX_CREDIT_CPL_DATA)};
 
   assign sent = fc_update_sent && present_valid_q;
 

@@ -1,7 +1,9 @@
-// Receive buffer: checked TLPs in a 256 x 128 pair memory, released on commit, freed as they are taken.
+// Receive buffer: checked TLPs in 256 x 128 pair memories, released on commit, freed as they are taken.
 module rx_buffer
   import silistra_pkg::*;
-(
+#(
+  parameter int PAIRS = 1                  // macro pairs of 256 entries, chosen by the entry address
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -26,6 +28,9 @@ module rx_buffer
 
   localparam int STAGE_SLOTS = 4;          // the open entry and those waiting for a write slot
   localparam int READ_SLOTS = 3;           // read entries in flight or waiting for the output
+  localparam int ENTRIES = 256 * PAIRS;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int POINTER_BITS = ENTRY_BITS + 1;
 
   // The dword count comes from each TLP's first dword, so the dword enables are not needed.
   logic unused_dwen;
@@ -33,17 +38,17 @@ module rx_buffer
   assign unused_dwen = ^wr_dwen;
 
   // POINTERS, IN ENTRIES WITH A WRAP BIT
-  logic [8:0] fill_q;                      // entry being assembled
-  logic [8:0] written_q;                   // next entry to write into the memory
-  logic [8:0] commit_q;                    // end of the committed TLPs
-  logic [8:0] read_q;                      // next entry to read from the memory
-  logic [8:0] free_q;                      // oldest entry still in use
-  logic [8:0] room_q;                      // entries neither used nor assembled
+  logic [ENTRY_BITS:0] fill_q;                      // entry being assembled
+  logic [ENTRY_BITS:0] written_q;                   // next entry to write into the memory
+  logic [ENTRY_BITS:0] commit_q;                    // end of the committed TLPs
+  logic [ENTRY_BITS:0] read_q;                      // next entry to read from the memory
+  logic [ENTRY_BITS:0] free_q;                      // oldest entry still in use
+  logic [ENTRY_BITS:0] room_q;                      // entries neither used nor assembled
   logic [2:0] staged_q;                    // complete entries not yet written
   logic       half_q;                      // next beat fills the high half of the open entry
   logic       drop_q;                      // rest of the TLP is dropped
   logic       phase_q;                     // 0 write slot, 1 read slot
-  logic [8:0] end_q [2];                   // ends of TLPs waiting for their commit
+  logic [ENTRY_BITS:0] end_q [2];                   // ends of TLPs waiting for their commit
   logic [1:0] end_valid_q;
 
   // ENTRIES NEEDED BY A TLP, FROM ITS FIRST DWORD
@@ -74,27 +79,27 @@ module rx_buffer
 
   assign beat = wr_valid && !wr_rollback;
   assign beat_high = half_q && !wr_sop;
-  assign no_entry = room_q == 9'd0 || staged_q == 3'(STAGE_SLOTS);
+  assign no_entry = room_q == POINTER_BITS'(0) || staged_q == 3'(STAGE_SLOTS);
   assign beat_low = beat && !beat_high;
   assign accept = beat && !(drop_q && !wr_sop) && !(beat_low && no_entry);
   assign complete = accept && (beat_high || wr_eop);
-  assign sop_short = beat && wr_sop && {3'd0, need} > room_q;
+  assign sop_short = beat && wr_sop && POINTER_BITS'(need) > room_q;
 
   logic write_go;
-  logic [8:0] fill_next;
-  logic [8:0] written_step;
-  logic [8:0] written_next;
-  logic [8:0] commit_next;
+  logic [ENTRY_BITS:0] fill_next;
+  logic [ENTRY_BITS:0] written_step;
+  logic [ENTRY_BITS:0] written_next;
+  logic [ENTRY_BITS:0] commit_next;
   logic       written_ahead;
 
   assign write_go = !phase_q && staged_q != 3'd0;
-  assign written_step = write_go ? written_q + 9'd1 : written_q;
+  assign written_step = write_go ? written_q + POINTER_BITS'(1) : written_q;
 
   // On a rollback the write pointer goes back to the commit, unless committed entries still wait.
-  assign written_ahead = 9'(commit_q - written_step) >= 9'd256;
+  assign written_ahead = POINTER_BITS'(commit_q - written_step) >= POINTER_BITS'(ENTRIES);
 
   always_comb begin
-    fill_next = complete ? fill_q + 9'd1 : fill_q;
+    fill_next = complete ? fill_q + POINTER_BITS'(1) : fill_q;
     written_next = written_step;
     commit_next = commit_q;
     if (wr_rollback) begin
@@ -214,40 +219,87 @@ module rx_buffer
       flight_q <= '0;
     end else begin
       if (read_go) begin
-        read_q <= read_q + 9'd1;
+        read_q <= read_q + POINTER_BITS'(1);
       end
       flight_q <= {flight_q[1:0], read_go};
     end
   end
 
   // PAIR MEMORY
-  // Both macros take the same request: a pair write in even cycles, a pair read in odd ones.
+  // Both macros of a pair take the same request: a pair write in even cycles, a pair read in odd ones.
+  // Only the pair that the entry address selects is enabled, so no macro is accessed twice in a cycle.
   logic [127:0] write_entry;
   logic [127:0] read_entry;
   logic [7:0]   mem_addr;
+  logic [127:0] pair_entry [PAIRS];
+  logic [PAIRS-1:0] pair_ce;
 
   assign write_entry = stage_slot[written_q[1:0]];
   assign mem_addr = write_go ? written_q[7:0] : read_q[7:0];
 
+  if (PAIRS == 1) begin : g_one_pair
+    assign pair_ce = write_go || read_go;
+    assign read_entry = pair_entry[0];
+  end else begin : g_pairs
+    localparam int PAIR_BITS = $clog2(PAIRS);
+
+    logic [PAIR_BITS-1:0] read_pair_q [3];  // pair of each read in flight
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_enable
+      assign pair_ce[p] = (write_go && written_q[ENTRY_BITS-1:8] == PAIR_BITS'(p)) || (read_go && read_q[ENTRY_BITS-1:8] == PAIR_BITS'(p));
+    end
+
+    always_ff @(posedge clk) begin
+      read_pair_q[0] <= read_q[ENTRY_BITS-1:8];
+      read_pair_q[1] <= read_pair_q[0];
+      read_pair_q[2] <= read_pair_q[1];
+    end
+
+    assign read_entry = pair_entry[read_pair_q[2]];
+  end
+
+  // The first pair keeps the instance names of the single-pair buffer.
   sram_256x64 u_mem_low (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (write_go || read_go),
+    .ce      (pair_ce[0]),
     .we      (write_go),
     .addr    (mem_addr),
     .wdata   (write_entry[63:0]),
-    .rdata   (read_entry[63:0])
+    .rdata   (pair_entry[0][63:0])
   );
 
   sram_256x64 u_mem_high (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (write_go || read_go),
+    .ce      (pair_ce[0]),
     .we      (write_go),
     .addr    (mem_addr),
     .wdata   (write_entry[127:64]),
-    .rdata   (read_entry[127:64])
+    .rdata   (pair_entry[0][127:64])
   );
+
+  for (genvar p = 1; p < PAIRS; p++) begin : g_pair
+    sram_256x64 u_mem_low (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (pair_ce[p]),
+      .we      (write_go),
+      .addr    (mem_addr),
+      .wdata   (write_entry[63:0]),
+      .rdata   (pair_entry[p][63:0])
+    );
+
+    sram_256x64 u_mem_high (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (pair_ce[p]),
+      .we      (write_go),
+      .addr    (mem_addr),
+      .wdata   (write_entry[127:64]),
+      .rdata   (pair_entry[p][127:64])
+    );
+  end
 
   // LANDING
   // The first entry of each TLP gives its dword count; committed TLPs always have a legal one.
@@ -324,7 +376,7 @@ module rx_buffer
   logic                 out_load;
   logic                 out_eop;
   logic                 pop;
-  logic [8:0]           free_next;
+  logic [ENTRY_BITS:0]  free_next;
 
   always_comb begin
     case (fifo_rptr_q)
@@ -339,7 +391,7 @@ module rx_buffer
   assign out_load = !tl_rx_valid || tl_rx_ready;
   assign out_eop = out_high_q ? head_last : head_last && !head_two;
   assign pop = out_load && head_valid && (out_high_q || !head_two);
-  assign free_next = pop ? free_q + 9'd1 : free_q;
+  assign free_next = pop ? free_q + POINTER_BITS'(1) : free_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,7 +400,7 @@ module rx_buffer
       fifo_count_q <= '0;
       out_high_q <= 1'b0;
       free_q <= '0;
-      room_q <= 9'd256;
+      room_q <= POINTER_BITS'(ENTRIES);
       tl_rx_valid <= 1'b0;
       tl_rx_sop <= 1'b0;
       tl_rx_eop <= 1'b0;
@@ -364,7 +416,7 @@ module rx_buffer
       fifo_count_q <= fifo_count_q + 2'(flight_q[2]) - 2'(pop);
       free_q <= free_next;
       // Room lags a pop by one cycle, so the output handshake stays out of this subtraction.
-      room_q <= {~free_q[8], free_q[7:0]} - fill_next;
+      room_q <= {~free_q[ENTRY_BITS], free_q[ENTRY_BITS-1:0]} - fill_next;
       if (out_load) begin
         tl_rx_valid <= head_valid;
         if (head_valid) begin

@@ -1,6 +1,13 @@
 // Two-lane receive alignment and tunneled PCIe data-link layer of the dock bridge's upstream port.
-module silistra_dll #(
-  parameter int DESKEW_DEPTH = 32
+`ifndef SILISTRA_DLL_DEEP_BUFFERS
+`define SILISTRA_DLL_DEEP_BUFFERS 0
+`endif
+
+module silistra_dll
+  import silistra_pkg::*;
+#(
+  parameter int DESKEW_DEPTH = 32,
+  parameter bit DEEP_BUFFERS = `SILISTRA_DLL_DEEP_BUFFERS
 ) (
   // LANE 0
   input  logic        rx_clk0,
@@ -72,6 +79,16 @@ module silistra_dll #(
 );
 
   localparam int FILL_BITS = $clog2(DESKEW_DEPTH + 1);
+
+  // BUFFER SIZES, IDENTITY AND REPLAY TIMER
+  // The deep-buffer derivative doubles every buffer that covers the acknowledge round trip and the credit loop.
+  localparam int REPLAY_BANKS = DEEP_BUFFERS ? 8 : 4;
+  localparam int REPLAY_INDEX_ENTRIES = DEEP_BUFFERS ? 256 : 128;
+  localparam int RX_BUFFER_PAIRS = DEEP_BUFFERS ? 2 : 1;
+  localparam int RX_BUFFER_ENTRIES = 256 * RX_BUFFER_PAIRS;
+  localparam logic [15:0] ID_BLOCK_NUMBER = DEEP_BUFFERS ? DEEP_BLOCK_NUMBER : BLOCK_NUMBER;
+  localparam logic [15:0] ID_REVISION = DEEP_BUFFERS ? DEEP_REVISION : REVISION;
+  localparam logic [15:0] TIMEOUT_RESET = DEEP_BUFFERS ? DEEP_REPLAY_TIMEOUT_RESET : REPLAY_TIMEOUT_RESET;
 
   // RESETS
   logic rx0_rst_n;
@@ -370,7 +387,9 @@ module silistra_dll #(
   logic [1:0] freed_type;
   logic [4:0] freed_data;
 
-  rx_buffer u_rx_buffer (
+  rx_buffer #(
+    .PAIRS (RX_BUFFER_PAIRS)
+  ) u_rx_buffer (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
@@ -430,7 +449,9 @@ module silistra_dll #(
   logic        fc_update_sent;
   logic        fc_init_done;
 
-  fc_credit u_fc_credit (
+  fc_credit #(
+    .BUFFER_ENTRIES (RX_BUFFER_ENTRIES)
+  ) u_fc_credit (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -479,7 +500,10 @@ module silistra_dll #(
   logic        replay_rollover;
   logic        nak_received;
 
-  tx_dll u_tx_dll (
+  tx_dll #(
+    .BANKS         (REPLAY_BANKS),
+    .INDEX_ENTRIES (REPLAY_INDEX_ENTRIES)
+  ) u_tx_dll (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
@@ -512,7 +536,9 @@ module silistra_dll #(
   logic [127:0] dllp_frame;
   logic         dllp_take;
 
-  dllp_gen u_dllp_gen (
+  dllp_gen #(
+    .BUFFER_ENTRIES (RX_BUFFER_ENTRIES)
+  ) u_dllp_gen (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .ack_pending       (ack_pending),
@@ -619,7 +645,11 @@ module silistra_dll #(
     lane0_symbol_error
   };
 
-  csr u_csr (
+  csr #(
+    .ID_BLOCK_NUMBER (ID_BLOCK_NUMBER),
+    .ID_REVISION     (ID_REVISION),
+    .TIMEOUT_RESET   (TIMEOUT_RESET)
+  ) u_csr (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .hs_rst_n       (hs_core_rst_n),

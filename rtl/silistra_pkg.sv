@@ -40,7 +40,8 @@ package silistra_pkg;
   localparam logic [1:0] FC_NP = 2'd1;
   localparam logic [1:0] FC_CPL = 2'd2;
 
-  // ADVERTISED RECEIVE CREDITS, 256 BUFFER ENTRIES IN ALL
+  // ADVERTISED RECEIVE CREDITS FOR EACH 256 BUFFER ENTRIES
+  localparam int RX_CREDIT_ENTRIES = 256;
   localparam int RX_CREDIT_P_HDR = 12;
   localparam int RX_CREDIT_P_DATA = 192;
   localparam int RX_CREDIT_NP_HDR = 4;
@@ -50,13 +51,17 @@ package silistra_pkg;
 
   // SIZES AND DEFAULTS
   localparam int MAX_PAYLOAD_DW = 64;
-  localparam int REPLAY_INDEX_ENTRIES = 128;
   localparam int ROUTER_FIFO_DWORDS = 144;
   localparam int INITFC_REPEAT = 1024;
-  localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd2048;
   localparam logic [15:0] ACKNAK_LATENCY_RESET = 16'd256;
+
+  // IDENTITY AND REPLAY TIMER, RELEASE 1.4 AND DEEP-BUFFER DERIVATIVE
   localparam logic [15:0] BLOCK_NUMBER = 16'h5D11;
   localparam logic [15:0] REVISION = 16'h1400;  // release 1.4, no metal revision
+  localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd2048;
+  localparam logic [15:0] DEEP_BLOCK_NUMBER = 16'h5D12;
+  localparam logic [15:0] DEEP_REVISION = 16'h1500;  // release 1.5, no metal revision
+  localparam logic [15:0] DEEP_REPLAY_TIMEOUT_RESET = 16'd4096;
 
   // HEADER CHECK, CRC-8 x^8+x^2+x+1 OVER BITS 23:0, MSB FIRST
   function automatic logic [7:0] frame_hec(input logic [23:0] fields);

@@ -1,7 +1,10 @@
 // Transmit link layer: sequence numbers, LCRC, replay buffer and replay on NAK or timeout.
 module tx_dll
   import silistra_pkg::*;
-(
+#(
+  parameter int BANKS = 4,                                // replay buffer banks of 256 words
+  parameter int INDEX_ENTRIES = 128                       // replay index entries, a power of two
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -28,13 +31,14 @@ module tx_dll
   output logic        nak_received
 );
 
-  localparam int BANKS = 4;
-  localparam int ADDR_BITS = 10;                          // 1,024 words in four banks
-  localparam int INDEX_ENTRIES = REPLAY_INDEX_ENTRIES;
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int ADDR_BITS = 8 + BANK_BITS;
   localparam int INDEX_BITS = $clog2(INDEX_ENTRIES);
+  localparam int HELD_BITS = INDEX_BITS + 1;              // held TLPs, up to a full index
   localparam int MAX_WORDS = (4 + MAX_PAYLOAD_DW) / 2;    // words of the largest TLP
   localparam int COUNT_BITS = $clog2(MAX_WORDS + 1);
   localparam int ROOM_LIMIT = (1 << ADDR_BITS) - MAX_WORDS;
+  localparam int TIMER_BITS = $bits(replay_timeout);
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
@@ -71,7 +75,7 @@ module tx_dll
   logic [11:0] next_seq_q;                 // sequence number of the next TLP accepted
   logic [11:0] acked_q;                    // newest TLP acknowledged
   logic [11:0] last_q;                     // newest TLP fully accepted
-  logic [7:0]  held_q;                     // TLPs fully accepted and not acknowledged
+  logic [HELD_BITS-1:0] held_q;            // TLPs fully accepted and not acknowledged
   logic        ack_in_valid_q;
   logic        ack_in_nak_q;
   logic [11:0] ack_in_seq_q;
@@ -80,7 +84,7 @@ module tx_dll
   logic        ack_apply_purge_q;
   logic        ack_apply_ignore_q;
   logic [11:0] ack_apply_seq_q;
-  logic [7:0]  ack_apply_count_q;        // TLPs the purge frees
+  logic [HELD_BITS-1:0] ack_apply_count_q;  // TLPs the purge frees
   logic [11:0] acked_seen;
   logic [11:0] ack_distance;
   logic        ack_above_last;
@@ -120,7 +124,7 @@ module tx_dll
     ack_apply_purge_q <= ack_purge;
     ack_apply_ignore_q <= ack_ignore;
     ack_apply_seq_q <= ack_in_seq_q;
-    ack_apply_count_q <= ack_distance[7:0];
+    ack_apply_count_q <= ack_distance[HELD_BITS-1:0];
   end
 
   logic purge;
@@ -174,7 +178,7 @@ module tx_dll
   logic in_ready_next;
 
   assign queue_room = occupancy_q <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - 4);
-  assign in_ready_next = !accept_last && queue_room && (open_next || (!replay_busy && !held_q[7] && room));
+  assign in_ready_next = !accept_last && queue_room && (open_next || (!replay_busy && !held_q[INDEX_BITS] && room));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,7 +266,7 @@ module tx_dll
   logic [COUNT_BITS-1:0] read_left_q;
   logic                  read_first_q;
   logic [1:0]            replay_num_q;
-  logic [15:0]           timer_q;
+  logic [TIMER_BITS-1:0] timer_q;          // as wide as REPLAY_TIMEOUT, so it reaches every setting
   logic                  timer_expired_q;
   logic                  read;
   logic                  read_last;
@@ -294,7 +298,7 @@ module tx_dll
     if (!rst_n) begin
       oldest_start_q <= '0;
     end else if (replay_state_q != REPLAY_LOAD) begin
-      if (held_q != 8'd0) begin
+      if (held_q != HELD_BITS'(0)) begin
         oldest_start_q <= index_read_start;
       end else if (in_open_q) begin
         oldest_start_q <= open_start_q;
@@ -305,16 +309,16 @@ module tx_dll
   end
 
   // Replay requests
-  logic [7:0]  held_after;
+  logic [HELD_BITS-1:0] held_after;
   logic        nak_request;
   logic        timer_request;
   logic        request;
   logic        held_remains;
 
-  assign held_after = held_q + 8'(accept_last) - (purge ? ack_apply_count_q : 8'd0);
+  assign held_after = held_q + HELD_BITS'(accept_last) - (purge ? ack_apply_count_q : HELD_BITS'(0));
   assign held_remains = accept_last || !purge || held_q != ack_apply_count_q;
   assign nak_request = nak_now && held_remains;
-  assign timer_request = timer_expired_q && replay_state_q == REPLAY_IDLE && held_q != 8'd0 && !purge;
+  assign timer_request = timer_expired_q && replay_state_q == REPLAY_IDLE && held_q != HELD_BITS'(0) && !purge;
   assign request = nak_request || timer_request;
 
   // Next TLP after the one just read: its successor if still held, else the oldest held if
@@ -360,11 +364,11 @@ module tx_dll
       end
 
       // The timer runs while TLPs are held and no replay is under way.
-      if (purge || held_q == 8'd0 || replay_state_q != REPLAY_IDLE || request) begin
+      if (purge || held_q == HELD_BITS'(0) || replay_state_q != REPLAY_IDLE || request) begin
         timer_q <= '0;
         timer_expired_q <= 1'b0;
       end else begin
-        timer_q <= timer_q + 16'd1;
+        timer_q <= timer_q + TIMER_BITS'(1);
         timer_expired_q <= timer_q >= replay_timeout;
       end
 
@@ -385,7 +389,7 @@ module tx_dll
         REPLAY_PICK: begin
           replay_restart_q <= nak_request && !replay_restart_q && !successor_purged;
           if (replay_restart_q || successor_purged) begin
-            if (held_q != 8'd0) begin
+            if (held_q != HELD_BITS'(0)) begin
               replay_seq_q <= oldest_seq;
               replay_state_q <= REPLAY_LOAD;
             end else begin
@@ -452,7 +456,7 @@ module tx_dll
   assign bank_addr = write ? write_addr_q[7:0] : read_addr_q[7:0];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign bank_ce[b] = (write && write_addr_q[9:8] == 2'(b)) || (read && read_addr_q[9:8] == 2'(b));
+    assign bank_ce[b] = (write && write_addr_q[ADDR_BITS-1:8] == BANK_BITS'(b)) || (read && read_addr_q[ADDR_BITS-1:8] == BANK_BITS'(b));
 
     sram_256x64 u_sram (
       .clk     (clk),
@@ -469,15 +473,15 @@ module tx_dll
   logic        tag1_first_q;
   logic        tag1_last_q;
   logic [11:0] tag1_seq_q;
-  logic [1:0]  tag1_bank_q;
+  logic [BANK_BITS-1:0] tag1_bank_q;
   logic        tag2_first_q;
   logic        tag2_last_q;
   logic [11:0] tag2_seq_q;
-  logic [1:0]  tag2_bank_q;
+  logic [BANK_BITS-1:0] tag2_bank_q;
   logic        tag3_first_q;
   logic        tag3_last_q;
   logic [11:0] tag3_seq_q;
-  logic [1:0]  tag3_bank_q;
+  logic [BANK_BITS-1:0] tag3_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -495,7 +499,7 @@ module tx_dll
     tag1_first_q <= read_first_q;
     tag1_last_q <= read_last;
     tag1_seq_q <= replay_seq_q;
-    tag1_bank_q <= read_addr_q[9:8];
+    tag1_bank_q <= read_addr_q[ADDR_BITS-1:8];
     tag2_first_q <= tag1_first_q;
     tag2_last_q <= tag1_last_q;
     tag2_seq_q <= tag1_seq_q;
