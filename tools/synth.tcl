@@ -54,7 +54,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN AND CONSTRAINTS
-read_rtl -top $top $rtl_files
+# RTL_DEFINES holds the design file's macros as NAME=VALUE words.
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top $top {*}$define_options $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS

@@ -7,6 +7,9 @@ PYTHON ?= python3
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+# Macros of the design file's "defines", as NAME=VALUE words. gatesyn gets them in RTL_DEFINES (synthesis)
+# and as -D options (the reference of the equivalence check); with none, both commands stay as they were.
+RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(DESIGN_JSON)')).get('defines') or {}).items()))")
 FUNC_SDC ?= constraints/silistra_dll_func.sdc
 
 # Synthesis, slow corner, on THREADS threads (set in the Makefile)
@@ -17,20 +20,22 @@ SYNTH_NETLIST := $(SYNTH_DIR)/silistra_dll.v
 
 synth: $(SYNTH_NETLIST)
 
-# The grade is a file whose date changes only with its content, so that a new grade synthesizes again.
+# The grade and the defines are a file whose date changes only with its content, so that a new grade or a
+# new set of defines synthesizes again.
 LAYOUT_GRADE ?= standard
 GRADE_STAMP = $(SYNTH_DIR)/grade.txt
+GRADE_STAMP_TEXT = $(strip $(LAYOUT_GRADE) $(RTL_DEFINES))
 
 .PHONY: grade-stamp
 grade-stamp:
 	mkdir -p $(SYNTH_DIR)
-	echo $(LAYOUT_GRADE) | cmp -s - $(GRADE_STAMP) || echo $(LAYOUT_GRADE) > $(GRADE_STAMP)
+	echo $(GRADE_STAMP_TEXT) | cmp -s - $(GRADE_STAMP) || echo $(GRADE_STAMP_TEXT) > $(GRADE_STAMP)
 
 $(GRADE_STAMP): grade-stamp
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(GRADE_STAMP)
 	mkdir -p $(SYNTH_DIR)
-	SPEED_GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	SPEED_GRADE=$(LAYOUT_GRADE) $(if $(RTL_DEFINES),RTL_DEFINES="$(RTL_DEFINES)" )$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/cell_counts.txt
 	grep -h 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 
@@ -52,7 +57,8 @@ equiv-check: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
 	$(GATESYN) ref --top silistra_dll $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libs.txt)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/silistra_dll.v $(RTL_FILES) \
+	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/silistra_dll.v \
+	  $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES) \
 	  > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
 	perl -0pe 's/(module\s+silistra_dll\s*\([^;]*?)(\bscan_out\s*,\s*|,\s*scan_out\b)/$$1/s; s/\boutput\s*(\[15:0\])\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(EQ_NETLIST) > $(EQ_DIR)/net/silistra_dll.v
