@@ -38,18 +38,18 @@ module rx_buffer
   assign unused_dwen = ^wr_dwen;
 
   // POINTERS, IN ENTRIES WITH A WRAP BIT
-  logic [ENTRY_BITS:0] fill_q;                      // entry being assembled
-  logic [ENTRY_BITS:0] written_q;                   // next entry to write into the memory
-  logic [ENTRY_BITS:0] commit_q;                    // end of the committed TLPs
-  logic [ENTRY_BITS:0] read_q;                      // next entry to read from the memory
-  logic [ENTRY_BITS:0] free_q;                      // oldest entry still in use
-  logic [ENTRY_BITS:0] room_q;                      // entries neither used nor assembled
-  logic [2:0] staged_q;                    // complete entries not yet written
-  logic       half_q;                      // next beat fills the high half of the open entry
-  logic       drop_q;                      // rest of the TLP is dropped
-  logic       phase_q;                     // 0 write slot, 1 read slot
-  logic [ENTRY_BITS:0] end_q [2];                   // ends of TLPs waiting for their commit
-  logic [1:0] end_valid_q;
+  logic [ENTRY_BITS:0] fill_q;             // entry being assembled
+  logic [ENTRY_BITS:0] written_q;          // next entry to write into the memory
+  logic [ENTRY_BITS:0] commit_q;           // end of the committed TLPs
+  logic [ENTRY_BITS:0] read_q;             // next entry to read from the memory
+  logic [ENTRY_BITS:0] free_q;             // oldest entry still in use
+  logic [ENTRY_BITS:0] room_q;             // entries neither used nor assembled, up to all of them
+  logic [2:0]          staged_q;           // complete entries not yet written
+  logic                half_q;             // next beat fills the high half of the open entry
+  logic                drop_q;             // rest of the TLP is dropped
+  logic                phase_q;            // 0 write slot, 1 read slot
+  logic [ENTRY_BITS:0] end_q [2];          // ends of TLPs waiting for their commit
+  logic [1:0]          end_valid_q;
 
   // ENTRIES NEEDED BY A TLP, FROM ITS FIRST DWORD
   // An impossible length asks for nothing here; the link layer rolls such a TLP back.
@@ -227,11 +227,11 @@ module rx_buffer
 
   // PAIR MEMORY
   // Both macros of a pair take the same request: a pair write in even cycles, a pair read in odd ones.
-  // Only the pair that the entry address selects is enabled, so no macro is accessed twice in a cycle.
-  logic [127:0] write_entry;
-  logic [127:0] read_entry;
-  logic [7:0]   mem_addr;
-  logic [127:0] pair_entry [PAIRS];
+  // Only the pair that the entry address selects is enabled.
+  logic [127:0]     write_entry;
+  logic [127:0]     read_entry;
+  logic [7:0]       mem_addr;
+  logic [127:0]     pair_entry [PAIRS];
   logic [PAIRS-1:0] pair_ce;
 
   assign write_entry = stage_slot[written_q[1:0]];
