@@ -1541,9 +1541,14 @@ Memories and pipeline
 
 The eight replay banks stand behind the same sram_256x64 wrapper. The replay pairs span about 175 um of the
 SRAM row, twice release 1.4's, so tx_dll stands over their middle and its farthest bank is about 90 um away.
-A replay sends one word per cycle. Release 1.4's replay read takes three cycles from request to the word
-leaving the wrapper, and reads are requested while fewer than four reads and output-queue entries are
-outstanding.
+A replay sends one word per cycle. The read keeps release 1.4's latency of three cycles from request to the
+word leaving the wrapper, with the bank multiplexer in the cycle after it, and reads are still requested
+while fewer than four reads and output-queue entries are outstanding. The wrapper's read-data registers
+stand beside each macro, so the long wire is on the data side, which had about 280 ps to spare in the first
+synthesis's estimate, while the bank select stays inside tx_dll. The replay banks are
+``u_tx_dll.g_bank[0..7].u_sram``. The receive buffer's first pair keeps release 1.4's names
+(``u_rx_buffer.u_mem_low`` and ``u_mem_high``), and the second pair is ``u_rx_buffer.g_pair[1].u_mem_low``
+and ``u_mem_high``.
 
 The protocol models are not run again for the derivative. No ordering or replay rule changes, only sizes,
 and the models check the rules at the smallest sizes at which requests collide.
