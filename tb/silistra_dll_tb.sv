@@ -215,6 +215,8 @@ module silistra_dll_tb;
   real core_fall_ns = -1.0;    // latest fall of core_rst_n
   bit garbage_inputs = 1'b0;   // lanes and streams carry random values
   string figures[$];
+  real round_trip_ns = 800.0;  // acknowledge round trip and credit loop of the rates run's long phases
+  bit size_checks = 1'b0;      // phases that fill the buffers and the replay index to their sizes
 
   function automatic void figure(string name, longint value);
     figures.push_back($sformatf("FIGURE %s %0d", name, value));
@@ -432,6 +434,7 @@ module silistra_dll_tb;
   tlp_item src_pending [3];
   tlp_item src_cur;
   int src_beat = 0;
+  longint src_beats = 0;                   // beats taken
   bit src_transfer = 1'b0;
   bit src_presented = 1'b0;
   int src_next_id = 100000;
@@ -534,6 +537,7 @@ module silistra_dll_tb;
   function automatic void src_step();
     int beats;
     if (src_transfer) begin
+      src_beats++;
       src_beat++;
       beats = (src_cur.body.size() + 1) / 2;
       if (src_beat == beats) begin
@@ -1355,6 +1359,20 @@ module silistra_dll_tb;
     return item;
   endfunction
 
+  // A FetchAdd with a 4-dword header and one payload dword: a non-posted TLP with data that takes as many
+  // receive buffer entries as credits, two.
+  function automatic tlp_item peer_push_fetch_add();
+    tlp_item item;
+    item = new();
+    item.id = peer.next_tlp_id;
+    peer.next_tlp_id++;
+    item.body.push_back({3'b011, 5'b01100, 14'd0, 10'd1});
+    repeat (4) item.body.push_back(rng.next32());
+    item.classify();
+    peer.tlp_new.push_back(item);
+    return item;
+  endfunction
+
   // WORKLOAD
   // 256-byte writes both ways. The far end's ACK for each of our TLPs reaches the lane inputs at most
   // 800 ns after the TLP's first word left the lane outputs; the far end applies our UpdateFCs after a
@@ -1616,9 +1634,11 @@ module silistra_dll_tb;
 
   task automatic test_rates();
     real loop_ns;
+    real own_ns;
     real rate;
     real bound;
     watchdog_ns = 50000.0;
+    if (round_trip_ns != 800.0) watchdog_ns += 20.0 * round_trip_ns;
     peer.lag_words = 2;
     peer.clean_link = 1'b1;
     peer.tlp_auto_kind = TLP_MWR;
@@ -1634,6 +1654,7 @@ module silistra_dll_tb;
     peer.tlp_auto = 1'b1;
     wait_cycles(3000);
     loop_ns = peer.loop_sum_ns / real'(peer.loop_samples);
+    own_ns = loop_ns;
     peer.dllp_delay_ns = 800.0 - loop_ns;
     $display("%0.3f ns block's part of the credit loop %0.1f ns, far end adds %0.1f ns", $realtime, loop_ns, peer.dllp_delay_ns);
     wait_cycles(3000);
@@ -1649,7 +1670,7 @@ module silistra_dll_tb;
     $display("%0.3f ns receive payload rate %0.2f Gb/s over a %0.1f ns credit loop", $realtime, rate, loop_ns);
     figure("rx_credit_loop_ns", longint'(loop_ns));
     figure("rx_rate_800ns_gbps", longint'(rate));
-    bound = 8.0 * 192.0 * 16.0 / loop_ns;
+    bound = 8.0 * real'(DUT_ADV_DATA[FC_P]) * 16.0 / loop_ns;
     if (rate < 0.85 * bound) ref_fail($sformatf("receive rate %0.2f Gb/s is below the credit bound %0.2f Gb/s", rate, bound));
     peer.tlp_auto = 1'b0;
     peer.dllp_delay_ns = 20.0;
@@ -1678,7 +1699,79 @@ module silistra_dll_tb;
     print_median("tx_tlp_800ns_cycles", peer.tx_start_cycles, 0, 0);
     print_mean("tx_tlp_mean_800ns_cycles", peer.tx_start_cycles, 0);
     drain(10000.0);
+    if (round_trip_ns != 800.0) rates_long_loop(round_trip_ns, own_ns);
     expect_counters_zero("rates");
+  endtask
+
+  // RATES OVER A LONGER LOOP
+  // The receive rate over whole credit loops of trip_ns, and the spacing of 64-byte and 256-byte writes
+  // with every ACK at the lane inputs trip_ns after its TLP left. The far end adds to the block's own part
+  // of the credit loop, own_ns, what makes up trip_ns. Each window spans whole loops or round trips, since
+  // a buffer that is short for the loop sends or takes its TLPs in one burst per loop.
+  localparam int LONG_RX_LOOPS = 4;
+
+  task automatic rates_long_loop(real trip_ns, real own_ns);
+    string tag;
+    real start;
+    real loop_ns;
+    real rate;
+    real bound;
+    real trip_mean;
+    int trip_cycles;
+    tag = $sformatf("%0dns", longint'(trip_ns));
+    trip_cycles = int'(trip_ns / core_period);
+
+    // Receive rate
+    peer.dllp_delay_ns = trip_ns - own_ns;
+    peer.tlp_auto = 1'b1;
+    wait_cycles(2 * trip_cycles);
+    peer.loop_sum_ns = 0.0;
+    peer.loop_samples = 0;
+    rx_payload_bytes = 0;
+    start = $realtime;
+    rx_window_start_ns = start;
+    rx_window_on = 1'b1;
+    while ($realtime - start < real'(LONG_RX_LOOPS) * trip_ns) wait_cycles(1);
+    rx_window_on = 1'b0;
+    rate = 8.0 * real'(rx_payload_bytes) / ($realtime - start);
+    loop_ns = peer.loop_sum_ns / real'(peer.loop_samples);
+    $display("%0.3f ns receive payload rate %0.2f Gb/s over %0d credit loops of %0.1f ns", $realtime, rate, LONG_RX_LOOPS,
+             loop_ns);
+    if (loop_ns < 0.99 * trip_ns || loop_ns > 1.01 * trip_ns)
+      ref_fail($sformatf("credit loop %0.1f ns, %0.1f ns intended", loop_ns, trip_ns));
+    figure_real({"rx_rate_", tag, "_gbps"}, rate);
+    bound = 8.0 * real'(DUT_ADV_DATA[FC_P]) * 16.0 / loop_ns;
+    if (rate < 0.85 * bound) ref_fail($sformatf("receive rate %0.2f Gb/s is below the credit bound %0.2f Gb/s", rate, bound));
+    peer.tlp_auto = 1'b0;
+    peer.dllp_delay_ns = 20.0;
+    drain(10000.0 + 2.0 * trip_ns);
+
+    // Transmit spacing of 64-byte and of 256-byte writes
+    peer.ack_delay_ns = trip_ns - TRIP_LATENCY_NS;
+    for (int size = 0; size < 2; size++) begin
+      peer.tx_measure_payload = (size == 0) ? 16 : 64;
+      src_mode = (size == 0) ? SRC_MWR64 : SRC_MWR256;
+      wait_cycles(trip_cycles + 500);
+      peer.tx_start_cycles.delete();
+      peer.trip_sum_ns = 0.0;
+      peer.trip_max_ns = 0.0;
+      peer.trip_samples = 0;
+      peer.round_trip_on = 1'b1;
+      wait_cycles(2 * trip_cycles);
+      peer.round_trip_on = 1'b0;
+      trip_mean = peer.trip_sum_ns / real'(peer.trip_samples);
+      $display("%0.3f ns %0d-byte writes: acknowledge round trip of %0d TLPs: mean %0.1f ns, largest %0.1f ns", $realtime,
+               4 * peer.tx_measure_payload, peer.trip_samples, trip_mean, peer.trip_max_ns);
+      if (trip_mean < 0.99 * trip_ns || trip_mean > 1.01 * trip_ns)
+        ref_fail($sformatf("acknowledge round trip %0.1f ns, %0.1f ns intended", trip_mean, trip_ns));
+      if (size == 0) begin
+        print_mean({"tx64_tlp_mean_", tag, "_cycles"}, peer.tx_start_cycles, 0);
+      end else begin
+        print_median({"tx_tlp_", tag, "_cycles"}, peer.tx_start_cycles, 0, 0);
+        print_mean({"tx_tlp_mean_", tag, "_cycles"}, peer.tx_start_cycles, 0);
+      end
+      drain(10000.0 + 2.0 * trip_ns);
+    end
   endtask
 
   // Rounds of replay in the start log: each start at or before the previous start's sequence number.
@@ -1691,17 +1784,51 @@ module silistra_dll_tb;
     return rounds;
   endfunction
 
-  // Fills every advertised credit while tl_rx_ready is low: 252 of the 256 buffer entries.
-  task automatic fill_receive_buffer();
+  // Fills the receive buffer while tl_rx_ready is low with TLPs that use every advertised credit but spare
+  // non-posted data credits. Each of them takes as many entries as credits, and the buffer holds exactly the
+  // advertised credits, so all entries but spare are then in use. Non-posted TLPs with data are FetchAdds,
+  // the others reads.
+  localparam int LAST_TLP_ENTRIES = 4;    // a 13-dword write with a 3-dword header, which fills the buffer
+
+  task automatic fill_receive_buffer(int spare);
     real start;
+    int fetch_adds;
+    int tlps;
     rx_ready_mode = READY_LOW;
-    for (int i = 0; i < 12; i++) void'(peer_push(TLP_MWR, 64, 4));
-    for (int i = 0; i < 4; i++) void'(peer_push(TLP_MRD, 0));
-    for (int i = 0; i < 4; i++) void'(peer_push(TLP_CPLD, 40));
+    fetch_adds = DUT_ADV_DATA[FC_NP] - spare;
+    tlps = DUT_ADV_HDR[FC_P] + DUT_ADV_HDR[FC_NP] + DUT_ADV_HDR[FC_CPL];
+    for (int i = 0; i < DUT_ADV_HDR[FC_P]; i++) void'(peer_push(TLP_MWR, 4 * DUT_ADV_DATA[FC_P] / DUT_ADV_HDR[FC_P], 4));
+    for (int i = 0; i < DUT_ADV_HDR[FC_NP]; i++) begin
+      if (i < fetch_adds) void'(peer_push_fetch_add());
+      else void'(peer_push(TLP_MRD, 0));
+    end
+    for (int i = 0; i < DUT_ADV_HDR[FC_CPL]; i++) void'(peer_push(TLP_CPLD, 4 * DUT_ADV_DATA[FC_CPL] / DUT_ADV_HDR[FC_CPL]));
     start = $realtime;
     while (peer.tlp_new.size() > 0 && $realtime - start < 5000.0) wait_cycles(20);
-    if (peer.tlp_new.size() > 0) ref_fail("far end can't send 20 TLPs within the advertised credits");
+    if (peer.tlp_new.size() > 0) ref_fail($sformatf("far end can't send %0d TLPs within the advertised credits", tlps));
     wait_cycles(600);
+  endtask
+
+  // Every entry of the receive buffer is free after reset: TLPs that use every advertised credit fill all
+  // of them, and each is taken and acknowledged while tl_rx_ready is low.
+  task automatic receive_buffer_from_reset();
+    longint naks;
+    int credits;
+    naks = peer.dut_naks;
+    credits = 0;
+    for (int c = 0; c < 3; c++) credits += DUT_ADV_HDR[c] + DUT_ADV_DATA[c];
+    if (credits != RX_BUFFER_ENTRIES)
+      ref_fail($sformatf("%0d credits advertised for %0d receive buffer entries", credits, RX_BUFFER_ENTRIES));
+    fill_receive_buffer(0);
+    $display("%0.3f ns receive buffer filled from reset: %0d TLPs on %0d credits, %0d held by the far end, %0d NAKs",
+             $realtime, DUT_ADV_HDR[FC_P] + DUT_ADV_HDR[FC_NP] + DUT_ADV_HDR[FC_CPL], credits, peer.held.size(),
+             peer.dut_naks - naks);
+    if (peer.held.size() != 0 || peer.dut_naks != naks)
+      ref_fail($sformatf("receive buffer from reset: %0d of the TLPs unacknowledged, %0d NAKs", peer.held.size(),
+                         peer.dut_naks - naks));
+    expect_counters_zero("receive buffer filled from reset");
+    rx_ready_mode = READY_ALWAYS;
+    drain(20000.0);
   endtask
 
   function automatic int first_nak_since(int index);
@@ -1723,6 +1850,7 @@ module silistra_dll_tb;
     peer.ack_delay_ns = 40.0;
     start_clocks();
     bring_up();
+    if (size_checks) receive_buffer_from_reset();
 
     // Broken LCRC followed at once by a good TLP: both are discarded, one NAK, both replayed.
     naks = peer.dut_naks;
@@ -1758,11 +1886,11 @@ module silistra_dll_tb;
     // The far end's own timer is off here, so exactly one round of duplicates goes out.
     peer.replay_timeout_ns = 0.0;
     peer.drop_acks_until_ns = 1.0e9;
-    fill_receive_buffer();
+    fill_receive_buffer(LAST_TLP_ENTRIES);
     peer.replay_request = 1'b1;
     wait_cycles(1500);
     bounds_zero();
-    bound(EV_DUP, 20, 20);
+    bound(EV_DUP, DUT_ADV_HDR[FC_P] + DUT_ADV_HDR[FC_NP] + DUT_ADV_HDR[FC_CPL], DUT_ADV_HDR[FC_P] + DUT_ADV_HDR[FC_NP] + DUT_ADV_HDR[FC_CPL]);
     check_counters("duplicates with the buffer full");
     naks = peer.dut_naks;
     peer.replay_timeout_ns = 1500.0;
@@ -1782,7 +1910,7 @@ module silistra_dll_tb;
     check_counters("TLP past the credits");
 
     // A good TLP, then one that meets the full buffer within the first one's LCRC check: both go.
-    fill_receive_buffer();
+    fill_receive_buffer(LAST_TLP_ENTRIES);
     nak_index = peer.dut_nak_log.size();
     peer.honour_credits = 1'b0;
     peer.glue_next = 2;
@@ -1803,7 +1931,7 @@ module silistra_dll_tb;
     check_counters("good TLP then a full buffer");
 
     // A good TLP fills the buffer and a short TLP right behind it is refused as it ends.
-    fill_receive_buffer();
+    fill_receive_buffer(LAST_TLP_ENTRIES);
     nak_index = peer.dut_nak_log.size();
     peer.honour_credits = 1'b0;
     peer.glue_next = 2;
@@ -1929,6 +2057,165 @@ module silistra_dll_tb;
     if (peer.start_seq.size() < count) ref_fail($sformatf("only %0d of %0d TLP starts at the lane outputs", peer.start_seq.size(), count));
   endtask
 
+  // REPLAY TIMER, BUFFER AND INDEX AT THEIR RESET VALUE AND SIZES
+  // One TLP without an ACK is replayed once the timer reaches its reset value, counted from the TLP's start.
+  task automatic replay_timer_at_reset();
+    int first;
+    longint gap;
+    peer.withhold_acks = 1'b1;
+    first = peer.start_seq.size();
+    src_mode = SRC_MWR64;
+    src_limit = src_accepted + 1;
+    wait_starts(first + 1, 3000.0);
+    wait_starts(first + 2, core_period * real'(REPLAY_TIMEOUT_DEFAULT + 400));
+    if (peer.start_seq.size() >= first + 2) begin
+      gap = peer.start_cycle[first + 1] - peer.start_cycle[first];
+      $display("%0.3f ns replay %0d cycles after the TLP, REPLAY_TIMEOUT at its reset value %0d", $realtime, gap,
+               REPLAY_TIMEOUT_DEFAULT);
+      if (peer.start_seq[first + 1] != peer.start_seq[first] || gap < longint'(REPLAY_TIMEOUT_DEFAULT) ||
+          gap > longint'(REPLAY_TIMEOUT_DEFAULT) + 40)
+        ref_fail($sformatf("replay at the reset value of REPLAY_TIMEOUT:%s, %0d cycles apart", start_list(first), gap));
+    end
+    peer.withhold_acks = 1'b0;
+    drain(10000.0);
+    bounds_zero();
+    bound(EV_REPLAY, 1, 1);
+    bound(EV_REPLAY_TIMER, 1, 1);
+    check_counters("replay timer at its reset value");
+  endtask
+
+  // Offers the TLPs of src_list. The block must number and send exactly count of them, and then hold the
+  // next one back with tl_tx_ready low. The beats that the port's input queue takes beyond those TLPs are
+  // reported.
+  localparam int HELD_BACK_CYCLES = 300;
+
+  task automatic expect_taken(int count, string label);
+    int first;
+    int beats;
+    longint base;
+    real start;
+    beats = 0;
+    for (int i = 0; i < count && i < src_list.size(); i++) beats += (src_list[i].body.size() + 1) / 2;
+    first = peer.start_seq.size();
+    base = src_beats;
+    src_mode = SRC_LIST;
+    start = $realtime;
+    while (peer.start_seq.size() - first < count && $realtime - start < core_period * real'(40 * count + 500)) wait_cycles(4);
+    wait_cycles(HELD_BACK_CYCLES);
+    $display("%0.3f ns %s: %0d TLPs sent, tl_tx_ready %b, %0d beats taken beyond them", $realtime, label,
+             peer.start_seq.size() - first, tl_tx_ready, src_beats - base - longint'(beats));
+    if (peer.start_seq.size() - first != count || src_cur == null || tl_tx_ready !== 1'b0)
+      ref_fail($sformatf("%s: %0d TLPs sent, %0d expected, and the next one held back", label, peer.start_seq.size() - first,
+                         count));
+  endtask
+
+  // With ACKs withheld, 256-byte writes and one shorter write leave one word less than the room of a maximum
+  // TLP, where the next TLP waits, and then exactly that room, where one more is still taken and fills the
+  // buffer. A TLP takes one word of the replay buffer for each two dwords of header and payload. A NAK then
+  // replays the full buffer, and the far end compares every TLP with the one first sent.
+  task automatic replay_buffer_full();
+    int full_tlps;
+    int rest;
+    int first;
+    int taken;
+    longint replayed;
+    real start;
+    full_tlps = (REPLAY_BUFFER_WORDS - REPLAY_TLP_WORDS_MAX) / REPLAY_TLP_WORDS_MAX;
+    rest = REPLAY_BUFFER_WORDS - REPLAY_TLP_WORDS_MAX - full_tlps * REPLAY_TLP_WORDS_MAX;
+    reg_write(REG_REPLAY_TIMEOUT, 32'd60000);
+    for (int free_words = REPLAY_TLP_WORDS_MAX - 1; free_words <= REPLAY_TLP_WORDS_MAX; free_words++) begin
+      peer.withhold_acks = 1'b1;
+      first = peer.start_seq.size();
+      taken = full_tlps + 1 + int'(free_words == REPLAY_TLP_WORDS_MAX);
+      for (int i = 0; i < full_tlps; i++) src_list.push_back(make_tlp(rng, TLP_MWR, 64, src_next_id + i, 4));
+      src_list.push_back(make_tlp(rng, TLP_MWR, 2 * (rest + REPLAY_TLP_WORDS_MAX - free_words) - 4, src_next_id + full_tlps, 4));
+      for (int i = 0; i < 2; i++) src_list.push_back(make_tlp(rng, TLP_MWR, 64, src_next_id + full_tlps + 1 + i, 4));
+      src_next_id += full_tlps + 3;
+      expect_taken(taken, $sformatf("replay buffer with %0d words free", free_words));
+      if (free_words == REPLAY_TLP_WORDS_MAX) begin
+        wait_starts(first + taken, 2000.0);
+        replayed = peer.dut_tlps_dup;
+        peer.nak_ready = 1'b1;
+        peer.nak_ready_seq = 12'(peer.start_seq[first] - 1);
+        start = $realtime;
+        while (peer.dut_tlps_dup - replayed < taken && $realtime - start < core_period * real'(40 * taken + 500)) wait_cycles(8);
+        $display("%0.3f ns NAK with the replay buffer full: %0d of %0d TLPs replayed", $realtime, peer.dut_tlps_dup - replayed, taken);
+        if (peer.dut_tlps_dup - replayed != taken)
+          ref_fail($sformatf("NAK with the replay buffer full replayed %0d of %0d TLPs", peer.dut_tlps_dup - replayed, taken));
+      end
+      peer.withhold_acks = 1'b0;
+      peer.acknowledge_all($realtime);
+      drain(10000.0);
+      src_list.delete();
+    end
+    bounds_zero();
+    bound(EV_NAK_RECEIVED, 1, 1);
+    bound(EV_REPLAY, 1, 1);
+    check_counters("replay buffer full");
+  endtask
+
+  // Short TLPs fill the index, and the next one waits. The replay timer still runs and replays them all.
+  // One ACK of the newest then purges them all, so the index takes exactly as many again. One NAK replays
+  // all of those in order, and new TLPs follow only once an ACK frees the index. Each replayed TLP is
+  // compared with the one first sent.
+  task automatic replay_index_full();
+    int first;
+    int s0;
+    int timeout;
+    int offset;
+    longint gap;
+    bit ordered;
+    timeout = 4 * REPLAY_INDEX_ENTRIES + 400;
+    reg_write(REG_REPLAY_TIMEOUT, 32'(timeout));
+    peer.withhold_acks = 1'b1;
+    for (int i = 0; i < 2 * REPLAY_INDEX_ENTRIES + 8; i++) src_list.push_back(make_tlp(rng, TLP_MRD, 0, src_next_id + i, 3));
+    src_next_id += 2 * REPLAY_INDEX_ENTRIES + 8;
+    first = peer.start_seq.size();
+    expect_taken(REPLAY_INDEX_ENTRIES, "replay index full");
+    s0 = peer.start_seq[first];
+    wait_starts(first + 2 * REPLAY_INDEX_ENTRIES, core_period * real'(timeout + 6 * REPLAY_INDEX_ENTRIES));
+    reg_write(REG_REPLAY_TIMEOUT, 32'd60000);
+    if (peer.start_seq.size() > first + REPLAY_INDEX_ENTRIES) begin
+      gap = peer.start_cycle[first + REPLAY_INDEX_ENTRIES] - peer.start_cycle[first];
+      $display("%0.3f ns replay timer with the index full: replay %0d cycles after the first TLP, REPLAY_TIMEOUT %0d",
+               $realtime, gap, timeout);
+      if (gap < longint'(timeout) || gap > longint'(timeout) + 40)
+        ref_fail($sformatf("replay timer with the index full: replay %0d cycles after the first TLP, REPLAY_TIMEOUT %0d", gap,
+                           timeout));
+    end
+    peer.inject_body.push_back(dllp_acknak(1'b0, 12'(s0 + REPLAY_INDEX_ENTRIES - 1)));
+    peer.inject_bad_crc.push_back(1'b0);
+    expect_taken(REPLAY_INDEX_ENTRIES, "replay index after one ACK of every TLP held");
+    peer.nak_ready = 1'b1;
+    peer.nak_ready_seq = 12'(s0 + REPLAY_INDEX_ENTRIES - 1);
+    wait_starts(first + 4 * REPLAY_INDEX_ENTRIES, 5000.0);
+    wait_cycles(HELD_BACK_CYCLES);
+    peer.withhold_acks = 1'b0;
+    peer.acknowledge_all($realtime);
+    wait_starts(first + 4 * REPLAY_INDEX_ENTRIES + 1, 2000.0);
+
+    // Sequence numbers of the starts: the first TLPs, their timer replay, the next TLPs, their NAK replay,
+    // and new TLPs.
+    ordered = peer.start_seq.size() > first + 4 * REPLAY_INDEX_ENTRIES;
+    for (int i = 0; first + i < peer.start_seq.size(); i++) begin
+      if (i < REPLAY_INDEX_ENTRIES) offset = i;
+      else if (i < 3 * REPLAY_INDEX_ENTRIES) offset = i - REPLAY_INDEX_ENTRIES;
+      else offset = i - 2 * REPLAY_INDEX_ENTRIES;
+      if (peer.start_seq[first + i] != (s0 + offset) % 4096) ordered = 1'b0;
+    end
+    $display("%0.3f ns %0d TLPs held: %0d starts since the first of them, %0s", $realtime, REPLAY_INDEX_ENTRIES,
+             peer.start_seq.size() - first, ordered ? "each round replayed once in order, then new TLPs" : "out of order");
+    if (!ordered)
+      ref_fail($sformatf("%0d TLPs held, starts since the first:%s", REPLAY_INDEX_ENTRIES, start_list(first)));
+    drain(10000.0);
+    src_list.delete();
+    bounds_zero();
+    bound(EV_NAK_RECEIVED, 1, 1);
+    bound(EV_REPLAY, 2, 2);
+    bound(EV_REPLAY_TIMER, 1, 1);
+    check_counters("replay index full");
+  endtask
+
   // TRANSMIT LINK LAYER AND REPLAY
   task automatic test_tx_replay();
     longint base;
@@ -1944,9 +2231,15 @@ module silistra_dll_tb;
     peer.lag_words = 3;
     peer.replay_timeout_ns = 3000.0;
     peer.ack_delay_ns = 40.0;
+    if (size_checks) watchdog_ns += 30000.0;
     start_clocks();
     bring_up();
     peer.start_log_on = 1'b1;
+    if (size_checks) begin
+      replay_timer_at_reset();
+      replay_buffer_full();
+      replay_index_full();
+    end
 
     // Replay timer: no ACK for three of our TLPs; five rounds, then ACKs resume.
     reg_write(REG_REPLAY_TIMEOUT, 32'd600);
@@ -3492,6 +3785,7 @@ module silistra_dll_tb;
   // START
   initial begin
     real period;
+    real trip;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     rx_fast_ns = core_period * (1.0 - LANE_PPM * 1.0e-6);
     rx_slow_ns = core_period * (1.0 + LANE_PPM * 1.0e-6);
@@ -3504,6 +3798,8 @@ module silistra_dll_tb;
     watchdog_ns = 100000.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("round_trip_ns=%f", trip)) round_trip_ns = trip;
+    size_checks = $test$plusargs("size_checks");
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     peer = new(64'(seed));
     peer.core_period_ns = core_period;
