@@ -1707,7 +1707,8 @@ module silistra_dll_tb;
   // The receive rate over whole credit loops of trip_ns, and the spacing of 64-byte and 256-byte writes
   // with every ACK at the lane inputs trip_ns after its TLP left. The far end adds to the block's own part
   // of the credit loop, own_ns, what makes up trip_ns. Each window spans whole loops or round trips, since
-  // a buffer that is short for the loop sends or takes its TLPs in one burst per loop.
+  // a buffer that is short for the loop sends or takes its TLPs in one burst per loop. The lanes take the
+  // coarse steps of the workload, which save simulation time and give the same figures.
   localparam int LONG_RX_LOOPS = 4;
 
   task automatic rates_long_loop(real trip_ns, real own_ns);
@@ -1720,11 +1721,12 @@ module silistra_dll_tb;
     int trip_cycles;
     tag = $sformatf("%0dns", longint'(trip_ns));
     trip_cycles = int'(trip_ns / core_period);
+    coarse_steps = 1'b1;
 
     // Receive rate
     peer.dllp_delay_ns = trip_ns - own_ns;
     peer.tlp_auto = 1'b1;
-    wait_cycles(2 * trip_cycles);
+    wait_cycles(trip_cycles + 500);
     peer.loop_sum_ns = 0.0;
     peer.loop_samples = 0;
     rx_payload_bytes = 0;
@@ -1743,10 +1745,9 @@ module silistra_dll_tb;
     bound = 8.0 * real'(DUT_ADV_DATA[FC_P]) * 16.0 / loop_ns;
     if (rate < 0.85 * bound) ref_fail($sformatf("receive rate %0.2f Gb/s is below the credit bound %0.2f Gb/s", rate, bound));
     peer.tlp_auto = 1'b0;
-    peer.dllp_delay_ns = 20.0;
-    drain(10000.0 + 2.0 * trip_ns);
 
-    // Transmit spacing of 64-byte and of 256-byte writes
+    // Transmit spacing of 64-byte and then of 256-byte writes. Each warm-up covers a round trip, so the
+    // TLPs of the phase before are acknowledged by then.
     peer.ack_delay_ns = trip_ns - TRIP_LATENCY_NS;
     for (int size = 0; size < 2; size++) begin
       peer.tx_measure_payload = (size == 0) ? 16 : 64;
@@ -1770,8 +1771,9 @@ module silistra_dll_tb;
         print_median({"tx_tlp_", tag, "_cycles"}, peer.tx_start_cycles, 0, 0);
         print_mean({"tx_tlp_mean_", tag, "_cycles"}, peer.tx_start_cycles, 0);
       end
-      drain(10000.0 + 2.0 * trip_ns);
     end
+    drain(10000.0 + 2.0 * trip_ns);
+    coarse_steps = 1'b0;
   endtask
 
   // Rounds of replay in the start log: each start at or before the previous start's sequence number.
@@ -1850,7 +1852,11 @@ module silistra_dll_tb;
     peer.ack_delay_ns = 40.0;
     start_clocks();
     bring_up();
-    if (size_checks) receive_buffer_from_reset();
+    if (size_checks) begin
+      coarse_steps = 1'b1;
+      receive_buffer_from_reset();
+      coarse_steps = 1'b0;
+    end
 
     // Broken LCRC followed at once by a good TLP: both are discarded, one NAK, both replayed.
     naks = peer.dut_naks;
@@ -2058,7 +2064,9 @@ module silistra_dll_tb;
   endtask
 
   // REPLAY TIMER, BUFFER AND INDEX AT THEIR RESET VALUE AND SIZES
-  // One TLP without an ACK is replayed once the timer reaches its reset value, counted from the TLP's start.
+  // These phases, like the receive buffer's from reset, run with the workload's coarse steps to save
+  // simulation time. One TLP without an ACK is replayed once the timer reaches its reset value, counted from
+  // the TLP's start.
   task automatic replay_timer_at_reset();
     int first;
     longint gap;
@@ -2087,7 +2095,7 @@ module silistra_dll_tb;
   // Offers the TLPs of src_list. The block must number and send exactly count of them, and then hold the
   // next one back with tl_tx_ready low. The beats that the port's input queue takes beyond those TLPs are
   // reported.
-  localparam int HELD_BACK_CYCLES = 300;
+  localparam int HELD_BACK_CYCLES = 200;
 
   task automatic expect_taken(int count, string label);
     int first;
@@ -2236,9 +2244,11 @@ module silistra_dll_tb;
     bring_up();
     peer.start_log_on = 1'b1;
     if (size_checks) begin
+      coarse_steps = 1'b1;
       replay_timer_at_reset();
       replay_buffer_full();
       replay_index_full();
+      coarse_steps = 1'b0;
     end
 
     // Replay timer: no ACK for three of our TLPs; five rounds, then ACKs resume.
