@@ -2165,7 +2165,8 @@ module silistra_dll_tb;
   // Short TLPs fill the index, and the next one waits. The replay timer still runs and replays them all.
   // One ACK of the newest then purges them all, so the index takes exactly as many again. One NAK replays
   // all of those in order, and new TLPs follow only once an ACK frees the index. Each replayed TLP is
-  // compared with the one first sent.
+  // compared with the one first sent. The first TLPs take two words of the replay buffer and the next ones
+  // three, so each index entry is replayed from two start addresses and with two word counts.
   task automatic replay_index_full();
     int first;
     int s0;
@@ -2176,7 +2177,10 @@ module silistra_dll_tb;
     timeout = 4 * REPLAY_INDEX_ENTRIES + 400;
     reg_write(REG_REPLAY_TIMEOUT, 32'(timeout));
     peer.withhold_acks = 1'b1;
-    for (int i = 0; i < 2 * REPLAY_INDEX_ENTRIES + 8; i++) src_list.push_back(make_tlp(rng, TLP_MRD, 0, src_next_id + i, 3));
+    for (int i = 0; i < 2 * REPLAY_INDEX_ENTRIES + 8; i++) begin
+      if (i < REPLAY_INDEX_ENTRIES) src_list.push_back(make_tlp(rng, TLP_MRD, 0, src_next_id + i, 3));
+      else src_list.push_back(make_tlp(rng, TLP_MWR, 3, src_next_id + i, 3));
+    end
     src_next_id += 2 * REPLAY_INDEX_ENTRIES + 8;
     first = peer.start_seq.size();
     expect_taken(REPLAY_INDEX_ENTRIES, "replay index full");
