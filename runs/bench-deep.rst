@@ -193,6 +193,9 @@ c05c414           derivative          34.4 s                     coarse steps, o
                                                                  mutants (the last on the copy's room check)
 ================  ==================  =========================  ==================================================
 
+After the merge of main at 3219e82 (the receive buffer's declarations realigned) the derivative's logs were
+line for line those of 55a9b04, in 35.2 s, and release 1.4's standard list gave the same figures in 26.2 s.
+
 The derivative's additions take about 4.1 s: the rates run 3.4 s against 1.6 s, tx_replay 3.0 s against
 1.4 s and rx_link 1.8 s against 1.1 s (deep-final against std-final). The rest of the difference between the
 two lists is the load, which moved the ahb run alone from 7.9 s to 11.8 s.
@@ -236,5 +239,5 @@ Open
 - The goals check did not run, and the 1.6 us figures were compared with the goals by hand.
 - The bench list took 34.5 s to 36.2 s in the derivative at loads up to 7, and its margin under 40 s is
   not assured at higher load.
-- The specification states release 1.4's replay read latency, and the interface notes refer to it for the
-  derivative's, which is not stated. The bench does not measure it.
+- The bench does not measure the replay read latency, which the specification gives as three cycles with at
+  most four reads in flight in both configurations.
