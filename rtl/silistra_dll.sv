@@ -502,7 +502,8 @@ module silistra_dll
 
   tx_dll #(
     .BANKS         (REPLAY_BANKS),
-    .INDEX_ENTRIES (REPLAY_INDEX_ENTRIES)
+    .INDEX_ENTRIES (REPLAY_INDEX_ENTRIES),
+    .FULL_GUARD    (DEEP_BUFFERS)
   ) u_tx_dll (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),

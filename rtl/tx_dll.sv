@@ -3,7 +3,8 @@ module tx_dll
   import silistra_pkg::*;
 #(
   parameter int BANKS = 4,                                // replay buffer banks of 256 words
-  parameter int INDEX_ENTRIES = 128                       // replay index entries, a power of two
+  parameter int INDEX_ENTRIES = 128,                      // replay index entries, a power of two
+  parameter bit FULL_GUARD = 1'b0                         // refuse intake when the buffer is exactly full
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -169,8 +170,13 @@ module tx_dll
   assign index_write_start = in_sop ? write_addr_q : open_start_q;
   assign index_write_words = in_sop ? COUNT_BITS'(1) : (open_words_q + COUNT_BITS'(write));
 
+  // A buffer that is exactly full reads as empty, since the pointers carry no wrap bit. FULL_GUARD
+  // tells the two apart by the held count. Release 1.4's logic, frozen at its sign-off, has no guard.
+  logic exactly_full;
+
   assign used = write_addr_q - oldest_start_q;
-  assign room = used <= ADDR_BITS'(ROOM_LIMIT);
+  assign exactly_full = FULL_GUARD && used == ADDR_BITS'(0) && held_q != HELD_BITS'(0);
+  assign room = used <= ADDR_BITS'(ROOM_LIMIT) && !exactly_full;
   assign open_next = (in_open_q || (accept && in_sop)) && !accept_last;
 
   // The cycle after a TLP's last word is left free for its LCRC beat. A new TLP needs a free
