@@ -299,6 +299,13 @@ words in the fast grade (40 and 44 bytes).
 An UpdateFC that arrives in the same cycle as the credit check of a TLP's first beat is used from the next
 cycle, so such a TLP may wait one cycle more.
 
+Release 1.4 erratum. When TLPs of mixed sizes leave exactly 34 words of the replay buffer free, release 1.4
+takes a maximum TLP, as it should, and the buffer is then full. Because the full buffer's fill reads 0, it
+then takes one more TLP, which overwrites the oldest TLP still held. A later replay of that TLP sends the
+overwritten words under its sequence number with a good LCRC, so the far end takes wrong data without an
+error. 256-byte writes alone never leave exactly 34 words free. The deep-buffer derivative refuses a TLP while
+its buffer is full, as this note states. Release 1.4's netlist stays as signed off.
+
 Router stream
 -------------
 

@@ -5,7 +5,7 @@ The deep-buffer derivative covers an acknowledge round trip and a credit loop of
 1.4's, with a 16 KB replay buffer, a 256-entry replay index and an 8 KB receive buffer. The bench takes the
 derivative's sizes, ID, credits and ``REPLAY_TIMEOUT`` reset from the reference model, which follows the
 define ``SILISTRA_DLL_DEEP_BUFFERS`` as the RTL does. The bench was written from the interface notes and the
-specification's section "Deep-buffer derivative", at e9c1a94, c05c414 and 55a9b04.
+specification's section "Deep-buffer derivative", at 860ed6e, 7d6ea7e and b32d4a7.
 
 Changes to the bench
 --------------------
@@ -36,7 +36,7 @@ Release 1.4's logs
 
 Every run of ``design.json`` at 0.8 ns and of ``design_fast.json`` at 0.72727 ns was recorded with ``signoff
 run ... --only design,bench`` at b84c4ff, before any change (build/signoff/ref-std and ref-fast), and again at
-e9c1a94 and at 55a9b04 (new-std, new-fast, std-final, fast-final). We compared the 24 logs line by line.
+860ed6e and at b32d4a7 (new-std, new-fast, std-final, fast-final). We compared the 24 logs line by line.
 Every line is the same, and so are the sign-off figures, except:
 
 ==========================================================  =====================  =========================
@@ -48,7 +48,7 @@ the simulator's walltime and cpu lines                      all 24              
                                                                                    which moves with the load
 ==========================================================  =====================  =========================
 
-Both lists passed at each commit. The merge of main between b84c4ff and e9c1a94 brought the derivative's RTL
+Both lists passed at each commit. The merge of main between b84c4ff and 860ed6e brought the derivative's RTL
 with ``DEEP_BUFFERS`` at 0, so the same comparison also shows that release 1.4's configuration keeps its
 results on the new sources.
 
@@ -56,7 +56,7 @@ Figures
 -------
 
 From ``signoff run signoff/silistra_dll_deep.toml --only design,bench`` (deep-final) and
-``signoff/silistra_dll.toml`` (std-final), both at 55a9b04:
+``signoff/silistra_dll.toml`` (std-final), both at b32d4a7:
 
 ===============================  ==========  ===============  ===========
 Figure                           Derivative  Goal             Release 1.4
@@ -84,7 +84,7 @@ Release 1.4 at 1.6 us
 ---------------------
 
 ``make bench-sim BENCH_TEST=rates BENCH_ARGS="+round_trip_ns=1600 +period_ns=0.8"
-BENCH_DIR=build/bench-14-1600`` ran on release 1.4's configuration at 55a9b04 and passed, since the bench
+BENCH_DIR=build/bench-14-1600`` ran on release 1.4's configuration at b32d4a7 and passed, since the bench
 judges the figures only against its own credit bound:
 
 ::
@@ -108,7 +108,7 @@ specification expects (about 67), and about 100 of 64 bytes (about 20).
 New checks
 ----------
 
-Each check ran on the derivative's RTL at 55a9b04, and on a copy of it with one fault made by hand in the
+Each check ran on the derivative's RTL at b32d4a7, and on a copy of it with one fault made by hand in the
 build folder. The first five checks are phases of the tx_replay run, the last one of rx_link, each with
 ``+size_checks``. Each fault failed the run with these lines:
 
@@ -162,10 +162,15 @@ The block takes a maximum TLP with exactly 34 words free, as it should, and the 
 then takes one more TLP whole, which overwrites the oldest held TLP, and the NAK replays the overwritten
 words under that TLP's sequence number with a new, good LCRC. The far end would take wrong data without any
 error. In tx_dll the buffer's fill is ``used = write_addr_q - oldest_start_q``, as wide as the buffer
-address, so a full buffer reads 0 and shows room. The RTL was not changed. A copy in the build folder whose
-room check also refuses ``used == 0`` while TLPs are held passed the whole tx_replay run, in both
-configurations. The case needs TLPs of mixed sizes that leave exactly 34 words free, which 256-byte writes
-alone never do.
+address, so a full buffer reads 0 and shows room. A copy in the build folder whose room check also refuses
+``used == 0`` while TLPs are held passed the whole tx_replay run, in both configurations. The case needs TLPs
+of mixed sizes that leave exactly 34 words free, which 256-byte writes alone never do.
+
+The derivative's RTL now has that guard (e6d73e9, ``FULL_GUARD``, which ``DEEP_BUFFERS`` sets). Its list
+then passed whole: ``signoff run signoff/silistra_dll_deep.toml --only design,bench`` gave design 14 of 14
+and bench 18 of 18 in 38 s, with the figures above. Release 1.4's logic is frozen at its sign-off, so its
+netlist keeps the fault (synthesized netlist unchanged, MD5 1683bdc7), and the fault is listed as an
+erratum of release 1.4.
 
 Port input queue
 ----------------
@@ -186,15 +191,15 @@ loads of 0.1 to 7:
 Commit            List                Simulation                 Note
 ================  ==================  =========================  ==================================================
 b84c4ff           standard, fast      29.2 s, 29.1 s             before any change, ahb 8.9 s
-55a9b04           standard, fast      23.3 s, 22.9 s             ahb 7.9 s
-e9c1a94           derivative          39.3 s                     list of c05c414, ahb 12.1 s, rates 4.8 s
-c05c414           derivative          34.4 s                     coarse steps, one drain
-55a9b04           derivative          34.5 s, 35.6 s, 36.2 s     the first alone, the others beside coverage and
+b32d4a7           standard, fast      23.3 s, 22.9 s             ahb 7.9 s
+860ed6e           derivative          39.3 s                     list of 7d6ea7e, ahb 12.1 s, rates 4.8 s
+7d6ea7e           derivative          34.4 s                     coarse steps, one drain
+b32d4a7           derivative          34.5 s, 35.6 s, 36.2 s     the first alone, the others beside coverage and
                                                                  mutants (the last on the copy's room check)
 ================  ==================  =========================  ==================================================
 
-After the merge of main at 3219e82 (the receive buffer's declarations realigned) the derivative's logs were
-line for line those of 55a9b04, in 35.2 s, and release 1.4's standard list gave the same figures in 26.2 s.
+With the receive buffer's declarations realigned (88f7ac9) the derivative's logs were
+line for line those of b32d4a7, in 35.2 s, and release 1.4's standard list gave the same figures in 26.2 s.
 
 The derivative's additions take about 4.1 s: the rates run 3.4 s against 1.6 s, tx_replay 3.0 s against
 1.4 s and rx_link 1.8 s against 1.1 s (deep-final against std-final). The rest of the difference between the
@@ -203,13 +208,13 @@ two lists is the load, which moved the ahb run alone from 7.9 s to 11.8 s.
 Mutants and coverage
 --------------------
 
-``signoff run signoff/silistra_dll_deep.toml --only design,bench,coverage,mutants`` (deep-fn, 55a9b04) failed
+``signoff run signoff/silistra_dll_deep.toml --only design,bench,coverage,mutants`` (deep-fn, b32d4a7) failed
 in bench on the replay buffer phase, and coverage and mutants could not run, since they need every run to
 pass. We ran the same checks on a configuration in the build folder that differs only by the room check of
 the copy above (deep-fn-guard):
 
 ===================  ============================  ============================  ============================
-Check                Derivative, before 55a9b04    Derivative, 55a9b04           Release 1.4, 55a9b04
+Check                Derivative, before b32d4a7    Derivative, b32d4a7           Release 1.4, b32d4a7
 ===================  ============================  ============================  ============================
 mutants, all         26 of 30                      27 of 30                      27 of 30
 mutants, control     19 of 20                      19 of 20                      19 of 20
@@ -219,20 +224,20 @@ branches             98.67% (669 of 678)           98.67% (669 of 678)          
 
 The new survivor, ``u_tx_dll.g_index[132].start_q[3]`` stuck at 1, lasted because both replays of that entry
 read start addresses whose bit 3 was already 1. The second round of the index phase now takes three words
-per TLP, so each entry is replayed from two unrelated addresses (55a9b04), and the mutant fails as in the
+per TLP, so each entry is replayed from two unrelated addresses (b32d4a7), and the mutant fails as in the
 table above. The other four survivors are release 1.4's, explained in the record "Bench grades". The
 derivative leaves one branch more uncovered than release 1.4, the else branch at ``tx_frame.sv:185`` (a TLP
 open at a frame boundary with no dword ready), which some run of release 1.4's list reaches and the same
-runs in the derivative's configuration do not. Release 1.4's standard configuration passed bench, coverage and mutants at 55a9b04
+runs in the derivative's configuration do not. Release 1.4's standard configuration passed bench, coverage and mutants at b32d4a7
 (std-fn), and its fast configuration passed bench.
 
 Open
 ----
 
-- The derivative's list fails in tx_replay until the RTL refuses a TLP when its replay buffer is full. Its
-  coverage and mutants were therefore measured with a changed room check, not on the RTL as it is.
+- The derivative's coverage and mutants above were measured with the build folder's room check, before the
+  RTL took the same guard. The derivative's full sign-off run measures them again on the RTL.
 - Release 1.4's bench list does not run the size phases, so that its logs stay as they were. Release 1.4
-  has the same fault.
+  keeps the exactly-full fault as an erratum, and its tx_replay run with ``+size_checks`` fails as above.
 - The interface notes give no depth for the ``tl_tx`` input queue, and the bench does not bound it.
 - The transmit phases at 1.6 us run on infinite far-end credit, as release 1.4's rates run does, so no
   UpdateFC of the far end limits them.
