@@ -7,7 +7,8 @@ review of ECO 1 (the skip-word counters) added cases 21 to 27. The review of rel
 cases 28 to 45. For it, the bench's port traces of the RTL before and after the gates were compared in all
 twelve runs (identical from reset on), and each gate's loads were counted in each run. No fault was found. The
 review of release 1.3's revision field and spare cells added cases 46 to 51, the review of ECO 2 (release
-1.3.1, reserved DLLP types) cases 52 to 57, and the review of release 1.4's two speed grades cases 58 to 61.
+1.3.1, reserved DLLP types) cases 52 to 57, the review of release 1.4's two speed grades cases 58 to 61,
+and the review of the deep-buffer derivative's plan cases 62 to 66.
 The table keeps each fault with its failing case, its severity, what the plan now does, and the test or run
 that covers it. Test names are the bench's runs (``+test=NAME``), with the check inside the run in parentheses.
 
@@ -445,3 +446,60 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
        since 1.1 x 76.5 mW is 84.2 mW (the plan's section "Speed grades").
      - sign-off's power figure in both configurations on the one layout: 75.57 mW and 79.90 mW in run
        release-1.4
+   * - 62
+     - Deep-buffer derivative, SRAM row: in a 375 um core the four replay pairs with their channels take
+       about 174 um. Started at the centre (x = 187.5 um) they end at about x = 361, over lane 1's end
+       (x = 330 to 375) by about 31 um, while about 60 um of row west of the receive pairs stays empty.
+     - high
+     - The row runs east from lane 0's end: the two receive pairs, then the four replay pairs, ending about
+       30 um short of lane 1's end. The split between the receive and transmit sides sits about 60 um west of
+       the die centre, the deskew fence stays at the centre, and tx_dll stands over the middle of the replay
+       pairs. The floorplan script chooses the row's start by query, so release 1.4 keeps its centre split.
+     - the derivative's floorplan check (macros flush with the south edge, clear of both lane ends) in CI
+       and on the final layout, and its placement picture (record "Deep-buffer derivative: first pass")
+   * - 63
+     - Deep-buffer derivative, transmit figure: with every ACK 1.6 us after its TLP, release 1.4's 1,024-word
+       buffer sends 30 TLPs 36 cycles apart and then waits 2,020 - 29 x 36 = 976 cycles. Over a 4,000-cycle
+       window the median is still 36, and the mean is about 67.
+     - high
+     - The mean spacing of 256-byte writes at 1.6 us is bounded at 36.5 cycles in the derivative's locked
+       limits, beside the median of 36.
+     - rates at ``+round_trip_ns=1600`` (figures tx_tlp_1600ns_cycles and tx_tlp_mean_1600ns_cycles) in the
+       derivative's bench list; the same run on release 1.4's configuration misses the mean (record
+       "Bench for the deep-buffer derivative")
+   * - 64
+     - Deep-buffer derivative, counts: release 1.4's transmit side counts held TLPs and ACK distances in
+       8 bits and gates intake at 128. A 256-entry index then still stops at 128 held TLPs, so 64-byte writes
+       at 1.6 us run at 71% of the link while a median of 11 or 12 cycles hides it. Widening only the gate
+       wraps 255 + 1 to 0: the timer stops, a NAK finds nothing held and replays nothing, and an ACK covering
+       256 TLPs purges none. A receive buffer room count of 512 entries in 9 bits wraps to 0 and refuses every
+       TLP.
+     - high
+     - Every count, pointer and room figure that spans a buffer or the index takes its width from the size:
+       9-bit held, purge and ACK-distance counts and gate at the index size, 9-bit receive entry pointers and
+       a 10-bit room count. The mean spacing of 64-byte writes at 1.6 us is bounded at 12 cycles in the
+       derivative's locked limits.
+     - tx_replay with ``+size_checks`` (256 TLPs held, one ACK purging all of them, one NAK replaying all of
+       them in order, the timer at its reset value) and rx_link with ``+size_checks`` (the receive buffer from
+       reset with all 512 entries free, filled to the advertised credits); rates at ``+round_trip_ns=1600``
+       (figure tx64_tlp_mean_1600ns_cycles)
+   * - 65
+     - Deep-buffer derivative, power: sign-off charges 5 mW for each SRAM, and the model about 3.4 mW at each
+       SRAM clock pin, both already in release 1.4's 75.6 mW. Six more SRAMs and the index give about 131 mW,
+       not 100 mW. Straps sized from 100 mW, or release 1.4's top-mesh stripes stretched over the longer die,
+       would not hold the drop.
+     - medium (estimate)
+     - The plan states about 130 mW and derives the drop from the current per area: release 1.4's straps and
+       the top mesh at its stripe pitch give about 2.2% (estimate).
+     - sign-off's power and IR figures in the derivative's configuration (record "Deep-buffer derivative:
+       first pass")
+   * - 66
+     - Deep-buffer derivative, scan and area: 1,350 flops per core chain counts the index alone. The six new
+       SRAM wrappers add about 830 flops, so the chains hold about 1,415 each, outside release 1.4's window of
+       1,100 to 1,250, and the area estimate lacks about 300 um2.
+     - low
+     - The wrappers are counted, the area estimate is about 1,550 um2 above release 1.4's, and the
+       derivative's chain window is 1,350 to 1,500, which the floorplan check takes from the derivative's
+       flow configuration.
+     - the derivative's floorplan check (chains) and its scan shift simulation through all 16 chains (record
+       "Deep-buffer derivative: first pass")
