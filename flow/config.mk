@@ -77,3 +77,9 @@ export HOLD_ECO_MARGIN = 6
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
+
+# FLOORPLAN AND SCAN CHECK
+# Read only by scripts/check_floorplan.py: the SRAMs of the row, and the window of flops on each core_clk
+# chain, with room for about 6% more than the 1,173 or 1,174 of each chain today.
+SRAM_MACROS = 6
+CORE_CHAIN_FLOPS = 1100 1250

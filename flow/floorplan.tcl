@@ -224,10 +224,14 @@ proc macros_under {path} {
 
 set receive_macros [macros_under u_rx_buffer]
 set replay_macros [macros_under u_tx_dll]
-if {[llength $receive_macros] != 2 || [llength $replay_macros] != 4} {
-  error "Expected 2 receive-buffer and 4 replay-buffer macros,\
-    found [llength $receive_macros] and [llength $replay_macros]."
+set all_macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] == $macro_master ? $inst : [continue]}}]
+if {[llength $receive_macros] % 2 || [llength $replay_macros] % 2 || [llength $receive_macros] == 0 || [llength $replay_macros] == 0
+    || [llength $receive_macros] + [llength $replay_macros] != [llength $all_macros]} {
+  error "Expected the SRAMs in pairs under the receive and replay buffers, found [llength $receive_macros] and\
+    [llength $replay_macros] of [llength $all_macros]."
 }
+set receive_pairs [expr {[llength $receive_macros] / 2}]
+set replay_pairs [expr {[llength $replay_macros] / 2}]
 set macro_width [expr {[[[lindex $receive_macros 0] getMaster] getWidth] / double($dbu)}]
 
 set channels {}
@@ -244,21 +248,41 @@ proc place_pair {pair x} {
   lappend channels [list [expr {$x - $channel}] $x] [list [expr {$x + 2 * $macro_width}] [expr {$x + 2 * $macro_width + $channel}]]
 }
 
-# The receive pair sits west of the centre, the two replay pairs east of it. Between the replay
-# pairs one channel serves the pins of both neighbours; it widens to two channels where the
-# centre band has the room.
+# Where the replay pairs fit between the centre and the east end, the receive pairs sit west of the
+# centre and the replay pairs east of it, so each buffer lies under its own half of the link layers.
+# Between the replay pairs one channel serves the pins of both neighbours; it widens to two channels
+# where the centre band has the room.
 set centre [expr {($core_xl + $core_xh) / 2.0}]
-set receive_x [expr {$centre - $centre_gap / 2.0 - $channel - 2 * $macro_width}]
-place_pair $receive_macros $receive_x
-
-set replay_room [expr {$core_xh - $east_end - $centre - $centre_gap / 2.0 - 4 * $macro_width - 2 * $channel}]
-set middle_channel [expr {min(2 * $channel, $replay_room)}]
-if {$middle_channel < $channel} {
-  error "The replay pairs need [expr {$channel - $middle_channel}] um more between the centre and the east end."
+set replay_room [expr {$core_xh - $east_end - $centre - $centre_gap / 2.0 - $replay_pairs * 2 * $macro_width - 2 * $channel}]
+set middle_channel [expr {$replay_pairs > 1 ? min(2 * $channel, $replay_room / ($replay_pairs - 1)) : $channel}]
+set receive_room [expr {$centre - $centre_gap / 2.0 - $core_xl - $west_end - $receive_pairs * (2 * $macro_width + $channel)}]
+if {$middle_channel >= $channel && $receive_room >= 0} {
+  set receive_x [expr {$centre - $centre_gap / 2.0 - $channel - 2 * $macro_width}]
+  for {set pair [expr {$receive_pairs - 1}]} {$pair >= 0} {incr pair -1} {
+    place_pair [lrange $receive_macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] $receive_x
+    set receive_x [expr {$receive_x - $channel - 2 * $macro_width}]
+  }
+  set replay_x [expr {$centre + $centre_gap / 2.0 + $channel}]
+  for {set pair 0} {$pair < $replay_pairs} {incr pair} {
+    place_pair [lrange $replay_macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] $replay_x
+    set replay_x [expr {$replay_x + 2 * $macro_width + $middle_channel}]
+  }
+  puts "SRAM row: $receive_pairs receive pairs west of the centre, $replay_pairs replay pairs east of it."
+} else {
+  # Otherwise the row runs east from lane 0's end, receive pairs first, with one channel of the pins of both
+  # neighbours between two pairs.
+  set x [expr {$core_xl + $west_end + $channel}]
+  foreach pair [concat [lmap {low high} $receive_macros {list $low $high}] [lmap {low high} $replay_macros {list $low $high}]] {
+    place_pair $pair $x
+    set x [expr {$x + 2 * $macro_width + $channel}]
+  }
+  set row_end [expr {$x - $channel}]
+  if {$row_end + $channel > $core_xh - $east_end} {
+    error "The SRAM row ends at $row_end um, less than a channel short of lane 1's end at [expr {$core_xh - $east_end}] um."
+  }
+  puts [format "SRAM row: %d receive and %d replay pairs from lane 0's end, %.1f um short of lane 1's end." \
+    $receive_pairs $replay_pairs [expr {$core_xh - $east_end - $row_end}]]
 }
-set replay_x [expr {$centre + $centre_gap / 2.0 + $channel}]
-place_pair [lrange $replay_macros 0 1] $replay_x
-place_pair [lrange $replay_macros 2 3] [expr {$replay_x + 2 * $macro_width + $middle_channel}]
 
 # CHANNEL MOUTHS
 # Soft blockages over the top of each channel keep the logic band from spilling into it, so the

@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import re
 import sys
@@ -19,17 +20,16 @@ LANE_FENCE_MAX = 53.0  # the lane-end fences keep room for the cells of a later 
 CHANNEL = 10.0
 CHANNEL_MIN = 8.0
 CORE_CHAINS = 13
-CHAIN_LENGTH = (1100, 1250)  # flops on each core_clk chain: the core_clk scan flops over the 13 chains left to them
 SCAN_EN_FANOUT_MAX = 64
 CHAIN_CLOCKS = ["core_clk"] * CORE_CHAINS + ["rx_clk0", "rx_clk1", "hclk"]
-SPARE_GROUPS = {"lane0": 1, "lane1": 2, "westend": 2, "eastend": 4, "deskew": 2, "bandwest": 3, "bandeast": 3,
-                "sramrow": 12}
 SPARE_MIX = {"nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2), "nand3": ("NAND3x1", 1), "nor3": ("NOR3x1", 1),
              "inv": ("INVx2", 2), "aoi21": ("AOI21x1", 1), "oai21": ("OAI21x1", 1), "aoi22": ("AOI22x1", 1),
              "oai22": ("OAI22x1", 1), "xor2": ("XOR2x1", 1), "ao22": ("AO22x1", 1), "buf": ("BUFx2", 2),
              "flop": ("SDFHx1", 3), "tiehi": ("TIEHIx1", 1), "tielo": ("TIELOx1", 1), "tie": ("TIELOx1", 1)}
-# The groups' grid puts every free point within 34.5 um (x plus y) of a group. Before legalization a
-# register can stand over a macro, where no spare can be, so such registers are left out there.
+# Each region holds a group at the centre of each tile of a grid of at most 33 x 36 um, which puts every free
+# point within 34.5 um (x plus y) of a group. Before legalization a register can stand over a macro, where no
+# spare can be, so such registers are left out there.
+SPARE_TILE = (33.0, 36.0)
 SPARE_REACH = 34.5
 REVISION_BITS = 16
 REVISION_GAP = 1.0  # um between a revision tie and its spare of the other value
@@ -43,13 +43,29 @@ def check(condition, message):
         failures.append(message)
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """The flow configuration's settings, through the files that it includes, the last assignment winning."""
+    settings = {} if settings is None else settings
     for line in open(path):
+        include = re.match(r"\s*-?include\s+(\S+)", line)
+        if include:
+            read_settings(include.group(1).replace("$(DESIGN_DIR)", os.path.dirname(os.path.abspath(path))), settings)
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
+
+
+def plan_of(settings):
+    """The SRAM count and the core chains' window that the configuration plans."""
+    try:
+        macros = int(settings["SRAM_MACROS"])
+        low, high = (int(value) for value in settings["CORE_CHAIN_FLOPS"].split())
+    except (KeyError, ValueError) as error:
+        print(f"FAIL  the flow configuration plans no SRAM count or chain window: {error!r}")
+        sys.exit(1)
+    return macros, (low, high)
 
 
 def load(def_path):
@@ -106,12 +122,12 @@ def check_outline(block):
 
 
 # MACROS AND KEEP-OUTS
-def check_macros(block):
+def check_macros(block, planned):
     xl, yl, xh, yh = core_box(block)
     centre = (xl + xh) / 2
     row = macros(block)
-    check(len(row) == 6, f"{len(row)} SRAM macros, 6 planned")
-    if len(row) != 6:
+    check(len(row) == planned, f"{len(row)} SRAM macros, {planned} planned")
+    if len(row) != planned:
         return
     for inst in row:
         box = inst.getBBox()
@@ -119,12 +135,24 @@ def check_macros(block):
         check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} is fixed")
         check(abs(um(block, box.yMin()) - yl) < 0.001, f"{name} is flush with the south edge")
         check(inst.getHalo() is not None, f"{name} has a halo")
+    # Either the receive pairs west of the centre and the replay pairs east of it, or, where the replay pairs
+    # do not fit there, the whole row from lane 0's end, receive pairs first. Both keep the receive buffer west
+    # of the replay buffer and the row clear of both lane ends.
     receive = [i for i in row if i.getName().startswith("u_rx_buffer")]
     replay = [i for i in row if i.getName().startswith("u_tx_dll")]
-    check(len(receive) == 2 and all(um(block, i.getBBox().xMax()) <= centre for i in receive),
-          "the receive-buffer pair is west of the centre")
-    check(len(replay) == 4 and all(um(block, i.getBBox().xMin()) >= centre for i in replay),
-          "the replay pairs are east of the centre")
+    check(len(receive) + len(replay) == len(row) and len(receive) % 2 == 0 and len(replay) % 2 == 0,
+          f"{len(receive)} receive-buffer and {len(replay)} replay-buffer macros, in pairs")
+    split = max((um(block, i.getBBox().xMax()) for i in receive), default=centre)
+    check(all(um(block, i.getBBox().xMin()) >= split for i in replay),
+          f"the receive-buffer pairs are west of the replay pairs (split at {split - centre:+.1f} um from the centre)")
+    if all(um(block, i.getBBox().xMin()) >= centre for i in replay):
+        check(split <= centre, "the receive-buffer pairs are west of the centre and the replay pairs east of it")
+    else:
+        start = um(block, row[0].getBBox().xMin()) - xl - WEST_END
+        check(abs(start - CHANNEL) <= 0.5, f"the row starts a channel from lane 0's end ({start:.1f} um)")
+    end = xh - EAST_END - um(block, row[-1].getBBox().xMax())
+    check(um(block, row[0].getBBox().xMin()) - xl - WEST_END >= CHANNEL_MIN and end >= CHANNEL_MIN,
+          f"the row is clear of both lane ends, {end:.1f} um short of lane 1's end")
     for west, east in zip(row[0::2], row[1::2]):
         pair = f"{west.getName()} and {east.getName()}"
         check(west.getOrient() == "R0" and east.getOrient() == "MY", f"{pair} stand back to back (R0, MY)")
@@ -137,7 +165,7 @@ def check_macros(block):
             neighbour = um(block, row[index - 1].getBBox().xMax()) if index > 0 else xl + WEST_END
             gap = um(block, box.xMin()) - neighbour
         else:
-            neighbour = um(block, row[index + 1].getBBox().xMin()) if index < 5 else xh - EAST_END
+            neighbour = um(block, row[index + 1].getBBox().xMin()) if index < len(row) - 1 else xh - EAST_END
             gap = neighbour - um(block, box.xMax())
         check(gap >= CHANNEL_MIN, f"{inst.getName()} pins face a channel of {gap:.1f} um")
     # Soft blockages over the channel mouths
@@ -367,7 +395,7 @@ def is_spare(inst):
     return inst.getName().startswith("spare_")
 
 
-def check_chains(block):
+def check_chains(block, chain_length):
     scan_flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH") and not is_spare(i)}
     on_chains = set()
     lengths = []
@@ -390,8 +418,8 @@ def check_chains(block):
     check(not missing, f"every scan flop is on a chain ({len(missing)} not)")
     core = lengths[:CORE_CHAINS]
     check(max(core) - min(core) <= 1, f"core chains balanced, {min(core)} to {max(core)} flops")
-    check(all(CHAIN_LENGTH[0] <= n <= CHAIN_LENGTH[1] for n in core),
-          f"core chains of {CHAIN_LENGTH[0]} to {CHAIN_LENGTH[1]} flops")
+    check(all(chain_length[0] <= n <= chain_length[1] for n in core),
+          f"core chains of {chain_length[0]} to {chain_length[1]} flops")
     # Every SE pin behind scan_en, through a tree of buffers with a bounded fanout
     fanouts = []
     reached = 0
@@ -431,11 +459,23 @@ def spare_regions(block, boxes):
     if free < lane1[0]:
         sram.append((free, yl, lane1[0], top))
     return {
-        "lane0": [lane0], "lane1": [lane1], "deskew": [deskew],
+        "lane0": [lane0], "lane1": [lane1],
         "westend": [(lane0[0], lane0[3], lane0[2], yh)], "eastend": [(lane1[0], lane1[3], lane1[2], yh)],
+        "deskew": [deskew],
         "bandwest": [(lane0[2], top, deskew[0], yh)], "bandeast": [(deskew[2], top, lane1[0], yh)],
         "sramrow": sram,
     }
+
+
+def tiles(box):
+    """Spare groups that a region box holds: one for each tile of its grid."""
+    columns = max(1, math.ceil((box[2] - box[0]) / SPARE_TILE[0] - 1e-6))
+    rows = max(1, math.ceil((box[3] - box[1]) / SPARE_TILE[1] - 1e-6))
+    return columns * rows
+
+
+def planned_groups(regions):
+    return {region: sum(tiles(box) for box in boxes) for region, boxes in regions.items()}
 
 
 def centre(block, inst):
@@ -458,6 +498,7 @@ def spare_groups(block):
 
 def check_spares(block, boxes, listed):
     regions = spare_regions(block, boxes)
+    planned_counts = planned_groups(regions)
     groups = spare_groups(block)
     counts = {}
     bad_mix, bad_ties, misplaced = [], [], []
@@ -495,9 +536,9 @@ def check_spares(block, boxes, listed):
         if region not in regions or not any(inside(middle, box) for box in regions[region]) \
                 or (fenced and not all(inside(p, regions[region][0]) for p in points)):
             misplaced.append(name)
-    for region, planned in SPARE_GROUPS.items():
+    for region, planned in planned_counts.items():
         check(counts.get(region, 0) == planned, f"spares: {counts.get(region, 0)} groups in region {region}, {planned} planned")
-    extra = sorted(set(counts) - set(SPARE_GROUPS))
+    extra = sorted(set(counts) - set(planned_counts))
     check(not extra, f"spares: no group outside the planned regions ({', '.join(extra) or 'none'})")
     check(not bad_mix, f"spares: every group holds the planned mix ({', '.join(bad_mix[:4]) or 'all do'})")
     aside = f", the {len(listed)} listed as used aside" if listed else ""
@@ -550,8 +591,9 @@ def spare_use(inst, tie, group):
     return "used" if used else "stray" if stray else "free"
 
 
-def check_spare_use(block, listed):
+def check_spare_use(block, boxes, listed):
     """Spares used and free per region, against the plan's mix and the list of used spares (None: no list)."""
+    planned_counts = planned_groups(spare_regions(block, boxes))
     states, planned, group_counts = {}, {}, {}
     for (region, index), members in sorted(spare_groups(block).items()):
         group_counts[region] = group_counts.get(region, 0) + 1
@@ -562,12 +604,12 @@ def check_spare_use(block, listed):
     for inst in block.getInsts():
         if re.match(r"spare_revision_\d+$", inst.getName()):
             states[inst.getName()] = ("revision", "tie", spare_use(inst, None, set()))
-    for region, count in SPARE_GROUPS.items():
+    for region, count in planned_counts.items():
         planned[region] = {kind: count * number for kind, (cell, number) in SPARE_MIX.items()}
     planned["revision"] = {"tie": REVISION_BITS}
 
     # Table
-    regions = list(SPARE_GROUPS) + sorted({r for r, k, s in states.values()} - set(SPARE_GROUPS) - {"revision"})
+    regions = list(planned_counts) + sorted({r for r, k, s in states.values()} - set(planned_counts) - {"revision"})
     regions.append("revision")
     print("spares used and free per region:")
     print(f"      {'region':10} {'groups':>6} {'spares':>6} {'used':>5} {'free':>5}  used spares")
@@ -643,18 +685,20 @@ def main():
     if args.spares_used:
         listed = {line.strip() for line in open(args.spares_used) if line.strip()}
 
-    check_settings(read_settings(args.config))
+    settings = read_settings(args.config)
+    macro_count, chain_length = plan_of(settings)
+    check_settings(settings)
     floorplan = load(args.floorplan)
     check_outline(floorplan)
     placed = load(args.placed)
-    check_macros(placed)
+    check_macros(placed, macro_count)
     boxes = region_boxes(placed)
     check_density(placed, boxes)
     check_spares(placed, boxes, listed or set())
     check_revision(placed)
-    check_spare_use(placed, listed)
+    check_spare_use(placed, boxes, listed)
     check_pins(placed)
-    check_chains(placed)
+    check_chains(placed, chain_length)
 
     print(f"{len(failures)} check(s) failed" if failures else "all checks passed")
     sys.exit(1 if failures else 0)

@@ -49,8 +49,8 @@ set north_outputs [get_ports {tl_rx_valid tl_rx_data[*] tl_rx_sop tl_rx_eop tl_r
   rtr_valid rtr_data[*] rtr_sop rtr_eop rtr_next rtr_dwen[*]}]
 set rx_inputs [get_ports {rx0_* rx1_*}]
 set macros [get_cells -filter "ref_name == fakeram_256x64" *]
-if {[llength $macros] != 6} {
-  give_up "[llength $macros] SRAMs found, 6 expected"
+if {[llength $macros] == 0} {
+  give_up "no SRAM found"
 }
 
 proc name_set {objects} {
@@ -145,7 +145,7 @@ foreach {class search} $searches {
 
 set report [open $::env(REPORT) w]
 puts $report "$::env(DESIGN), $::env(GRADE) grade (core_clk [get_property [get_clocks core_clk] period] ps), $corner,\
-  wires $wires, clocks [expr {$propagated ? {propagated} : {ideal}}]; slack in ps"
+  wires $wires, clocks [expr {$propagated ? {propagated} : {ideal}}], [llength $macros] SRAMs; slack in ps"
 puts $report [format "%-26s %6s %9s %6s %6s %6s %9s  %s" class ends worst "<0" "<-25" "<-50" TNS "worst path"]
 set order {"tx outputs" "north inputs" "north outputs" "rx inputs" "SRAM reads"}
 foreach class [lsort [dict keys $bins]] {
