@@ -1,16 +1,46 @@
 # Silistra-DLL: synthesis, layout, checks and sign-off
 TOP := silistra_dll
-CONFIG := signoff/silistra_dll.toml
 PYTHON ?= python3
 # One thread count for synthesis, every flow stage and the sign-off run, since their results repeat
 # exactly only at a fixed count. The recorded run was built with it.
 THREADS := 8
-# The layout is closed at the fast grade (1.375 GHz) and signed off at both grades: CONFIG is the standard
-# grade's configuration and FAST_CONFIG the fast grade's. Synthesis and the flow read the constraints at
-# LAYOUT_GRADE.
-LAYOUT_GRADE := fast
+
+# LAYOUTS
+# Two layouts come from the same sources and scripts. LAYOUT=base is release 1.4's, closed at the fast grade
+# (1.375 GHz) and signed off at both grades: CONFIG is the standard grade's configuration and FAST_CONFIG
+# the fast grade's. LAYOUT=deep is the deep-buffer derivative, at the standard grade alone, in build/deep
+# with its own design file and flow configuration. deep-TARGET is short for LAYOUT=deep TARGET.
+# Synthesis and the flow read the constraints at LAYOUT_GRADE, and LAYOUT_CONFIG is that grade's
+# configuration, which the hold ECO and the early check use.
+LAYOUT ?= base
 FAST_CONFIG := signoff/silistra_dll_fast.toml
 FAST_SIGNOFF_OUT ?= build/signoff/silistra_dll_fast
+ifeq ($(LAYOUT),base)
+CONFIG := signoff/silistra_dll.toml
+LAYOUT_CONFIG := $(FAST_CONFIG)
+LAYOUT_GRADE := fast
+LAYOUT_GRADES := standard fast
+FLOW_CONFIG := flow/config.mk
+BUILD_DIR := build
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_STEPS := signoff-release signoff-fast
+CLOCK_LIMITS :=
+else ifeq ($(LAYOUT),deep)
+CONFIG := signoff/silistra_dll_deep.toml
+LAYOUT_CONFIG := $(CONFIG)
+LAYOUT_GRADE := standard
+LAYOUT_GRADES := standard
+DESIGN_JSON := design_deep.json
+FLOW_CONFIG := flow/config_deep.mk
+BUILD_DIR := build/deep
+CI_SIGNOFF_CHECKS := lock,design,bench
+SIGNOFF_STEPS := signoff-release
+# The derivative's trunk reaches 30 um further each way: 300 ps at the lane ends and 330 ps at any sink.
+CLOCK_LIMITS := LANE_LIMIT_PS=300 INSERTION_LIMIT_PS=330
+else
+$(error LAYOUT is base or deep, not $(LAYOUT))
+endif
+LAYOUT_SIGNOFF_OUT = $(if $(filter fast,$(LAYOUT_GRADE)),$(FAST_SIGNOFF_OUT),$(SIGNOFF_OUT))
 # The machine's flow and kit, where the environment does not name them
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -21,8 +51,13 @@ include tools/tools.mk
 .PHONY: ci ci-signoff ci-signoff-fast ci-early ci-floorplan model own-checks gray-report vt-share xcheck-rtl xcheck-final scan-shift grt-check \
   picture spares-picture clean
 
-# CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks
-CI_STEPS := ci-signoff ci-signoff-fast place-ci ci-equiv ci-early ci-floorplan
+deep-%:
+	$(MAKE) --no-print-directory LAYOUT=deep $*
+
+# CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks,
+# for release 1.4's layout and the derivative's
+CI_STEPS := ci-signoff ci-signoff-fast place-ci ci-equiv ci-early ci-floorplan \
+  deep-ci-signoff deep-place-ci deep-ci-equiv deep-ci-early deep-ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -35,7 +70,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD_DIR)/signoff/ci-function
 
 ci-signoff-fast:
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/ci-function-fast
@@ -44,16 +79,16 @@ ci-equiv:
 	$(MAKE) equiv-check EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
 ci-early:
-	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
+	signoff run $(LAYOUT_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/ci-early
 
 ci-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --config $(FLOW_CONFIG)
 
 # The project's own checks on the final layout: Gray buses, SLVT share, four-state reset, scan shift and the
 # floorplan check. FINAL_DIR, CHECKS_DIR and CHECK_DESIGN name another layout.
 FINAL_DIR = $(FLOW_RESULTS)
-CHECKS_DIR ?= build/checks
-CHECK_DESIGN ?= design.json
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECK_DESIGN ?= $(DESIGN_JSON)
 DROP_COUNT ?= 1
 CHECK_SDC ?= constraints/silistra_dll_func.sdc
 
@@ -67,7 +102,7 @@ gray-report:
 SPARES_USED ?=
 
 floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def \
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def --config $(FLOW_CONFIG) \
 	  $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # Global-route overflow of the routing stage, from its log
@@ -109,9 +144,9 @@ clean:
 
 # PPM RUNS
 # ppm_plus, ppm_minus and skew_beyond on the RTL and on a netlist, one log each under PPM_OUT
-PPM_OUT ?= build/ppm
+PPM_OUT ?= $(BUILD_DIR)/ppm
 PPM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-PPM_DESIGN ?= design.json
+PPM_DESIGN ?= $(DESIGN_JSON)
 
 .PHONY: ppm-runs
 
@@ -122,8 +157,9 @@ ppm-runs:
 # Power by group, by unit and by register group from the power check of a sign-off run, with the hold
 # buffer count. The clock-pin power of flops and SRAMs comes from a second session of that check's own
 # settings. POWER_MAX_HOLD, where set, fails the target above that many hold buffers.
-POWER_RUN ?= build/signoff/silistra_dll
-POWER_OUT ?= build/power/power_report.txt
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_OUT ?= $(BUILD_DIR)/power/power_report.txt
+POWER_LIMITS ?= $(CONFIG:.toml=.limits.toml)
 POWER_MAX_HOLD ?=
 POWER_CLOCK_PINS = $(basename $(POWER_OUT))_clock_pins.tsv
 
@@ -136,7 +172,7 @@ power-report:
 	POWER_RUN=$(abspath $(POWER_RUN)) OUT=$(abspath $(POWER_CLOCK_PINS)) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_pin_power.tcl > $(basename $(POWER_OUT))_clock_pins.log 2>&1 \
 	  || (tail -20 $(basename $(POWER_OUT))_clock_pins.log; exit 1)
-	$(PYTHON) scripts/power_report.py $(POWER_RUN) --clock-pins $(POWER_CLOCK_PINS) -o $(POWER_OUT) \
+	$(PYTHON) scripts/power_report.py $(POWER_RUN) --clock-pins $(POWER_CLOCK_PINS) --limits $(POWER_LIMITS) -o $(POWER_OUT) \
 	  $(if $(POWER_MAX_HOLD),--max-hold-buffers $(POWER_MAX_HOLD))
 
 # METAL-ONLY TRIAL
@@ -428,9 +464,16 @@ bench-long:
 
 # SIGN-OFF
 # The sign-off command, the clock report, the own checks and the power report with its hold-buffer limit,
-# for the standard grade. The fast grade's sign-off runs on the same layout with its own configuration and
-# power report. Every step runs, and any failure fails the target.
-.PHONY: signoff-release signoff-fast
+# for the standard grade. On release 1.4's layout the fast grade's sign-off runs too, with its own
+# configuration and power report. make signoff then builds the derivative's layout and signs it off the
+# same way. Every step runs, and any failure fails the target.
+.PHONY: signoff signoff-release signoff-fast
+
+signoff: layout
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	$(if $(filter base,$(LAYOUT)),$(MAKE) --no-print-directory LAYOUT=deep signoff || status=1;) \
+	exit $$status
 
 signoff-release:
 	status=0; \
@@ -453,11 +496,11 @@ signoff-fast:
 # Setup slack by class of path at SS in both grades, after placement (ideal clocks), after the clock tree and
 # on the routed layout with sign-off's extraction, with the clocks' mean arrivals and the port registers'
 # arrivals against them once the tree is built. One report a stage and grade in SPEED_DIR.
-SPEED_DIR ?= build/speed
-SPEED_GRADES := standard fast
+SPEED_DIR ?= $(BUILD_DIR)/speed
+SPEED_GRADES := $(LAYOUT_GRADES)
 SPEED_STAGES ?= place cts route
 speed_def = $(if $(filter place,$1),$(FLOW_RESULTS)/3_place.odb.def,$(if $(filter cts,$1),$(FLOW_RESULTS)/4_cts.odb.def,$(FLOW_RESULTS)/6_final.def))
-speed_spef = $(if $(filter route,$1),SPEF=$(FAST_SIGNOFF_OUT)/parasitics/SS.spef)
+speed_spef = $(if $(filter route,$1),SPEF=$(LAYOUT_SIGNOFF_OUT)/parasitics/SS.spef)
 speed_clocks = $(if $(filter place,$1),,CLOCKS=propagated)
 # Behind the tree the estimate charges clock wires as the flow's repairs did.
 speed_wires = $(if $(filter cts,$1),CLOCK_WIRES=flow/clock_wires.tcl)
@@ -474,15 +517,15 @@ speed-profile: stage-defs
 	exit $$status
 	head -40 $(SPEED_DIR)/*.txt
 
-# The routed layout's slack by class and port-register arrivals at each corner, in both grades, on the fast
-# configuration's sign-off extraction.
+# The routed layout's slack by class and port-register arrivals at each corner, in each grade of the layout,
+# on the extraction of the sign-off run at the layout's grade.
 .PHONY: port-arrivals
 
 port-arrivals:
 	mkdir -p $(SPEED_DIR)
 	status=0; \
 	$(foreach corner,SS TT FF,$(foreach grade,$(SPEED_GRADES),\
-	  DESIGN=$(FLOW_RESULTS)/6_final.def GRADE=$(grade) CORNER=$(corner) SPEF=$(FAST_SIGNOFF_OUT)/parasitics/$(corner).spef \
+	  DESIGN=$(FLOW_RESULTS)/6_final.def GRADE=$(grade) CORNER=$(corner) SPEF=$(LAYOUT_SIGNOFF_OUT)/parasitics/$(corner).spef \
 	    CLOCKS=propagated REPORT=$(SPEED_DIR)/route_$(grade)_$(corner).txt PORT_REPORT=$(SPEED_DIR)/route_$(grade)_$(corner)_ports.txt \
 	    openroad -exit -no_init -threads 4 scripts/speed_profile.tcl > $(SPEED_DIR)/route_$(grade)_$(corner).log 2>&1 \
 	    || { tail -5 $(SPEED_DIR)/route_$(grade)_$(corner).log; status=1; }; )) \
