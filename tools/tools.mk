@@ -13,7 +13,7 @@ RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join(f'{k}={v}' for k
 FUNC_SDC ?= constraints/silistra_dll_func.sdc
 
 # Synthesis, slow corner, on THREADS threads (set in the Makefile)
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/silistra_dll.v
 
 .PHONY: synth equiv-check
@@ -45,7 +45,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(GRADE_STAMP)
 # scan_en is held at 0 and scan_out is taken off both designs, since the chains exist only after placement.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
-EQ_WORK ?= $(realpath build)/eqcheck
+EQ_WORK ?= $(realpath build)$(BUILD_DIR:build%=%)/eqcheck
 EQ_DIR = $(EQ_WORK)/$(EQ_NAME)
 EQ_CLOCKS ?= core_clk rx_clk0 rx_clk1 hclk
 EQ_IGNORED_CELLS ?=
@@ -86,12 +86,13 @@ equiv-check: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 
 # PLACE AND ROUTE
-# laypnr runs OpenROAD-flow-scripts on the synthesized netlist with flow/config.mk and its hooks.
+# laypnr runs OpenROAD-flow-scripts on the synthesized netlist with the layout's configuration (FLOW_CONFIG,
+# set in the Makefile) and its hooks.
 # Targets: flow-floorplan, flow-place (to detailed placement), place-ci (to global placement, then
 # the checks that CI runs) and flow-check (the floorplan check on the detailed placement).
 
 LAYPNR ?= laypnr
-FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_WORK ?= $(CURDIR)/$(BUILD_DIR)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_THREADS = $(THREADS)
@@ -100,7 +101,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_3_place_gp.odb.v
 
 # make -o takes the copied netlist as up to date, so the synthesis steps of the flow never run.
-ORFS = SPEED_GRADE=$(LAYOUT_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = SPEED_GRADE=$(LAYOUT_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -113,7 +114,7 @@ ORFS = SPEED_GRADE=$(LAYOUT_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 FLOW_SCRIPTS = $(filter-out flow/metal_%,$(sort $(wildcard flow/*.tcl)))
 flow-inputs: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_WORK)
-	{ cat $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_SCRIPTS); echo $(LAYOUT_GRADE); } | md5sum > $(FLOW_WORK)/inputs.new
+	{ cat $(FLOW_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG)) $(FLOW_SCRIPTS); echo $(LAYOUT_GRADE); } | md5sum > $(FLOW_WORK)/inputs.new
 	if ! cmp -s $(FLOW_WORK)/inputs.new $(FLOW_WORK)/inputs.md5; then \
 	  rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
 	  mkdir -p $(FLOW_RESULTS); \
@@ -138,10 +139,10 @@ place-ci: flow-floorplan
 	rm -f $(PLACED_DEF) $(PLACED_NETLIST)
 	$(ORFS) 3_3_place_gp.odb.def 3_3_place_gp.odb.v
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --config $(FLOW_CONFIG)
 
 flow-check: flow-place
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb.def --config $(FLOW_CONFIG)
 
 # SIMULATION CHECKS
 # The simulator run behind scripts/xcheck and scripts/scan_shift. Each script writes files.f into SIM_DIR,
@@ -177,7 +178,7 @@ bench-sim:
 # The stages after placement, each from the saved database of the stage before it, so that a changed
 # hook reruns from its own stage: flow-cts, flow-grt, flow-route, flow-eco (only where the routed
 # layout needs it) and flow-final, which writes the DEF that sign-off reads and merges the GDS.
-# layout runs them all after flow-place, and signoff runs the sign-off command and the clock report.
+# layout runs them all after flow-place, and the Makefile's signoff runs the sign-off command and the checks.
 
 # flow/cts.tcl builds the whole tree, so laypnr's own clock_tree_synthesis call in the flow only
 # keeps it. The tree builder spends skew on timing unless -max_skew bounds it; the slew aim leaves
@@ -189,9 +190,9 @@ CTS_TOOL_ARGS ?= -max_skew 50 -max_slew 45 -sink_clustering_size 30
 HOLD_REPAIR_ARGS ?= -hold_missed_only
 FLOW_STAGE_ARGS = CTS_ARGS="-keep_tree -apply_ndr none" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
-SIGNOFF_OUT ?= build/signoff/silistra_dll
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(basename $(notdir $(CONFIG)))
 
-.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco hold-eco-scan hold-signoff-files signoff \
+.PHONY: layout flow-cts flow-grt flow-route flow-eco flow-final flow-hold-eco hold-eco-scan hold-signoff-files \
   clock-report
 
 layout: flow-place
@@ -229,14 +230,15 @@ hold-signoff-files:
 	    { echo "missing $(HOLD_SIGNOFF_OUT)/timing/$(HOLD_MODE)/$$corner/effective.sdc"; exit 1; }; \
 	done
 
-# Hold ECO on the final layout, timed on sign-off's constraints and parasitics of each corner. The sign-off
-# run here only extracts and times the layout for the ECO: its verdict is not read, and its SPEF files and
-# the constraints as it read them must exist.
-HOLD_SIGNOFF_OUT ?= build/signoff/hold-eco
+# Hold ECO on the final layout, timed on sign-off's constraints and parasitics of each corner, in the
+# configuration of the grade that the layout is closed at (LAYOUT_CONFIG). The sign-off run here only
+# extracts and times the layout for the ECO: its verdict is not read, and its SPEF files and the
+# constraints as it read them must exist.
+HOLD_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/hold-eco
 
 flow-hold-eco:
 	rm -rf $(HOLD_SIGNOFF_OUT)
-	signoff run $(FAST_CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_timing.log 2>&1 || true
+	signoff run $(LAYOUT_CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_timing.log 2>&1 || true
 	tail -4 $(FLOW_WORK)/hold_eco_timing.log
 	$(MAKE) --no-print-directory hold-signoff-files HOLD_MODE=func
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF_OUT)) HOLD_MODE=func run \
@@ -250,7 +252,7 @@ hold-eco-scan:
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
 	$(ORFS) $(FLOW_STAGE_ARGS) do-6_report
 	rm -rf $(HOLD_SIGNOFF_OUT)
-	signoff run $(FAST_CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_scan_timing.log 2>&1 || true
+	signoff run $(LAYOUT_CONFIG) --only slack --out $(HOLD_SIGNOFF_OUT) > $(FLOW_WORK)/hold_eco_scan_timing.log 2>&1 || true
 	tail -4 $(FLOW_WORK)/hold_eco_scan_timing.log
 	$(MAKE) --no-print-directory hold-signoff-files HOLD_MODE=scan
 	$(ORFS) $(FLOW_STAGE_ARGS) HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF_OUT)) HOLD_MODE=scan run \
@@ -262,7 +264,7 @@ hold-eco-scan:
 
 # Placement picture, coloured by unit with the fences outlined, and the congestion map of global routing
 # from its route guides. The global-route database is written out as DEF first, for openroad to read.
-MAPS_DIR ?= build/maps
+MAPS_DIR ?= $(BUILD_DIR)/maps
 
 .PHONY: maps
 
@@ -282,18 +284,10 @@ stage-defs:
 	$(ORFS) 4_cts.odb.def
 	test -s $(FLOW_RESULTS)/3_place.odb.def && test -s $(FLOW_RESULTS)/4_cts.odb.def
 
-# The clock report reads the DEF in openroad, which can't read laypnr's .odb.
+# The clock report reads the DEF in openroad, which can't read laypnr's .odb. CLOCK_LIMITS (the Makefile)
+# gives a layout's own limits.
 clock-report:
-	DESIGN=$(FINAL_DIR)/6_final.def openroad -exit -no_init scripts/clock_report.tcl
-
-# Both grades of release 1.4 on one layout: the sign-off command with each grade's configuration, and once
-# the clock report, the own checks and the power report (the Makefile's section on sign-off). Every step
-# runs, and any failure fails the target.
-signoff: layout
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-fast || status=1; \
-	exit $$status
+	DESIGN=$(FINAL_DIR)/6_final.def $(CLOCK_LIMITS) openroad -exit -no_init scripts/clock_report.tcl
 
 # HAND-OFF VIEWS
 # The router writes the block's abstract, the LVS netlist and the timing model of each grade and corner,
@@ -302,8 +296,8 @@ signoff: layout
 # latencies and a driver in the SDC would be counted into every arc. The models go to HANDOFF_WORK, and the
 # Makefile's section of the same name compares the grades, ships the models and builds and reads back the
 # rest of the hand-off.
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK ?= build/handoff-work
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(BUILD_DIR)/handoff-work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
 HANDOFF_ROUTER = $(LAYPNR) -no_init -no_splash -threads 1 -exit
