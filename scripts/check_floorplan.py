@@ -47,9 +47,10 @@ def read_settings(path, settings=None):
     """The flow configuration's settings, through the files that it includes, the last assignment winning."""
     settings = {} if settings is None else settings
     for line in open(path):
-        include = re.match(r"\s*-?include\s+(\S+)", line)
+        include = re.match(r"\s*-?include\s+(.+?)\s*$", line)
         if include:
-            read_settings(include.group(1).replace("$(DESIGN_DIR)", os.path.dirname(os.path.abspath(path))), settings)
+            here = os.path.dirname(os.path.abspath(path)) + "/"
+            read_settings(include.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", here), settings)
             continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*)", line)
         if match:
