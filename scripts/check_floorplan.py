@@ -222,10 +222,31 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def union_area(boxes, region):
+    """Area of the union of boxes inside a region. The halos of the two macros of a pair overlap, and counted
+    twice they would shrink the SRAM row's free area by 176 um2 a pair."""
+    clipped = [(max(b[0], region[0]), max(b[1], region[1]), min(b[2], region[2]), min(b[3], region[3])) for b in boxes]
+    clipped = [b for b in clipped if b[0] < b[2] and b[1] < b[3]]
+    xs = sorted({x for b in clipped for x in (b[0], b[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in clipped if b[0] <= left and b[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += (right - left) * covered
+    return total
+
+
 def density(boxes, region):
     """Placed cell area over the free area of a region (x1, y1, x2, y2 in um), in percent."""
     cells, blocked = boxes
-    free = (region[2] - region[0]) * (region[3] - region[1]) - sum(overlap(b, region) for b in blocked)
+    free = (region[2] - region[0]) * (region[3] - region[1]) - union_area(blocked, region)
     used = sum(overlap(c, region) for c in cells)
     return 100.0 * used / free if free > 0 else 0.0
 
