@@ -422,3 +422,16 @@ rest on the SRAM's typical-only model are estimates.
      - n/a
      - n/a
      - n/a
+   * - deep-01
+     - 973e665
+     - make deep-layout and make deep-signoff-release, the derivative's first layout (twelve SRAMs, core
+       375.84 x 93.96 um): SIGNOFF FAIL from the bench's rx_link run, the goals' missing bench figures and
+       the missing record row, while layout, timing, power and IR pass; own checks pass but for the
+       global-route overflow and 1,059 hold buffers; record runs/deep-01.rst
+     - +66.0 (standard)
+     - 0
+     - +5.7 (FF)
+     - 1
+     - 0
+     - 11,434
+     - 42,623

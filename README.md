@@ -173,13 +173,18 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutation checks of the standard grade, the
 lock, design and bench checks of the fast grade, the flow through global placement at the fast grade, the
 equivalence of the placed netlist with the RTL, the sign-off command's early constraint checks on the placed
-design with the fast grade's configuration, and the floorplan and scan check, in about 9 minutes (9 min 25 s
-on a clean clone of 6965a4d with only PATH and an empty HOME, 6 of 6 steps passed).
+design with the fast grade's configuration, and the floorplan and scan check. It then runs the same for the
+deep-buffer derivative: its lock, design and bench checks, its flow through global placement at the standard
+grade, equivalence, early checks with its own configuration and the floorplan and scan check. That took
+10 min 20 s on a clean clone of f47c92f, 10 of 11 steps passed (the derivative's bench run rx_link fails).
 `make model` runs the protocol models (installs rumur).
+
+Every layout target runs on the derivative with `LAYOUT=deep`, or as `deep-TARGET` (`make deep-layout`,
+`make deep-speed-profile`), in build/deep with design_deep.json and flow/config_deep.mk.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
-| `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration, the clock and Gray reports at the fast grade and its power report | 53 min 16 s on a fresh clone of 785c682 (synthesis and the layout about 10 min, the standard grade's sign-off 18 min and its reports and own checks 7 min, the fast grade's sign-off 13 min and its reports 6 min) |
+| `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration, the clock and Gray reports at the fast grade and its power report; then the derivative's synthesis, layout, sign-off, clock report, own checks and power report (runs/deep-01.rst) | 53 min 16 s on a fresh clone of 785c682 before the derivative (synthesis and the layout about 10 min, the standard grade's sign-off 18 min and its reports and own checks 7 min, the fast grade's sign-off 13 min and its reports 6 min); the derivative adds about 30 min (layout 8 min, its sign-off and checks 21 min) |
 | `make speed-profile`, `make port-arrivals` | after `make signoff`: setup slack by class of path at SS in both grades after placement, after the tree and on the routed layout, with the clocks' mean arrivals and the port registers' offsets; the routed layout's port-register arrivals at SS, TT and FF | 5 min each |
 | `make handoff` | after `make signoff`: every view of the layout into build/handoff, with the SDC of each grade, mode and corner, read back and held to each grade's sign-off run within 2 ps, the timing models of both grades compared, the abstract and models compared with release 1.3's tables, the ppm runs of both grades on the RTL and the shipped netlist, a manifest | 18 min 43 s on the fresh clone |
 | `make power-report` | power by group, unit and register group from a sign-off run's power check | 3 min |
