@@ -1577,8 +1577,25 @@ Outline
 Before the first synthesis the outline was estimated from release 1.4's 8,612 um2 of synthesized cells,
 about 1,550 um2 more for the 256-entry index, the six new SRAM wrappers (about 830 flops) and the wider
 addresses, and 12 x 16.72 x 42.0 = 8,427 um2 of SRAM. At 52% utilization that is a core of about 35,700 um2,
-or about 378 x 95 um at 4:1. The first synthesis replaces these figures below, and the outline is fixed at
-the derivative's RTL freeze.
+or about 378 x 95 um at 4:1, with about 44,000 synthesized cells.
+
+The derivative's synthesis at the slow corner and the standard grade replaces these estimates:
+
+==============================================  ============  ===========  =============
+Figure                                          Estimate      Release 1.4  Derivative
+==============================================  ============  ===========  =============
+synthesized cells, SRAMs included               44,000        37,441       42,895
+registers                                       about 19,800  16,668       19,826
+clock gates                                                   440          574
+cell area, every plain flop counted as SDFHx1   10,160 um2    8,424 um2    9,871 um2
+==============================================  ============  ===========  =============
+
+Release 1.4's column is its synthesis at the fast grade, at which its layout is built, so its cell area
+differs from the 8,612 um2 that release 1.3's synthesis gave. The derivative adds 3,158 registers, as the
+plan counted, and 1,447 um2, about 100 um2 under the estimate. With the SRAMs that is (9,871 + 8,427) / 0.52
+= 35,188 um2 of core. At 4:1 in whole rows of 0.27 um and sites of 0.054 um, with release 1.4's margin of
+2.16 um, the core is 375.84 x 93.96 um (35,314 um2, 51.8%) and the die 380.16 x 98.28 um (37,362 um2).
+flow/config_deep.mk holds the outline.
 
 Floorplan
 ~~~~~~~~~
