@@ -25,6 +25,7 @@ BUILD_DIR := build
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_STEPS := signoff-release signoff-fast
 CLOCK_LIMITS :=
+HOLD_BUFFER_LIMIT := 1000
 else ifeq ($(LAYOUT),deep)
 CONFIG := signoff/silistra_dll_deep.toml
 LAYOUT_CONFIG := $(CONFIG)
@@ -37,6 +38,10 @@ CI_SIGNOFF_CHECKS := lock,design,bench
 SIGNOFF_STEPS := signoff-release
 # The derivative's trunk reaches 30 um further each way: 300 ps at the lane ends and 330 ps at any sink.
 CLOCK_LIMITS := LANE_LIMIT_PS=300 INSERTION_LIMIT_PS=330
+# Six more SRAMs and a die 19% longer raise the hold buffers: the first layout has 1,061, with 488 at the
+# twelve SRAMs' inputs and 226 on scan links, where release 1.4 has 284 at six SRAMs and 101 on scan links.
+# That adds about 300 to release 1.4's limit of 1,000.
+HOLD_BUFFER_LIMIT := 1300
 else
 $(error LAYOUT is base or deep, not $(LAYOUT))
 endif
@@ -480,7 +485,7 @@ signoff-release:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT) POWER_MAX_HOLD=1000 || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT) POWER_MAX_HOLD=$(HOLD_BUFFER_LIMIT) || status=1; \
 	exit $$status
 
 signoff-fast:

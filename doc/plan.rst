@@ -1647,6 +1647,12 @@ its window from the configuration that it checks.
 Goals
 ~~~~~
 
-The derivative's configuration sets its goals from its first layout: power, cell area, setup slack of at
-least +20 ps and hold slack of at least +3 ps. The own goals stay at most 1,000 hold buffers, unless the first
-layout gives a reason, and at most 25% SLVT cells.
+The derivative's configuration sets its goals from its first layout (record "Deep-buffer derivative: first
+pass"): power at most 133 mW, 2% over the first layout's 130.35 mW (an estimate), cell area at most
+11,780 um2, 3% over its 11,434 um2 (both from the layout's first build, before the replay buffer's guard for
+an exactly full buffer, which gave 130.76 mW and 11,448 um2), setup slack of at least +20 ps and hold slack of at least +3 ps. SLVT
+cells stay at most 25%. The hold-buffer limit rises from 1,000 to 1,300, because every fakeram input needs
+about 50 ps of hold at every corner and the scan links span a longer die. The first layout has 1,061 hold
+buffers, 488 of them at the twelve SRAMs' inputs and 226 on scan links, where release 1.4 has 284 at six
+SRAMs and 101 on scan links (scripts/hold_groups.py), so the derivative adds about 300 to release 1.4's
+limit.

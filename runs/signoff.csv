@@ -23,6 +23,34 @@ silistra_dll,setup_slack_ns,0.101024
 silistra_dll,synth_cells,37435
 silistra_dll,timed_endpoints,68683
 silistra_dll,wire_length_um,383626
+silistra_dll_deep,bench_ack_cycles,21
+silistra_dll_deep,bench_cycles,13254
+silistra_dll_deep,bench_rx_credit_loop_ns,800
+silistra_dll_deep,bench_rx_rate_1600ns_gbps,30.72
+silistra_dll_deep,bench_rx_rate_800ns_gbps,61
+silistra_dll_deep,bench_rx_tlp_cycles,36
+silistra_dll_deep,bench_rx_tlp_mean_cycles,36.57
+silistra_dll_deep,bench_tx64_tlp_cycles,12
+silistra_dll_deep,bench_tx64_tlp_mean_1600ns_cycles,11.53
+silistra_dll_deep,bench_tx_tlp_1600ns_cycles,36
+silistra_dll_deep,bench_tx_tlp_800ns_cycles,36
+silistra_dll_deep,bench_tx_tlp_cycles,36
+silistra_dll_deep,bench_tx_tlp_mean_1600ns_cycles,36.07
+silistra_dll_deep,bench_tx_tlp_mean_800ns_cycles,36.07
+silistra_dll_deep,bench_tx_tlp_mean_cycles,36.75
+silistra_dll_deep,cell_area_um2,11447.9
+silistra_dll_deep,core_area_um2,35313.9
+silistra_dll_deep,die_area_um2,37362.1
+silistra_dll_deep,excepted_endpoints,686
+silistra_dll_deep,exceptions,46
+silistra_dll_deep,hold_slack_ns,0.005592
+silistra_dll_deep,max_delays_ns,0.64
+silistra_dll_deep,period_ns,0.8
+silistra_dll_deep,power_mw,130.764
+silistra_dll_deep,setup_slack_ns,0.062072
+silistra_dll_deep,synth_cells,42883
+silistra_dll_deep,timed_endpoints,82471
+silistra_dll_deep,wire_length_um,509725
 silistra_dll_fast,bench_ack_cycles,21
 silistra_dll_fast,bench_cycles,13396
 silistra_dll_fast,bench_rx_credit_loop_ns,800
