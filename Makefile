@@ -129,10 +129,12 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift $(FINAL_DIR)/6_final.v --work $(CHECKS_DIR)/scan-shift
 
 # Picture of the routed layout for the README, without supplies and fill
+PICTURE = doc/images/$(if $(filter deep,$(LAYOUT)),deep-routed,routed).png
+
 picture:
-	DEF=$(FINAL_DIR)/6_final.def OUT=$(CURDIR)/build/routed.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(FINAL_DIR)/6_final.def OUT=$(CURDIR)/$(BUILD_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_image.tcl
-	convert build/routed.png -resize 900x doc/images/routed.png
+	convert $(BUILD_DIR)/routed.png -resize 900x $(PICTURE)
 
 # Picture of the final layout with the spare cells in red
 spares-picture:
