@@ -422,16 +422,29 @@ rest on the SRAM's typical-only model are estimates.
      - n/a
      - n/a
      - n/a
-   * - deep-01
-     - 973e665
+   * - deep-01 (first build)
+     - dec5f52
      - make deep-layout and make deep-signoff-release, the derivative's first layout (twelve SRAMs, core
-       375.84 x 93.96 um): SIGNOFF FAIL from the bench's rx_link run, the goals' missing bench figures and
-       the missing record row, while layout, timing, power and IR pass; own checks pass but for the
-       global-route overflow and 1,059 hold buffers; record runs/deep-01.rst
+       375.84 x 93.96 um) on RTL whose replay buffer could overfill: SIGNOFF FAIL in the bench (rx_link, then
+       the exactly-full replay buffer), while layout, timing, power and IR pass; global-route overflow on one
+       M6 edge and 1,059 hold buffers; record runs/deep-01.rst
      - +66.0 (standard)
      - 0
      - +5.7 (FF)
-     - 1
+     - 1 edge
      - 0
      - 11,434
      - 42,623
+   * - deep-01
+     - 995d9fb
+     - make deep-layout and signoff run signoff/silistra_dll_deep.toml --record, the derivative's first
+       full pass on the guarded RTL: SIGNOFF PASS, 28 checks, goals 11 of 11 (figures recorded at 97f4157);
+       own checks pass but for four M6 edges over capacity at global route; 1,061 hold buffers against the
+       derivative's 1,300; record runs/deep-01.rst
+     - +62.1 (standard)
+     - 0
+     - +5.6 (FF)
+     - 4 edges
+     - 0
+     - 11,448
+     - 42,895
