@@ -456,7 +456,8 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
        the die centre, the deskew fence stays at the centre, and tx_dll stands over the middle of the replay
        pairs. The floorplan script chooses the row's start by query, so release 1.4 keeps its centre split.
      - the derivative's floorplan check (macros flush with the south edge, clear of both lane ends) in CI
-       and on the final layout, and its placement picture (record "Deep-buffer derivative: first pass")
+       and on the final layout, and its placement picture: the row ends 30.2 um short of lane 1's end with
+       its last channel, split 71.1 um west of the centre (run deep-01)
    * - 63
      - Deep-buffer derivative, transmit figure: with every ACK 1.6 us after its TLP, release 1.4's 1,024-word
        buffer sends 30 TLPs 36 cycles apart and then waits 2,020 - 29 x 36 = 976 cycles. Over a 4,000-cycle
@@ -465,8 +466,8 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
      - The mean spacing of 256-byte writes at 1.6 us is bounded at 36.5 cycles in the derivative's locked
        limits, beside the median of 36.
      - rates at ``+round_trip_ns=1600`` (figures tx_tlp_1600ns_cycles and tx_tlp_mean_1600ns_cycles) in the
-       derivative's bench list; the same run on release 1.4's configuration misses the mean (record
-       "Bench for the deep-buffer derivative")
+       derivative's bench list, 36 and 36.07 cycles in run deep-01; the same run on release 1.4's
+       configuration reads 36 and 68.08 (record "Bench for the deep-buffer derivative")
    * - 64
      - Deep-buffer derivative, counts: release 1.4's transmit side counts held TLPs and ACK distances in
        8 bits and gates intake at 128. A 256-entry index then still stops at 128 held TLPs, so 64-byte writes
@@ -482,7 +483,8 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
      - tx_replay with ``+size_checks`` (256 TLPs held, one ACK purging all of them, one NAK replaying all of
        them in order, the timer at its reset value) and rx_link with ``+size_checks`` (the receive buffer from
        reset with all 512 entries free, filled to the advertised credits); rates at ``+round_trip_ns=1600``
-       (figure tx64_tlp_mean_1600ns_cycles)
+       (figure tx64_tlp_mean_1600ns_cycles, 11.53 cycles in run deep-01, 20.51 on release 1.4's
+       configuration)
    * - 65
      - Deep-buffer derivative, power: sign-off charges 5 mW for each SRAM, and the model about 3.4 mW at each
        SRAM clock pin, both already in release 1.4's 75.6 mW. Six more SRAMs and the index give about 131 mW,
@@ -491,8 +493,8 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
      - medium (estimate)
      - The plan states about 130 mW and derives the drop from the current per area: release 1.4's straps and
        the top mesh at its stripe pitch give about 2.2% (estimate).
-     - sign-off's power and IR figures in the derivative's configuration (record "Deep-buffer derivative:
-       first pass")
+     - sign-off's power and IR figures in the derivative's configuration: 130.76 mW and 1.44% in run
+       deep-01 (estimates)
    * - 66
      - Deep-buffer derivative, scan and area: 1,350 flops per core chain counts the index alone. The six new
        SRAM wrappers add about 830 flops, so the chains hold about 1,415 each, outside release 1.4's window of
@@ -501,5 +503,5 @@ that covers it. Test names are the bench's runs (``+test=NAME``), with the check
      - The wrappers are counted, the area estimate is about 1,550 um2 above release 1.4's, and the
        derivative's chain window is 1,350 to 1,500, which the floorplan check takes from the derivative's
        flow configuration.
-     - the derivative's floorplan check (chains) and its scan shift simulation through all 16 chains (record
-       "Deep-buffer derivative: first pass")
+     - the derivative's floorplan check (13 core chains of 1,416 or 1,417 flops) and its scan shift
+       simulation through all 16 chains (run deep-01)

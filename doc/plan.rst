@@ -1647,7 +1647,7 @@ its window from the configuration that it checks.
 Goals
 ~~~~~
 
-The derivative's configuration sets its goals from its first layout (record "Deep-buffer derivative: first
+The derivative's configuration sets its goals from its first layout (record "Deep 01: the deep-buffer derivative's first
 pass"): power at most 133 mW, 2% over the first layout's 130.35 mW (an estimate), cell area at most
 11,780 um2, 3% over its 11,434 um2 (both from the layout's first build, before the replay buffer's guard for
 an exactly full buffer, which gave 130.76 mW and 11,448 um2), setup slack of at least +20 ps and hold slack of at least +3 ps. SLVT
