@@ -1656,3 +1656,21 @@ about 50 ps of hold at every corner and the scan links span a longer die. The fi
 buffers, 488 of them at the twelve SRAMs' inputs and 226 on scan links, where release 1.4 has 284 at six
 SRAMs and 101 on scan links (scripts/hold_groups.py), so the derivative adds about 300 to release 1.4's
 limit.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit e6d73e9, after its first full pass: the sign-off run of its layout
+on that RTL gave SIGNOFF PASS (run deep-01). The outline is fixed from the first synthesis's 9,871 um2 of
+cells, every plain flop counted as SDFHx1, and 8,427 um2 of SRAM at 52% utilization, at 4:1:
+
+==============  ========================  =============
+Item            Size                      Area
+==============  ========================  =============
+die             380.16 x 98.28 um         37,362 um2
+core            375.84 x 93.96 um         35,314 um2
+==============  ========================  =============
+
+The die area joins the derivative's limits as a goal on die_area_um2 before its closure. From here on an
+RTL change needs a reason from a report, a review or a failing test, and the same review as the plan, and
+release 1.4's default must still synthesize to its netlist byte for byte.
