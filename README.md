@@ -7,7 +7,9 @@ parsing, LCRC and sequence checks, a 4 KB receive buffer, ACK/NAK, an 8 KB repla
 credits, and striping back onto two lanes. A 64-bit stream of other paths' frames leaves to the router,
 and an AHB-Lite port holds the configuration and error counters. It is built flat on ASAP7 with six
 fakeram_256x64 SRAMs. From release 1.4 one layout is sold in two speed grades: the standard grade at
-1.25 GHz and the fast grade at 1.375 GHz (core_clk 0.72727 ns).
+1.25 GHz and the fast grade at 1.375 GHz (core_clk 0.72727 ns). A deep-buffer derivative for a 1.6 us
+acknowledge round trip (16 KB replay buffer, 8 KB receive buffer, twelve SRAMs) is in progress from the same
+sources and is not yet signed off as a release (section "Deep-buffer derivative").
 
 ![Routed layout](doc/images/routed.png)
 
@@ -62,6 +64,46 @@ Release 1.3.1's signed-off figures are beside them (runs/release-1.3.1.rst).
 Throughput and latency rest on the project's behavioural model of the SRAM, and power, IR drop and the
 timing of paths through the SRAMs on its typical-only views; those figures are estimates.
 
+## Deep-buffer derivative (release 1.5, in progress)
+
+The derivative serves a dock behind another dock, where ACKs and credit updates return up to 1.6 us after a
+TLP. The top-level parameter `DEEP_BUFFERS`, which design_deep.json sets by a define, doubles every buffer
+that covers that round trip: a 16 KB replay buffer in eight SRAMs, a 256-entry replay index, an 8 KB receive
+buffer in two SRAM pairs, credits 24/384, 8/8 and 8/80, REPLAY_TIMEOUT 4,096 and the ID 0x5D121500. Its
+default of 0 elaborates release 1.4, whose synthesized netlist keeps its checksum. The derivative is laid out
+at the standard grade in build/deep from the same scripts (`make deep-layout`, flow/config_deep.mk) and signed
+off with signoff/silistra_dll_deep.toml. The specification is the plan's section "Deep-buffer derivative" and
+the interface notes' section of the same name.
+
+![Derivative's routed layout](doc/images/deep-routed.png)
+
+Its RTL is frozen at e6d73e9 and its outline fixed at a die of 380.16 x 98.28 um (37,362 um2) and a core of
+375.84 x 93.96 um. The first full pass (run deep-01, runs/deep-01.rst) gave SIGNOFF PASS; its figures are
+first figures for the closure that follows, not a release:
+
+| Target | Limit or goal | Derivative, run deep-01 | From |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, goals 11 of 11 | sign-off |
+| 256-byte writes, every ACK 1.6 us after its TLP, median and mean | at most 36 and 36.5 cycles | 36, 36.07 (release 1.4's configuration: 36, 68.08) | bench run rates |
+| 64-byte writes at 1.6 us, mean | at most 12 cycles | 11.53 (release 1.4's configuration: 20.51) | bench run rates |
+| Receive rate over whole 1.6 us credit loops | at least 30 Gb/s | 30.72 Gb/s (release 1.4's configuration: 15.36) | bench run rates |
+| Acknowledge latency (ack_cycles) | at most 28 cycles | 21 | bench run ack_latency |
+| Setup, func SS / TT / FF | met; goal +20 ps | +62.1 / +158.6 / +212.0 ps | sign-off slack |
+| Hold, both modes, FF / SS / TT | met; goal +3 ps | +5.6 / +17.2 / +11.4 ps | sign-off slack |
+| Power on the workload, TT (estimate) | goal 133 mW | 130.76 mW | sign-off power |
+| Static IR drop, 5 mW a SRAM (estimate) | at most 3% | 1.44% | sign-off ir |
+| Cell area; synthesized cells | goal 11,780 um2 | 11,448 um2; 42,895 | sign-off |
+| core_clk skew, insertion and lane end, SS | 80 ps, 330 ps, 300 ps | 48.4 ps, 233.5 to 320.5 ps, 294.3 ps | scripts/clock_report.tcl |
+| Hold buffers | at most 1,300 for the derivative | 1,061 | make deep-power-report |
+| SLVT share | at most 25% | 5.9% | scripts/vt_share.py |
+| Scan chains | 16, core chains 1,350 to 1,500 | 13 of 1,416 or 1,417, lanes 621, hclk 64; all 16 shift | scripts/check_floorplan.py, scripts/scan_shift |
+| Global-routing overflow | 0 | 4 M6 edges, one track each (pending) | scripts/check_grt.py |
+| Coverage; mutants | 90%; 85% and 70% | 99.36% and 98.67%; 27 of 30 and 19 of 20 | sign-off |
+
+The testbench for the derivative is recorded in runs/bench-deep.rst. Its size checks found that a replay
+buffer left exactly full overfills. The derivative's RTL refuses a TLP there, and release 1.4 keeps the
+fault as an erratum (interface notes, "Transmit").
+
 ## Release 1.4
 
 Release 1.4 is commit 8b0f7a2 (runs/release-1.4.rst). `make signoff` on a fresh clone of commit 785c682 gave
@@ -81,6 +123,9 @@ rebuild it, check out 8b0f7a2 and run `make signoff` and then `make handoff`.
   size nearest the registers' mean arrival (runs/release-1.4.rst).
 - The hand-off ships one SDC for each grade, mode and corner, with the grade fixed, and one set of timing
   models for both grades (doc/integration.rst, section "Release 1.4 (two speed grades)").
+- Erratum: when TLPs of mixed sizes leave exactly 34 words of the replay buffer free, the buffer fills, then
+  takes one more TLP over the oldest held one, and a later replay sends wrong data with a good LCRC. 256-byte
+  writes alone never meet it. Release 1.4's netlist stays as signed off; the derivative has the fix.
 
 ## Release 1.3.1
 
@@ -124,10 +169,28 @@ Release 1.0 is commit 38602b3 (runs/release-1.0.rst). Check out that commit and 
 
 Release 1.4 is signed off at both grades (section "Release 1.4"): SIGNOFF PASS for signoff/silistra_dll.toml
 and signoff/silistra_dll_fast.toml from one fresh-clone `make signoff`, the own checks passing, and the
-hand-off of both grades built and read back. signoff/pending is empty. Releases 1.3.1, 1.3, 1.2, 1.1 and 1.0
-stay signed off at their commits.
+hand-off of both grades built and read back. Releases 1.3.1, 1.3, 1.2, 1.1 and 1.0 stay signed off at their
+commits. Release 1.4's configurations keep no open item.
 
-Open:
+The deep-buffer derivative is in progress and not signed off as a release: its first full pass gave SIGNOFF
+PASS (run deep-01), and its closure, hand-off and release follow. Open for it:
+
+- Global routing leaves four M6 edges one track over their derated capacity at the SRAM row's pin edges,
+  where the replay read multiplexer crosses the eight banks (signoff/pending). Detailed routing is clean.
+- Placement read -82.9 ps on the replay bank select and -60.6 ps on an error counter before the tree's
+  repair, over the 5% aim; repair met both (+92.7 and +139.1 ps routed). The lane ends sit at 294.3 ps
+  against the planned 300 ps.
+- The hold-buffer limit is 1,300 for the derivative, raised from 1,000 with the first layout's reason (twelve
+  SRAMs and longer scan links), and the goals on power and cell area come from its first build.
+- `tl_tx_ready` falls a few beats after the replay index fills or the buffer runs out of room: the port's
+  input queue takes up to five more beats, which the interface notes do not bound (runs/bench-deep.rst).
+- The bench list took 41.0 s in the derivative's sign-off run beside other jobs, over the 40 s guideline.
+- Its ppm runs, hand-off views and die_area_um2 goal are for the closure.
+
+Open for release 1.4:
+
+- The replay buffer's exactly-full erratum (section "Release 1.4"). Its bench list does not run the size
+  checks, so that its logs stay as they were; its tx_replay run with `+size_checks` fails.
 
 - The flow estimates clock wires behind the tree at M6's and M5's figures, but the router used here prices
   clock nets by their routing layers whatever the setting, so only the speed profile and OpenROAD take them.
@@ -175,8 +238,9 @@ lock, design and bench checks of the fast grade, the flow through global placeme
 equivalence of the placed netlist with the RTL, the sign-off command's early constraint checks on the placed
 design with the fast grade's configuration, and the floorplan and scan check. It then runs the same for the
 deep-buffer derivative: its lock, design and bench checks, its flow through global placement at the standard
-grade, equivalence, early checks with its own configuration and the floorplan and scan check. That took
-10 min 20 s on a clean clone of f47c92f, 10 of 11 steps passed (the derivative's bench run rx_link fails).
+grade, equivalence, early checks with its own configuration and the floorplan and scan check. `.ci/run` on a
+clean clone of 97f4157, with only PATH and an empty HOME, passed 11 of 11 steps in 13 min 30 s while a
+`make signoff` ran beside it (10 min 20 s alone on an earlier commit).
 `make model` runs the protocol models (installs rumur).
 
 Every layout target runs on the derivative with `LAYOUT=deep`, or as `deep-TARGET` (`make deep-layout`,
@@ -208,11 +272,11 @@ OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and Python 3.
 | model/ | reference model for the bench, the SRAM's behavioural model, Murphi protocol models |
 | tb/ | the top-level testbench and the four-state reset bench |
 | constraints/ | SDC for the functional and scan-shift modes, both grades |
-| flow/ | flow settings and hooks: floorplan, pins, power grid, scan, spares, clock tree, repair, hold ECO, the metal-only ECO recipe |
+| flow/ | flow settings and hooks: floorplan, pins, power grid, scan, spares, clock tree, repair, hold ECO, the metal-only ECO recipe; config.mk for release 1.4's layout and config_deep.mk for the derivative's |
 | scripts/ | the project's own checks, the power report, the ppm runs, layout pictures and report excerpts |
 | handoff/ | scripts that build and read back the hand-off views, and the pin and arc tables of releases 1.1 to 1.4 |
 | tests/faults/ | deliberate faults that the project's own checks and the bench must catch |
-| signoff/ | the sign-off configurations of the standard and fast grades and the layout files and rules they share, the metal-only trial's, the locked limits, and the pending list |
+| signoff/ | the sign-off configurations of the standard and fast grades, of the deep-buffer derivative and of the metal-only trial, the rules the layouts share, the locked limits, and the pending list |
 | doc/ | specification, interface notes, integration notes, design review |
 | runs/ | run table and records |
 | tools/ | everything that names the team's tools |
