@@ -133,6 +133,24 @@ inputs, 226 on scan links, 114 at lane inputs, 82 at north inputs, 151 others; r
 reason (the plan's section "Deep-buffer derivative", "Goals"). The global-route check failed on the four M6
 edges, which stay on the pending list.
 
+Release 1.4 beside the derivative
+---------------------------------
+
+``DEEP_BUFFERS`` at its default elaborates release 1.4's logic, and the replay buffer's guard is off there,
+so release 1.4's layout rebuilds unchanged:
+
+- Synthesis of the default configuration gave build/synth/silistra_dll.v with MD5
+  1683bdc7c6ac68b919f793736babc98f, release 1.4's, at 48c92f8 and again at e6d73e9.
+- The equivalence checker proved that netlist equal to release 1.4's synthesized netlist, netlist against
+  netlist with registers paired by name (EQUIVALENT, exit 0). The same job on a copy with one gate changed
+  gave NOT-EQUIVALENT, exit 1. The job was written by hand in a build folder and is not a make target; the
+  checksums above are the check that make repeats.
+- ``make signoff`` on the fresh clone of 97f4157 rebuilt release 1.4's layout with 6_final.def MD5
+  e7d198397040bcced96b1d6e0bd267c2 and 6_final.v 2d64f16138138644a8957ee6395699ad, release 1.4's. The flow
+  scripts' change (the SRAM row by query) had been checked the same way before, at dec5f52.
+- Release 1.4's bench lists gave release 1.4's logs line for line at 0.8 ns and 0.72727 ns
+  (runs/bench-deep.rst).
+
 What failed or went unchecked
 -----------------------------
 
