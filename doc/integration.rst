@@ -764,6 +764,10 @@ and signed off at both (record "Release 1.4: closure at both grades"). For the c
   their clock, lane outputs 320 ps, north streams 280 ps from the mean arrival, AHB-Lite 1.25 ns), and so
   do the 24 ps of setup and 8 ps of hold uncertainty on core_clk and the recovered clocks. The top's side
   of each budget is therefore the same in both grades.
+- Erratum: the transmit side can overfill its replay buffer. When TLPs of mixed sizes leave exactly 34 of its
+  1,024 words free, a maximum TLP fills it, one more TLP is then taken over the oldest held TLP, and a later
+  replay of that TLP sends wrong data with a good LCRC. 256-byte writes alone never meet it. The interface
+  notes describe it under "Transmit", and the deep-buffer derivative has the fix.
 
 Picking a grade
 ^^^^^^^^^^^^^^^
