@@ -115,6 +115,19 @@ mutants caught, all and control             27 of 30, 19 of 20             not r
 bench list, simulation time                 41.0 s, beside other jobs      33.4 s (one run failed)
 ==========================================  =============================  =============================
 
+The worst path of each clock, as sign-off reported it, is in runs/deep-01/ (scripts/path_excerpts.py):
+
+========  ===========================================================  ==============  ===========
+Clock     Worst setup path, func SS                                    Setup, SS       Hold, FF
+========  ===========================================================  ==============  ===========
+core_clk  u_tx_stripe.lane0_q[30] -> tx0_data[30]                      +62.1 ps        +5.6 ps
+rx_clk0   u_lane_rx0.reset_history_q[4] -> u_lane_rx0.g_entry[10]      +239.8 ps       +6.5 ps
+rx_clk1   u_lane_rx1.g_entry[3].word_q[27] -> scan_out[14]             +200.9 ps       +6.0 ps
+hclk      haddr[0] -> u_ahb_slave.req_toggle                           +723.3 ps       +7.8 ps
+========  ===========================================================  ==============  ===========
+
+core_clk's worst hold path is a replay SRAM's write enable (bank 0), and hclk's is hwdata[0].
+
 Goals passed 11 of 11: the four 1.6 us figures (36, 36.07, 11.53 and 30.72 Gb/s), the throughput and
 acknowledge figures, setup +62.1 ps against +20, hold +5.6 ps against +3, 130.76 mW against 133 and
 11,448 um2 against 11,780. The power goal and the area goal were set from the first build's figures. The four
