@@ -422,6 +422,19 @@ rest on the SRAM's typical-only model are estimates.
      - n/a
      - n/a
      - n/a
+   * - bench-deep
+     - b32d4a7
+     - the testbench for the deep-buffer derivative: release 1.4's 24 logs line for line at 0.8 and 0.72727 ns;
+       the derivative's list fails on the replay buffer left exactly full (also in release 1.4), passes whole
+       once the derivative's RTL has the guard (e6d73e9); 1.6 us figures 36, 36.07, 11.53 and 30.72 Gb/s,
+       release 1.4's configuration 36, 68.08, 20.51 and 15.36; record runs/bench-deep.rst
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - deep-01 (first build)
      - dec5f52
      - make deep-layout and make deep-signoff-release, the derivative's first layout (twelve SRAMs, core
