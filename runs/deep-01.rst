@@ -26,7 +26,7 @@ lane 1's end, and its last channel 30.2 um short. The split between the receive 
 
 .. image:: ../doc/images/placement-deep01.png
 
-We left tx_dll without a fence. In the first build the placer put its control registers at x = 170 to
+tx_dll has no fence. In the first build the placer put its control registers at x = 170 to
 299 um (centre 254 um), just east of the deskew fence, whose east edge lies at the middle of the replay
 pairs (211 um), and its 4,608 index flops over lane 1's end. The read from the farthest bank, bank 0, met
 with +109 ps after the tree on the platform's clock-wire estimate. A fence over the middle would have to
@@ -158,11 +158,37 @@ so release 1.4's layout rebuilds unchanged:
   netlist with registers paired by name (EQUIVALENT, exit 0). The same job on a copy with one gate changed
   gave NOT-EQUIVALENT, exit 1. The job was written by hand in a build folder and is not a make target; the
   checksums above are the check that make repeats.
-- ``make signoff`` on the fresh clone of 97f4157 rebuilt release 1.4's layout with 6_final.def MD5
-  e7d198397040bcced96b1d6e0bd267c2 and 6_final.v 2d64f16138138644a8957ee6395699ad, release 1.4's. The flow
-  scripts' change (the SRAM row by query) had been checked the same way before, at dec5f52.
+- ``make signoff`` on a fresh clone of f6b8363 (section "Fresh-clone make signoff") rebuilt release 1.4's
+  layout with build/synth/silistra_dll.v MD5 1683bdc7c6ac68b919f793736babc98f, 6_final.v
+  2d64f16138138644a8957ee6395699ad and 6_final.def e7d198397040bcced96b1d6e0bd267c2, release 1.4's, as an
+  earlier clone of 97f4157 had before that machine shut down. The flow scripts' change (the SRAM row by
+  query) had been checked the same way before, at dec5f52.
 - Release 1.4's bench lists gave release 1.4's logs line for line at 0.8 ns and 0.72727 ns
   (runs/bench-deep.rst).
+
+Fresh-clone make signoff
+------------------------
+
+``make signoff`` on a fresh clone of f6b8363 (the derivative's sources and flow as at 97f4157; the commits
+between changed documents and the picture target), with only PATH and an empty HOME, on eight threads and
+with no other job on the machine, took 74 min 11 s (4,451 s) and ended with rc 2. Its verdict lines:
+
+::
+
+    SIGNOFF PASS silistra_dll: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS silistra_dll_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS silistra_dll_deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check_grt: FAIL: 4 gcell edges over capacity
+
+The rc of 2 is the derivative's global-route check, the pending item above; every other own check, the
+clock reports and the power reports of all three passed. The hold ECO's slack check (``--only slack``)
+prints SIGNOFF FAIL lines as it finds hold misses before the repair, once for each layout; those are
+inputs to the ECO, not verdicts. The three sign-off runs gave the working builds' figures to the last
+digit: standard setup +101.0 ps and hold +5.6 ps, fast setup +28.3 ps, derivative setup +62.1 / +158.6 /
++212.0 ps, hold +5.6 / +17.2 / +11.4 ps, 130.76 mW, IR 1.44% and 11,448 um2. The derivative's layout is the
+working build's: synthesized netlist MD5 4d8dba2482da5b9e657e766a17f603e1, 6_final.v
+e89eb4aeba43394f8494980078134be8 and 6_final.def 4d8b9cb077521d523a1287d4642757f8. The bench lists took
+23.9 s (standard), 25.3 s (fast) and 30.6 s (derivative) of simulation with no other job running.
 
 What failed or went unchecked
 -----------------------------
@@ -170,7 +196,8 @@ What failed or went unchecked
 - The first build's sign-off failed in the bench (the replay buffer's exactly-full fault, runs/bench-deep.rst),
   and so in coverage, mutants and gatesim, with goals lacking the bench's figures and no record row.
 - Global routing overflows four M6 edges by one track. Detailed routing is clean.
-- The bench list took 41.0 s in the sign-off run, over the 40 s guideline, while other jobs ran.
+- The bench list took 41.0 s in the --record sign-off run, over the 40 s guideline, while other jobs ran;
+  alone, in the fresh clone's run, it took 30.6 s.
 - The derivative's ppm runs, hand-off views and fast-grade timing were not run. It is sold at the standard
   grade only.
 - The placed u_tx_dll and u_csr paths missed the 5% aim before the tree. Repair met them, so no RTL changed.

@@ -461,3 +461,16 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 11,448
      - 42,895
+   * - deep-01 (fresh clone)
+     - f6b8363
+     - fresh clone, only PATH and an empty HOME: make signoff in 74 min 11 s, rc 2: SIGNOFF PASS for
+       silistra_dll (30 passed), silistra_dll_fast (29) and silistra_dll_deep (29); release 1.4's checksums
+       and the derivative's working-build checksums; the derivative's global-route check fails on the four
+       pending M6 edges; record runs/deep-01.rst, section "Fresh-clone make signoff"
+     - +62.1 (standard)
+     - 0
+     - +5.6 (FF)
+     - 4 edges
+     - 0
+     - 11,448
+     - 42,895
