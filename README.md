@@ -79,7 +79,10 @@ the interface notes' section of the same name.
 
 Its RTL is frozen at e6d73e9 and its outline fixed at a die of 380.16 x 98.28 um (37,362 um2) and a core of
 375.84 x 93.96 um. The first full pass (run deep-01, runs/deep-01.rst) gave SIGNOFF PASS; its figures are
-first figures for the closure that follows, not a release:
+first figures for the closure that follows, not a release. `make signoff` on a fresh clone of f6b8363
+rebuilt the same layout, with the same checksums and figures, and gave SIGNOFF PASS for it and for both of
+release 1.4's grades, whose layout kept release 1.4's checksums; it ends with rc 2 on the derivative's
+global-route check, which is pending (runs/deep-01.rst, section "Fresh-clone make signoff"):
 
 | Target | Limit or goal | Derivative, run deep-01 | From |
 |---|---|---|---|
@@ -184,7 +187,8 @@ PASS (run deep-01), and its closure, hand-off and release follow. Open for it:
   SRAMs and longer scan links), and the goals on power and cell area come from its first build.
 - `tl_tx_ready` falls a few beats after the replay index fills or the buffer runs out of room: the port's
   input queue takes up to five more beats, which the interface notes do not bound (runs/bench-deep.rst).
-- The bench list took 41.0 s in the derivative's sign-off run beside other jobs, over the 40 s guideline.
+- The bench list took 41.0 s in the derivative's --record sign-off run beside other jobs, over the 40 s
+  guideline; alone, in the fresh clone's run, it took 30.6 s.
 - Its ppm runs, hand-off views and die_area_um2 goal are for the closure.
 
 Open for release 1.4:
@@ -248,7 +252,7 @@ Every layout target runs on the derivative with `LAYOUT=deep`, or as `deep-TARGE
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
-| `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration, the clock and Gray reports at the fast grade and its power report; then the derivative's synthesis, layout, sign-off, clock report, own checks and power report (runs/deep-01.rst) | 53 min 16 s on a fresh clone of 785c682 before the derivative (synthesis and the layout about 10 min, the standard grade's sign-off 18 min and its reports and own checks 7 min, the fast grade's sign-off 13 min and its reports 6 min); the derivative adds about 30 min (layout 8 min, its sign-off and checks 21 min) |
+| `make signoff` | synthesis and the layout at the fast grade, to GDS with the hold ECO; the sign-off command with the standard grade's configuration, the clock report, the own checks and the power report (fails above 1,000 hold buffers); then the sign-off command with the fast grade's configuration, the clock and Gray reports at the fast grade and its power report; then the derivative's synthesis, layout, sign-off, clock report, own checks and power report (runs/deep-01.rst) | 74 min 11 s on a fresh clone of f6b8363 (run deep-01 (fresh clone)), ending with rc 2 on the derivative's global-route check, which is pending; 53 min 16 s on a fresh clone of 785c682 before the derivative (synthesis and the layout about 10 min, the standard grade's sign-off 18 min and its reports and own checks 7 min, the fast grade's sign-off 13 min and its reports 6 min) |
 | `make speed-profile`, `make port-arrivals` | after `make signoff`: setup slack by class of path at SS in both grades after placement, after the tree and on the routed layout, with the clocks' mean arrivals and the port registers' offsets; the routed layout's port-register arrivals at SS, TT and FF | 5 min each |
 | `make handoff` | after `make signoff`: every view of the layout into build/handoff, with the SDC of each grade, mode and corner, read back and held to each grade's sign-off run within 2 ps, the timing models of both grades compared, the abstract and models compared with release 1.3's tables, the ppm runs of both grades on the RTL and the shipped netlist, a manifest | 18 min 43 s on the fresh clone |
 | `make power-report` | power by group, unit and register group from a sign-off run's power check | 3 min |
