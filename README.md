@@ -243,8 +243,8 @@ equivalence of the placed netlist with the RTL, the sign-off command's early con
 design with the fast grade's configuration, and the floorplan and scan check. It then runs the same for the
 deep-buffer derivative: its lock, design and bench checks, its flow through global placement at the standard
 grade, equivalence, early checks with its own configuration and the floorplan and scan check. `.ci/run` on a
-clean clone of 97f4157, with only PATH and an empty HOME, passed 11 of 11 steps in 13 min 30 s while a
-`make signoff` ran beside it (10 min 20 s alone on an earlier commit).
+clean clone of 2543327, with only PATH and an empty HOME and no other job on the machine, passed 11 of 11
+steps in 10 min 7 s (13 min 30 s on 97f4157 while a `make signoff` ran beside it).
 `make model` runs the protocol models (installs rumur).
 
 Every layout target runs on the derivative with `LAYOUT=deep`, or as `deep-TARGET` (`make deep-layout`,
