@@ -113,3 +113,8 @@ max = 12
 [[goal]]
 figure = "bench_rx_rate_1600ns_gbps"    # receive rate of 256-byte memory writes over a 1.6 us credit loop, counted over whole loops
 min = 30
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"          # 380.16 x 98.28 um: core 375.84 x 93.96 um from the synthesized area at 52% starting utilization, about 4:1, plus the 2.16 um margin
+max = 37363
