@@ -538,3 +538,32 @@ port-arrivals:
 	    || { tail -5 $(SPEED_DIR)/route_$(grade)_$(corner).log; status=1; }; )) \
 	exit $$status
 	grep -h -A9 '^Port registers' $(foreach corner,SS TT FF,$(SPEED_DIR)/route_*_$(corner).txt)
+
+# ECO 3: RELEASE 1.4.1
+# Release 1.4's rtl/, model/, tb/ and constraints/ stay as they are, so that its layout rebuilds with its
+# checksums. eco/ holds the change as patches, which are applied to a copy in ECO_SRC with a design file
+# for each grade that names the copy. The layout is a metal-only change of release 1.4's routed layout
+# (tools/tools.mk, section ECO 3 LAYOUT).
+ECO_DIR := build/eco3
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/silistra_dll_eco3.toml
+ECO_FAST_CONFIG := signoff/silistra_dll_eco3_fast.toml
+
+.PHONY: eco-src ci-eco-signoff
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json design_fast.json scripts/eco_design.py \
+    $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.sv constraints/*.sdc)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb constraints design.json design_fast.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	for grade in design design_fast; do \
+	  $(PYTHON) scripts/eco_design.py $(ECO_SRC)/$$grade.json $(ECO_SRC) > $(ECO_SRC)/$$grade.json.new || exit 1; \
+	  mv $(ECO_SRC)/$$grade.json.new $(ECO_SRC)/$$grade.json; \
+	done
+
+ci-eco-signoff: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function

@@ -84,8 +84,8 @@
       "+test=ppm_plus",
       "+test=ppm_minus",
       "+test=rates",
-      "+test=rx_link",
-      "+test=tx_replay",
+      "+test=rx_link +size_checks",
+      "+test=tx_replay +size_checks",
       "+test=framing",
       "+test=seq_wrap",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
