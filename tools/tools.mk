@@ -366,3 +366,70 @@ metal-eco-timing:
 	    fi; \
 	  done; \
 	done
+
+# ECO 3 LAYOUT (RELEASE 1.4.1)
+# The metal-only change of flow/eco3.tcl, made by flow/metal_eco.tcl on a copy of release 1.4's routed
+# database in ECO_FLOW_WORK, then the flow's final report (the routed DEF, netlist and SPEF) and GDS merge
+# there. The patched copy is synthesized as release 1.4 was, for the equivalence check and sign-off's
+# netlist runs; the layout does not use that netlist. Release 1.4's layout was closed at the fast grade, so
+# the flow reads the constraints at that grade.
+ECO_FLOW_WORK = $(CURDIR)/$(ECO_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW_WORK)/results/asap7/silistra_dll/base
+ECO_LOGS = $(ECO_FLOW_WORK)/logs/asap7/silistra_dll/base
+RELEASE_RESULTS := $(CURDIR)/build/flow/results/asap7/silistra_dll/base
+ECO_CHANGES := $(CURDIR)/flow/eco3.tcl
+ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
+  FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc LAYOUT_GRADE=fast
+ECO_ORFS = SPEED_GRADE=fast $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_FLOW_WORK) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/silistra_dll.v) \
+  SDC_FILE=$(abspath $(ECO_SRC)/constraints/silistra_dll_func.sdc) \
+  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-synth eco-layout eco-equiv eco-equiv-fault
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth $(ECO_SYNTH_ARGS)
+
+eco-layout: eco-synth
+	test -s $(RELEASE_RESULTS)/6_final.odb && test -s $(RELEASE_RESULTS)/6_final.sdc
+	rm -rf $(ECO_FLOW_WORK) $(ECO_DIR)/metal
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_DIR)/metal
+	cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
+	cp $(ECO_DIR)/synth/silistra_dll.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(ECO_SRC)/constraints/silistra_dll_func.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+	$(ECO_ORFS) METAL_START=$(ECO_RESULTS)/6_0_release.odb METAL_RESULT=$(abspath $(ECO_DIR))/metal \
+	  METAL_CHANGES=$(ECO_CHANGES) METAL_ROUTE_THREADS=$(FLOW_THREADS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco > /dev/null \
+	  || (tail -20 $(ECO_LOGS)/6_0_metal_eco.log; exit 1)
+	grep -E '^(Revision field|spare_.* -> |[0-9]+ spares used)' $(ECO_LOGS)/6_0_metal_eco.log
+	cp $(ECO_DIR)/metal/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+eco-equiv:
+	$(MAKE) --no-print-directory equiv-check EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_NAME=eco3 $(ECO_SYNTH_ARGS)
+
+# A copy of the routed netlist with the change's room gate turned into another gate, compared with the routed
+# netlist register by register, must end NOT-EQUIVALENT. The job of eco-equiv on such a copy ended with no
+# answer (exit 2) after 14 minutes, since its registers are free and the difference needs a full buffer to
+# reach a port.
+ECO_FAULT_DIR = $(realpath build)$(ECO_DIR:build%=%)/eqcheck-fault
+
+eco-equiv-fault:
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)/in
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FAULT_DIR)/in/golden.v
+	$(PYTHON) tests/faults/swap_gate.py $(ECO_RESULTS)/6_final.v $$(sed -n 's|/Y$$||p' $(ECO_DIR)/metal/path_pins.txt | head -1) \
+	  -o $(ECO_FAULT_DIR)/in/candidate.v
+	cd $(ECO_FAULT_DIR) && { $(EQCHECK) in/golden.v in/candidate.v --top silistra_dll \
+	  $(addprefix --lib ,$(shell cat $(ECO_DIR)/synth/libs.txt)) --paired --const scan_en=0 \
+	  $(addprefix --clock ,$(EQ_CLOCKS)) --threads 4 --wall 900 --report report.json --log eqcheck.log > run.log 2>&1; \
+	  echo $$? > exit.txt; }
+	test "$$(cat $(ECO_FAULT_DIR)/exit.txt)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_FAULT_DIR)/eqcheck.log \
+	  || { tail -5 $(ECO_FAULT_DIR)/eqcheck.log; echo "eco-equiv-fault: the changed copy was not found different"; exit 1; }
+	grep -h 'Found difference\|Verdict' $(ECO_FAULT_DIR)/eqcheck.log
