@@ -567,3 +567,75 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json design_fast.json scripts/eco_
 
 ci-eco-signoff: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function
+
+# The floorplan check of ECO 3's final layout against release 1.4's floorplan, with the change's used spares
+.PHONY: eco-floorplan
+
+eco-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def \
+	  --config $(FLOW_CONFIG) --spares-used $(ECO_DIR)/metal/spares_used.txt
+
+# SIGN-OFF OF RELEASE 1.4.1
+# The metal-only layout, its equivalence with the patched RTL (and a changed copy that must fail), the
+# sign-off command at both grades, the timing of the changed paths, the clock report and the own checks on
+# the ECO's layout and netlist, and the power report of each grade. The floorplan check compares the spares
+# with the ECO's list of used spares, and the global-route check reads the ECO's incremental route, whose
+# table counts the rerouted nets alone.
+ECO_SIGNOFF_OUT ?= build/signoff/silistra_dll_eco3
+ECO_FAST_SIGNOFF_OUT ?= build/signoff/silistra_dll_eco3_fast
+ECO_CHECK_ARGS = FINAL_DIR=$(ECO_RESULTS) CHECKS_DIR=build/checks/eco3 CHECK_DESIGN=$(ECO_SRC)/design.json \
+  CHECK_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc GRT_LOG=$(ECO_LOGS)/6_0_metal_eco.log \
+  SPARES_USED=$(ECO_DIR)/metal/spares_used.txt
+
+.PHONY: signoff-eco eco-own-checks eco-paths eco-picture
+
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory eco-layout || exit 1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-fault || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_FAST_CONFIG) --out $(ECO_FAST_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_OUT) POWER_OUT=build/power/eco3/power_report.txt \
+	  POWER_LIMITS=signoff/silistra_dll.limits.toml POWER_MAX_HOLD=1000 || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_FAST_SIGNOFF_OUT) POWER_OUT=build/power/eco3-fast/power_report.txt \
+	  POWER_LIMITS=signoff/silistra_dll.limits.toml POWER_MAX_HOLD=1000 || status=1; \
+	exit $$status
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
+	SPEED_GRADE=fast $(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
+	exit $$status
+
+# Setup and hold of the paths through the changed pins, on release 1.4's layout and on the ECO's, each on
+# the fast grade's sign-off extraction and functional constraints, one corner a session. Release 1.4's run
+# is its fast grade's sign-off, and the ECO's that of release 1.4.1's fast grade.
+ECO_PATH_CORNERS := SS FF
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+ECO_PATH_PINS ?= $(ECO_DIR)/metal/path_pins.txt
+
+eco-paths:
+	test -s $(ECO_DIR)/metal/path_pins.txt
+	mkdir -p $(ECO_PATHS_DIR)
+	for corner in $(ECO_PATH_CORNERS); do \
+	  for layout in release eco; do \
+	    if [ $$layout = release ]; then def=$(FLOW_RESULTS)/6_final.def; run=$(FAST_SIGNOFF_OUT); pins=$(ECO_DIR)/metal/release_pins.txt; \
+	    else def=$(ECO_RESULTS)/6_final.def; run=$(ECO_FAST_SIGNOFF_OUT); pins=$(ECO_DIR)/metal/path_pins.txt; fi; \
+	    DESIGN=$$def SPEF=$$run/parasitics/$$corner.spef SDC=$$run/timing/func/$$corner/effective.sdc CORNER=$$corner \
+	      PINS=$$pins REPORT=$(ECO_PATHS_DIR)/$${layout}_$$corner.txt \
+	      openroad -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${layout}_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_PATHS_DIR)/$${layout}_$$corner.log; exit 1; }; \
+	    cat $(ECO_PATHS_DIR)/$${layout}_$$corner.txt; \
+	  done; \
+	done
+
+# Picture of the changed region for the ECO's record: used spares framed red, rewired cells blue, the
+# rerouted nets' wires by layer
+eco-picture:
+	$(PYTHON) scripts/layout_maps.py metal $(ECO_RESULTS)/6_final.def build/eco3.png --spares-used $(ECO_DIR)/metal/spares_used.txt \
+	  --nets $(ECO_DIR)/metal/nets_routed.txt --cells "_57905_,_57907_,u_tx_dll.in_ready_q\$$_DFF_P_"
+	cp build/eco3.png doc/images/eco3.png
