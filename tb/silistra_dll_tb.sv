@@ -2162,6 +2162,124 @@ module silistra_dll_tb;
     check_counters("replay buffer full");
   endtask
 
+  // Memory writes of several payload sizes with 3- and 4-dword headers, and reads (payload 0). They take 2
+  // to 34 words of the replay buffer, 15.4 on average, so a full buffer leaves about half the index free.
+  localparam int MIXED_SHAPES = 10;
+  localparam int MIXED_HEADER [MIXED_SHAPES] = '{3, 3, 4, 3, 4, 4, 3, 4, 3, 4};
+  localparam int MIXED_PAYLOAD [MIXED_SHAPES] = '{1, 0, 16, 29, 0, 47, 64, 8, 40, 63};
+
+  function automatic int mixed_words(int shape);
+    return (MIXED_HEADER[shape] + MIXED_PAYLOAD[shape] + 1) / 2;
+  endfunction
+
+  // Queues TLPs of the mixed shapes, from first_shape on, that take exactly words words of the replay buffer
+  // (at least a maximum TLP's), and returns their number. Two writes sized to the remainder close the list,
+  // since no TLP takes fewer than two words.
+  function automatic int queue_mixed(int words, int first_shape);
+    int left;
+    int shape;
+    int count;
+    int tail;
+    left = words;
+    shape = first_shape;
+    count = 0;
+    while (left - mixed_words(shape) >= REPLAY_TLP_WORDS_MAX) begin
+      src_list.push_back(make_tlp(rng, MIXED_PAYLOAD[shape] == 0 ? TLP_MRD : TLP_MWR, MIXED_PAYLOAD[shape],
+                                  src_next_id + count, MIXED_HEADER[shape]));
+      left -= mixed_words(shape);
+      shape = (shape + 1) % MIXED_SHAPES;
+      count++;
+    end
+    tail = left / 2;
+    src_list.push_back(make_tlp(rng, TLP_MWR, 2 * tail - 3, src_next_id + count, 3));
+    src_list.push_back(make_tlp(rng, TLP_MWR, 2 * (left - tail) - 4, src_next_id + count + 1, 4));
+    count += 2;
+    src_next_id += count;
+    return count;
+  endfunction
+
+  // With ACKs withheld, mixed sizes leave exactly the room of a maximum TLP, and two maximum TLPs follow. The
+  // first fills the buffer and the second must wait. The index keeps free entries, so only the buffer holds
+  // it back.
+  task automatic fill_mixed(int first_shape, string label, output int taken);
+    peer.withhold_acks = 1'b1;
+    taken = queue_mixed(REPLAY_BUFFER_WORDS - REPLAY_TLP_WORDS_MAX, first_shape) + 1;
+    if (taken >= REPLAY_INDEX_ENTRIES) ref_fail($sformatf("%s: %0d TLPs also fill the replay index", label, taken));
+    for (int i = 0; i < 2; i++) src_list.push_back(make_tlp(rng, TLP_MWR, 2 * REPLAY_TLP_WORDS_MAX - 4, src_next_id + i, 4));
+    src_next_id += 2;
+    expect_taken(taken, label);
+  endtask
+
+  // The taken TLPs held since start first must each be replayed once, in order, within limit cycles. The
+  // far end compares every replayed TLP with the one first sent, and the buffer is still full after the
+  // replay, so the next TLP still waits. An ACK of the newest then frees room, and it must go out.
+  task automatic expect_full_replay(int first, int taken, int limit, string label);
+    int s0;
+    bit ordered;
+    s0 = peer.start_seq[first];
+    wait_starts(first + 2 * taken, core_period * real'(limit));
+    wait_cycles(HELD_BACK_CYCLES);
+    ordered = peer.start_seq.size() == first + 2 * taken;
+    for (int i = 0; i < 2 * taken && first + i < peer.start_seq.size(); i++)
+      if (peer.start_seq[first + i] != (s0 + i % taken) % 4096) ordered = 1'b0;
+    $display("%0.3f ns %s: %0d starts for %0d TLPs held, %0s, tl_tx_ready %b", $realtime, label,
+             peer.start_seq.size() - first, taken, ordered ? "each replayed once in order" : "out of order", tl_tx_ready);
+    if (!ordered) ref_fail($sformatf("%s: %0d TLPs held, starts since the first:%s", label, taken, start_list(first)));
+    if (src_cur == null || tl_tx_ready !== 1'b0)
+      ref_fail($sformatf("%s: the next TLP was taken while the replay buffer was full", label));
+    peer.withhold_acks = 1'b0;
+    peer.acknowledge_all($realtime);
+    wait_starts(first + 2 * taken + 1, 2000.0);
+    if (peer.start_seq.size() > first + 2 * taken && peer.start_seq[first + 2 * taken] != (s0 + taken) % 4096)
+      ref_fail($sformatf("%s: seq %0d after the ACK, %0d expected", label, peer.start_seq[first + 2 * taken],
+                         (s0 + taken) % 4096));
+    drain(10000.0);
+    src_list.delete();
+  endtask
+
+  // A NAK replays a buffer filled by mixed sizes.
+  task automatic replay_buffer_mixed();
+    int first;
+    int taken;
+    reg_write(REG_REPLAY_TIMEOUT, 32'd60000);
+    first = peer.start_seq.size();
+    fill_mixed(0, "replay buffer full of mixed sizes", taken);
+    peer.nak_ready = 1'b1;
+    peer.nak_ready_seq = 12'(peer.start_seq[first] - 1);
+    expect_full_replay(first, taken, 40 * taken + 500, "NAK with the replay buffer full of mixed sizes");
+    bounds_zero();
+    bound(EV_NAK_RECEIVED, 1, 1);
+    bound(EV_REPLAY, 1, 1);
+    check_counters("replay buffer full of mixed sizes");
+  endtask
+
+  // The replay timer expires with the buffer full. It is set beyond the time the fill and the check of the
+  // waiting TLP take, which is about one cycle a word. The timer starts at the first TLP's last word, so the
+  // replay's delay from that TLP's start may exceed REPLAY_TIMEOUT by its words as well as the pipeline's.
+  task automatic replay_timer_buffer_full();
+    int first;
+    int taken;
+    int timeout;
+    longint gap;
+    timeout = 2 * REPLAY_BUFFER_WORDS + HELD_BACK_CYCLES;
+    reg_write(REG_REPLAY_TIMEOUT, 32'(timeout));
+    first = peer.start_seq.size();
+    fill_mixed(MIXED_SHAPES / 2, "replay buffer full ahead of the replay timer", taken);
+    expect_full_replay(first, taken, timeout + 40 * taken + 500, "replay timer with the replay buffer full");
+    if (peer.start_seq.size() > first + taken) begin
+      gap = peer.start_cycle[first + taken] - peer.start_cycle[first];
+      $display("%0.3f ns replay timer with the replay buffer full: replay %0d cycles after the first TLP, REPLAY_TIMEOUT %0d",
+               $realtime, gap, timeout);
+      if (gap < longint'(timeout) || gap > longint'(timeout + mixed_words(MIXED_SHAPES / 2)) + 40)
+        ref_fail($sformatf("replay timer with the replay buffer full: replay %0d cycles after the first TLP, REPLAY_TIMEOUT %0d",
+                           gap, timeout));
+    end
+    bounds_zero();
+    bound(EV_REPLAY, 1, 1);
+    bound(EV_REPLAY_TIMER, 1, 1);
+    check_counters("replay timer with the replay buffer full");
+  endtask
+
   // Short TLPs fill the index, and the next one waits. The replay timer still runs and replays them all.
   // One ACK of the newest then purges them all, so the index takes exactly as many again. One NAK replays
   // all of those in order, and new TLPs follow only once an ACK frees the index. Each replayed TLP is
@@ -2251,6 +2369,8 @@ module silistra_dll_tb;
       coarse_steps = 1'b1;
       replay_timer_at_reset();
       replay_buffer_full();
+      replay_buffer_mixed();
+      replay_timer_buffer_full();
       replay_index_full();
       coarse_steps = 1'b0;
     end
