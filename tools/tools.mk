@@ -368,7 +368,7 @@ metal-eco-timing:
 	done
 
 # ECO 3 LAYOUT (RELEASE 1.4.1)
-# The metal-only change of flow/eco3.tcl, made by flow/metal_eco.tcl on a copy of release 1.4's routed
+# The metal-only change of flow/metal_eco3.tcl, made by flow/metal_eco.tcl on a copy of release 1.4's routed
 # database in ECO_FLOW_WORK, then the flow's final report (the routed DEF, netlist and SPEF) and GDS merge
 # there. The patched copy is synthesized as release 1.4 was, for the equivalence check and sign-off's
 # netlist runs; the layout does not use that netlist. Release 1.4's layout was closed at the fast grade, so
@@ -377,7 +377,7 @@ ECO_FLOW_WORK = $(CURDIR)/$(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW_WORK)/results/asap7/silistra_dll/base
 ECO_LOGS = $(ECO_FLOW_WORK)/logs/asap7/silistra_dll/base
 RELEASE_RESULTS := $(CURDIR)/build/flow/results/asap7/silistra_dll/base
-ECO_CHANGES := $(CURDIR)/flow/eco3.tcl
+ECO_CHANGES := $(CURDIR)/flow/metal_eco3.tcl
 ECO_SYNTH_ARGS = SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_SRC)/design.json \
   FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc LAYOUT_GRADE=fast
 ECO_ORFS = SPEED_GRADE=fast $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
