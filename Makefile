@@ -22,8 +22,8 @@ LAYOUT_GRADE := fast
 LAYOUT_GRADES := standard fast
 FLOW_CONFIG := flow/config.mk
 BUILD_DIR := build
-CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-SIGNOFF_STEPS := signoff-release signoff-fast
+CI_SIGNOFF_CHECKS := lock,design,bench
+SIGNOFF_STEPS := signoff-release signoff-fast signoff-eco
 CLOCK_LIMITS :=
 HOLD_BUFFER_LIMIT := 1000
 else ifeq ($(LAYOUT),deep)
@@ -60,8 +60,10 @@ deep-%:
 	$(MAKE) --no-print-directory LAYOUT=deep $*
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks,
-# for release 1.4's layout and the derivative's
-CI_STEPS := ci-signoff ci-signoff-fast place-ci ci-equiv ci-early ci-floorplan \
+# for release 1.4's layout and the derivative's. Release 1.4's bench lists end open on their listed erratum;
+# mutants and coverage run in release 1.4.1's standard configuration, whose sources are release 1.4's with
+# ECO 3's patches.
+CI_STEPS := ci-signoff ci-signoff-fast ci-eco-signoff ci-eco-signoff-fast place-ci ci-equiv ci-early ci-floorplan \
   deep-ci-signoff deep-place-ci deep-ci-equiv deep-ci-early deep-ci-floorplan
 
 ci:
@@ -210,7 +212,8 @@ grade_of = $(firstword $(subst _, ,$1))
 mode_of = $(word 2,$(subst _, ,$1))
 corner_of = $(lastword $(subst _, ,$1))
 signoff_of = $(if $(filter fast,$1),$(FAST_SIGNOFF_OUT),$(SIGNOFF_OUT))
-design_of = $(if $(filter fast,$1),design_fast.json,design.json)
+HANDOFF_DESIGN_DIR ?=
+design_of = $(HANDOFF_DESIGN_DIR)$(if $(filter fast,$1),design_fast.json,design.json)
 grade_mode_corner = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$1,\
   $(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner))))
 
@@ -239,9 +242,20 @@ HANDOFF_REFERENCE ?= 1.3
 HANDOFF_PREVIOUS ?= 1.3.1
 HANDOFF_RELEASE ?= 1.4
 
+# Release 1.4.1 supersedes release 1.4 for every part, so make handoff builds release 1.4.1's views, from
+# ECO 3's layout and its sign-off runs at both grades, with the patched constraints and design files, and
+# compares them with release 1.4's tables. HANDOFF_ONE=1 builds release 1.4's views instead.
+ECO_HANDOFF_ARGS = FLOW_WORK=$(ECO_FLOW_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FAST_SIGNOFF_OUT=$(ECO_FAST_SIGNOFF_OUT) \
+  HANDOFF_SDC_DIR=$(ECO_SRC)/constraints FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc \
+  HANDOFF_DESIGN_DIR=$(ECO_SRC)/ HANDOFF_REFERENCE=1.4 HANDOFF_PREVIOUS=1.4 HANDOFF_RELEASE=1.4.1
+
 .PHONY: handoff handoff-views
 
 # The ppm runs on the RTL and the shipped netlist come from their own target, once for each grade.
+ifeq ($(LAYOUT)$(HANDOFF_ONE),base)
+handoff: eco-src
+	$(MAKE) --no-print-directory handoff HANDOFF_ONE=1 $(ECO_HANDOFF_ARGS)
+else
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
@@ -278,6 +292,7 @@ handoff:
 	} > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
+endif
 
 # The integration notes' list of Liberty arcs that moved against the previous release, from the last make
 # handoff. The lists of releases 1.2 to 1.3.1 were written at their releases' commits. Where the hand-off
@@ -472,8 +487,9 @@ bench-long:
 # SIGN-OFF
 # The sign-off command, the clock report, the own checks and the power report with its hold-buffer limit,
 # for the standard grade. On release 1.4's layout the fast grade's sign-off runs too, with its own
-# configuration and power report. make signoff then builds the derivative's layout and signs it off the
-# same way. Every step runs, and any failure fails the target.
+# configuration and power report, and then ECO 3 and the sign-off of release 1.4.1 at both grades
+# (signoff-eco). make signoff then builds the derivative's layout and signs it off the same way. Every step
+# runs, and any failure fails the target. Release 1.4's own runs end open on the listed erratum.
 .PHONY: signoff signoff-release signoff-fast
 
 signoff: layout
@@ -550,7 +566,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/silistra_dll_eco3.toml
 ECO_FAST_CONFIG := signoff/silistra_dll_eco3_fast.toml
 
-.PHONY: eco-src ci-eco-signoff
+.PHONY: eco-src ci-eco-signoff ci-eco-signoff-fast
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -566,7 +582,10 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json design_fast.json scripts/eco_
 	done
 
 ci-eco-signoff: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+
+ci-eco-signoff-fast: eco-src
+	signoff run $(ECO_FAST_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-function-fast
 
 # The floorplan check of ECO 3's final layout against release 1.4's floorplan, with the change's used spares
 .PHONY: eco-floorplan
@@ -639,3 +658,12 @@ eco-picture:
 	$(PYTHON) scripts/layout_maps.py metal $(ECO_RESULTS)/6_final.def build/eco3.png --spares-used $(ECO_DIR)/metal/spares_used.txt \
 	  --nets $(ECO_DIR)/metal/nets_routed.txt --cells "_57905_,_57907_,u_tx_dll.in_ready_q\$$_DFF_P_"
 	cp build/eco3.png doc/images/eco3.png
+
+# The masks of release 1.4.1: the GDS layers whose shapes differ from release 1.4's, from the two merged
+# layouts that the hand-offs copy
+.PHONY: mask-list
+
+mask-list:
+	$(PYTHON) scripts/mask_layers.py $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --top silistra_dll \
+	  -o $(ECO_DIR)/mask_layers.txt
+	cat $(ECO_DIR)/mask_layers.txt

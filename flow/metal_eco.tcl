@@ -1,7 +1,7 @@
 # Run as the flow's run step. METAL_START names the routed database to change, METAL_RESULT the folder that
 # gets the changed database, its DEF and netlist, and the lists of spares used and nets routed again.
-# METAL_CHANGES names the files that make the change, such as the metal-only trial's; they use the
-# procedures of EDITS. Release 1.3.1's change (ECO 2) stands at that release's commit.
+# METAL_CHANGES names the files that make the change, such as ECO 3's (flow/metal_eco3.tcl) or the metal-only
+# trial's; they use the procedures of EDITS. Release 1.3.1's change (ECO 2) stands at that release's commit.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set thread_count 4
