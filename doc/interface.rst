@@ -42,7 +42,8 @@ accepts a transfer while the logic behind it is in reset: while the core domain 
 Speed grades
 ------------
 
-Release 1.4 is one layout sold in two speed grades, and both read the ID 0x5D111400. Every count in cycles
+Release 1.4.1 is one layout sold in two speed grades, and both read the ID 0x5D111401. It is release 1.4's
+layout with a metal-only fix (erratum below), and release 1.4 read 0x5D111400. Every count in cycles
 and words is the same in both, and the port budgets are the same in picoseconds. What differs is the
 period, and with it every figure in nanoseconds. The figures are derived in the specification, section
 "Sizes and margins", under "Fast grade".
@@ -99,7 +100,7 @@ release 1.4 has it at 0.
      - Release 1.4
      - Derivative
    * - ID register
-     - 0x5D111400
+     - 0x5D111401 (release 1.4.1)
      - 0x5D121500 (block number 0x5D12, revision 0x1500)
    * - REPLAY_TIMEOUT at reset
      - 2,048 core cycles (1.64 us)
@@ -286,7 +287,12 @@ never waits for credit. Nothing is taken before the far end's InitFC DLLPs have 
 must not offer a TLP whose header gives more than 64 payload dwords, and a length field of 0 (1,024 dwords)
 counts as more. The block's framing of such a TLP is not specified. ``tl_tx_ready`` is also low during a
 replay and until its last word has left the replay buffer, while the replay index is full, and while the
-replay buffer has no room for a maximum TLP (34 words). The transaction layer must hold ``tl_tx_valid`` from a
+replay buffer has no room for a maximum TLP (34 words). Where TLPs of mixed sizes leave exactly 34 words
+free, a maximum TLP is still taken and fills the buffer, and ``tl_tx_ready`` then stays low until an ACK
+frees room. A full buffer's fill reads 0, as an empty one's does, and the block tells the two apart by the
+count of TLPs held, so no usable word and no cycle of intake is lost. A NAK or a replay timer expiry while
+the buffer is exactly full replays every held TLP once, in sequence order, with the words first sent. The
+transaction layer must hold ``tl_tx_valid`` from a
 TLP's sop beat to its eop beat. A pause inside a TLP is sent as idle dwords inside its frame and delays the
 next marker set by as much, and a far end that receives no skip word for about 3,300 words loses data.
 Back-to-back 256-byte writes are taken at one TLP every 36 cycles while the acknowledge round trip stays
@@ -299,12 +305,13 @@ words in the fast grade (40 and 44 bytes).
 An UpdateFC that arrives in the same cycle as the credit check of a TLP's first beat is used from the next
 cycle, so such a TLP may wait one cycle more.
 
-Release 1.4 erratum. When TLPs of mixed sizes leave exactly 34 words of the replay buffer free, release 1.4
-takes a maximum TLP, as it should, and the buffer is then full. Because the full buffer's fill reads 0, it
-then takes one more TLP, which overwrites the oldest TLP still held. A later replay of that TLP sends the
-overwritten words under its sequence number with a good LCRC, so the far end takes wrong data without an
-error. 256-byte writes alone never leave exactly 34 words free. The deep-buffer derivative refuses a TLP while
-its buffer is full, as this note states. Release 1.4's netlist stays as signed off.
+Replay buffer erratum of releases 1.0 to 1.4. In every release from 1.0 to 1.4, when TLPs of mixed sizes leave
+exactly 34 words of the replay buffer free, the block takes a maximum TLP, as it should, and the buffer is
+then full. Because the full buffer's fill reads 0, it then takes one more TLP, which overwrites the oldest TLP
+still held. A later replay of that TLP sends the overwritten words under its sequence number with a good LCRC,
+so the far end takes wrong data without an error. 256-byte writes alone never leave exactly 34 words free.
+Release 1.4.1 fixes it in metal on release 1.4's masks, and the deep-buffer derivative has the fix in its
+RTL. Both refuse a TLP while the buffer is full, as stated above.
 
 Router stream
 -------------
@@ -387,7 +394,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5D111400
+     - 0x5D111401
      - [31:16] block number, [15:0] revision (see below); the deep-buffer derivative reads 0x5D121500
    * - 0x004
      - STATUS
@@ -485,7 +492,7 @@ A DLLP whose CRC fails is dropped and counted once, whatever its type, a reserve
 two DLLPs, and each is judged alone: where a reserved DLLP with a good CRC is first or second in a frame beside
 an ACK, NAK or UpdateFC, the other DLLP is taken as usual and counter 9 does not change. A DLLP of a known
 type whose reserved body bits are not 0 is taken as that type with a good CRC, and is not counted (plan,
-section "DLLPs"). This is the rule from release 1.3.1 on (IDs 0x5D111301 and 0x5D111400).
+section "DLLPs"). This is the rule from release 1.3.1 on (IDs 0x5D111301, 0x5D111400 and 0x5D111401).
 
 Releases 1.0 to 1.3 count reserved types too: there counter 9 counts each DLLP whose CRC fails and each DLLP of
 a reserved type with a good CRC, once each. In every release such a DLLP is dropped and has no effect on
@@ -508,8 +515,9 @@ Bits    Field           Value
 7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
 ======  ==============  ==========================================================================
 
-Release 1.4 reads 0x5D111400 in both speed grades, and the deep-buffer derivative, an all-layer release of
-minor revision 5, reads 0x5D121500. Release 1.3 reads 0x5D111300, and its metal-only fix
+Release 1.4.1, the metal-only fix of release 1.4, reads 0x5D111401 in both speed grades, release 1.4 read
+0x5D111400, and the deep-buffer derivative, an all-layer release of minor revision 5, reads 0x5D121500.
+Release 1.3 reads 0x5D111300, and its metal-only fix
 (release 1.3.1) 0x5D111301. Releases 1.0, 1.1 and 1.2 all read 0x5D110001, a revision whose major field of 0
 no later release uses. Each revision bit comes from a tie cell, with a tie cell of the other value placed
 beside it, so a metal-only fix can rewrite any bit of the revision.
