@@ -145,18 +145,20 @@ flow-check: flow-place
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb.def --config $(FLOW_CONFIG)
 
 # SIMULATION CHECKS
-# The simulator run behind scripts/xcheck and scripts/scan_shift. Each script writes files.f into SIM_DIR,
-# calls this recipe with its testbench top and judges sim.log itself. Specify blocks are off, so netlists
-# run with the kit's cell models and no delays.
+# The simulator run behind scripts/xcheck, scripts/scan_shift and scripts/ppm_runs. Each script writes
+# files.f into SIM_DIR, calls this recipe with its testbench top and judges sim.log itself. Specify blocks
+# are off, so netlists run with the kit's cell models and no delays. SIM_DEFINES holds macros as NAME=VALUE
+# words, which reach every file of the run (a design file's "defines"), and is empty by default.
 POPPY ?= poppy
 SIM_DIR ?=
 SIM_TOP ?=
+SIM_DEFINES ?=
 
 .PHONY: check-sim
 
 check-sim:
 	test -n "$(SIM_DIR)" && test -n "$(SIM_TOP)" && test -f "$(SIM_DIR)/files.f"
-	cd $(SIM_DIR) && $(POPPY) sim -f files.f --top $(SIM_TOP) -nospecify --threads 4 --build-threads 4 --seed 1 > sim.log 2>&1
+	cd $(SIM_DIR) && $(POPPY) sim $(addprefix -D ,$(SIM_DEFINES)) -f files.f --top $(SIM_TOP) -nospecify --threads 4 --build-threads 4 --seed 1 > sim.log 2>&1
 
 # One run of the testbench on the RTL, named by BENCH_TEST, into BENCH_DIR/BENCH_TEST.log, with the
 # plusargs in BENCH_ARGS. The caller judges the log, and a failed build leaves none.
