@@ -630,27 +630,29 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
 	exit $$status
 
-# Setup and hold of the paths through the changed pins, on release 1.4's layout and on the ECO's, each on
-# the fast grade's sign-off extraction and functional constraints, one corner a session. Release 1.4's run
-# is its fast grade's sign-off, and the ECO's that of release 1.4.1's fast grade.
+# Setup and hold of the paths through the changed pins, on release 1.4's layout and on the ECO's, at each
+# grade on that grade's sign-off extraction and functional constraints, one corner a session
 ECO_PATH_CORNERS := SS FF
 ECO_PATHS_DIR := $(ECO_DIR)/paths
-ECO_PATH_PINS ?= $(ECO_DIR)/metal/path_pins.txt
+eco_release_run = $(if $(filter fast,$1),$(FAST_SIGNOFF_OUT),$(SIGNOFF_OUT))
+eco_run = $(if $(filter fast,$1),$(ECO_FAST_SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))
 
 eco-paths:
-	test -s $(ECO_DIR)/metal/path_pins.txt
+	test -s $(ECO_DIR)/metal/path_pins.txt && test -s $(ECO_DIR)/metal/release_pins.txt
 	mkdir -p $(ECO_PATHS_DIR)
-	for corner in $(ECO_PATH_CORNERS); do \
-	  for layout in release eco; do \
-	    if [ $$layout = release ]; then def=$(FLOW_RESULTS)/6_final.def; run=$(FAST_SIGNOFF_OUT); pins=$(ECO_DIR)/metal/release_pins.txt; \
-	    else def=$(ECO_RESULTS)/6_final.def; run=$(ECO_FAST_SIGNOFF_OUT); pins=$(ECO_DIR)/metal/path_pins.txt; fi; \
-	    DESIGN=$$def SPEF=$$run/parasitics/$$corner.spef SDC=$$run/timing/func/$$corner/effective.sdc CORNER=$$corner \
-	      PINS=$$pins REPORT=$(ECO_PATHS_DIR)/$${layout}_$$corner.txt \
-	      openroad -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${layout}_$$corner.log 2>&1 \
-	      || { tail -5 $(ECO_PATHS_DIR)/$${layout}_$$corner.log; exit 1; }; \
-	    cat $(ECO_PATHS_DIR)/$${layout}_$$corner.txt; \
-	  done; \
-	done
+	$(foreach grade,standard fast,$(foreach corner,$(ECO_PATH_CORNERS),\
+	  DESIGN=$(FLOW_RESULTS)/6_final.def SPEF=$(call eco_release_run,$(grade))/parasitics/$(corner).spef \
+	    SDC=$(call eco_release_run,$(grade))/timing/func/$(corner)/effective.sdc CORNER=$(corner) \
+	    PINS=$(ECO_DIR)/metal/release_pins.txt REPORT=$(ECO_PATHS_DIR)/release_$(grade)_$(corner).txt \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/release_$(grade)_$(corner).log 2>&1 \
+	    || { tail -5 $(ECO_PATHS_DIR)/release_$(grade)_$(corner).log; exit 1; }; \
+	  DESIGN=$(ECO_RESULTS)/6_final.def SPEF=$(call eco_run,$(grade))/parasitics/$(corner).spef \
+	    SDC=$(call eco_run,$(grade))/timing/func/$(corner)/effective.sdc CORNER=$(corner) \
+	    PINS=$(ECO_DIR)/metal/path_pins.txt REPORT=$(ECO_PATHS_DIR)/eco_$(grade)_$(corner).txt \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/eco_$(grade)_$(corner).log 2>&1 \
+	    || { tail -5 $(ECO_PATHS_DIR)/eco_$(grade)_$(corner).log; exit 1; }; \
+	  echo "== $(grade) $(corner), release 1.4 and release 1.4.1"; \
+	  awk '/^Startpoint/ { nextfile } FNR > 2' $(ECO_PATHS_DIR)/release_$(grade)_$(corner).txt $(ECO_PATHS_DIR)/eco_$(grade)_$(corner).txt;))
 
 # Picture of the changed region for the ECO's record: used spares framed red, rewired cells blue, the
 # rerouted nets' wires by layer

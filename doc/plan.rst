@@ -1674,3 +1674,61 @@ core            375.84 x 93.96 um         35,314 um2
 The die area joins the derivative's limits as a goal on die_area_um2 before its closure. From here on an
 RTL change needs a reason from a report, a review or a failing test, and the same review as the plan, and
 release 1.4's default must still synthesize to its netlist byte for byte.
+
+ECO 3: replay buffer exactly full (release 1.4.1)
+-------------------------------------------------
+
+Every release from 1.0 to 1.4 takes a new TLP while the replay buffer's fill, the difference of two 10-bit
+word pointers without a wrap bit, is at most 990 words. When TLPs of mixed sizes leave exactly 34 words
+free, a maximum TLP fills the buffer, the fill reads 0, and the next TLP overwrites the oldest held TLP
+(interface notes, section "Transmit", erratum). Release 1.4's masks carry the fault, so release 1.4.1 fixes
+it in metal on release 1.4's routed layout, with the spares and the revision field of release 1.3.
+
+Logic
+~~~~~
+
+The RTL takes the derivative's guard: no new TLP while the fill reads 0 and a TLP is held. In release 1.4's
+netlist the intake register ``u_tx_dll.in_ready_q`` takes an AO32, A1.A2.A3 + B1.B2. A3 is the room test
+(``_57905_``), at the end of the subtractor's carry chain, and A2 is an AND5 of early terms (no replay, no
+tag pending, index not full) that only the first product reads. The guard joins A2 through a spare AO22
+whose B inputs stay on its group's tie, so the room test keeps its gates, and the outcome is the RTL's:
+
+- With fill bits 0 to 5 clear no borrow reaches bit 6, so the fill is 0 exactly when bits 0 to 5 are clear
+  and both pointers agree in bits 6 to 9. Bits 0 to 5 are read at the subtractor's sum outputs. Bits 6 to
+  9 are compared at the pointer registers by four spare XOR2s, since the last sums come late and an FAx1's
+  sum output slows by about 100 ps under a wire to a spare group.
+- The held count's zero test (``_27249_``, the AND of its inverted outputs) already exists.
+- The latest inputs, sum bit 5, the test of bits 0 to 4 and the held and pointer test, meet in the NAND3
+  before the AO22.
+
+The guard costs no usable word and no cycle of intake: the buffer still fills to 1,024 words, and the first
+TLP after an ACK frees room is taken as in release 1.4.
+
+Spares
+~~~~~~
+
+Twelve spares of five groups, and the revision tie of bit 0:
+
+============================  =======  =======================================  ==========================
+Spare                         Kind     Group and region                         Serves as
+============================  =======  =======================================  ==========================
+``spare_eastend_1_ao22_1``    AO22x1   east lane end 1, above lane 1's fence    early terms AND guard
+``spare_eastend_1_nand3_1``   NAND3x1  east lane end 1                          not exactly full
+``spare_eastend_1_nor3_1``    NOR3x1   east lane end 1                          fill bits 0 to 4 clear
+``spare_sramrow_12_nand3_1``  NAND3x1  SRAM row 12, beside tx_dll's subtractor  fill bit 0, 1 or 3 set
+``spare_eastend_1_nor2_2``    NOR2x1   east lane end 1                          held, pointers equal
+``spare_eastend_1_nand2_1``   NAND2x1  east lane end 1                          pointer bits 6 to 9 differ
+``spare_eastend_1_nor2_1``    NOR2x1   east lane end 1                          pointer bits 6, 7 equal
+``spare_eastend_2_nor2_2``    NOR2x1   east lane end 2                          pointer bits 8, 9 equal
+``spare_sramrow_12_xor2_1``   XOR2x1   SRAM row 12                              pointer bit 6 differs
+``spare_eastend_1_xor2_1``    XOR2x1   east lane end 1                          pointer bit 7 differs
+``spare_bandeast_3_xor2_1``   XOR2x1   logic band east of the deskew fence, 3   pointer bit 8 differs
+``spare_eastend_3_xor2_1``    XOR2x1   east lane end 3                          pointer bit 9 differs
+``spare_revision_0``          TIEHIx1  revision tie pair of bit 0               revision bit 0
+============================  =======  =======================================  ==========================
+
+The last gate is the spare nearest the AO32 (16.3 um), each gate before it the one nearest the gate that
+it feeds, and the NAND3 of sum bits 0, 1 and 3 the one nearest the AO32, since those sums can't take a long
+wire. Each XOR2 is the nearest free one, one to a group, 16.0 to 34.8 um from the AO32. The floorplan check
+holds the layout to the list of used spares. Revision bit 0 moves from its TIELO to the spare TIEHI beside
+it, so the field reads 0x1401 and the ID 0x5D111401. No other revision bit moves.

@@ -63,3 +63,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change routes 34 nets again: the revision bit's net, the AND5's early terms, the six
+# fill-bit sums and the held count's test that the guard reads, the eight pointer outputs that the XORs
+# read, the twelve nets between the new gates, and the tie nets of the five groups whose spares left them.
+# cells_added and cells_removed count the revision tie pair, since the frozen check's netlists leave out a
+# cell with no connection; they have no goal.
+[[goal]]
+figure = "nets_rerouted"
+max = 34
