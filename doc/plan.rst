@@ -1732,3 +1732,24 @@ it feeds, and the NAND3 of sum bits 0, 1 and 3 the one nearest the AO32, since t
 wire. Each XOR2 is the nearest free one, one to a group, 16.0 to 34.8 um from the AO32. The floorplan check
 holds the layout to the list of used spares. Revision bit 0 moves from its TIELO to the spare TIEHI beside
 it, so the field reads 0x1401 and the ID 0x5D111401. No other revision bit moves.
+
+Timing
+~~~~~~
+
+The room path, through the AO32's A3, and the early terms' path, through its A2 and now through the guard,
+on each layout's sign-off extraction and functional constraints at each grade (``make eco-paths``, ps,
+release 1.4 then release 1.4.1):
+
+=====================  ===============  ===============  ===============  ===============
+Input of the AO32      Standard, SS     Fast, SS         Hold, SS         Hold, FF
+=====================  ===============  ===============  ===============  ===============
+A3, room               191.9 -> 187.7   119.1 -> 115.0   125.6 -> 149.5   56.1 -> 66.8
+A2, early terms        429.9 -> 121.8   357.1 -> 49.1    122.5 -> 190.1   51.7 -> 84.0
+=====================  ===============  ===============  ===============  ===============
+
+The guard's worst path runs from the write pointer's bit 1 through the subtractor's carry to fill bit 3's
+sum (135 ps under the wire to its spare) and four spares (NAND3, NOR3, NAND3, AO22) into the AO32. It takes
+about 300 ps of the early terms' slack and keeps +49.1 ps at the fast grade's SS against the grade's +10 ps
+goal. The room path loses 4 ps to the sums' new loads. Neither is the worst path of its grade: the layout
+keeps release 1.4's +101.0 ps (standard) and +28.3 ps (fast) of setup and +5.6 ps of hold at FF, and no
+hold buffer is added.
