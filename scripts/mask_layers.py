@@ -140,6 +140,15 @@ for name in sorted(set(old_cells) | set(new_cells)):
         if old_texts != new_texts:
             mark(layer, f"{name}: labels differ")
     old_placed, new_placed = placements(old, old_cell), placements(new, new_cell)
+    # The top cell's instances by placement, once for each side, so that each differing placement finds its
+    # instances without a pass over every instance
+    by_key = {}
+    if name == arguments.top:
+        for side, side_cell in (("old", old_cell), ("new", new_cell)):
+            for instance in side_cell.each_inst():
+                key = (instance.cell.name, str(instance.trans), str(instance.cplx_trans), instance.size())
+                if old_placed.get(key, 0) != new_placed.get(key, 0):
+                    by_key.setdefault((side, key), []).append(instance)
     for key in set(old_placed) | set(new_placed):
         if old_placed.get(key, 0) != new_placed.get(key, 0):
             child = key[0]
@@ -147,10 +156,8 @@ for name in sorted(set(old_cells) | set(new_cells)):
                                            else (new, new_layers, new_memo, new_cells))
             for layer in cell_layers(layout, cells[child], layers, memo):
                 if name == arguments.top:
-                    instances = [instance for instance in (old_cell if old_placed.get(key, 0) > new_placed.get(key, 0)
-                                                           else new_cell).each_inst()
-                                 if (instance.cell.name, str(instance.trans), str(instance.cplx_trans),
-                                     instance.size()) == key]
+                    side = "old" if old_placed.get(key, 0) > new_placed.get(key, 0) else "new"
+                    instances = by_key.get((side, key), [])
                     for instance in instances:
                         suspect(layer, instance.bbox(), f"{name}: placements of {child} differ")
                 else:
