@@ -861,6 +861,35 @@ the throughput, latency and credit-loop figures that the bench measures on the S
 grade's SRAMs would draw about 10% more than the 5 mW charged. The plan's estimate with 5.5 mW, scaled from
 release 1.3's drop, is 2.6% to 2.7%, under the 3% limit.
 
+Release 1.4.1 (ECO 3, replay buffer exactly full)
+-------------------------------------------------
+
+Release 1.4.1 is release 1.4 changed in metal alone, and it supersedes release 1.4 for every part of both
+speed grades. Every cell, its place and the fill, the outline and the pins are release 1.4's. For the chip
+team:
+
+- The transmit side no longer overfills its replay buffer. Where TLPs of mixed sizes leave exactly 34 words
+  free, a maximum TLP fills the buffer and ``tl_tx_ready`` then stays low until an ACK frees room; a NAK or
+  a replay timer expiry at exactly full replays every held TLP in order (interface notes, section
+  "Transmit"). The fix costs no usable word and no cycle of intake, so the transaction layer's side and
+  every throughput figure are release 1.4's. The ID reads 0x5D111401 in both grades.
+- Masks: release 1.4.1 needs new M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 masks. Every other layer
+  of the GDS, the base layers, V0, M1, V7, M8, V8 and M9 and the pin, label and Vt layers included, is
+  release 1.4's (``make mask-list``, which compares the two layouts' GDS layer by layer and judges each
+  difference on the flattened layout; runs/eco3.rst).
+- The abstract is identical to release 1.4's, outline and all pins (``make handoff`` compares it with
+  release 1.4's pin table), and the timing models keep release 1.4's arcs (section "Liberty arcs against
+  release 1.4" below). The chip's floorplan and timing need no change.
+- The netlist gains 12 spare gates in function (five spare groups of the east lane end, the logic band east
+  of the deskew fence and the SRAM row), and revision bit 0 moves to its spare TIEHI. The LVS netlist, SPEF
+  and GDS of the hand-off are new; the scan chains, their order and the patterns of release 1.4 are
+  unchanged, since no flop changed.
+- Power, IR drop, cell area and the clock figures are release 1.4's within rounding (75.57 mW standard and
+  79.90 mW fast on the workload, estimates; 9,651.2 um2; 719 hold buffers).
+- To take it: order the changed masks for release 1.4's base layers, replace the GDS, netlist, LVS netlist
+  and SPEF in the chip's database with the hand-off's, keep the LEF, the Liberty and the SDC, and tell
+  software to expect the ID 0x5D111401.
+
 Liberty arcs against release 1.1
 --------------------------------
 

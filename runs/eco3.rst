@@ -109,3 +109,110 @@ resized. The floorplan check of the ECO's layout with the list of used spares:
 
 The change's picture (``make eco-picture``, doc/images/eco3.png) frames the used spares red and the rewired
 cells blue, with the rerouted nets' wires by layer.
+
+Equivalence
+-----------
+
+``make eco-equiv`` proved the routed netlist equal to the patched RTL (EQUIVALENT, exit 0, in about two
+minutes on four threads), with scan_en held at 0 and the scan outputs taken off. ``make eco-equiv-fault``
+turned the guard's last NAND3 (``spare_eastend_1_nand3_1``) into a NOR3 in a copy and compared it with the
+routed netlist register by register:
+
+::
+
+    Found difference for PO: u_tx_dll.in_ready_q$_DFF_P_:data (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+Sign-off
+--------
+
+Both configurations ran in full with ``--record`` on the working build at commit 3980b43, whose sources and
+scripts the records' commit f44bd19 carries unchanged:
+
+::
+
+    SIGNOFF PASS silistra_dll_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS silistra_dll_eco3_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       3 of 3 items passed
+    figures: cells_added=1 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=34
+
+The frozen check's netlists leave out cells with no connection, so the revision tie pair counts one cell
+added and one removed. The 34 nets rerouted are the change's own list.
+
+==================================  =====================  =====================  ===========================
+Figure                              Release 1.4            Release 1.4.1          Goal
+==================================  =====================  =====================  ===========================
+setup, func SS, standard            +101.0 ps              +101.0 ps              at least +20 ps
+setup, func SS, fast                +28.3 ps               +28.3 ps               at least +10 ps
+setup, func TT / FF, standard       +185.6 / +233.3 ps     +185.6 / +233.3 ps     met
+setup, scan SS / TT / FF            +204.1 / +353.8 /      the same               met
+                                    +432.8 ps
+hold, FF / SS / TT, both modes      +5.6 / +19.8 / +12.3   the same               at least +3 ps
+                                    ps
+power, standard / fast (estimates)  75.57 / 79.90 mW       75.57 / 79.90 mW       76.5 / 84.5 mW
+cell area                           9,651.2 um2            9,651.2 um2            9,900 um2
+IR drop, standard / fast            1.84 / 2.02%           1.84 / 2.02%           3%
+hold buffers                        719                    719                    1,000
+==================================  =====================  =====================  ===========================
+
+The changed path's own slack is in the plan's section on ECO 3; it is not the worst path at either grade.
+The bench list of release 1.4.1 runs release 1.4's whole list with rx_link and tx_replay under
+``+size_checks``, the exactly-full cases included, and passes at both grades; coverage is 99.35% of lines and
+98.82% of branches, and the mutant runs caught 27 of 30 (90%) and 19 of 20 in control (95%), with release
+1.4's survivors 10, 11, 21 and 93. Release 1.4's own configurations, run on the same commit's bench, end
+open on the listed erratum:
+
+::
+
+    SIGNOFF FAIL silistra_dll (not signed off): 26 passed; failed: coverage, mutants, gatesim; open: bench
+    SIGNOFF OPEN silistra_dll_fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+The first of these ran before the gate-simulation, coverage and mutant rows joined the pending list; the
+second, after. Their bench fails only the run test=tx_replay with ``+size_checks``, at the erratum's case:
+
+::
+
+    5325.200 ns ERROR replay buffer with 34 words free: 32 TLPs sent, 31 expected, and the next one held back
+    5381.600 ns ERROR replayed seq 32 differs from the TLP first sent
+
+Own checks on the ECO's layout
+------------------------------
+
+``make eco-own-checks`` and the power report:
+
+::
+
+    clock_report: PASS (standard and fast)
+    gray_report: PASS: every Gray pointer bus within 640.0 ps and a spread of 200.0 ps
+    vt_share: PASS: SLVT share 8.1%, limit 25%
+    xcheck: PASS (RTL and final netlist)
+    SCAN PASS all 16 chains
+    check_grt: PASS: no gcell edge over capacity
+    719 instances named hold* in the final DEF, limit 1000.
+
+core_clk at SS keeps 43.7 ps of skew and 212.9 to 293.5 ps of insertion, against release 1.4's 43.6 ps and
+293.4 ps: the clock nets were not touched, and the extraction of their neighbours moved.
+
+Masks
+-----
+
+``make mask-list`` compares release 1.4's merged GDS with release 1.4.1's layer by layer, judging each
+difference on the flattened layout in its area:
+
+::
+
+    changed layers: 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing, 30/0 M3 drawing, 35/0 V3 drawing,
+    40/0 M4 drawing, 45/0 V4 drawing, 50/0 M5 drawing, 55/0 V5 drawing, 60/0 M6 drawing, 65/0 V6 drawing,
+    70/0 M7 drawing
+
+Every base layer, V0, M1, V7, M8, V8, M9 and the pin, label and Vt layers are the same. The comparison first
+ran for 37 minutes without ending: 591 via placements differ, and the script searched all 660,000 top-cell
+instances for each of them. It now indexes them once (42 s), and compares release 1.4's GDS with itself as
+"no layer changed".
+
+What failed or went unchecked
+-----------------------------
+
+- Four layouts of the change missed timing before the kept one (section "What failed on the way").
+- The equivalence job against the RTL gives no answer on a changed netlist, so the negative check compares
+  netlist against netlist.
