@@ -916,3 +916,8 @@ grade's period and from the new placement, tree and scan order, not from a chang
 The pins and the port budgets are release 1.3's.
 
 .. include:: liberty-changes-1.4.rst
+
+Liberty arcs against release 1.4
+--------------------------------
+
+.. include:: liberty-changes-1.4.1.rst
