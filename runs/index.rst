@@ -474,3 +474,17 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 11,448
      - 42,895
+   * - eco3
+     - 3980b43
+     - ECO 3 (release 1.4.1) on release 1.4's routed layout: the exactly-full guard in twelve spares at the
+       AO32's early input, revision 0x1401, after four layouts that missed the fast grade's setup; signoff run
+       --record of both configurations: SIGNOFF PASS (30 and 29 passed), equivalence with the patched RTL,
+       own checks pass, masks M2 to M7 and V1 to V6, abstract identical to release 1.4's, no Liberty arc moved
+       by more than 2 ps; record runs/eco3.rst
+     - +101.0 (standard), +28.3 (fast)
+     - 0
+     - +5.6 (FF)
+     - 0 (rerouted nets)
+     - 0
+     - 9,651.2
+     - 37,546
