@@ -1,5 +1,5 @@
 Deep 02: causes of the global-route overflow and the SRAM-input hold buffers
-===========================================================================
+============================================================================
 
 This record reads the derivative's layout of run deep-01 (6_final.def 4d8b9cb077521d523a1287d4642757f8,
 rebuilt with the same checksums at the start of release 1.4.1's work) to find the causes of two open items

@@ -6,35 +6,36 @@ bridge's upstream port. It aligns two 32-bit lanes, each on its own recovered cl
 replay buffer, ACK/NAK and flow-control credits. An AHB-Lite port holds the configuration and error
 counters. The block is built flat on ASAP7 with six fakeram_256x64 SRAMs, and one layout is sold at
 1.25 GHz (standard grade) and 1.375 GHz (fast grade). A deep-buffer derivative for a 1.6 us acknowledge
-round trip, with twelve SRAMs, is in progress from the same sources.
+round trip, with twelve SRAMs, is in progress from the same sources. Release 1.4.1, a metal-only fix of
+release 1.4, supersedes release 1.4 for every part of both grades.
 
 <img src="doc/images/routed.png" width="560" alt="Routed layout of release 1.4">
 
-Release 1.4's routed layout (die 318.60 x 82.89 um), which release 1.4.1 keeps below its changed metal.
+Release 1.4's routed layout (die 318.60 x 82.89 um), which release 1.4.1 keeps below its changed M2 to M7.
 
 ## Targets and results
 
 Release 1.4.1 (ID 0x5D111401) is release 1.4 changed in metal alone (ECO 3) to fix the replay buffer's
-exactly-full erratum. Its own sign-off runs are not recorded yet, so its two columns hold release 1.4's
-figures from run release-1.4 (a fresh-clone `make signoff` of 785c682), until release 1.4.1's own run at
-each grade replaces them. The derivative's figures are from run deep-01 (995d9fb),
-which a fresh clone of f6b8363 repeated exactly. Power, IR drop and the timing of SRAM paths rest on the
-SRAM's typical-only model and are estimates.
+exactly-full erratum. Its figures are from run eco3 (signoff run --record of both grades on the working build
+of 3980b43, recorded at f44bd19), which the fresh clone of run release-1.4.1 repeated; the ppm runs are
+from its hand-off. The derivative's figures are from run deep-01 (995d9fb), which a fresh clone of f6b8363
+repeated exactly. Power, IR drop and the timing of SRAM paths rest on the SRAM's typical-only model and are
+estimates.
 
-| Target | Limit or goal | Release 1.4.1, standard (release 1.4's figures, run release-1.4) | Release 1.4.1, fast (release 1.4's figures, run release-1.4) | Derivative (run deep-01) |
+| Target | Limit or goal | Release 1.4.1, standard (run eco3) | Release 1.4.1, fast (run eco3) | Derivative (run deep-01) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, goals 8 of 8 | PASS, goals 11 of 11 | PASS, goals 11 of 11 |
+| Sign-off | SIGNOFF PASS | PASS, goals 11 of 11 | PASS, goals 14 of 14 | PASS, goals 11 of 11 |
 | core_clk period | 0.8 ns, fast grade 0.72727 ns | 0.8 ns | 0.72727 ns | 0.8 ns |
 | 256-byte writes, median cycles apart at the lane outputs and tl_rx | at most 36 | 36, 36 | 36, 36 | 36, 36 |
 | The same with every ACK 800 ns after its TLP (derivative 1.6 us), median and mean | derivative at most 36 and 36.5 | 36, 36.07 | 36, 37.32 | 36, 36.07 |
 | 64-byte writes at 1.6 us, mean cycles apart | at most 12 | - | - | 11.53 |
 | Receive rate over whole 1.6 us credit loops | at least 30 Gb/s | - | - | 30.72 Gb/s |
 | Acknowledge latency | at most 28 cycles | 21 | 21 | 21 |
-| No lost or reordered data at +300 and -300 ppm and the tolerated skew | pass | pass at 19.2 ns (run release-1.4-handoff) | pass at 17.45 ns (run release-1.4-handoff) | not run |
+| No lost or reordered data at +300 and -300 ppm and the tolerated skew | pass | pass at 19.2 ns, RTL and netlist (hand-off of 49e1e5b) | pass at 17.45 ns (the same) | pass at 19.2 ns, RTL and netlist (run ppm-03) |
 | Setup, func SS / TT / FF | met, goal +20 ps (fast grade +10 ps) | +101.0 / +185.6 / +233.3 ps | +28.3 / +112.8 / +160.6 ps | +62.1 / +158.6 / +212.0 ps |
 | Setup, scan SS / TT / FF | met | +204.1 / +353.8 / +432.8 ps | the same | +198.2 / +349.4 / +428.6 ps |
 | Hold, both modes, FF / SS / TT | met, goal +3 ps | +5.6 / +19.8 / +12.3 ps | the same | +5.6 / +17.2 / +11.4 ps |
-| core_clk skew, insertion and lane end, SS | 80 ps and 350 ps (derivative 330 ps, lane end 300 ps) | 43.6 ps, 212.9 to 293.4 ps, 267.1 ps | the same | 48.4 ps, 233.5 to 320.5 ps, 294.3 ps |
+| core_clk skew, insertion and lane end, SS | 80 ps and 350 ps (derivative 330 ps, lane end 300 ps) | 43.7 ps, 212.9 to 293.5 ps, 267.1 ps | the same | 48.4 ps, 233.5 to 320.5 ps, 294.3 ps |
 | rx_clk0 / rx_clk1 skew and insertion, SS | 80 ps, 350 ps | 10.2 / 14.3 ps, 153.1 / 171.8 ps | the same | 7.0 / 18.7 ps, 142.5 / 178.7 ps |
 | hclk skew and insertion, SS | 80 ps, 350 ps | 3.0 ps, 64.4 ps | the same | 2.8 ps, 67.8 ps |
 | Gray buses, worst datapath and spread | 640 ps, 200 ps | 150.1 ps, 42.9 ps | the same | 137.7 ps, 32.5 ps |
