@@ -488,3 +488,27 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,651.2
      - 37,546
+   * - ppm-03
+     - 2500af2
+     - the derivative's ppm runs with its define (ppm_plus, ppm_minus at the tolerated 19.2 ns of skew and
+       skew_beyond) on its RTL and on deep-01's final netlist: 6 of 6 passed with equal figures; the tied
+       fill-low fault fails ppm_minus on the RTL; record runs/ppm-03.rst
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - deep-02
+     - 55146eb
+     - analysis of deep-01's layout, no layout built: the four M6 edges carry the replay read path (read
+       registers away from their macros, the first multiplexer level mixing channels); 638 hold buffers at
+       the SRAM inputs, mainly from the model's 50 ps hold; ranked fixes; record runs/deep-02.rst
+     - +62.1 (standard)
+     - 0
+     - +5.6 (FF)
+     - 4 edges
+     - 0
+     - 11,448
+     - 42,895
