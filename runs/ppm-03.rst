@@ -14,7 +14,7 @@ traffic for 80,000 core cycles. The derivative keeps release 1.4's deskew depth 
 tolerated skew is the same.
 
 We ran `make deep-ppm-runs PPM_NETLIST=build/deep-netlist/6_final.v PPM_OUT=build/ppm-deep` on commit
-3ac1b52, whose RTL, testbench and model package are unchanged since 392e9de. The netlist is a copy of the
+2500af2, whose RTL, testbench and model package are unchanged since 392e9de. The netlist is a copy of the
 derivative's 6_final.v from the working build, MD5 e89eb4aeba43394f8494980078134be8, with 6_final.def
 beside it at MD5 4d8b9cb077521d523a1287d4642757f8. These are the checksums of the layout that Deep 01
 signed off (section "Fresh-clone make signoff"). The netlist is simulated from X with the kit's cell models
@@ -76,7 +76,7 @@ The ppm runs print neither the ID register nor a buffer size, so we checked the 
   and its RTL figures are those that the old target gave for design_deep.json.
 
 ====================================  =====================================  ==================
-Run on design_deep.json               Before the change (script of 392e9de)  After (3ac1b52)
+Run on design_deep.json               Before the change (script of 392e9de)  After (2500af2)
 ====================================  =====================================  ==================
 RTL, three runs                       pass, release 1.4's configuration      pass
                                       (ppm_plus 39,832 tl_rx words)          (42,889)
