@@ -6,32 +6,11 @@ commit. A release is built with ``make signoff`` and ``make handoff`` on that cl
 (``signoff run CONFIG --release``) of each configuration must give SIGNOFF PASS. A metal-only fix keeps the
 base layers, pins and outline of the release it fixes and adds one to the ID's metal revision. To rebuild a
 release, we check out its commit and run the same two make targets there, since each commit holds the
-scripts, patches and configurations of its own layout. Releases are listed newest first, after the two that
-are in progress.
+scripts, patches and configurations of its own layout. Releases are listed newest first, after the one that is
+in progress.
 
 In progress
 -----------
-
-Release 1.4.1
-~~~~~~~~~~~~~
-
-Release 1.4.1 is release 1.4's routed layout changed in metal alone (ECO 3). It refuses a TLP while the
-replay buffer is exactly full, which fixes release 1.4's erratum, and its ID reads 0x5D111401 in both speed
-grades (interface notes, sections "Transaction-layer streams" and "ID register").
-
-- Release 1.4's rtl/, model/, tb/ and constraints/ stay as they are, so that release 1.4's layout rebuilds
-  with its checksums. eco/ holds the change as patches, which ``make eco-src`` applies to a copy with a
-  design file for each grade.
-- The layout change is a script on release 1.4's routed database (flow/metal_eco3.tcl). ``make signoff``
-  checks the equivalence of its routed netlist with the patched RTL, and a copy with one gate changed must
-  compare as not equivalent.
-- signoff/silistra_dll_eco3.toml and signoff/silistra_dll_eco3_fast.toml sign it off at the two grades,
-  with release 1.4's limits and goals, a [frozen] table on release 1.4's routed DEF, and goals of no moved
-  and no resized cell.
-- ``make signoff`` builds and signs it off after release 1.4, and ``make handoff`` builds its views and
-  compares them with release 1.4's tables.
-
-Its sign-off runs, hand-off and release run are not recorded yet, and its release commit is not fixed.
 
 Deep-buffer derivative (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,6 +88,32 @@ Open for the derivative:
 - The bench list took 41.0 s in the derivative's recorded sign-off run beside other jobs, over the 40 s
   guideline. Alone, in the fresh clone's run, it took 30.6 s.
 - Its ppm runs and hand-off views are for the closure.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit f44bd19: release 1.4's routed layout changed in metal alone (ECO 3), for every part
+of both speed grades. It refuses a TLP while the replay buffer is exactly full, which fixes the erratum of
+releases 1.0 to 1.4, and its ID reads 0x5D111401 (interface notes, sections "Transmit" and "ID register").
+It supersedes release 1.4.
+
+- Release 1.4's rtl/, model/, tb/ and constraints/ stay as they are, so that release 1.4's layout rebuilds
+  with its checksums. eco/ holds the change as patches, which ``make eco-src`` applies to a copy with a
+  design file for each grade.
+- The layout change is flow/metal_eco3.tcl on release 1.4's routed database: twelve spare gates and the
+  revision tie of bit 0, 34 nets routed again, no cell added, moved or resized. ``make signoff`` checks the
+  equivalence of its routed netlist with the patched RTL, and a copy with one gate changed compares as not
+  equivalent.
+- signoff/silistra_dll_eco3.toml and signoff/silistra_dll_eco3_fast.toml sign it off at the two grades, with
+  release 1.4's limits and goals and a [frozen] table on release 1.4's routed DEF. The masks that change are
+  M2 to M7 and V1 to V6; the abstract is release 1.4's and no Liberty arc moved by more than 2 ps.
+- Release record "Release 1.4.1: fresh clone, hand-off and release runs": a fresh clone's ``make signoff``
+  gave SIGNOFF PASS for both configurations of release 1.4.1 and listed only the erratum for release 1.4's
+  (2 h 11 min 19 s, rc 2 from the derivative's pending global-route check), ``make handoff`` read back, and
+  both release runs gave SIGNOFF PASS.
+
+To rebuild it, check out f44bd19 and run ``make signoff`` and ``make handoff``; the hand-off is release
+1.4.1's. ``make handoff HANDOFF_ONE=1`` at the same commit builds release 1.4's views.
 
 Release 1.4
 -----------

@@ -512,3 +512,17 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 11,448
      - 42,895
+   * - release-1.4.1
+     - f44bd19
+     - fresh clone, only PATH and an empty HOME: make signoff in 2 h 11 min 19 s, rc 2 (the derivative's
+       pending global-route check alone): SIGNOFF PASS for silistra_dll_eco3 (31 passed) and
+       silistra_dll_eco3_fast (30), SIGNOFF OPEN on the erratum alone for silistra_dll and silistra_dll_fast,
+       SIGNOFF PASS for silistra_dll_deep; make handoff rc 0, abstract identical to release 1.4's; release
+       runs SIGNOFF PASS at both grades; record runs/release-1.4.1.rst
+     - +101.0 (standard), +28.3 (fast)
+     - 0
+     - +5.6 (FF)
+     - 0 (rerouted nets)
+     - 0
+     - 9,651.2
+     - 37,546

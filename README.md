@@ -31,7 +31,7 @@ estimates.
 | 64-byte writes at 1.6 us, mean cycles apart | at most 12 | - | - | 11.53 |
 | Receive rate over whole 1.6 us credit loops | at least 30 Gb/s | - | - | 30.72 Gb/s |
 | Acknowledge latency | at most 28 cycles | 21 | 21 | 21 |
-| No lost or reordered data at +300 and -300 ppm and the tolerated skew | pass | pass at 19.2 ns, RTL and netlist (hand-off of 49e1e5b) | pass at 17.45 ns (the same) | pass at 19.2 ns, RTL and netlist (run ppm-03) |
+| No lost or reordered data at +300 and -300 ppm and the tolerated skew | pass | pass at 19.2 ns, RTL and netlist (run release-1.4.1, hand-off) | pass at 17.45 ns (the same) | pass at 19.2 ns, RTL and netlist (run ppm-03) |
 | Setup, func SS / TT / FF | met, goal +20 ps (fast grade +10 ps) | +101.0 / +185.6 / +233.3 ps | +28.3 / +112.8 / +160.6 ps | +62.1 / +158.6 / +212.0 ps |
 | Setup, scan SS / TT / FF | met | +204.1 / +353.8 / +432.8 ps | the same | +198.2 / +349.4 / +428.6 ps |
 | Hold, both modes, FF / SS / TT | met, goal +3 ps | +5.6 / +19.8 / +12.3 ps | the same | +5.6 / +17.2 / +11.4 ps |
@@ -67,14 +67,13 @@ CI calls it through `.ci/run`. It runs the sign-off command's lock, design and b
 release 1.4 and release 1.4.1 at both grades, with coverage and mutants in release 1.4.1's standard
 configuration. Then it runs the flow through global placement at the fast grade, the equivalence of the
 placed netlist with the RTL, the early constraint checks and the floorplan and scan check, and the same
-for the derivative. The last recorded CI run, on a clean clone of 2543327 before release 1.4.1's two
-steps joined, passed 11 of 11 steps in 10 min 7 s.
+for the derivative. On a clean clone of a8a4cab it passed 13 of 13 steps in 14 min 24 s beside another run.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | from a clean checkout, synthesis and release 1.4's layout at the fast grade to GDS with the hold ECO, sign-off of both grades with the clock, Gray and power reports and the own checks, then ECO 3 and release 1.4.1's sign-off at both grades, then the derivative's layout and sign-off (74 min 11 s on eight threads for a fresh clone of f6b8363, before ECO 3 joined) |
-| `make handoff` | after `make signoff`, release 1.4.1's views of both grades, read back and compared with release 1.4's tables, and the ppm runs (`HANDOFF_ONE=1` builds release 1.4's) |
-| `make speed-profile`, `make port-arrivals` | setup slack by class of path and the port registers' arrivals |
+| `make signoff` | from a clean checkout: release 1.4's layout and sign-off at both grades, ECO 3 and release 1.4.1's sign-off at both grades, then the derivative's layout and sign-off, each with its own checks and power report (2 h 11 min for a fresh clone of f44bd19) |
+| `make handoff` | after `make signoff`, release 1.4.1's views of both grades, read back and compared with release 1.4's, with the ppm runs (`HANDOFF_ONE=1`: release 1.4's) |
+| `make speed-profile`, `make port-arrivals` | slack by class of path, port registers' arrivals |
 | `make power-report` | power by group and the hold-buffer count of a sign-off run |
 | `make ppm-runs`, `make bench-long` | the long ppm runs and the run beyond the tolerated skew, outside CI |
 | `make picture`, `make maps` | the routed layout picture, the placement and congestion maps |
@@ -85,27 +84,28 @@ configuration. doc/integration.rst describes the views.
 
 ## Status
 
-Release 1.4's figures are those of commit 785c682, and the derivative's those of 995d9fb and f6b8363.
+Release 1.4.1's figures are those of commit f44bd19 (runs eco3 and release-1.4.1), and the derivative's
+those of 995d9fb and f6b8363.
 
 Closed:
 
-- Release 1.4 is signed off at both grades, with its hand-off built and read back at 8b0f7a2. Releases
-  1.3.1 to 1.0 stay signed off at their commits.
-- The derivative's first full pass gave SIGNOFF PASS. Its RTL is frozen at e6d73e9 and its outline is a
-  goal in its limits.
+- Release 1.4.1 (commit f44bd19) is signed off at both grades from a fresh clone, with its hand-off built
+  and read back and both release runs passing. It supersedes release 1.4 for every part: it needs new M2 to
+  M7 and V1 to V6 masks on release 1.4's base layers, and its abstract and timing arcs are release 1.4's
+  (doc/integration.rst, section "Release 1.4.1").
+- Release 1.4 (8b0f7a2) and releases 1.3.1 to 1.0 stay as signed off, with the replay buffer's erratum.
+- The derivative's first full pass gave SIGNOFF PASS. Its RTL is frozen at e6d73e9, its outline is a goal in
+  its limits, and its ppm runs pass on its RTL and final netlist (run ppm-03).
 
 Open:
 
-- Release 1.4.1's layout change, configurations and sign-off steps are in place, but its sign-off runs,
-  hand-off and release run are not recorded. It is not signed off.
-- Release 1.4's bench lists now run the size checks, and its tx_replay run fails at both grades on the
-  erratum. Both runs stand in signoff/pending until release 1.4.1 replaces release 1.4.
-- The derivative's global routing leaves four M6 edges one track over capacity (pending). Its bench list
-  took 41.0 s beside other jobs against the 40 s guideline. Once the replay index or buffer is full it
-  takes up to five more beats before `tl_tx_ready` falls, which the interface notes do not bound. Its ppm
-  runs and hand-off are for the closure.
-- Release 1.4's known limits at its sign-off are listed in doc/releases.rst.
-
+- Release 1.4's configurations now run the size checks and end open on the erratum alone: the tx_replay
+  size-check run, and with it gate simulation, coverage and mutants, at both grades (signoff/pending).
+- The derivative's global routing leaves four M6 edges one track over capacity (pending). Run deep-02 finds
+  the cause in the replay read path's placement and multiplexer grouping, and the SRAM-input hold buffers'
+  (638) mainly in the SRAM model's 50 ps hold. Its bench list took 41.0 s beside other jobs against the 40 s guideline. Once the replay index
+  or buffer is full it takes up to five more beats before `tl_tx_ready` falls, which the interface notes do
+  not bound yet. Its hand-off is for the closure.
 ## Release history
 
 [doc/releases.rst](doc/releases.rst) gives each release's commit, what it changed and how to rebuild it,
