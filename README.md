@@ -67,7 +67,7 @@ CI calls it through `.ci/run`. It runs the sign-off command's lock, design and b
 release 1.4 and release 1.4.1 at both grades, with coverage and mutants in release 1.4.1's standard
 configuration. Then it runs the flow through global placement at the fast grade, the equivalence of the
 placed netlist with the RTL, the early constraint checks and the floorplan and scan check, and the same
-for the derivative. On a clean clone of a8a4cab it passed 13 of 13 steps in 14 min 24 s beside another run.
+for the derivative. On a clean clone of eb6e9ec it passed 13 of 13 steps in 10 min 49 s alone.
 
 | Target | What it does |
 |---|---|
