@@ -503,7 +503,7 @@ module silistra_dll
   tx_dll #(
     .BANKS         (REPLAY_BANKS),
     .INDEX_ENTRIES (REPLAY_INDEX_ENTRIES),
-    .FULL_GUARD    (DEEP_BUFFERS)
+    .FULL_GUARD    (1'b1)
   ) u_tx_dll (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),

@@ -55,9 +55,9 @@ package silistra_pkg;
   localparam int INITFC_REPEAT = 1024;
   localparam logic [15:0] ACKNAK_LATENCY_RESET = 16'd256;
 
-  // IDENTITY AND REPLAY TIMER, RELEASE 1.4 AND DEEP-BUFFER DERIVATIVE
+  // IDENTITY AND REPLAY TIMER, RELEASE 1.5 AND DEEP-BUFFER DERIVATIVE
   localparam logic [15:0] BLOCK_NUMBER = 16'h5D11;
-  localparam logic [15:0] REVISION = 16'h1400;  // release 1.4, no metal revision
+  localparam logic [15:0] REVISION = 16'h1500;  // release 1.5, no metal revision
   localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd2048;
   localparam logic [15:0] DEEP_BLOCK_NUMBER = 16'h5D12;
   localparam logic [15:0] DEEP_REVISION = 16'h1500;  // release 1.5, no metal revision

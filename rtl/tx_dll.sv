@@ -4,7 +4,7 @@ module tx_dll
 #(
   parameter int BANKS = 4,                                // replay buffer banks of 256 words
   parameter int INDEX_ENTRIES = 128,                      // replay index entries, a power of two
-  parameter bit FULL_GUARD = 1'b0                         // refuse intake when the buffer is exactly full
+  parameter bit FULL_GUARD = 1'b1                         // refuse intake when the buffer is exactly full
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -171,7 +171,7 @@ module tx_dll
   assign index_write_words = in_sop ? COUNT_BITS'(1) : (open_words_q + COUNT_BITS'(write));
 
   // A buffer that is exactly full reads as empty, since the pointers carry no wrap bit. FULL_GUARD
-  // tells the two apart by the held count. Release 1.4's logic, frozen at its sign-off, has no guard.
+  // tells the two apart by the held count.
   logic exactly_full;
 
   assign used = write_addr_q - oldest_start_q;
