@@ -260,8 +260,9 @@ Transaction-layer streams
      - the block takes the beat
    * - tl_tx_credit_p, tl_tx_credit_np, tl_tx_credit_cpl
      - out
-     - the credits left cover a maximum TLP (one header, 16 data credits) for every TLP of that type taken but
-       not yet through the credit gate, and one more
+     - the credits left cover a maximum TLP for every TLP of that type taken but not yet through the credit
+       gate, and one more: one header and 16 data credits, or one header and one data credit for
+       ``tl_tx_credit_np``
 
 Both streams are on core_clk with 280 ps of input and output delay from the mean clock arrival. A beat moves
 when valid and ready are both 1 at a rising edge. A TLP starts in the low dword of its sop beat and runs
@@ -281,7 +282,9 @@ allow 12 such TLPs per loop, which is 30.7 Gb/s of TLP payload or 34.6 Gb/s of l
 Transmit. The transaction layer holds a beat until it is taken and may not withdraw a TLP once its sop beat is
 offered. The block takes a TLP only when the far end has credit for it, so an offered TLP without credit
 waits. Because of that, the transaction layer must offer a TLP only when ``tl_tx_credit_*`` of its type is 1
-in the cycle it offers the sop beat, or when it knows that the TLP fits. A flag counts a TLP from the cycle
+in the cycle it offers the sop beat, or when it knows that the TLP fits. A non-posted TLP offered on
+``tl_tx_credit_np`` must carry at most four payload dwords (one data credit), which holds for every PCIe
+non-posted request except an AtomicOp compare-and-swap of 128-bit operands. A flag counts a TLP from the cycle
 after its sop beat is taken, which is before the next sop beat can be offered, so a TLP offered on its flag
 never waits for credit. Nothing is taken before the far end's InitFC DLLPs have arrived. The transaction layer
 must not offer a TLP whose header gives more than 64 payload dwords, and a length field of 0 (1,024 dwords)

@@ -277,8 +277,10 @@ limits (8 and 12 bits, modulo) from its InitFC and UpdateFC DLLPs, and the credi
 InitFC value of 0 means infinite credit. A TLP offered on ``tl_tx_*`` passes the gate at its first beat only
 if it fits the limits of its type. It waits otherwise, and the transaction layer can't withdraw it. So that
 a blocked TLP never holds up the others, ``tl_tx_credit_p``, ``tl_tx_credit_np`` and ``tl_tx_credit_cpl``
-show for each type whether the credits left after the gate cover n maximum TLPs (n headers and 16n data
-credits). Here n is one more than the TLPs of that type taken on ``tl_tx_*`` but not yet through the gate. An
+show for each type whether the credits left after the gate cover n maximum TLPs. A maximum TLP takes one
+header and 16 data credits, and a non-posted one offered on its flag one header and one data credit, so
+the transaction layer offers a non-posted TLP of at most four payload dwords on ``tl_tx_credit_np``. Here
+n is one more than the TLPs of that type taken on ``tl_tx_*`` but not yet through the gate. An
 infinite limit always covers, and more than 128 headers or 2048 data credits left, which a far end never
 grants, never covers. The flags are registered and count a TLP from the cycle after its sop beat is taken.
 A TLP has at least two beats, so the next sop beat can't be offered earlier, and no further margin is needed.

@@ -429,8 +429,9 @@ module fc_credit
   assign fc_init_done = init_done_q;
 
   // CREDIT FLAGS TO THE TRANSACTION LAYER
-  // A flag counts each TLP of its type taken but not yet through the gate as a maximum TLP (one
-  // header, 16 data credits), plus one for the next. The sop beat's type is registered at the take,
+  // A flag counts each TLP of its type taken but not yet through the gate as a maximum TLP, plus one
+  // for the next. A maximum TLP takes one header and 16 data credits, and a non-posted one offered on
+  // its flag one header and one data credit (at most four payload dwords). The sop beat's type is registered at the take,
   // so the flag register shows the TLP one cycle after the take. A TLP has at least two beats, so the
   // next sop beat is presented in that cycle at the earliest and needs no further margin.
   logic [TYPES-1:0] taken_q;                  // sop beat of that type taken at the last edge
@@ -462,7 +463,11 @@ module fc_credit
     for (int t = 0; t < TYPES; t++) begin
       flag_count[t] = waiting_q[t] + 3'(taken_q[t]) + 3'd1;
       header_cover[t] = infinite_hdr_q[t] || ((!avail_hdr[t][7] || avail_hdr[t][6:0] == 7'd0) && (avail_hdr[t][7:3] != 5'd0 || avail_hdr[t][2:0] >= flag_count[t]));
-      data_cover[t] = infinite_data_q[t] || ((!avail_data[t][11] || avail_data[t][10:0] == 11'd0) && (avail_data[t][11:7] != 5'd0 || avail_data[t][6:4] >= flag_count[t]));
+      if (t == FC_NP) begin
+        data_cover[t] = infinite_data_q[t] || ((!avail_data[t][11] || avail_data[t][10:0] == 11'd0) && (avail_data[t][11:3] != 9'd0 || avail_data[t][2:0] >= flag_count[t]));
+      end else begin
+        data_cover[t] = infinite_data_q[t] || ((!avail_data[t][11] || avail_data[t][10:0] == 11'd0) && (avail_data[t][11:7] != 5'd0 || avail_data[t][6:4] >= flag_count[t]));
+      end
     end
   end
 

@@ -200,12 +200,15 @@ module rx_dll
 
   // ABORT
   // An abort, or a first beat while a TLP is open, drops the open TLP at once, so its rollback
-  // leaves ahead of any beat of the next TLP.
+  // leaves ahead of any beat of the next TLP. An abort also comes for a TLP cut before its first
+  // beat got here, and every abort requests a NAK, whatever the sequence check decided.
   logic drop_open;
   logic abort_written;
+  logic abort_nak;
 
   assign drop_open = open_q && (in_abort_q || (in_valid_q && in_sop_q));
   assign abort_written = drop_open && class_q == SEQ_EQUAL;
+  assign abort_nak = in_abort_q || abort_written;
 
   // SEQUENCE CHECK AT THE FIRST BEAT
   logic        start;
@@ -397,7 +400,7 @@ module rx_dll
       ack_nak_request <= (fin_counted && !lcrc_good)
                       || (fin_valid_q && fin_class_q == SEQ_LATER)
                       || (verdict_rollback && !fin_malformed_q)
-                      || abort_written;
+                      || abort_nak;
       lcrc_error <= fin_counted && !lcrc_good;
       dup_tlp <= fin_valid_q && fin_class_q == SEQ_DUPLICATE;
       ooo_tlp <= fin_valid_q && fin_class_q == SEQ_LATER;

@@ -351,7 +351,6 @@ module rx_frame
   logic        hold_valid_q;
   logic        hold_sop_q;
   logic        hold_eop_q;
-  logic        out_open_q;                 // a sop beat went out and its eop has not
 
   logic [31:0] in_data [2];
   logic        in_sop [2];
@@ -433,18 +432,12 @@ module rx_frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
-      out_open_q <= 1'b0;
       tlp_valid <= 1'b0;
       tlp_abort <= 1'b0;
     end else begin
       hold_valid_q <= next_hold_valid;
       tlp_valid <= emit;
-      tlp_abort <= a_abort_tlp_q && out_open_q;
-      if (emit) begin
-        out_open_q <= emit_pair ? !cat_eop[1] : !cat_eop[0];
-      end else if (a_abort_tlp_q) begin
-        out_open_q <= 1'b0;
-      end
+      tlp_abort <= a_abort_tlp_q;
     end
   end
 
