@@ -6,7 +6,7 @@ PYTHON ?= python3
 THREADS := 8
 
 # LAYOUTS
-# Two layouts come from the same sources and scripts. LAYOUT=base is release 1.4's, closed at the fast grade
+# Two layouts come from the same sources and scripts. LAYOUT=base is release 1.5's, closed at the fast grade
 # (1.375 GHz) and signed off at both grades: CONFIG is the standard grade's configuration and FAST_CONFIG
 # the fast grade's. LAYOUT=deep is the deep-buffer derivative, at the standard grade alone, in build/deep
 # with its own design file and flow configuration. deep-TARGET is short for LAYOUT=deep TARGET.
@@ -22,8 +22,8 @@ LAYOUT_GRADE := fast
 LAYOUT_GRADES := standard fast
 FLOW_CONFIG := flow/config.mk
 BUILD_DIR := build
-CI_SIGNOFF_CHECKS := lock,design,bench
-SIGNOFF_STEPS := signoff-release signoff-fast signoff-eco
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_STEPS := signoff-release signoff-fast
 CLOCK_LIMITS :=
 HOLD_BUFFER_LIMIT := 1000
 else ifeq ($(LAYOUT),deep)
@@ -60,10 +60,8 @@ deep-%:
 	$(MAKE) --no-print-directory LAYOUT=deep $*
 
 # CI: sources and bench, the flow through global placement, equivalence of its netlist, early constraint checks,
-# for release 1.4's layout and the derivative's. Release 1.4's bench lists end open on their listed erratum;
-# mutants and coverage run in release 1.4.1's standard configuration, whose sources are release 1.4's with
-# ECO 3's patches.
-CI_STEPS := ci-signoff ci-signoff-fast ci-eco-signoff ci-eco-signoff-fast place-ci ci-equiv ci-early ci-floorplan \
+# for the base layout and the derivative's, with coverage and mutants in the base's standard configuration.
+CI_STEPS := ci-signoff ci-signoff-fast place-ci ci-equiv ci-early ci-floorplan \
   deep-ci-signoff deep-place-ci deep-ci-equiv deep-ci-early deep-ci-floorplan
 
 ci:
@@ -235,27 +233,16 @@ HANDOFF_READ_BACK = $(HANDOFF_DIR)/readback/gds.txt $(HANDOFF_DIR)/readback/lvs_
 
 # The abstract is compared with the previous release's pin table (HANDOFF_REFERENCE), since the chip team
 # keeps its floorplan only if outline and pins are unchanged, and each corner's timing model with that
-# release's arc table, whose differences over 2 ps are listed for the chip team. Release 1.4's views are
-# compared with release 1.3's tables: release 1.3.1 kept release 1.3's abstract, and its hand-off found no
-# arc of its models moved by more than 2 ps at SS, TT or FF.
-HANDOFF_REFERENCE ?= 1.3
-HANDOFF_PREVIOUS ?= 1.3.1
-HANDOFF_RELEASE ?= 1.4
-
-# Release 1.4.1 supersedes release 1.4 for every part, so make handoff builds release 1.4.1's views, from
-# ECO 3's layout and its sign-off runs at both grades, with the patched constraints and design files, and
-# compares them with release 1.4's tables. HANDOFF_ONE=1 builds release 1.4's views instead.
-ECO_HANDOFF_ARGS = FLOW_WORK=$(ECO_FLOW_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FAST_SIGNOFF_OUT=$(ECO_FAST_SIGNOFF_OUT) \
-  HANDOFF_SDC_DIR=$(ECO_SRC)/constraints FUNC_SDC=$(ECO_SRC)/constraints/silistra_dll_func.sdc \
-  HANDOFF_DESIGN_DIR=$(ECO_SRC)/ HANDOFF_REFERENCE=1.4 HANDOFF_PREVIOUS=1.4 HANDOFF_RELEASE=1.4.1
+# release's arc table, whose differences over 2 ps are listed for the chip team. Release 1.5's views are
+# compared with release 1.4's tables, which release 1.4.1 kept: its abstract was release 1.4's, and no arc
+# of its models moved by more than 2 ps at SS, TT or FF.
+HANDOFF_REFERENCE ?= 1.4
+HANDOFF_PREVIOUS ?= 1.4.1
+HANDOFF_RELEASE ?= 1.5
 
 .PHONY: handoff handoff-views
 
 # The ppm runs on the RTL and the shipped netlist come from their own target, once for each grade.
-ifeq ($(LAYOUT)$(HANDOFF_ONE),base)
-handoff: eco-src
-	$(MAKE) --no-print-directory handoff HANDOFF_ONE=1 $(ECO_HANDOFF_ARGS)
-else
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
@@ -292,7 +279,6 @@ handoff:
 	} > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
-endif
 
 # The integration notes' list of Liberty arcs that moved against the previous release, from the last make
 # handoff. The lists of releases 1.2 to 1.3.1 were written at their releases' commits. Where the hand-off
@@ -486,10 +472,9 @@ bench-long:
 
 # SIGN-OFF
 # The sign-off command, the clock report, the own checks and the power report with its hold-buffer limit,
-# for the standard grade. On release 1.4's layout the fast grade's sign-off runs too, with its own
-# configuration and power report, and then ECO 3 and the sign-off of release 1.4.1 at both grades
-# (signoff-eco). make signoff then builds the derivative's layout and signs it off the same way. Every step
-# runs, and any failure fails the target. Release 1.4's own runs end open on the listed erratum.
+# for the standard grade. On the base layout the fast grade's sign-off runs too, with its own configuration
+# and power report. make signoff then builds the derivative's layout and signs it off the same way. Every
+# step runs, and any failure fails the target.
 .PHONY: signoff signoff-release signoff-fast
 
 signoff: layout
@@ -556,10 +541,10 @@ port-arrivals:
 	grep -h -A9 '^Port registers' $(foreach corner,SS TT FF,$(SPEED_DIR)/route_*_$(corner).txt)
 
 # ECO 3: RELEASE 1.4.1
-# Release 1.4's rtl/, model/, tb/ and constraints/ stay as they are, so that its layout rebuilds with its
-# checksums. eco/ holds the change as patches, which are applied to a copy in ECO_SRC with a design file
-# for each grade that names the copy. The layout is a metal-only change of release 1.4's routed layout
-# (tools/tools.mk, section ECO 3 LAYOUT).
+# Release 1.4.1 is a metal-only change of release 1.4's routed layout. eco/ holds the change as patches on
+# release 1.4's sources, which are applied to a copy in ECO_SRC with a design file for each grade that
+# names the copy (tools/tools.mk, section ECO 3 LAYOUT). The sources now carry the change, so the patches
+# apply, and these targets run, at commit 8f5e825 alone. They are outside make signoff and CI.
 ECO_DIR := build/eco3
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
