@@ -2,7 +2,7 @@ include = ["signoff/silistra_dll.limits.toml", "signoff/silistra_dll_layout.toml
 name = "silistra_dll"
 design = "design.json"
 
-# RELEASE 1.4 LAYOUT
+# BASE LAYOUT, RELEASE 1.5
 [files]
 synth = "build/synth/silistra_dll.v"
 def = "build/flow/results/asap7/silistra_dll/base/6_final.def"
@@ -99,7 +99,7 @@ name = "reserved_type_counted"
 build = "python3 tests/faults/count_reserved.py rtl/rx_dll.sv"
 fails = "bench"
 
-# RELEASE 1.4 GOALS, STANDARD GRADE
+# RELEASE 1.5 GOALS, STANDARD GRADE (RELEASE 1.4'S)
 # Each goal's reason is on the line above it. The hold-buffer count (at most 1,000) and the SLVT share (at
 # most 25%) are goals of the own checks that make signoff runs.
 

@@ -2,7 +2,7 @@ include = ["signoff/silistra_dll.limits.toml", "signoff/silistra_dll_layout.toml
 name = "silistra_dll_fast"
 design = "design_fast.json"
 
-# RELEASE 1.4 LAYOUT
+# BASE LAYOUT, RELEASE 1.5
 [files]
 synth = "build/synth/silistra_dll.v"
 def = "build/flow/results/asap7/silistra_dll/base/6_final.def"
@@ -20,7 +20,7 @@ name = "scan"
 sdc = ["constraints/silistra_dll_scan.sdc"]
 vars = { SPEED_GRADE = "fast" }
 
-# RELEASE 1.4 GOALS, FAST GRADE
+# RELEASE 1.5 GOALS, FAST GRADE (RELEASE 1.4'S)
 # Each goal's reason is on the line above it. The locked limits allow 0.8 ns; these hold the grade's clocks.
 
 # core_clk at 1.375 GHz

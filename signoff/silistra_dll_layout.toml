@@ -1,4 +1,4 @@
-# The rules that every layout of the level shares: release 1.4's at both speed grades
+# The rules that every layout of the level shares: the base layout's at both speed grades
 # (signoff/silistra_dll.toml and signoff/silistra_dll_fast.toml) and the deep-buffer derivative's
 # (signoff/silistra_dll_deep.toml). Each configuration names its own files.
 [[macro]]
