@@ -233,16 +233,19 @@ dword against the expected one:
 - earlier (within 2,048 below): a duplicate, never written, counted, and an ACK is scheduled,
 - later: out of order, never written, counted, and a NAK is requested.
 
-The LCRC verdict comes a few cycles after the TLP's end, when the next TLP may already be arriving. A good
-TLP is committed, NEXT_RCV_SEQ advances and an ACK is scheduled. A bad LCRC, an aborted TLP and a TLP that
-finds the buffer full each cause a rollback and request a NAK, whatever the sequence check decided.
+The LCRC verdict comes a few cycles after the TLP's end, when the next TLP may already be arriving. A good TLP
+is committed, NEXT_RCV_SEQ advances and an ACK is scheduled. A bad LCRC, an aborted TLP and a TLP that finds
+the buffer full each request a NAK, whatever the sequence check decided, and a TLP that was being written is
+also rolled back.
 
-A rollback returns the buffer to the last commit. It discards every TLP written since then, including one
-that has ended and still waits for its verdict and one that has started behind the failed TLP. The verdicts
-of discarded TLPs are ignored, so they are neither committed nor acknowledged, and the expected sequence
-number returns to NEXT_RCV_SEQ. This holds even when the failed TLP was never written itself because it
-was out of order. A malformed TLP with a good LCRC advances NEXT_RCV_SEQ and is acknowledged, but it is
-rolled back and counted.
+A rollback returns the buffer to the last commit and discards the failed TLP. After a bad LCRC or a full
+buffer it also discards a TLP that has started right behind the failed one. A TLP ahead of the failed one is
+never discarded, because its verdict commits it before the failure of a TLP behind it can be known, even when
+that TLP follows without a gap. The verdicts of discarded TLPs are ignored, so they are neither committed nor
+acknowledged, and the expected sequence number returns to NEXT_RCV_SEQ. A failed TLP that was never written (a
+duplicate or out of order) rolls nothing back, and the TLP behind it is checked as usual. A malformed TLP with
+a good LCRC advances NEXT_RCV_SEQ and is acknowledged, but it is rolled back and counted. Its rollback removes
+only the malformed TLP, and a TLP behind it is checked and committed as usual.
 
 DLLPs are checked and decoded here. ACK and NAK go to tx_dll, InitFC and UpdateFC to fc_credit.
 
@@ -323,8 +326,9 @@ TLP is being accepted starts the replay after that TLP's last word, and the firs
 the last write at once because the SRAM wrapper keeps the order of its requests.
 
 The replay timer runs while any TLP is unacknowledged and no replay runs. It restarts when an ACK purges
-something and when a replay starts, and it starts a replay when it reaches ``REPLAY_TIMEOUT``. Four replays
-in a row without a purge are counted as a replay rollover, and replay then goes on.
+something and when a replay starts, and it starts a replay once its count is at or above ``REPLAY_TIMEOUT``,
+so a lower limit written while it runs starts a replay at once. Four replays in a row without a purge are
+counted as a replay rollover, and replay then goes on.
 
 A replay reads the buffer while ``tl_tx_ready`` is low, so the single-port macros never read and write in
 one cycle. A replayed TLP gets its sequence number and LCRC rebuilt on its way out. The read takes three
@@ -347,9 +351,9 @@ Requests that meet during a replay are settled as follows:
 DLLPs and transmit framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-dllp_gen builds DLLP frames of one or two DLLPs. After reset it sends an InitFC set of two frames, P with
-NP and then Cpl alone. It repeats the set every 1,024 cycles until fc_credit has the far end's InitFCs, and
-once more after that. Then it sends ACK or NAK and UpdateFC together when both are pending.
+dllp_gen builds DLLP frames of one or two DLLPs. After reset it sends an InitFC set of two frames, P with NP
+and then Cpl alone. It repeats the set every 1,024 cycles until fc_credit has the far end's InitFCs, and once
+more as soon as they have all arrived. Then it sends ACK or NAK and UpdateFC together when both are pending.
 
 tx_frame sends, at each frame boundary, in this order:
 
@@ -775,10 +779,11 @@ replay timer (under "Transmit link layer"). Each counterexample is a directed ca
    * - Case
      - Expected
    * - TLP n lost, n+1 with a bad LCRC, replayed n directly behind it
-     - NAK of n-1, then n and n+1 delivered once, in order
+     - n committed and acknowledged at once, NAK of n-1 or of n as the NAK leaves before or after n's
+       commit, n and n+1 delivered once, in order, and a later resend of n counted as a duplicate
    * - a good TLP followed without a gap by a TLP cut by a marker, or by one meeting a full receive buffer,
        within 3 cycles of the first one's end
-     - neither released, NAK of the TLP before them, both delivered once after the replay
+     - the first released and acknowledged, NAK of the first, the second delivered once after the replay
    * - the last two TLPs of a burst lost, nothing following
      - replay at ``REPLAY_TIMEOUT``, both delivered once
    * - ACK naming the TLP whose first beat is accepted in that cycle
