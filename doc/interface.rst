@@ -234,8 +234,8 @@ lane 0 and dword 2k+1 on lane 1.
 The receive lanes may be skewed by up to (DESKEW_DEPTH - 8) words, which is 24 words at the depth of 32 (in
 nanoseconds under "Speed grades"). Each may run at up to ±300 ppm from core_clk. The far end must send a skip
 word on each lane at least once in every 1,056 words, which is the spacing that our own transmitter keeps.
-Skip words may sit anywhere and differ between lanes. The far end must send marker sets only between frames
-and at least 64 words apart.
+Skip words may sit anywhere and differ between lanes, but at any point one lane may have sent at most two skip
+words more than the other. The far end must send marker sets only between frames and at least 64 words apart.
 
 Transaction-layer streams
 -------------------------
@@ -271,13 +271,14 @@ in the low dword. A beat with sop and eop carries a TLP of at most two dwords, w
 headers. The data is the PCIe TLP, header first, with byte 0 in bits 31:24 of the first dword.
 
 Receive. A TLP appears only after its LCRC and sequence number have passed, and every TLP appears once and in
-order. ``tl_rx_valid`` and the beat stay unchanged until taken. ``tl_rx_ready`` may be low for any time; the
-block then stops returning credit, and the far end stops when its credit is used up. The far end may have at
-most the advertised credits in flight: posted 12 headers and 192 data credits, non-posted 4 and 4, completions
-4 and 40. 256-byte writes arrive at full rate, one every 36 cycles, when the credit loop is at most 432 core
-cycles (in nanoseconds under "Speed grades"). The loop runs from the far end sending a TLP to its receiving
-the UpdateFC that returns that TLP's credits, our own part included. Over an 800 ns loop the posted credits
-allow 12 such TLPs per loop, which is 30.7 Gb/s of TLP payload or 34.6 Gb/s of link words in either grade.
+order. ``tl_rx_valid`` and the beat stay unchanged until taken, all 64 bits of ``tl_rx_data`` included.
+``tl_rx_ready`` may be low for any time; the block then stops returning credit, and the far end stops when its
+credit is used up. The far end may have at most the advertised credits in flight: posted 12 headers and 192
+data credits, non-posted 4 and 4, completions 4 and 40. 256-byte writes arrive at full rate, one every 36
+cycles, when the credit loop is at most 432 core cycles (in nanoseconds under "Speed grades"). The loop runs
+from the far end sending a TLP to its receiving the UpdateFC that returns that TLP's credits, our own part
+included. Over an 800 ns loop the posted credits allow 12 such TLPs per loop, which is 30.7 Gb/s of TLP
+payload or 34.6 Gb/s of link words in either grade.
 
 Transmit. The transaction layer holds a beat until it is taken and may not withdraw a TLP once its sop beat is
 offered. The block takes a TLP only when the far end has credit for it, so an offered TLP without credit
@@ -290,20 +291,21 @@ never waits for credit. Nothing is taken before the far end's InitFC DLLPs have 
 must not offer a TLP whose header gives more than 64 payload dwords, and a length field of 0 (1,024 dwords)
 counts as more. The block's framing of such a TLP is not specified. ``tl_tx_ready`` is also low during a
 replay and until its last word has left the replay buffer, while the replay index is full, and while the
-replay buffer has no room for a maximum TLP (34 words). Where TLPs of mixed sizes leave exactly 34 words
-free, a maximum TLP is still taken and fills the buffer, and ``tl_tx_ready`` then stays low until an ACK
-frees room. A full buffer's fill reads 0, as an empty one's does, and the block tells the two apart by the
-count of TLPs held, so no usable word and no cycle of intake is lost. A NAK or a replay timer expiry while
-the buffer is exactly full replays every held TLP once, in sequence order, with the words first sent. The
-transaction layer must hold ``tl_tx_valid`` from a
-TLP's sop beat to its eop beat. A pause inside a TLP is sent as idle dwords inside its frame and delays the
-next marker set by as much, and a far end that receives no skip word for about 3,300 words loses data.
-Back-to-back 256-byte writes are taken at one TLP every 36 cycles while the acknowledge round trip stays
-within the bound under "Speed grades". Over a longer round trip the replay buffer's 1,024 words lower the
-rate, for 256-byte writes and for most other sizes. The 128-entry replay index limits TLPs to 128 per
-acknowledge round trip. At 800 ns that holds back TLPs shorter than 8 words on the link in the standard grade
-(payloads of at most 32 bytes after a 4-dword header, 36 bytes after a 3-dword header) and shorter than 9
-words in the fast grade (40 and 44 bytes).
+replay buffer has no room for a maximum TLP (34 words). After the eop beat of the TLP that fills the index or
+leaves fewer than 34 words free, at most five more beats are taken, at either setting of ``DEEP_BUFFERS``, and
+they wait in the port's queue. Where TLPs of mixed sizes leave exactly 34 words free, a maximum TLP is still
+taken and fills the buffer, and ``tl_tx_ready`` then stays low until an ACK frees room. A full buffer's fill
+reads 0, as an empty one's does, and the block tells the two apart by the count of TLPs held, so no usable
+word and no cycle of intake is lost. A NAK or a replay timer expiry while the buffer is exactly full replays
+every held TLP once, in sequence order, with the words first sent. The transaction layer must hold
+``tl_tx_valid`` from a TLP's sop beat to its eop beat. A pause inside a TLP is sent as idle dwords inside its
+frame and delays the next marker set by as much, and a far end that receives no skip word for about 3,300
+words loses data. Back-to-back 256-byte writes are taken at one TLP every 36 cycles while the acknowledge
+round trip stays within the bound under "Speed grades". Over a longer round trip the replay buffer's 1,024
+words lower the rate, for 256-byte writes and for most other sizes. The 128-entry replay index limits TLPs to
+128 per acknowledge round trip. At 800 ns that holds back TLPs shorter than 8 words on the link in the
+standard grade (payloads of at most 32 bytes after a 4-dword header, 36 bytes after a 3-dword header) and
+shorter than 9 words in the fast grade (40 and 44 bytes).
 
 An UpdateFC that arrives in the same cycle as the credit check of a TLP's first beat is used from the next
 cycle, so such a TLP may wait one cycle more.
@@ -352,9 +354,10 @@ A beat moves when ``rtr_valid`` and ``rtr_ready`` are both 1 at a rising edge. W
 and ``rtr_eop``. Only a core reset withdraws a waiting beat.
 
 A frame that finds too little room in the 144-dword FIFO at its header is dropped whole and counted in error
-counter 5. With ``rtr_ready`` held high no frame is dropped, whatever the frame lengths. A frame that is open
-when lane bonding is lost, or that a marker set interrupts, is removed and counted as a frame error; the router
-never sees part of it.
+counter 5. The 144 dwords are the FIFO's storage, and up to four more dwords wait in its two output beat
+registers. With ``rtr_ready`` held high no frame is dropped, whatever the frame lengths. A frame that is open
+when lane bonding is lost, or that a marker set interrupts, is removed and counted as a frame error; the
+router never sees part of it.
 
 AHB-Lite port
 -------------
@@ -477,10 +480,12 @@ Writes to read-only registers are ignored with OKAY. Unused bits read 0. Any oth
      - TLP that found the receive buffer full
    * - 12
      - 0x070
-     - NAK received
+     - NAK received: every NAK with a good CRC, also one that is ignored
    * - 13
      - 0x074
-     - replay started
+     - replay started: every replay timer expiry that starts a replay, and every NAK that is not ignored, one
+       during a replay included, except a NAK that purges every held TLP. A counted replay sends nothing when
+       an older NAK finds nothing held or an ACK purges every held TLP before the replay sends.
    * - 14
      - 0x078
      - replay timer expired
@@ -580,7 +585,8 @@ Requests that meet
    * - bus read of a skip-word counter aborted by hresetn
      - the counter may already be cleared, and that count is lost
    * - bus write to REPLAY_TIMEOUT while the timer runs
-     - the running timer is compared with the new limit from the next cycle
+     - the running timer is compared with the new limit from the next cycle, and a replay starts once its
+       count is at or above the limit, so a limit below the count starts a replay at once
    * - ACK that purges the TLP now being replayed
      - that TLP finishes; the replay goes on with the oldest TLP still held, or ends if none is
    * - NAK during a replay
@@ -599,7 +605,7 @@ Requests that meet
      - not accepted; it is rolled back, counted and NAKed, and the far end replays it
    * - duplicate TLP while tl_rx_ready is low and the buffer is full
      - never written; an ACK is scheduled
-   * - TLP with a bad LCRC while the next TLP has started
+   * - TLP being written with a bad LCRC while the next TLP has started
      - both are discarded and one NAK is scheduled; the far end replays both
 
 Test ports
