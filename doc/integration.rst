@@ -565,8 +565,10 @@ The far end of the tunnel must:
 
 - keep the two lanes within 24 words (19.2 ns, or 17.45 ns in release 1.4's fast grade) of each other at the
   block's pins, each within 300 ppm of core_clk,
-- send a skip word on each lane at least once in every 1,056 words, anywhere and independently on each
-  lane, since a lane that goes about 3,300 words without one loses data,
+- send a skip word on each lane at least once in every 1,056 words, since a lane that goes about 3,300
+  words without one loses data,
+- place skip words anywhere and independently on each lane, but at any point one lane may have sent at most
+  two skip words more than the other,
 - send marker sets only between frames and at least 64 words apart,
 - have no more TLPs in flight than the credits that we advertise,
 - send InitFC for all three types, since the block takes no TLP from the transaction layer before they
@@ -586,7 +588,8 @@ The transaction layer must:
   receives, by as much,
 - offer a TLP only when ``tl_tx_credit_p``, ``tl_tx_credit_np`` or ``tl_tx_credit_cpl`` of its type is 1 in
   the cycle it offers the sop beat, or when it knows that the TLP fits,
-- send payloads of at most 64 dwords (256 bytes).
+- send payloads of at most 64 dwords (256 bytes),
+- be reset together with ``core_rst_n``.
 
 A TLP offered without credit waits at the gate and holds ``tl_tx_ready`` low for every TLP behind it, which
 can deadlock peer-to-peer reads through the host. A TLP offered on its flag never waits for credit.
