@@ -26,9 +26,11 @@ package silistra_ref_pkg;
   localparam logic [1:0] DW_MARKER = 2'd2;
   localparam logic [1:0] DW_SKIP = 2'd3;
 
-  // Tags of link dwords: -1 for none, a far-end TLP's sequence number on its last dword, and ACKNAK_TAG
-  // less the sequence number on the CRC dword of a far-end ACK or NAK.
+  // Tags of link dwords: -1 for none, a far-end TLP's sequence number on its last dword, ACKNAK_TAG
+  // less the sequence number on the CRC dword of a far-end ACK or NAK, and CUT_TAG on both markers of the
+  // marker set that cuts a TLP.
   localparam int ACKNAK_TAG = -2;
+  localparam int CUT_TAG = -8192;
 
   typedef logic [33:0] link_dword_t;  // {kind, data}
   typedef logic [35:0] lane_word_t;   // {ctrl, data}
@@ -513,6 +515,7 @@ package silistra_ref_pkg;
     int next_rtr_id;
     tlp_item tlp_new[$];
     tlp_item held[$];
+    tlp_item stray[$];         // sent once with the sequence number they carry, never numbered or held
     int replay_pos;            // -1 when no replay runs
     bit replay_request;
     real replay_deadline;
@@ -584,6 +587,8 @@ package silistra_ref_pkg;
     int lose_dut_naks;
     logic [11:0] last_dut_nak_seq;
     int dut_nak_log[$];
+    real dut_nak_ns[$];        // each NAK's frame header at the lane outputs
+    real cut_in_ns;            // the later lane's sample of the latest cut's marker
     bit withhold_acks;
     real drop_acks_until_ns;
     real ev_ns[$];
@@ -689,6 +694,7 @@ package silistra_ref_pkg;
       for (int c = 0; c < 3; c++) dut_new_by_class[c] = 0;
       lose_dut_naks = 0;
       last_dut_nak_seq = 12'd0;
+      cut_in_ns = -1.0;
       loop_sum_ns = 0.0;
       loop_samples = 0;
       rx_marker_min = 1024;
@@ -751,6 +757,7 @@ package silistra_ref_pkg;
       tx_next_seq = 12'd0;
       tlp_new.delete();
       held.delete();
+      stray.delete();
       replay_pos = -1;
       replay_request = 1'b0;
       replay_deadline = 0.0;
@@ -936,10 +943,10 @@ package silistra_ref_pkg;
       dwords_appended++;
     endfunction
 
-    function void push_marker_set(real now);
+    function void push_marker_set(real now, int tag = -1);
       if (dwords_appended % 2 == 1) push_dword(DW_IDLE, LINK_IDLE, -1);
-      push_dword(DW_MARKER, LINK_MARKER, -1);
-      push_dword(DW_MARKER, LINK_MARKER, -1);
+      push_dword(DW_MARKER, LINK_MARKER, tag);
+      push_dword(DW_MARKER, LINK_MARKER, tag);
       push_dword(DW_SKIP, LINK_SKIP, -1);
       push_dword(DW_SKIP, LINK_SKIP, -1);
       force_marker = 1'b0;
@@ -972,6 +979,10 @@ package silistra_ref_pkg;
       if (glue_next > 0 && tlp_available(now)) begin
         glue_next--;
         emit_next_tlp(now);
+        return;
+      end
+      if (stray.size() > 0 && dut_init_seen[0] && dut_init_seen[1] && dut_init_seen[2]) begin
+        emit_stray_tlp(now);
         return;
       end
       if (force_marker || slots_since_marker + int'(outq.size() / 2) >= marker_interval) begin
@@ -1111,6 +1122,15 @@ package silistra_ref_pkg;
       tlps_since_dllp++;
     endfunction
 
+    // A copy of an acknowledged TLP, or one numbered out of order, as a faulty far end might send it.
+    function void emit_stray_tlp(real now);
+      tlp_item item;
+      item = stray.pop_front();
+      ref_note($sformatf("far end sends seq %0d outside its numbering, %0d expected", item.seq, tx_next_seq));
+      send_tlp_frames(item, now, item.cut_first);
+      tlps_since_dllp++;
+    endfunction
+
     function void send_tlp_frames(tlp_item item, real now, bit cut);
       logic [31:0] link[$];
       logic [31:0] crc;
@@ -1141,7 +1161,7 @@ package silistra_ref_pkg;
         push_dword(DW_DATA, header, -1);
         if (cut) begin
           for (int i = 0; i < cut_dwords; i++) push_frame_dword(link[i], -1);
-          push_marker_set(now);
+          push_marker_set(now, CUT_TAG);
           if (cut_idle) push_dword(DW_IDLE, LINK_IDLE, -1);
           broken = 1'b1;
           ref_note($sformatf("far end cuts seq %0d with a marker set", item.seq));
@@ -1634,6 +1654,7 @@ package silistra_ref_pkg;
             dut_naks++;
             last_dut_nak_seq = seq;
             dut_nak_log.push_back(int'(seq));
+            dut_nak_ns.push_back(rx_header_ns);
             if (lose_dut_naks > 0) begin
               lose_dut_naks--;
               ref_note($sformatf("far end loses the block's NAK %0d", seq));
@@ -1717,6 +1738,10 @@ package silistra_ref_pkg;
     // ACKNOWLEDGE LATENCY
     int watch_seq[$];
     real watch_ns[$];
+
+    function void note_cut_in(real sampled_ns);
+      if (sampled_ns > cut_in_ns) cut_in_ns = sampled_ns;
+    endfunction
 
     function void note_tlp_in(int seq, real sampled_ns);
       if (!measure_ack) return;

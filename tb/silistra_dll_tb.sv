@@ -338,6 +338,7 @@ module silistra_dll_tb;
     lane_sent_skip[0] = word == {4'hF, LINK_SKIP};
     {rx0_ctrl, rx0_data} <= word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[0]);
+    else if (tag == CUT_TAG) peer.note_cut_in(edge_ns + rx_period[0]);
     else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[0]);
     lane_note(0, word, coarse_steps ? $realtime + lane_delay[0] : $realtime);
   end
@@ -361,6 +362,7 @@ module silistra_dll_tb;
     lane_sent_skip[1] = word == {4'hF, LINK_SKIP};
     {rx1_ctrl, rx1_data} <= word;
     if (tag >= 0) peer.note_tlp_in(tag, edge_ns + rx_period[1]);
+    else if (tag == CUT_TAG) peer.note_cut_in(edge_ns + rx_period[1]);
     else if (tag <= ACKNAK_TAG) peer.note_acknak_in(12'(ACKNAK_TAG - tag), edge_ns + rx_period[1]);
     lane_note(1, word, coarse_steps ? $realtime + lane_delay[1] : $realtime);
   end
@@ -1838,6 +1840,192 @@ module silistra_dll_tb;
     return peer.dut_nak_log[index];
   endfunction
 
+  // NAKS FOR CUT TLPS
+  // The marker set that cuts a TLP takes the path of a TLP's last word, and the NAK that of an ACK, whose
+  // budget from the lane inputs to the lane outputs is 28 cycles with the transmitter idle. The NAK may
+  // also wait behind one DLLP frame and one marker set of the block, two words each. The delay counts from
+  // the later lane's marker, so the run's lane skew adds nothing.
+  localparam int CUT_NAK_CYCLES = 32;
+  localparam int CUT_NAK_WAIT = 300;     // cycles watched for a NAK that never comes
+
+  real cut_nak_worst = 0.0;
+  real cut_nak_best = 1.0e9;
+  int cut_nak_count = 0;
+
+  // Waits for the cut's marker set and the first NAK since index, which must name the TLP named. Sequence
+  // numbers are read once the far end has sent both TLPs, and seen stays 0 when no NAK came.
+  task automatic expect_cut_nak(int index, tlp_item named, tlp_item cut, string description, output bit seen);
+    longint start;
+    real delay;
+    logic [11:0] seq;
+    string label;
+    seen = 1'b0;
+    start = cycle;
+    while (peer.cut_in_ns < 0.0 && cycle - start < 1000) wait_cycles(1);
+    if (peer.cut_in_ns < 0.0) begin
+      ref_fail($sformatf("%s: the far end sent no marker set to cut the TLP", description));
+      return;
+    end
+    seq = named.seq;
+    label = $sformatf("seq %0d %s", cut.seq, description);
+    start = cycle;
+    while (peer.dut_nak_log.size() <= index && cycle - start < CUT_NAK_WAIT) wait_cycles(1);
+    if (peer.dut_nak_log.size() <= index) begin
+      ref_fail($sformatf("%s: no NAK within %0d cycles of the marker set, NAK %0d expected", label, CUT_NAK_WAIT, seq));
+      return;
+    end
+    seen = 1'b1;
+    delay = (peer.dut_nak_ns[index] - peer.cut_in_ns) / core_period;
+    if (peer.dut_nak_log[index] != int'(seq))
+      ref_fail($sformatf("%s: NAK %0d, NAK %0d expected", label, peer.dut_nak_log[index], seq));
+    else if (delay < 0.0 || delay > real'(CUT_NAK_CYCLES))
+      ref_fail($sformatf("%s: NAK %0.1f cycles after the marker set, at most %0d allowed", label, delay, CUT_NAK_CYCLES));
+    if (delay > cut_nak_worst) cut_nak_worst = delay;
+    if (delay < cut_nak_best) cut_nak_best = delay;
+    cut_nak_count++;
+  endtask
+
+  // Waits until the far end holds nothing and every TLP it sent has reached tl_rx.
+  task automatic settle(string label);
+    longint start;
+    start = cycle;
+    while (!(peer.tlp_new.size() == 0 && peer.stray.size() == 0 && peer.held.size() == 0 &&
+             peer.tl_rx_outstanding() == 0 && peer.ev_ns.size() == 0) && cycle - start < 5000) wait_cycles(8);
+    if (cycle - start >= 5000)
+      ref_fail($sformatf("%s: %0d TLPs held by the far end, %0d missing at tl_rx", label, peer.held.size(),
+                         peer.tl_rx_outstanding()));
+    wait_cycles(40);
+  endtask
+
+  task automatic cut_nak_summary(string label);
+    if (cut_nak_count == 0) $display("%0.3f ns %s: no NAKs", $realtime, label);
+    else $display("%0.3f ns %s: %0d NAKs, %0.1f to %0.1f cycles after the marker set", $realtime, label, cut_nak_count,
+                  cut_nak_best, cut_nak_worst);
+    cut_nak_worst = 0.0;
+    cut_nak_best = 1.0e9;
+    cut_nak_count = 0;
+  endtask
+
+  // TLP n is good and TLP n+1's first frame is cut after its header or its sequence dword, directly behind
+  // TLP n or 40 cycles after it. Each cut must bring one NAK naming TLP n, and n+1 arrives once by replay.
+  task automatic cut_before_first_beat();
+    tlp_item a;
+    tlp_item b;
+    longint naks;
+    int index;
+    string label;
+    bit seen;
+    for (int k = 0; k < 16; k++) begin
+      naks = peer.dut_naks;
+      index = peer.dut_nak_log.size();
+      peer.cut_in_ns = -1.0;
+      peer.cut_dwords = k % 2;
+      if (k < 8) peer.glue_next = 2;
+      a = peer_push(TLP_MWR, 1 + (k / 4) % 2, 3 + (k / 2) % 2);
+      // TLP n's frame takes up to five cycles to leave.
+      if (k >= 8) begin
+        while (peer.tlp_new.size() > 0) wait_cycles(1);
+        wait_cycles(45);
+      end
+      b = peer_push(TLP_MWR, 32, 4);
+      b.cut_first = 1'b1;
+      label = $sformatf("cut after its %s, %0s a TLP with %0d header and %0d payload dwords",
+                        k % 2 == 0 ? "header" : "sequence dword", k < 8 ? "directly behind" : "40 cycles after",
+                        3 + (k / 2) % 2, 1 + (k / 4) % 2);
+      expect_cut_nak(index, a, b, label, seen);
+      label = $sformatf("seq %0d %s", b.seq, label);
+      settle(label);
+      if (seen && peer.dut_naks != naks + 1) ref_fail($sformatf("%s: %0d NAKs, one expected", label, peer.dut_naks - naks));
+    end
+    peer.cut_dwords = 2;
+    cut_nak_summary("TLPs cut after the header or the sequence dword");
+  endtask
+
+  // A TLP whose sequence check found a duplicate or an out-of-order number is cut after its fourth to sixth
+  // dword. It is the acknowledged TLP sent again, or one numbered 20 to 2,047 ahead or 100 to 2,048 behind
+  // the expected number. A good TLP goes first in each case, so that its commit clears NAK_SCHEDULED.
+  localparam int STRAY_AHEAD [3] = '{20, 2047, 0};
+  localparam int STRAY_BEHIND [3] = '{100, 2048, 0};
+
+  task automatic cut_after_sequence_check();
+    tlp_item a;
+    tlp_item b;
+    longint naks;
+    int index;
+    int offset;
+    string label;
+    bit seen;
+    for (int k = 0; k < 10; k++) begin
+      a = peer_push(rng.chance(50) ? TLP_MWR : TLP_CPLD, rng.range(4, 16));
+      settle("good TLP ahead of a cut one");
+      naks = peer.dut_naks;
+      index = peer.dut_nak_log.size();
+      peer.cut_in_ns = -1.0;
+      peer.cut_dwords = 3 + (k / 3) % 3;
+      case (k % 3)
+        0: begin
+          b = new();
+          b.body = a.body;
+          b.classify();
+          b.seq = a.seq;
+          label = "sent again after its ACK";
+        end
+        1: begin
+          offset = (STRAY_AHEAD[k / 3 % 3] > 0) ? STRAY_AHEAD[k / 3 % 3] : rng.range(21, 2046);
+          b = make_tlp(rng, TLP_MWR, rng.range(4, 16), peer.next_tlp_id);
+          b.seq = peer.tx_next_seq + 12'(offset);
+          label = $sformatf("numbered %0d ahead of the expected one", offset);
+        end
+        default: begin
+          offset = (STRAY_BEHIND[k / 3 % 3] > 0) ? STRAY_BEHIND[k / 3 % 3] : rng.range(101, 2047);
+          b = make_tlp(rng, TLP_CPLD, rng.range(4, 16), peer.next_tlp_id);
+          b.seq = peer.tx_next_seq - 12'(offset);
+          label = $sformatf("numbered %0d behind the expected one", offset);
+        end
+      endcase
+      label = $sformatf("%s, cut after dword %0d", label, peer.cut_dwords + 1);
+      b.cut_first = 1'b1;
+      peer.stray.push_back(b);
+      expect_cut_nak(index, a, b, label, seen);
+      label = $sformatf("seq %0d %s", b.seq, label);
+      settle(label);
+      if (seen && peer.dut_naks != naks + 1) ref_fail($sformatf("%s: %0d NAKs, one expected", label, peer.dut_naks - naks));
+    end
+    peer.cut_dwords = 2;
+    cut_nak_summary("duplicate and out-of-order TLPs cut after the sequence check");
+  endtask
+
+  // Amid traffic: a good TLP, a lost one, and the out-of-order TLP behind it cut after its fourth to sixth
+  // dword, back to back. The NAK names the good TLP, and the replay brings the other two once each.
+  task automatic cut_behind_lost();
+    tlp_item a;
+    tlp_item lost;
+    tlp_item b;
+    longint naks;
+    int index;
+    string label;
+    bit seen;
+    for (int k = 0; k < 3; k++) begin
+      naks = peer.dut_naks;
+      index = peer.dut_nak_log.size();
+      peer.cut_in_ns = -1.0;
+      peer.cut_dwords = 3 + k;
+      peer.glue_next = 3;
+      a = peer_push(rng.range(0, 6), rng.range(1, 16));
+      lost = peer_push(TLP_MWR, rng.range(4, 16));
+      lost.lose_first = 1'b1;
+      b = peer_push(TLP_CPLD, rng.range(4, 16));
+      b.cut_first = 1'b1;
+      label = $sformatf("cut after dword %0d behind a lost TLP", peer.cut_dwords + 1);
+      expect_cut_nak(index, a, b, label, seen);
+      label = $sformatf("seq %0d %s", b.seq, label);
+      settle(label);
+      if (seen && peer.dut_naks != naks + 1) ref_fail($sformatf("%s: %0d NAKs, one expected", label, peer.dut_naks - naks));
+    end
+    peer.cut_dwords = 2;
+    cut_nak_summary("out-of-order TLPs cut behind a lost one");
+  endtask
+
   // RECEIVE LINK LAYER
   task automatic test_rx_link();
     tlp_item a;
@@ -1915,7 +2103,8 @@ module silistra_dll_tb;
     bound(EV_OOO, 0, -1);
     check_counters("TLP past the credits");
 
-    // A good TLP, then one that meets the full buffer within the first one's LCRC check: both go.
+    // A good TLP, then one that meets the full buffer within the first one's LCRC check: both go. The first
+    // is released and the NAK names it, so it is never sent again, and the second arrives once by replay.
     fill_receive_buffer(LAST_TLP_ENTRIES);
     nak_index = peer.dut_nak_log.size();
     peer.honour_credits = 1'b0;
@@ -1926,8 +2115,8 @@ module silistra_dll_tb;
     peer.honour_credits = 1'b1;
     wait_cycles(600);
     nak_seq = first_nak_since(nak_index);
-    if (nak_seq != int'(a.seq - 12'd1) && nak_seq != int'(a.seq))
-      ref_fail($sformatf("NAK %0d after a TLP met the full buffer behind seq %0d", nak_seq, a.seq));
+    if (nak_seq != int'(a.seq))
+      ref_fail($sformatf("NAK %0d after a TLP met the full buffer behind seq %0d, NAK %0d expected", nak_seq, a.seq, a.seq));
     rx_ready_mode = READY_ALWAYS;
     drain(20000.0);
     bounds_zero();
@@ -1936,7 +2125,8 @@ module silistra_dll_tb;
     bound(EV_OOO, 0, -1);
     check_counters("good TLP then a full buffer");
 
-    // A good TLP fills the buffer and a short TLP right behind it is refused as it ends.
+    // A good TLP fills the buffer and a short TLP right behind it is refused as it ends. The NAK names the
+    // good TLP.
     fill_receive_buffer(LAST_TLP_ENTRIES);
     nak_index = peer.dut_nak_log.size();
     peer.honour_credits = 1'b0;
@@ -1951,8 +2141,9 @@ module silistra_dll_tb;
     peer.honour_credits = 1'b1;
     wait_cycles(600);
     nak_seq = first_nak_since(nak_index);
-    if (nak_seq != int'(a.seq - 12'd1) && nak_seq != int'(a.seq))
-      ref_fail($sformatf("NAK %0d after short seq %0d met the full buffer behind seq %0d", nak_seq, b.seq, a.seq));
+    if (nak_seq != int'(a.seq))
+      ref_fail($sformatf("NAK %0d after short seq %0d met the full buffer behind seq %0d, NAK %0d expected", nak_seq, b.seq,
+                         a.seq, a.seq));
     rx_ready_mode = READY_ALWAYS;
     drain(20000.0);
     bounds_zero();
@@ -1961,7 +2152,7 @@ module silistra_dll_tb;
     bound(EV_OOO, 0, -1);
     check_counters("short TLP into a full buffer");
 
-    // A good TLP, then one cut by a marker set within three cycles of its end.
+    // A good TLP, then one cut by a marker set within three cycles of its end. The NAK names the good TLP.
     nak_index = peer.dut_nak_log.size();
     peer.glue_next = 2;
     a = peer_push(TLP_CPLD, 9);
@@ -1969,8 +2160,8 @@ module silistra_dll_tb;
     b.cut_first = 1'b1;
     drain(10000.0);
     nak_seq = first_nak_since(nak_index);
-    if (nak_seq != int'(a.seq - 12'd1) && nak_seq != int'(a.seq))
-      ref_fail($sformatf("NAK %0d after seq %0d was cut behind seq %0d", nak_seq, b.seq, a.seq));
+    if (nak_seq != int'(a.seq))
+      ref_fail($sformatf("NAK %0d after seq %0d was cut behind seq %0d, NAK %0d expected", nak_seq, b.seq, a.seq, a.seq));
     bounds_zero();
     bound(EV_FRAME, 1, 1);
     bound(EV_OOO, 0, -1);
@@ -1991,6 +2182,24 @@ module silistra_dll_tb;
     bound(EV_FRAME, 1, 1);
     bound(EV_DUP, 0, 1);
     check_counters("TLP cut after three dwords, replayed at once");
+
+    // TLPs cut before their first beat reached the sequence check.
+    cut_before_first_beat();
+    drain(10000.0);
+    bounds_zero();
+    bound(EV_FRAME, 16, 16);
+    bound(EV_DUP, 0, -1);
+    check_counters("TLPs cut after the header or the sequence dword");
+
+    // Duplicate and out-of-order TLPs cut after the sequence check, alone and behind a lost TLP.
+    cut_after_sequence_check();
+    cut_behind_lost();
+    drain(10000.0);
+    bounds_zero();
+    bound(EV_FRAME, 13, 13);
+    bound(EV_DUP, 0, -1);
+    bound(EV_OOO, 0, -1);
+    check_counters("duplicate and out-of-order TLPs cut");
 
     // TLP n lost, n+1 with a broken LCRC, n replayed right behind it.
     nak_index = peer.dut_nak_log.size();
