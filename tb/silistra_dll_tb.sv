@@ -2968,6 +2968,103 @@ module silistra_dll_tb;
     expect_counters_zero("InitFC with reserved bits");
   endtask
 
+  // An AtomicOp request with a 4-dword header: a FetchAdd of one or two payload dwords, or a CAS of four.
+  function automatic tlp_item make_atomic(int payload);
+    tlp_item item;
+    item = new();
+    item.id = src_next_id;
+    src_next_id++;
+    item.body.push_back({3'b011, payload == 4 ? 5'b01110 : 5'b01100, 14'd0, 10'(payload)});
+    repeat (3 + payload) item.body.push_back(rng.next32());
+    item.classify();
+    return item;
+  endfunction
+
+  // NON-POSTED CREDITS OF A PEER LIKE THIS BLOCK
+  // The far end starts with headers and data credits of its own non-posted type and infinite credit of
+  // the other types, and returns no credit until told. Every flag must be high once the InitFCs are in.
+  localparam int NP_FLAG_CYCLES = 200;
+
+  task automatic nonposted_link_start(int headers, int data_credits);
+    for (int c = 0; c < 3; c++) begin
+      peer.adv_hdr[c] = 0;
+      peer.adv_data[c] = 0;
+    end
+    peer.adv_hdr[FC_NP] = headers;
+    peer.adv_data[FC_NP] = data_credits;
+    peer.hold_release[FC_NP] = 1'b1;
+    pulse_reset(RST_CORE, reset_min_ns(RST_CORE));
+    wait_link(20000.0);
+    wait_cycles(4);
+    if (tl_tx_credit_np !== 1'b1 || tl_tx_credit_p !== 1'b1 || tl_tx_credit_cpl !== 1'b1)
+      ref_fail($sformatf("credit flags p %b np %b cpl %b with non-posted credits of %0d headers and %0d data, 1 1 1 expected",
+                         tl_tx_credit_p, tl_tx_credit_np, tl_tx_credit_cpl, headers, data_credits));
+    src_follow_flags = 1'b1;
+    src_mode = SRC_LIST;
+  endtask
+
+  // The queued TLPs, offered only on the flag, must leave until count have gone and then find the flag low,
+  // with two still queued and none waiting at the gate. Returned credit then lets the rest go.
+  task automatic nonposted_expect_sent(longint sent, int count, string label);
+    longint start;
+    wait_cycles(400);
+    if (peer.dut_new_by_class[FC_NP] - sent != count || src_list.size() != 2 || src_cur != null || tl_tx_credit_np !== 1'b0)
+      ref_fail($sformatf("%s: %0d non-posted TLPs sent, %0d expected, %0d offered TLPs left, %0s waiting at the gate, flag %b",
+                         label, peer.dut_new_by_class[FC_NP] - sent, count, src_list.size(), src_cur == null ? "none" : "one",
+                         tl_tx_credit_np));
+    peer.hold_release[FC_NP] = 1'b0;
+    start = cycle;
+    while (src_list.size() > 0 && cycle - start < 2000) wait_cycles(4);
+    if (src_list.size() > 0) ref_fail($sformatf("%s: non-posted TLPs do not resume once credit returns", label));
+    drain(10000.0);
+    src_follow_flags = 1'b0;
+    src_list.delete();
+  endtask
+
+  // With this block's own non-posted credits, a memory read offered on tl_tx_credit_np must go out. Reads
+  // and atomics of at most four payload dwords then use every header. With half as many data credits as
+  // headers, atomics use every data credit.
+  task automatic nonposted_own_credits();
+    longint sent;
+    longint start;
+    int headers;
+    int data_credits;
+    headers = DUT_ADV_HDR[FC_NP];
+    data_credits = DUT_ADV_DATA[FC_NP];
+    nonposted_link_start(headers, data_credits);
+    sent = peer.dut_new_by_class[FC_NP];
+    src_list.push_back(make_tlp(rng, TLP_MRD, 0, src_next_id, 3));
+    src_next_id++;
+    start = cycle;
+    while (peer.dut_new_by_class[FC_NP] == sent && cycle - start < NP_FLAG_CYCLES) wait_cycles(1);
+    if (peer.dut_new_by_class[FC_NP] == sent)
+      ref_fail($sformatf("memory read on tl_tx_credit_np not sent within %0d cycles, flag %b", NP_FLAG_CYCLES, tl_tx_credit_np));
+    else
+      $display("%0.3f ns non-posted credits of %0d headers and %0d data: memory read sent %0d cycles after its offer", $realtime,
+               headers, data_credits, cycle - start);
+    for (int i = 0; i < headers + 1; i++) begin
+      case (i % 4)
+        0: src_list.push_back(make_atomic(4));
+        1: src_list.push_back(make_atomic(1 + (i / 4) % 2));
+        default: begin
+          src_list.push_back(make_tlp(rng, TLP_MRD, 0, src_next_id, 3 + i % 2));
+          src_next_id++;
+        end
+      endcase
+    end
+    nonposted_expect_sent(sent, headers, $sformatf("%0d non-posted headers and %0d data credits", headers, data_credits));
+    expect_counters_zero("non-posted credits as this block advertises them");
+
+    data_credits = DUT_ADV_DATA[FC_NP] / 2;
+    nonposted_link_start(headers, data_credits);
+    sent = peer.dut_new_by_class[FC_NP];
+    for (int i = 0; i < data_credits + 2; i++) src_list.push_back(make_atomic(i % 3 == 2 ? 4 : 1 + i % 3));
+    nonposted_expect_sent(sent, data_credits, $sformatf("%0d non-posted headers and %0d data credits", headers, data_credits));
+    peer.adv_hdr[FC_NP] = 0;
+    peer.adv_data[FC_NP] = 0;
+    expect_counters_zero("non-posted data credits below the headers");
+  endtask
+
   // FRAMING, LANES, ROUTER PORT AND CREDIT FLAGS
   task automatic test_framing();
     logic [31:0] status;
@@ -3368,6 +3465,7 @@ module silistra_dll_tb;
     acknak_beside_reserved();
     updatefc_reserved_bits();
     initfc_reserved_bits();
+    nonposted_own_credits();
   endtask
 
   // SEQUENCE WRAP
