@@ -99,6 +99,31 @@ name = "reserved_type_counted"
 build = "python3 tests/faults/count_reserved.py rtl/rx_dll.sv"
 fails = "bench"
 
+# FAULTS IN THE BENCH, TRANSMIT INTAKE
+# Release 1.4's intake, which took a TLP into an exactly full replay buffer; tx_replay's size checks must fail.
+[[fault]]
+name = "exactly_full_taken"
+build = "python3 tests/faults/drop_full_guard.py rtl/silistra_dll.sv"
+fails = "bench"
+
+# FAULTS IN THE BENCH, RECEIVE NAKS AND THE NON-POSTED FLAG
+# Each brings back a fault of release 1.4.1's RTL. The rx_link run must fail on the first two, which leave a
+# cut TLP without a NAK, and the framing run on the third.
+[[fault]]
+name = "abort_after_first_beat"
+patch = "tests/faults/abort_after_first_beat.patch"
+fails = "bench"
+
+[[fault]]
+name = "nak_only_written"
+patch = "tests/faults/nak_only_written.patch"
+fails = "bench"
+
+[[fault]]
+name = "np_flag_sixteen_credits"
+patch = "tests/faults/np_flag_sixteen_credits.patch"
+fails = "bench"
+
 # RELEASE 1.5 GOALS, STANDARD GRADE (RELEASE 1.4'S)
 # Each goal's reason is on the line above it. The hold-buffer count (at most 1,000) and the SLVT share (at
 # most 25%) are goals of the own checks that make signoff runs.
