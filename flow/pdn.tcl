@@ -18,6 +18,46 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -of
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 
+# CHANNEL EDGES
+# Rows end at the SRAM halos, where the nearest regular M5 pair can stand over 4 um from a row's end.
+# The rails bridge that at tens of ohms, and the tree's leaf buffers gather in the channel mouths beside
+# the macros, so a pair just outside each halo feeds those row ends.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid_xl [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_pitch 5.4
+set pair_width 0.312
+set regular_offset 0.3
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    lappend macro_spans [list [expr {([$box xMin] - [$halo xMin]) / double($dbu)}] \
+      [expr {([$box xMax] + [$halo xMax]) / double($dbu)}]]
+  }
+}
+foreach span $macro_spans {
+  lassign $span west_edge east_edge
+  foreach pair_xl [list [expr {$west_edge - 0.7}] [expr {$east_edge + 0.4}]] {
+    set phase [expr {fmod($pair_xl - $grid_xl - $regular_offset, $strap_pitch)}]
+    if {$phase < 0.6 || $phase > $strap_pitch - 0.6} {
+      continue
+    }
+    set covered 0
+    foreach other $macro_spans {
+      if {$pair_xl + $pair_width > [lindex $other 0] && $pair_xl < [lindex $other 1]} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+      -offset [expr {$pair_xl - $grid_xl}] -number_of_straps 1 -snap_to_grid
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
