@@ -42,8 +42,9 @@ accepts a transfer while the logic behind it is in reset: while the core domain 
 Speed grades
 ------------
 
-Release 1.4.1 is one layout sold in two speed grades, and both read the ID 0x5D111401. It is release 1.4's
-layout with a metal-only fix (erratum below), and release 1.4 read 0x5D111400. Every count in cycles
+Release 1.5 is one layout sold in two speed grades, and both read the ID 0x5D111500. Release 1.4.1, release
+1.4's layout with a metal-only fix, read 0x5D111401, and release 1.4 read 0x5D111400 (errata below). Every
+count in cycles
 and words is the same in both, and the port budgets are the same in picoseconds. What differs is the
 period, and with it every figure in nanoseconds. The figures are derived in the specification, section
 "Sizes and margins", under "Fast grade".
@@ -91,16 +92,16 @@ updates return up to 1.6 us after a TLP. It has the same ports, clocks, resets, 
 format and rules as release 1.4 at the standard grade. Every buffer that covers the acknowledge round trip or
 the credit loop is twice as large, so the figures below differ. Everything else in this note holds for it
 unchanged. It is built from the same sources with the top-level parameter ``DEEP_BUFFERS`` set to 1, and
-release 1.4 has it at 0.
+the base has it at 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4
+     - Base
      - Derivative
    * - ID register
-     - 0x5D111401 (release 1.4.1)
+     - 0x5D111500 (release 1.5)
      - 0x5D121500 (block number 0x5D12, revision 0x1500)
    * - REPLAY_TIMEOUT at reset
      - 2,048 core cycles (1.64 us)
@@ -315,8 +316,14 @@ exactly 34 words of the replay buffer free, the block takes a maximum TLP, as it
 then full. Because the full buffer's fill reads 0, it then takes one more TLP, which overwrites the oldest TLP
 still held. A later replay of that TLP sends the overwritten words under its sequence number with a good LCRC,
 so the far end takes wrong data without an error. 256-byte writes alone never leave exactly 34 words free.
-Release 1.4.1 fixes it in metal on release 1.4's masks, and the deep-buffer derivative has the fix in its
-RTL. Both refuse a TLP while the buffer is full, as stated above.
+Release 1.4.1 fixes it in metal on release 1.4's masks, and release 1.5 and the deep-buffer derivative have
+the fix in their RTL. They refuse a TLP while the buffer is full, as stated above.
+
+Receive and credit errata of releases 1.0 to 1.4.1. A TLP cut by a marker set after its first frame's header
+or its sequence dword, and a duplicate or out-of-order TLP that is cut, get no NAK, so the far end resends
+them only when its replay timer expires. ``tl_tx_credit_np`` counts 16 data credits for every non-posted TLP,
+so it never rises against a far end that grants fewer than 16 non-posted data credits. Release 1.5 and the
+derivative have the mends in their RTL, and behave as stated in this note.
 
 Router stream
 -------------
@@ -400,7 +407,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5D111401
+     - 0x5D111500
      - [31:16] block number, [15:0] revision (see below); the deep-buffer derivative reads 0x5D121500
    * - 0x004
      - STATUS
@@ -500,7 +507,8 @@ A DLLP whose CRC fails is dropped and counted once, whatever its type, a reserve
 two DLLPs, and each is judged alone: where a reserved DLLP with a good CRC is first or second in a frame beside
 an ACK, NAK or UpdateFC, the other DLLP is taken as usual and counter 9 does not change. A DLLP of a known
 type whose reserved body bits are not 0 is taken as that type with a good CRC, and is not counted (plan,
-section "DLLPs"). This is the rule from release 1.3.1 on (IDs 0x5D111301, 0x5D111400 and 0x5D111401).
+section "DLLPs"). This is the rule from release 1.3.1 on (IDs 0x5D111301, 0x5D111400, 0x5D111401 and
+0x5D111500).
 
 Releases 1.0 to 1.3 count reserved types too: there counter 9 counts each DLLP whose CRC fails and each DLLP of
 a reserved type with a good CRC, once each. In every release such a DLLP is dropped and has no effect on
@@ -519,13 +527,13 @@ every release of the block and 0x5D12 in the deep-buffer derivative. The revisio
 Bits    Field           Value
 ======  ==============  ==========================================================================
 15:12   major           1
-11:8    minor           the all-layer release, 4 for release 1.4
+11:8    minor           the all-layer release, 5 for release 1.5
 7:0     metal revision  0 for an all-layer release, then 1, 2 and so on for each metal-only fix
 ======  ==============  ==========================================================================
 
-Release 1.4.1, the metal-only fix of release 1.4, reads 0x5D111401 in both speed grades, release 1.4 read
-0x5D111400, and the deep-buffer derivative, an all-layer release of minor revision 5, reads 0x5D121500.
-Release 1.3 reads 0x5D111300, and its metal-only fix
+Release 1.5 reads 0x5D111500 in both speed grades, and the deep-buffer derivative, of the same minor
+revision, reads 0x5D121500. Release 1.4.1, the metal-only fix of release 1.4, reads 0x5D111401, and release 1.4
+0x5D111400. Release 1.3 reads 0x5D111300, and its metal-only fix
 (release 1.3.1) 0x5D111301. Releases 1.0, 1.1 and 1.2 all read 0x5D110001, a revision whose major field of 0
 no later release uses. Each revision bit comes from a tie cell, with a tie cell of the other value placed
 beside it, so a metal-only fix can rewrite any bit of the revision.

@@ -1120,7 +1120,9 @@ Power grid
 
 The grid has M1 rails and M2 followpins, straps on M5 and M6, and a top mesh on M8 and M9 that carries the
 block's supply pins. M7 is the top signal layer, so it carries only the straps that join M6 to M8, at a wide
-pitch. Each SRAM brings its supply on M4 stripes across its width, and the M5 straps land on them.
+pitch. Each SRAM brings its supply on M4 stripes across its width, and the M5 straps land on them. The rows
+in the channels end at the SRAM halos, up to 4.7 um from the nearest regular M5 pair, so an extra M5 pair
+stands just outside each halo and feeds those row ends, where the clock tree's leaf buffers gather.
 
 The static IR drop is at most 3% of the supply on each rail, counting 5 mW for each SRAM and the logic's
 power from the activity of the sustained workload. The analysis feeds the grid at the points where the chip
@@ -1469,11 +1471,10 @@ clocks, modes, ports and their sides, port budgets, the deskew depth of 32 and e
 
 It is built from the same sources. The top-level parameter ``DEEP_BUFFERS`` selects it. Its default of 0
 comes from the define ``SILISTRA_DLL_DEEP_BUFFERS``, which only the derivative's design file sets, and
-elaborates exactly release 1.4's logic, so release 1.4's layout rebuilds unchanged beside the derivative. Its
-sign-off configuration is silistra_dll_deep, on the derivative's own locked limits.
+elaborates the base. Its sign-off configuration is silistra_dll_deep, on the derivative's own locked limits.
 
 =====================================================  ============================  ============================
-Item                                                   Release 1.4                   Derivative
+Item                                                   Base                          Derivative
 =====================================================  ============================  ============================
 acknowledge round trip and credit loop covered         800 ns (1,000 cycles)         1,600 ns (2,000 cycles)
 replay buffer                                          1,024 x 64, 4 macros,         2,048 x 64, 8 macros,
@@ -1483,7 +1484,7 @@ receive buffer                                         256 x 128, one pair      
                                                                                      by entry address bit 8
 credits, header and data: P, NP, Cpl                   12/192, 4/4, 4/40             24/384, 8/8, 8/80
 REPLAY_TIMEOUT at reset                                2,048 cycles                  4,096 cycles
-ID                                                     0x5D111400                    0x5D121500
+ID                                                     0x5D111500                    0x5D121500
 SRAMs                                                  6                             12
 =====================================================  ============================  ============================
 

@@ -526,3 +526,16 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,651.2
      - 37,546
+   * - fixes-01
+     - e752efb
+     - RTL mends of three receive and credit faults (NAKs for cut TLPs, the non-posted flag), base and
+       derivative laid out anew with an M5 pair at each SRAM halo (IR drop 3.07% to 1.11%); signoff run
+       --record: SIGNOFF PASS for silistra_dll, silistra_dll_fast and silistra_dll_deep; record
+       runs/fixes-01.rst
+     - +115.1 (standard), +42.3 (fast), +56.6 (derivative)
+     - 0
+     - +5.7 (FF), derivative +5.5
+     - 0, derivative 2 M6 edges
+     - 0
+     - 9,634.1, derivative 11,394
+     - 37,357, derivative 42,730
