@@ -12,6 +12,25 @@ in progress.
 In progress
 -----------
 
+Release 1.5, base layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 lays the base out anew at both grades, from sources that carry release 1.4.1's exactly-full
+guard and the mends of three faults (record "Fixes 01: receive NAKs, the non-posted credit flag, and new
+layouts"). A TLP cut after its first frame's header or its sequence dword, and an aborted duplicate or
+out-of-order TLP, now get a NAK, and ``tl_tx_credit_np`` counts one data credit a non-posted TLP, so it
+rises against a far end with fewer than 16 non-posted data credits. The ID reads 0x5D111500. The grid gained an
+M5 pair at each SRAM halo's edge, since the first layout's leaf buffers at the channel row ends dropped
+3.07%.
+
+- ``signoff run --record`` of both grades on the working build of e752efb gave SIGNOFF PASS, and a fresh
+  clone of 8184b57 repeated it with the same checksums (``make signoff`` in 78 min 19 s, rc 2 from the
+  derivative's pending global-route check alone).
+- The hand-off views, the ppm runs on its shipped netlist and the release runs are not made yet, so release
+  1.4.1 stays the release to ship.
+- ECO 3's patches, flow/metal_eco3.tcl and signoff/silistra_dll_eco3*.toml are outside ``make signoff`` and
+  CI. They run at commit 8f5e825, on release 1.4's sources.
+
 Deep-buffer derivative (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -19,8 +38,7 @@ The derivative serves a dock behind another dock, where ACKs and credit updates 
 TLP. The top-level parameter ``DEEP_BUFFERS``, which design_deep.json sets by a define, doubles every
 buffer that covers that round trip: a 16 KB replay buffer in eight SRAMs, a 256-entry replay index, an
 8 KB receive buffer in two SRAM pairs, credits of 24/384, 8/8 and 8/80, a REPLAY_TIMEOUT of 4,096 and the
-ID 0x5D121500. Its default of 0 elaborates release 1.4, whose synthesized netlist keeps its checksum. The
-derivative is laid out at the standard grade in build/deep from the same scripts (``make deep-layout``,
+ID 0x5D121500. Its default of 0 elaborates the base. The derivative is laid out at the standard grade in build/deep from the same scripts (``make deep-layout``,
 flow/config_deep.mk) and signed off with signoff/silistra_dll_deep.toml. It is specified in the
 specification's section "Deep-buffer derivative" and in the interface notes' section of the same name.
 
@@ -42,6 +60,10 @@ History so far (record "Deep 01: the deep-buffer derivative's first pass"):
 - CI with the derivative's steps, ``.ci/run`` on a clean clone of 2543327 with only PATH and an empty HOME
   and no other job on the machine, passed 11 of 11 steps in 10 min 7 s. On 97f4157 it took 13 min 30 s
   while a ``make signoff`` ran beside it.
+
+- The RTL changed again at 050b6f2 for the three receive and credit faults that the base shares. The
+  layout was built again with them and with the grid's M5 pairs at the halo edges, and ``signoff run
+  --record`` at e752efb gave SIGNOFF PASS (record "Fixes 01", section "Derivative layout").
 
 Further figures of run deep-01:
 
@@ -91,6 +113,12 @@ Open for the derivative:
 
 Release 1.4.1
 -------------
+
+Errata of releases 1.0 to 1.4.1 and of the derivative's builds before release 1.5, mended in release 1.5's
+sources: a TLP cut by a marker set after its first frame's header or its sequence dword, or an aborted
+duplicate or out-of-order TLP, gets no NAK and waits for the far end's replay timer, and
+``tl_tx_credit_np`` needs 16 non-posted data credits for each TLP counted, so it never rises against a far
+end that grants fewer.
 
 Release 1.4.1 is commit f44bd19: release 1.4's routed layout changed in metal alone (ECO 3), for every part
 of both speed grades. It refuses a TLP while the replay buffer is exactly full, which fixes the erratum of

@@ -210,8 +210,45 @@ the mended RTL with the old grid had passed every check but the record, with 1.9
 The own checks passed but the global-route check, which stays open on its two M6 edges (signoff/pending), and
 the power report's hold-buffer count is within the derivative's limit.
 
+The ppm runs (``make ppm-runs``: ppm_plus, ppm_minus and skew_beyond on the RTL and on the final netlist)
+passed 6 of 6 at each grade and in the derivative, on the layouts above.
+
+``make handoff`` in the working build of 81354a3 took 16 min 52 s beside a fresh clone's ``make signoff``:
+
+::
+
+    compare_lef: PASS: outline, pins, directions and pin shapes identical
+    compare_slack: PASS: 12 figures, largest difference 0.000 ps, limit 2 ps
+    timing models: one set for both grades, every arc within 0.5 ps
+    SS: 1460 arcs differ by more than 2 ps
+    TT: 1380 arcs differ by more than 2 ps
+    FF: 1327 arcs differ by more than 2 ps
+    ppm_runs: 6 passed, 0 failed
+
+The arc differences are against release 1.4's tables, which release 1.4.1 kept; the layout is new, so the
+timing models are too.
+
+Fresh-clone make signoff
+------------------------
+
+A fresh clone of 8184b57, run with only PATH and an empty HOME on eight threads, took 78 min 19 s for
+``make signoff`` beside other jobs (CI and ``make handoff`` ran during it). It rebuilt the same layouts
+(base 6_final.def a20b8fcdb8f38a1f52572380b049fd65, 6_final.v 71b708f60856465bfa5512c0d074aa5f, derivative
+6_final.def 973bf9ecbe60d65596889421ebbff0bb) and its record checks matched runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS silistra_dll: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS silistra_dll_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS silistra_dll_deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check_grt: FAIL: 2 gcell edges over capacity
+
+It ended with rc 2 on the derivative's global-route check alone, which is pending. Every other own check and
+power report passed in both layouts.
+
 What was not run
 ----------------
 
-The hand-off views, the ppm runs on the shipped netlists and the release runs (``--release``) were not made
-for release 1.5. The derivative stays open as before on its global-route overflow (signoff/pending).
+The release runs (``--release``), a fresh clone's hand-off and the integration notes' list of moved arcs were
+not made for release 1.5, so it is not released. The derivative stays open as before on its global-route
+overflow (signoff/pending).

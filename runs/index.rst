@@ -539,3 +539,15 @@ rest on the SRAM's typical-only model are estimates.
      - 0
      - 9,634.1, derivative 11,394
      - 37,357, derivative 42,730
+   * - fixes-01-fresh
+     - 8184b57
+     - fresh clone, only PATH and an empty HOME: make signoff in 78 min 19 s, rc 2 (the derivative's pending
+       global-route check alone); SIGNOFF PASS for silistra_dll (30 passed), silistra_dll_fast (29) and
+       silistra_dll_deep (29), layouts identical to run fixes-01's; record runs/fixes-01.rst
+     - +115.1 (standard), +42.3 (fast), +56.6 (derivative)
+     - 0
+     - +5.7 (FF), derivative +5.5
+     - 0, derivative 2 M6 edges
+     - 0
+     - 9,634.1, derivative 11,394
+     - 37,357, derivative 42,730
