@@ -374,7 +374,8 @@ metal-eco-timing:
 # database in ECO_FLOW_WORK, then the flow's final report (the routed DEF, netlist and SPEF) and GDS merge
 # there. The patched copy is synthesized as release 1.4 was, for the equivalence check and sign-off's
 # netlist runs; the layout does not use that netlist. Release 1.4's layout was closed at the fast grade, so
-# the flow reads the constraints at that grade.
+# the flow reads the constraints at that grade. The patches apply to the sources up to commit 8f5e825, where
+# these targets run; make signoff and CI leave them out.
 ECO_FLOW_WORK = $(CURDIR)/$(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW_WORK)/results/asap7/silistra_dll/base
 ECO_LOGS = $(ECO_FLOW_WORK)/logs/asap7/silistra_dll/base
