@@ -594,7 +594,8 @@ The transaction layer must:
 A TLP offered without credit waits at the gate and holds ``tl_tx_ready`` low for every TLP behind it, which
 can deadlock peer-to-peer reads through the host. A TLP offered on its flag never waits for credit.
 ``tl_tx_ready`` is also low during a replay, while the replay index is full and while the replay buffer has
-no room for a maximum TLP.
+no room for a maximum TLP, after at most five more beats from the eop beat of the TLP that fills the index or
+the room.
 
 On the receive side ``tl_rx_ready`` and ``rtr_ready`` may be low for any time. While ``tl_rx_ready`` is low
 the block returns no credit, and the far end stops when its credit is used up. A router frame that finds

@@ -177,13 +177,15 @@ Outcomes at the derivative's sizes
    * - Case
      - Outcome
    * - 256 TLPs held (index full)
-     - ``tl_tx_ready`` is 0 until an ACK or NAK purges at least one of them; the replay timer runs
+     - ``tl_tx_ready`` is 0, after at most five more beats (see "Transmit"), until an ACK or NAK purges at
+       least one of them; the replay timer runs
    * - one ACK that names the newest of 256 held TLPs
      - all 256 are purged, the replay timer stops, and ``tl_tx_ready`` returns
    * - one NAK while 256 TLPs are held
      - all 256 are replayed once, in sequence order, each with its own sequence number and LCRC
    * - replay buffer without room for a maximum TLP (34 words) while fewer than 256 TLPs are held
-     - ``tl_tx_ready`` is 0 until an ACK purges enough; a TLP already accepted is never cut
+     - ``tl_tx_ready`` is 0, after at most five more beats (see "Transmit"), until an ACK purges enough; a
+       TLP already accepted is never cut
    * - receive buffer from reset
      - all 512 entries are free, and the far end may send exactly the advertised credits without an
        UpdateFC; no TLP within them is refused

@@ -60,8 +60,9 @@ header. Our transmitter makes a set due 1,024 words after the previous one and s
 boundary, so a set that falls due in mid-frame waits for the frame to end. A frame that ends in the low
 dword of a word is followed by an idle dword in the high one before the marker.
 
-Skip words may appear anywhere on a lane, independently on each lane, and a receiver removes them wherever
-they are. Our transmitter sends no skip words other than those of its marker sets.
+Skip words may appear anywhere on a lane, independently on each lane, but at any point one lane may have sent
+at most two skip words more than the other, and a receiver removes them wherever they are. Our transmitter
+sends no skip words other than those of its marker sets.
 
 Tunnel frames
 ~~~~~~~~~~~~~
@@ -479,7 +480,8 @@ delays the set by its own length.
 
 The far end must keep the same spacing, a skip word on each lane at least once in every 1,056 words. The
 drift over that spacing is 0.32 words at 300 ppm, a factor of three inside the 3,333-word limit above, so
-each lane may place its skip words independently.
+each lane may place its skip words independently, but at any point one lane may have sent at most two skip
+words more than the other.
 
 Marker sets go only between frames because each one is the point where a receiver finds the frame boundaries
 again. A header error or a loss of bonding costs the traffic up to the far end's next marker set, at most 845
@@ -764,8 +766,10 @@ back. They also check that from every reachable state the transfer can still com
 The sizes are the smallest at which the requests collide. Sequence numbers wrap during a run, a TLP is written
 behind one whose LCRC fails, and an ACK purges the TLP being replayed together with the one after it. The
 message model leaves out flow-control credits, DLLP framing and arbitration, malformed TLPs, the rollover
-count, resets and the timer values. The pipeline model leaves out the receiver, the LCRC values, the banks
-(one macro stands for all four) and pauses of the transaction layer inside a TLP.
+count, resets and the timer values. It rolls back after every failed TLP, including one that was never
+written, so the narrower rollback under "Receive link layer" is not checked by the model. The pipeline model
+leaves out the receiver, the LCRC values, the banks (one macro stands for all four) and pauses of the
+transaction layer inside a TLP.
 
 Writing the models settled the extent of a rollback and the verdicts that it voids, and the relation of
 NAK_SCHEDULED to a pending NAK (under "Receive link layer" and "ACK/NAK scheduling"). They also settled the

@@ -104,9 +104,6 @@ Open for the derivative:
   against the planned 300 ps.
 - The hold-buffer limit is 1,300 for the derivative, raised from 1,000 with the first layout's reason
   (twelve SRAMs and longer scan links), and the goals on power and cell area come from its first build.
-- The block takes up to five more beats into its input queue after the replay index fills or the buffer
-  runs out of room, before ``tl_tx_ready`` falls. The interface notes do not bound these beats (record
-  "Bench for the deep-buffer derivative", section "Port input queue").
 - The bench list took 41.0 s in the derivative's recorded sign-off run beside other jobs, over the 40 s
   guideline. Alone, in the fresh clone's run, it took 30.6 s.
 - Its ppm runs and hand-off views are for the closure.
