@@ -113,8 +113,8 @@ Open:
   run deep-01). Run deep-02 finds the cause in the replay read path's placement and multiplexer grouping.
   Its hold buffers (1,182, limit 1,300) sit mainly at the SRAM inputs, from the SRAM model's 50 ps hold.
   Its bench list took 40 s beside other jobs, at the 40 s guideline.
-- The protocol models' message model still rolls back after a failed TLP that was never written, which the
-  specification no longer states.
+- The protocol models' message model still rolls back after every failed TLP, including one that was never
+  written, so it does not check the narrower receive rollback (specification, "Protocol models").
 
 ## Release history
 
